@@ -1,0 +1,69 @@
+============================
+Corregidor-MHE Design Review
+============================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show, each with its failing case. The
+arithmetic, the context size, the outline, the west pin count and the IR
+drop estimate were recomputed and held. The plan was changed for every
+finding, and a second review of the changed plan found cases C1 to C3. The table below keeps the result in the terms of the Corregidor-MHE
+Hash Engine Specification. Bench runs are named by the testbench's
+``+test=NAME`` argument.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   R1, "A lane whose clock gate is closed when a reset begins sees no edge during it. Its chain
+   counters and loop valid bits keep power-up values, and a stale operation overwrites slot 0, so
+   the root is wrong.", high, "Every clock-gate enable is ORed with the reset. The minimum reset
+   covers the synchronizer, the port and core reset stages, the distribution registers, the gate
+   latch and the 8-stage loop.", "``reset_sweep`` from a random start state at the minimum length,
+   and the four-state simulation after reset (tools/ script)"
+   R2, "``rst_n`` falls just before an edge with ``din_valid`` and ``din_ready`` high. The sender
+   counts a leaf that the core drops, ``dout_valid`` offers a root from a core in reset, and a ring
+   word at reset deassertion is dropped without notice.", medium, "``din_ready`` and ``dout_valid``
+   drop from clk registers before the logic behind them is reset (C2). The first ring word is
+   accepted at the 3rd ``ring_clk`` edge after ``ring_rst_n`` rises, and words reaching a node in
+   reset are specified as lost.", "``core_reset`` and ``ring_reset``, each reset alone in
+   mid-traffic with an access in the first cycle after it"
+   R3, "With ``dout_ready`` registered, a root is offered again after it was taken, or the output
+   register advances on a stale ready and a root is lost.", high, "``dout_ready`` drives the load
+   of the output register and the queue pop directly. Only ``din_ready`` is
+   registered.", "``backpressure``, every root counted exactly once, and the port-timing check of
+   ``dout_ready`` at sign-off"
+   R4, "Loop stage 8 cannot form x − 31u − c mod p in one cycle. Its chain is about 1,250 ps at SS
+   against about 700 ps, and a ninth stage breaks the loop and the throughput goal.", high, "Stage
+   7 forms the positive sum w beside u − p. Stage 8 folds w with a 64-entry table and picks one of
+   three subtractions.", "placed timing run at SS (runs/), then sign-off setup"
+   R5, "A core reset clears the Gray-coded SUBTREES, so several bits change at once and the ring
+   can read a count the core never held.", medium, "SUBTREES is cleared only by the ring reset,
+   through its own synchronizer into clk.", "``core_reset`` with STATUS read before and after"
+   R6, "BUSY and SUBTREES cross in separate synchronizers, so a read can return BUSY = 0 with
+   SUBTREES one short.", medium, "BUSY stays 1 for 16 clk cycles after SUBTREES last
+   stepped.", "``status_poll``, STATUS read in every ring cycle around the last root"
+   R7, "With two subtrees in flight, 2-leaf subtrees keep two hash slots busy and take about six
+   times the nominal cycles per compression, and 32-leaf subtrees 17% more.", medium, "The unit in
+   flight is a fill of one leaf bank holding 256/N subtrees, with level addresses {fill slot, node
+   index}.", "``small`` for 2 and 32 leaves (recorded), ``workload`` for 256 leaves (held to the
+   goal)"
+   R8, "If a subtree left flight when its root was computed, a 256-leaf fill followed by two small
+   ones gives the third the first one's fill slot. Its level entries are overwritten and the output
+   deadlocks.", medium, "A fill stays in flight until its last root has left on
+   ``dout``.", "``sizes`` (256 leaves, then 4 and 4) and ``backpressure`` with ``dout_ready`` low
+   across the first root"
+   C1, "A complete subtree never issues while its leaf bank is only partly filled, so its root
+   waits for input that may never come.", high, "Level-1 nodes issue as soon as their two leaves
+   are written.", "``drain``"
+   C2, "The asynchronous assertion of a reset reaches running neighbours inside their setup
+   window.", medium, "Resets are synchronized on assertion too. ``din_ready`` and ``dout_valid``
+   drop from clk registers, the logic behind them resets one cycle later, and the minimum reset is
+   16 clk cycles.", "``core_reset``, ``reset_sweep``, and the port timing of ``din_ready`` and
+   ``dout_valid`` at sign-off (no untimed path from ``rst_n`` to a port)"
+   C3, "A size change during a partly loaded subtree puts two sizes into one fill.", high, "The
+   fall of RUN is remembered until the next subtree boundary and closes the fill there. A new size
+   applies only from the next fill.", "``sizes``"

@@ -1,0 +1,349 @@
+========================================
+Corregidor-MHE Interface Specification
+========================================
+
+1 Ports
+=======
+
+``corregidor_mhe`` takes leaves on a 128-bit input stream, returns one root
+per subtree on a 128-bit output stream, and is controlled through a register
+ring. The streams run on ``clk`` and the ring on ``ring_clk``, which is
+asynchronous to it. The compression and the tree are specified in the
+Corregidor-MHE Hash Engine Specification, section 2. The ports are listed
+below, with the external delay that the neighbours of the block take in the
+functional mode.
+
+===================  =====  =====  ==========  ====  ==============
+Port                 Dir    Width  Clock       Edge  External delay
+===================  =====  =====  ==========  ====  ==============
+``clk``              in     1      0.889 ns    west
+``rst_n``            in     1      async       west
+``ring_clk``         in     1      4.0 ns      west
+``ring_rst_n``       in     1      async       west
+``din_valid``        in     1      clk         west  445 ps
+``din_data``         in     128    clk         west  445 ps
+``din_ready``        out    1      clk         west  445 ps
+``dout_valid``       out    1      clk         east  355 ps
+``dout_data``        out    128    clk         east  355 ps
+``dout_ready``       in     1      clk         east  355 ps
+``ring_in_valid``    in     1      ring_clk    west  1.8 ns
+``ring_in_data``     in     41     ring_clk    west  1.8 ns
+``ring_out_valid``   out    1      ring_clk    west  1.8 ns
+``ring_out_data``    out    41     ring_clk    west  1.8 ns
+``test_mode``        in     1      static      west
+``scan_en``          in     1      static      west
+``scan_in``          in     16     scan        west  4.0 ns (shift)
+``scan_out``         out    16     scan        east  4.0 ns (shift)
+===================  =====  =====  ==========  ====  ==============
+
+``din_valid``, ``din_data`` and the ring inputs are registered next to their
+pins, and ``din_ready``, ``dout_valid``, ``dout_data`` and the ring outputs
+come straight from registers. ``dout_ready`` is not registered. It drives the
+load of the output register and the pop of the output queue directly.
+
+2 Digest Streams
+================
+
+2.1 Handshake
+-------------
+
+Both streams use valid and ready. A word is transferred at a rising edge of
+``clk`` where valid and ready are both 1. ``din_valid`` must not depend on
+``din_ready``. The sender may raise or drop ``din_valid`` at any edge, and
+only transferred words count. Once ``dout_valid`` is high it stays high with
+stable ``dout_data`` until the root is taken. A core reset is the one
+exception, since it drops ``dout_valid``.
+
+2.2 Digest packing
+------------------
+
+A digest holds four field elements of 31 bits, packed as follows.
+
+==========  =========  ============================
+Bits        Field      Rule
+==========  =========  ============================
+[30:0]      element 0  canonical, below p
+[61:31]     element 1  canonical, below p
+[92:62]     element 2  canonical, below p
+[123:93]    element 3  canonical, below p
+[127:124]   pad        zero
+==========  =========  ============================
+
+Here p = 2013265921. Every root on ``dout_data`` is canonical with a zero
+pad.
+
+2.3 Input checks
+----------------
+
+An element at or above p sets STATUS.RANGE_ERROR and is reduced to e − p,
+which is then used. Pad bits that are not zero set STATUS.PAD_ERROR and are
+ignored. A word can set both. The word is hashed either way. An error is
+recorded in STATUS within 8 ring_clk cycles of the transfer that carried the
+word.
+
+2.4 Input acceptance
+--------------------
+
+Leaves are taken in arrival order, and consecutive groups of N leaves form
+the subtrees, where N = 2^CONFIG.LOG2_LEAVES as sampled for the current fill
+(section 3.4). Within a subtree, leaves are accepted whatever the value of RUN.
+``din_ready`` is low in these cases:
+
+- during a core reset, and until the core is ready after it
+- while both fill slots are in flight and the loading fill has closed
+- at a subtree boundary while RUN, as seen by the core, is 0
+- for a cycle when a leaf write waits behind a hash read of the same leaf
+  bank
+
+A fill is the contents of one leaf bank, 256 leaves at most, and a fill
+stays in flight until its last root has left on ``dout``. Back-pressure on
+``dout`` therefore reaches ``din`` once both fills are in flight.
+
+2.5 Output
+----------
+
+Roots leave in subtree arrival order, each exactly once. A subtree whose
+leaves have all been transferred gets its root without any further input.
+The block holds up to 3 roots behind ``dout`` while ``dout_ready`` is low,
+and hashing goes on meanwhile. Throughput is specified in the Corregidor-MHE
+Hash Engine Specification, section 4.4.
+
+3 Register Ring
+===============
+
+3.1 Ring word
+-------------
+
+The ring carries one 41-bit word per ``ring_clk`` cycle, qualified by
+``ring_in_valid`` and ``ring_out_valid``. Its fields are as follows.
+
+============  ========  ==================================================
+Field         Bits      Meaning
+============  ========  ==================================================
+done          [40]      set by the node that executed the word
+write         [39]      1 for a write, 0 for a read
+hops          [38:34]   nodes still to pass before the target
+register      [33:32]   register index (section 3.3)
+data          [31:0]    write data, and after execution the register value
+============  ========  ==================================================
+
+3.2 Node behaviour
+------------------
+
+A node registers ``ring_in`` at each ``ring_clk`` edge and drives
+``ring_out`` from a register, so a word seen at ``ring_in`` at edge t is on
+``ring_out`` after edge t+1. There is no flow control. Each valid word is
+handled as shown below.
+
+=======================  ==================================================  ===============
+Word at ``ring_in``      Action                                              Word forwarded
+=======================  ==================================================  ===============
+done 0, hops 0, read     data ← register value                               with done = 1
+done 0, hops 0, write    register written if allowed, then data ← the        with done = 1
+                         register value after the write
+done 0, hops ≠ 0         none                                                with hops − 1
+done 1                   none                                                unchanged
+=======================  ==================================================  ===============
+
+3.3 Register map
+----------------
+
+The node holds four 32-bit registers, listed below. Unused bits read 0.
+Writes to unused bits and read-only fields are ignored.
+
+====  ==========  ========  ================  =======  ===========================================
+Reg   Name        Bits      Field             Access   Reset (ring)
+====  ==========  ========  ================  =======  ===========================================
+0     CONTROL     [0]       RUN               RW       0
+1     CONFIG      [3:0]     LOG2_LEAVES       RW       8
+2     STATUS      [31]      BUSY              RO       follows the core
+2     STATUS      [18]      PAD_ERROR         W1C      0
+2     STATUS      [17]      RANGE_ERROR       W1C      0
+2     STATUS      [16]      CONFIG_ERROR      W1C      0
+2     STATUS      [15:0]    SUBTREES          RO       0
+3     INFO        [31:16]   VERSION           RO       0x0100
+3     INFO        [3:0]     LANES             RO       4
+====  ==========  ========  ================  =======  ===========================================
+
+A write to CONFIG while RUN is 1, or with bits [3:0] outside 1 to 8, is
+rejected. CONFIG keeps its value and STATUS.CONFIG_ERROR is set. The word
+returns the unchanged CONFIG. The three error bits are sticky and are
+cleared by writing 1 to them. Writing 0 leaves them as they are.
+
+3.4 RUN and subtree size
+------------------------
+
+RUN reaches the core through a synchronizer. CONFIG is sampled by the core
+at RUN's synchronized rising edge, and at the end of a core reset if RUN is
+then 1. The sampled size applies from the next fill, so each subtree keeps
+the size it started with.
+
+A fill closes when its 256 leaves are in, or at a subtree boundary when RUN
+has fallen at any time since the fill started. The fall is remembered even if
+RUN has risen again. Once RUN is 1 and a fill slot is free, the next leaf
+starts a new fill at the sampled size. As an example, the sequence RUN = 0,
+CONFIG = 2, RUN = 1 written in the middle of a 16-leaf subtree lets that
+subtree complete with 16 leaves, and the next subtree has 4.
+
+3.5 STATUS across the crossing
+------------------------------
+
+BUSY is 1 while any subtree is in flight or any leaf or root is buffered,
+and for 16 clk cycles after SUBTREES last stepped. BUSY = 0 therefore means
+that SUBTREES is final. A subtree that is only partly loaded is in flight.
+
+SUBTREES counts the roots that have left on ``dout`` (handshakes), modulo
+2^16. It crosses into the ring domain Gray-coded, so each value read is one
+the core held. A read returns a count no greater than the roots taken so far
+and no smaller than the roots taken 4 ring_clk cycles before the read
+executes. SUBTREES is cleared only by the ring reset, and a core reset does
+not change it.
+
+4 Resets
+========
+
+Both resets are active low and asynchronous at the pins, and each is
+synchronized to its domain on assertion and deassertion. ``ring_rst_n`` is
+also synchronized into ``clk`` on a separate path. The clocks must run
+during a reset, and ``test_mode`` must be 0. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 38 32
+
+   * - Reset
+     - Minimum low time
+     - Effect
+     - First access after it
+   * - ``rst_n`` alone
+     - 16 clk cycles
+     - All subtrees in flight are discarded (leaves, hashes, queued roots).
+       ``din_ready`` and ``dout_valid`` go low. RUN, CONFIG, the errors and
+       SUBTREES are kept.
+     - ``din_ready`` rises within 8 clk cycles after ``rst_n`` rises if RUN
+       is 1, or once RUN is written 1. The first leaf starts a new fill at
+       the sampled size.
+   * - ``ring_rst_n`` alone
+     - 4 ring_clk cycles and 16 clk cycles
+     - RUN is cleared, CONFIG set to 8, the errors and SUBTREES cleared.
+       Words arriving in reset are lost. Subtrees in flight complete.
+     - The first ring word is accepted at the 3rd ``ring_clk`` edge after
+       ``ring_rst_n`` rises.
+   * - both
+     - both minimums
+     - both effects
+     - The ring is as above. ``din_ready`` stays low until RUN is written 1.
+
+A core reset clears ``din_ready`` and ``dout_valid`` at the 3rd clk edge
+after ``rst_n`` falls at the latest, and resets the logic behind them one
+edge later. A transfer at any edge up to the one that clears the port
+completes fully. A leaf taken then is discarded with its subtree, and a root
+taken then counts in SUBTREES. The ring keeps working through a core
+reset.
+
+A ring reset clears RUN, so the core accepts the rest of the current
+subtree, completes the subtrees in flight, delivers their roots and then
+holds ``din_ready`` low at the next subtree boundary. The node is in reset
+from the 2nd ``ring_clk`` edge after ``ring_rst_n`` falls until the 3rd edge
+after it rises. A word reaching the node in that time is neither executed
+nor forwarded, and ``ring_out_valid`` stays low for it.
+
+Edge counts in this section are nominal. A reset pin that changes inside the
+setup window of a synchronizer flip-flop can move a count one edge later.
+
+5 Requests that Meet
+====================
+
+The table below gives the outcome wherever two requests meet on one register
+or resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - CONFIG written while RUN is 1
+     - Rejected. CONFIG is unchanged and CONFIG_ERROR is set.
+   * - RUN written 0 within a subtree
+     - The rest of the subtree is still accepted and hashed. The fill closes
+       at the next subtree boundary, and ``din_ready`` is low there.
+   * - RUN written 0, CONFIG written, RUN written 1, all within one subtree
+     - The fall is remembered. The current subtree keeps its size, the fill
+       closes at the next boundary and the new size applies from the next
+       fill.
+   * - RUN written 0 while the fill is at a subtree boundary
+     - Order is free for up to 4 clk cycles after the write executes. A leaf
+       accepted in that time starts a subtree of the old size, which
+       completes before the fill closes.
+   * - Element at or above p, and pad bits set, in one word
+     - Both errors are set, the element is reduced and the pad is ignored.
+   * - ``dout_ready`` low
+     - ``dout_valid`` and ``dout_data`` hold. Hashing goes on and finished
+       roots wait in the block. ``din_ready`` falls once both fills are in
+       flight and the loading one has closed.
+   * - ``din_valid`` low in the middle of a subtree
+     - Hashes whose leaves are in go on. Nothing else waits.
+   * - A subtree complete while its leaf bank is only partly filled
+     - Its root comes without more input.
+   * - Leaf write and hash read on the same leaf bank in one cycle
+     - The read wins. The write waits a cycle in the input buffer, which may
+       drop ``din_ready`` for a cycle. No leaf is lost.
+   * - Error event in the same ring cycle as a write of 1 to clear it
+     - The event wins and the bit stays set. The returned word shows it set.
+   * - Word with an error transferred in the last 3 clk cycles before a
+       core reset drops ``din_ready``
+     - Order is free. The error may or may not be recorded.
+   * - STATUS read while a root leaves on ``dout``
+     - Order is free. SUBTREES reads the old or the new count, within the
+       rule of section 3.5.
+   * - Root leaving on ``dout`` while a ring reset clears SUBTREES
+     - Roots that leave while ``ring_rst_n`` is low are not counted. Order
+       is free for a root within 3 clk cycles after ``ring_rst_n`` rises,
+       which may or may not be counted.
+   * - Ring word reaching a node in ring reset
+     - Lost. No ``ring_out_valid`` is given for it.
+   * - Ring word at the 1st ``ring_clk`` edge after ``ring_rst_n`` falls
+     - Executed and forwarded. Its register effect is then cleared by the
+       reset.
+   * - Write to STATUS bits other than [18:16], or to INFO
+     - Ignored. The word returns the register value.
+
+6 Test Pins
+===========
+
+In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` =
+1 the reset synchronizers are bypassed, and ``scan_en`` drives the test
+enable of all clock gates. The block has 16 scan chains, 15 in the clk
+domain and one in the ring_clk domain, shifted at 100 MHz.
+
+7 Integration Notes
+===================
+
+The accelerator places 24 instances on one ring. The ring controller reaches
+the n-th instance after itself (n = 0 for the first) by sending a word with
+hops = n. The 5-bit field reaches up to 32 instances. Each instance adds
+one ``ring_clk`` cycle, so a word returns to the controller after 24 cycles
+plus the controller's own registers, with done set and the register value in
+data. A word that comes back with done clear has addressed no instance. A
+word that reached an instance in ring reset never comes back, so the
+controller must time out after the ring latency. The controller may send one
+word every ``ring_clk`` cycle. Because both ring ports are registered next
+to their pins, the link between neighbouring instances has nearly the whole
+4 ns period.
+
+The pins sit on two sides. The west edge carries ``clk``, ``rst_n``,
+``ring_clk``, ``ring_rst_n``, the digest input, the ring, ``test_mode``,
+``scan_en`` and ``scan_in``. The east edge carries the digest output and
+``scan_out``.
+
+The block routes signals on M1 to M7 and power on M8 and M9, with its power
+pins on the M9 straps. One M7 track in three is left free over the whole
+outline for the accelerator's buses that cross the hash row. The reserved
+pattern repeats every 192 nm and is symmetric about the block's centre, so
+a mirrored instance keeps it on the top level's grid.
+
+Each instance has its own ``rst_n`` and ``ring_rst_n``, and either may be
+applied while its neighbours run. Words passing through an instance in ring
+reset are lost as well, whatever their target. The hand-off views are the
+GDS, the LEF, SS and FF Liberty models, the netlist and the Vt report.

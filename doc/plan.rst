@@ -1,0 +1,628 @@
+========================================
+Corregidor-MHE Hash Engine Specification
+========================================
+
+1 Design
+========
+
+Corregidor-MHE (top module ``corregidor_mhe``) builds Merkle subtrees of 2 to
+256 leaves with an Anemoi-style two-to-one compression over the prime field
+p = 15·2^27 + 1 = 2013265921. Leaves arrive as 128-bit digests on the input
+stream at the west edge, and the root of each subtree leaves on the output
+stream at the east edge. A register ring on its own clock sets the subtree
+size, starts and stops the block and reports its status. The accelerator
+carries 24 instances of the block on one ring.
+
+The compression runs on LANES multiplier lanes. Each lane is a Montgomery
+multiplier in an 8-cycle loop shared by eight column slots. An element-serial
+linear layer adds the round constants, applies the matrix and the mix, and
+converts between canonical and Montgomery form. Two context memories hold the
+column states as they pass between the linear layer and the lanes, and a
+sequencer walks the tree over subtrees and levels. The ports and registers
+are specified in the Corregidor-MHE Interface Specification.
+
+The block contains the following units, in data-flow order.
+
+================================  ========================================================
+Unit                              Function
+================================  ========================================================
+``mhe_din``                       input register, skid buffer, canonical check
+``mhe_leaf_buffer``               ``u_leaf0`` and ``u_leaf1``, one per fill slot
+``mhe_level_buffer``              ``u_level0`` (odd levels) and ``u_level1`` (even levels)
+``mhe_linear``                    constants, matrix, mix, form conversion, Jive sum
+``mhe_ctx``                       ``u_ctx_input`` and ``u_ctx_result``
+``mhe_lane`` (LANES instances)    slot registers, operand select, multiplier, writeback
+``mhe_sequencer``                 fills, hash slots, tree walk, lane frame
+``mhe_dout``                      root queue and output register
+``mhe_ring_node``                 ring registers and the crossings into clk
+``mhe_sync``, ``mhe_reset_sync``  synchronizer and reset synchronizer wrappers
+``mhe_clock_gate``                clock gate wrapper (``ICGx1_ASAP7_75t_R``)
+``mhe_sram_256x128``              256x128 SRAM wrapper
+``mhe_regfile_64x64``             64x64 register file wrapper
+================================  ========================================================
+
+2 Function
+==========
+
+The function is bit-exact, and the Python model in ``model/mhe_model.py``
+implements what this section states. Every element at a port or in a
+memory is canonical (0 ≤ e < p). A digest holds four elements, element i in
+bits [31i+30:31i], and bits [127:124] are zero.
+
+2.1 Permutation
+---------------
+
+The permutation P(x, y) acts on two states of four elements each. The matrix
+M is MDS over the field, and (M x)_i = Σ_j M[i][j]·x_j.
+
+::
+
+    M = [ 5 7 1 3 ]
+        [ 4 6 1 1 ]
+        [ 1 3 5 7 ]
+        [ 1 1 4 6 ]
+
+rot(y) = (y1, y2, y3, y0) rotates a state left by one element. Each round
+r = 0 to 13 performs these steps in order:
+
+1. x_i += C[r][i] and y_i += D[r][i].
+2. x ← M x and y ← M rot(y).
+3. y_i += x_i, then x_i += y_i (pseudo-Hadamard mix, y first).
+4. Each column i runs the open Flystel, x_i −= g·y_i² + g⁻¹, then
+   y_i −= x_i^(1/7), then x_i += g·y_i².
+
+Here g = 31, the generator of the multiplicative group, and
+g⁻¹ = 64944062. The exponent 1/7 is 1725656503, since
+7 · 1725656503 ≡ 1 (mod p − 1). The second Flystel constant is zero, so the
+closing quadratic adds g·y_i² alone. After round 13 a final layer applies
+steps 2 and 3 once more.
+
+2.2 Compression and tree
+------------------------
+
+A compression takes the left child L as x and the right child R as y. With
+(X, Y) = P(L, R), the parent is X_i + Y_i + L_i + R_i mod p (Jive mode with
+two inputs). Two all-zero children give the parent
+0x06f8e8dc0d695a1dd170dcc9ba38c249.
+
+A subtree has N = 2^k leaves, with k = 1 to 8 from CONFIG, taken in arrival
+order. Level-1 node j is H(leaf 2j, leaf 2j+1), level L+1 node j is
+H(level-L node 2j, level-L node 2j+1), and the root is the single level-k
+node.
+
+2.3 Round constants
+-------------------
+
+The 112 round constants are drawn from SHAKE-128 of the ASCII string
+``Corregidor-MHE round constants``. The output is read as consecutive 4-byte
+little-endian words w. Each v = w & 0x7FFFFFFF is accepted when v < p and
+skipped otherwise. Accepted values fill C[0][0..3], D[0][0..3], C[1][0..3],
+D[1][0..3] and so on up to D[13][3]. As a check, C[0][0] = 1716020579 and
+D[13][3] = 736942277.
+
+``model/gen_constants.py`` writes the constants in Montgomery form
+(C·2^32 mod p), together with g⁻¹ in that form, into the generated package
+``rtl/mhe_round_constants.sv``. With ``--check`` it fails when the committed
+package differs from its output. The package is not edited by hand.
+
+3 Arithmetic
+============
+
+3.1 Montgomery form
+-------------------
+
+Inside the core an element a is held as aR mod p with R = 2^32.
+Mont(a, b) = a·b·2^−32 mod p is formed in four steps:
+
+1. t = a·b, a 62-bit product.
+2. m = (t mod 2^32)·0x77FFFFFF mod 2^32.
+3. u = (t + m·p) / 2^32, which is below 2p.
+4. The result is u − p when u ≥ p, and u otherwise.
+
+The constant 0x77FFFFFF is −p⁻¹ mod 2^32 = 2^31 − 2^27 − 1, and
+p = 2^31 − 2^27 + 1, so both products of steps 2 and 3 reduce to shifts and
+adds. The constants used in the core follow from p and R as listed below.
+
+====================  ==========================================
+Quantity              Value
+====================  ==========================================
+−p⁻¹ mod 2^32         0x77FFFFFF
+R mod p               268435454 = 2^28 − 2
+2^−32 mod p           943718400 ≡ 2^30 − 2^27 + 2^22
+G = g⁻¹·R mod p       398323580
+2^31 mod p            2^27 − 1
+====================  ==========================================
+
+3.2 Folding and conversion
+--------------------------
+
+Because 2^31 ≡ 2^27 − 1 (mod p), a value v = h·2^31 + l folds to
+h·(2^27 − 1) + l. A few folds and one conditional subtraction of p give a
+canonical result. The linear layer converts into Montgomery form as
+aR ≡ a·2^28 − 2a and back as a ≡ aR·(2^30 − 2^27 + 2^22), both by shifts and
+adds followed by folds, so neither conversion needs a multiplier.
+
+3.3 Addition chain for x^(1/7)
+------------------------------
+
+The exponent 1725656503 is 0x66DB6DB7. In binary it is 110011 followed by
+eight repetitions of 011 and a final 1, so it is built from x² and x³ with
+two-bit windows. The accumulator acc holds the powers of x listed below
+after each step. The chain has 29 squarings and 10 multiplications after x²
+and x³, 41 operations in all.
+
+=======  ======================================  =========================
+j        Operations                              Power of x in acc
+=======  ======================================  =========================
+1        x·x                                     2
+2        x²·x, also kept as x3                   3
+3–7      four squarings, ·x3                     0x33
+8–11     three squarings, ·x3                    0x19B
+12–15    three squarings, ·x3                    0xCDB
+16–19    three squarings, ·x3                    0x66DB
+20–23    three squarings, ·x3                    0x336DB
+24–27    three squarings, ·x3                    0x19B6DB
+28–31    three squarings, ·x3                    0xCDB6DB
+32–35    three squarings, ·x3                    0x66DB6DB
+36–39    three squarings, ·x3                    0x336DB6DB
+40       squaring                                0x66DB6DB6
+41       ·x                                      0x66DB6DB7 = 1725656503
+=======  ======================================  =========================
+
+4 Lanes
+=======
+
+4.1 Lane program
+----------------
+
+Each column slot holds four registers x, y, acc and x3 of 31 bits, all in
+Montgomery form. Per round a slot runs the 43 operations j = 0 to 42 listed
+below, where u is the result of the operation's Montgomery multiplication.
+
+=======  ============================  ====================================
+j        Multiplication                Slot update
+=======  ============================  ====================================
+0        u = Mont(y, y)                x ← x − 31u − G
+1        u = Mont(x, x)                acc ← u
+2        u = Mont(acc, x)              acc ← u and x3 ← u
+3–40     Mont(acc, acc) or             acc ← u
+         Mont(acc, x3), by the chain
+41       u = Mont(acc, x)              y ← y − u
+42       u = Mont(y, y)                x ← x + 31u
+=======  ============================  ====================================
+
+The factor 31 is applied as 32u − u. After j = 42 the column (x, y) is
+written to ``u_ctx_result``.
+
+4.2 Loop stages
+---------------
+
+The loop from operand select to a result that the same slot can use is
+exactly 8 cycles, so a lane interleaves 8 column slots. The interleave
+depth, the frame and the context layout all depend on this, so work may move
+between stages but the loop stays at 8 cycles. The stages are assigned as
+follows.
+
+=====  ==========================================================================
+Stage  Work
+=====  ==========================================================================
+1      slot select (8:1) and operand select (acc, x, x3) into operand registers
+2      radix-4 Booth partial products, first compression level
+3      compression to two rows
+4      62-bit carry-propagate add, product t
+5      m = (t mod 2^32)·0x77FFFFFF mod 2^32 as (t≪31) − (t≪27) − t
+6      t + m·p with m·p = (m≪31) − (m≪27) + m, shifted right by 32
+7      u − p, and beside it the positive sum w of the slot update, below 64p
+8      fold w = h·2^31 + l as l + T[h] − k·p, k = 0, 1 or 2, select, writeback
+=====  ==========================================================================
+
+Stage 7 works from the uncorrected u (below 2p), so w is
+x + 63p − G − 31u at j = 0, y + 2p − u at j = 41 and x + 31u at j = 42.
+T is a 64-entry table of h·2^31 mod p, which covers all w below
+64p < 2^37. Stage 8 then needs only a table read, one add and a choice among
+three subtractions.
+
+4.3 Lane frame
+--------------
+
+A group is the eight slots of one lane, the 4 columns of 2 hashes, with
+slot = 4·hash + column. Each lane owns two groups. While one group runs the
+Flystel, the other is in the linear layer, so the lane does not wait for it.
+The frame is FRAME = 43·8 = 344 cycles, counted by a free-running counter in
+the sequencer, and lane k's boundary is frame count 8k. Every lane alternates
+groups each frame, busy or not, so group g runs only in frames of its
+parity and an idle lane rejoins at its own offset.
+
+At a boundary b the sequencer pulses ``start`` for one cycle with
+``start_group`` and ``start_hashes[1:0]``, the live hash slots of that group.
+With no live hash there is no pulse and the lane stays idle for the frame.
+The context memories are driven at the cycles below, counted from b for live
+slots s only.
+
+===========================================================  =====================
+Event                                                        Cycle
+===========================================================  =====================
+``start`` pulse                                              b
+``u_ctx_input`` read of slot s (CTX_RD_FIRST = 1)            b + 1 + s
+operation j of slot s issues                                 b + 3 + 8j + s
+``u_ctx_result`` write of slot s (CTX_WR_FIRST = FRAME + 3)  b + 347 + s
+results readable by the linear layer (RESULT_READY)          b' + 11, b' = b + 344
+next inputs of the group written by the linear layer         before b' + 344
+===========================================================  =====================
+
+The write burst falls in the lane's next frame, while the other group's
+reads and first operations run. A context entry holds one column as
+{2'b00, y[30:0], x[30:0]} at address {lane[1:0], group, slot[2:0]}, so four
+lanes fill all 64 entries. Read data is valid only in the cycle after
+``ren_in`` and is registered by the reader there. ``wmask_in`` is tied to
+all ones.
+
+Bursts of different lanes are 8 cycles apart and do not overlap, so
+``mhe_ctx`` ORs the per-lane enables, addresses and data, each gated by its
+own enable, without arbitration. A group's entries belong to the lane from b
+to b + 354 and to the linear layer in [b' + 11, b' + 344), so no address is
+read and written in the same cycle.
+
+4.4 Throughput
+--------------
+
+A column costs 43 lane cycles per round, so one compression costs
+14 × 4 × 43 = 2,408 lane cycles. At LANES = 4 that is 602 cycles per
+compression. The goal holds the measured cycles per compression times LANES
+to at most 2,460, which leaves 2% for tree drain and arbitration.
+
+The workload run prints ``FIGURE cycles_per_compression N`` and
+``FIGURE lanes N``. The first is taken in steady state on at least three
+back-to-back 256-leaf subtrees, as the cycles between the first and the last
+root divided by the compressions in between, rounded up. The rates for 2 and
+32 leaves are measured and recorded without a goal.
+
+4.5 Lane count
+--------------
+
+LANES (2 to 4, in ``mhe_pkg``) is chosen after the first synthesis to bring
+the synthesized logic-cell count nearest 50,000. Buffers and ties are left
+out of that count, and scan flip-flops and clock gates are counted in. The
+estimate of about 39,000 cells at three lanes and 8,500 per further lane
+pointed to four. The current choice is LANES = 4, and runs/ records the
+count that confirmed it. Every lane is built at full size. Four lanes is
+also the most that the 64-entry context memories hold.
+
+5 Linear Layer
+==============
+
+The sequencer hands ``mhe_linear`` one operation (``lin_op_t`` in
+``mhe_pkg``) per hash and window. Operations are processed strictly in order
+and each returns exactly one ``done_valid`` with its tag, in order, once its
+last write or root send is done. The operations are listed below, where
+ctx_base = {lane, group, hash, 2'b00} and column i sits at ctx_base + i.
+
+==============  ==========================================================================
+Operation       Work
+==============  ==========================================================================
+``OP_FIRST``    read both children from the leaf buffer (bank ``src_bank``, addresses
+                ``src_addr`` and ``src_addr`` + 1) or the level buffer, convert to
+                Montgomery form, add round-0 constants, M x, M rot(y), mix, write
+                ``u_ctx_input``
+``OP_MIDDLE``   read ``u_ctx_result``, add constants of round ``round`` (1 to 13), M x,
+                M rot(y), mix, write ``u_ctx_input``
+``OP_LAST``     read ``u_ctx_result``, final M x, M rot(y) and mix, convert out of
+                Montgomery form, read the children again, form the Jive sum and write
+                the parent to the level buffer at ``dst_bank``, ``dst_addr``
+``OP_ROOT``     read the level buffer at ``dst_bank``, ``dst_addr`` and send the root to
+                ``mhe_dout``
+==============  ==========================================================================
+
+An operation of the first three kinds occupies the unit for at most 20
+cycles and ``OP_ROOT`` for at most 4. Each is done within 48 cycles of its
+acceptance. A hash slot that finishes its last round and takes a new hash in
+the same window needs both ``OP_LAST`` and ``OP_FIRST``, so a lane can need
+four operations per frame. Four lanes then need at most 16 × 20 = 320 of the
+344 cycles.
+
+The linear layer owns all level-buffer accesses and all leaf-buffer reads.
+A leaf-buffer read wins over a leaf write from ``mhe_din`` to the same bank
+in the same cycle, and the write waits a cycle in the buffer of
+``mhe_din``.
+
+6 Memories and Tree Walk
+========================
+
+6.1 Memories
+------------
+
+Six macros are used, each behind a wrapper. The project writes its own
+simulation models of them with the kit's pins, and the kit's models are not
+simulated. The instances are listed below.
+
+========================  ==================  ============  ==================================
+Instance                  Macro               Size (µm)     Contents
+========================  ==================  ============  ==================================
+``u_leaf0``, ``u_leaf1``  fakeram_256x128     16.72 × 84.0  leaves of fill slot 0 and 1
+``u_level0``              fakeram_256x128     16.72 × 84.0  odd levels of both fill slots
+``u_level1``              fakeram_256x128     16.72 × 84.0  even levels of both fill slots
+``u_ctx_input``           fakeregfile_64x64   8.36 × 28.0   round inputs, linear layer to lanes
+``u_ctx_result``          fakeregfile_64x64   8.36 × 28.0   Flystel results, lanes to linear layer
+========================  ==================  ============  ==================================
+
+6.2 Fills
+---------
+
+The unit in flight is a fill, the contents of one leaf bank. A fill holds
+256/N subtrees of N leaves, so small subtrees keep the lanes as busy as large
+ones. Fill slot f (0 or 1) uses leaf bank f and half f of each level bank,
+and at most two fills are in flight. A fill closes when its 256 leaves are
+in, or at a subtree boundary when RUN has fallen at any time since the fill
+started. The fall is remembered even if RUN has risen again. The size
+sampled from CONFIG (section 7.1) applies from the next fill, so each
+subtree keeps the size it started with. A fill slot frees when the fill's
+last root has left on ``dout_data``.
+
+6.3 Addressing
+--------------
+
+A level-L node with index n within the fill, n = subtree·(N ≫ L) + node,
+lives in the level bank for the parity of L. Its entries are placed as
+follows.
+
+=============================  ===============  ===============
+Entry                          Instance         Address
+=============================  ===============  ===============
+leaf i of fill slot f          ``u_leaf<f>``    i (0 to 255)
+level-L node n, L odd          ``u_level0``     {f, n[6:0]}
+level-L node n, L even         ``u_level1``     {f, n[6:0]}
+=============================  ===============  ===============
+
+Roots are written as level-k nodes like any other. Level L+2 node n
+overwrites level L node n. The readiness rules below make this safe.
+
+6.4 Node readiness
+------------------
+
+A hash issues (``OP_FIRST``) when it has a free hash slot and its children
+are ready:
+
+- Level-1 node n is ready once leaves 2n and 2n+1 are written, while the
+  rest of the bank may still be loading. A subtree whose leaves are all in
+  therefore gets its root without further input.
+- Level L+1 node n is ready once all level-L nodes up to its right child
+  2n+1 have finished (``OP_LAST`` done). Level L+2 node n then cannot issue
+  before level-L node n has been read for the last time.
+
+6.5 Root order
+--------------
+
+Roots leave in subtree arrival order, fill by fill, each exactly once. The
+sequencer issues ``OP_ROOT`` for the next subtree in order once its root is
+written and only while ``mhe_dout`` has a free place. ``mhe_dout`` holds 3
+roots (output register and a two-entry queue), and ``dout_ready`` drives its
+load and pop directly, because a registered ready would send a root twice or
+lose one.
+
+7 Clocks, Resets and Modes
+==========================
+
+7.1 Clocks and crossings
+------------------------
+
+``clk`` and ``ring_clk`` are asynchronous. Every single-bit crossing uses
+``mhe_sync`` (two flip-flops). RUN crosses into clk as ``core_run``. CONFIG
+crosses through synchronizer flip-flops into a copy that follows it only
+while ``core_run`` is 0. CONFIG is stable for a ring_clk cycle before RUN
+rises and cannot change while RUN is 1, so the core never sees a partly
+changed size. The core samples the copy at the synchronized rise of RUN or at
+the end of a core reset with RUN at 1. The error pulses and BUSY cross into
+the ring domain through synchronizers, and SUBTREES crosses Gray-coded.
+
+SUBTREES is cleared only by the ring reset, which enters clk through its own
+synchronizer, so a core reset does not make the Gray count jump. BUSY stays
+high for 16 clk cycles after SUBTREES last stepped. The 16 clk cycles
+(14.2 ns) exceed the three ring_clk cycles (12 ns) that SUBTREES may take to
+reach the ring domain, so BUSY = 0 means SUBTREES is final.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low
+and are synchronized by ``mhe_reset_sync`` (two flip-flops) on assertion and
+on deassertion. Only these flip-flops see the raw resets. Every other
+flip-flop has a synchronous active-high reset or none, because the ASAP7 scan
+flip-flops have no asynchronous reset. Asynchronous assertion would reach
+running neighbours inside their setup window, which is why assertion is
+synchronized too. The clocks must run during a reset, and each clock-gate
+enable is ORed with the reset, so gated registers see edges throughout it.
+
+The core reset is staged. ``port_rst`` from the synchronizer clears the
+``din_ready`` and ``dout_valid`` registers, and ``core_rst`` one cycle later,
+from distribution registers replicated per unit, resets the logic behind
+them. A transfer therefore completes fully before the logic behind a port is
+reset, or not at all. The ring reset also enters clk through a separate
+synchronizer (``clk_ring_rst``) to clear SUBTREES, the BUSY hold and the
+node's clk-side crossing registers.
+
+The minimum low time covers all stages between the pin and the last reset
+effect, so each effect is complete while the pin is still low. The ``rst_n``
+budget in clk cycles is as follows.
+
+=====================================================  =========
+Stage                                                  clk cycles
+=====================================================  =========
+sampling of the asynchronous edge                      1
+two-flop synchronizer                                  2
+port register stage (``din_ready``, ``dout_valid``)    1
+``core_rst`` through the distribution registers        1
+clock-gate latch opening the gated clocks              1
+lane loop flushed through its 8 stages                 8
+margin                                                 2
+minimum low time of ``rst_n``                          16
+=====================================================  =========
+
+``rst_n`` has no ring_clk minimum, because the ring domain ignores it.
+``ring_rst_n`` must be low for at least 4 ring_clk cycles and at least 16 clk
+cycles. The 4 ring_clk cycles cover sampling (1), the synchronizer (2) and
+one edge that clears the ring registers (1), since the ring domain has no
+clock gate and no loop. The 16 clk cycles give ``clk_ring_rst`` the same
+budget as the core reset.
+
+A core reset discards all subtrees in flight, drops ``din_ready`` and
+``dout_valid``, and keeps RUN, CONFIG, the errors and SUBTREES. CONFIG is
+re-sampled at its end when RUN is 1. A ring reset sets CONFIG to 8, clears
+the errors and SUBTREES, and clears RUN, so the core stops at the next
+subtree boundary. Both resets together have both effects.
+
+The node is in ring reset from the 2nd ring_clk edge after ``ring_rst_n``
+falls until the 3rd ring_clk edge after it rises, and the first ring word is
+accepted at that 3rd edge.
+
+7.3 Modes and scan
+------------------
+
+Two modes are signed off, with the settings below.
+
+=========  ============  ===============  =============  ===========
+Mode       clk period    ring_clk period  ``test_mode``  ``scan_en``
+=========  ============  ===============  =============  ===========
+func       0.889 ns      4.0 ns           0              0
+shift      10 ns         10 ns            1              1
+=========  ============  ===============  =============  ===========
+
+The design is fully scanned with 15 chains in the clk domain and one in the
+ring_clk domain, on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
+location from west to east. ``test_mode`` = 1 bypasses the reset
+synchronizers by muxing their outputs to the raw reset. ``scan_en`` drives
+the test enable (SE) of all clock gates. The flow's constraints leave
+``scan_en`` free, so gated registers are timed and shift hold is repaired,
+and only the sign-off modes fix it by case analysis.
+
+Clock gates are ``mhe_clock_gate`` cells with enable = function enable OR
+reset. They gate each lane while it is idle, each slot's registers and the
+linear layer's accumulators.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as wide as it is tall at 48% starting
+utilization, where utilization is the area of standard cells and macros over
+the core area. From the synthesized cell area A_cells and the macro area
+A_macros = 4 × 16.72 × 84.0 + 2 × 8.36 × 28.0 = 6,086 µm²:
+
+::
+
+    A_core = (A_cells + A_macros) / 0.48
+    W      = sqrt(1.6 · A_core)
+    H      = sqrt(A_core / 1.6)
+
+W is then rounded to the M7 rule of section 8.4 and H to a whole number of
+0.270 µm rows. The synthesized area and the resulting outline are recorded
+in runs/.
+
+8.2 Placement
+-------------
+
+The four 256x128 SRAMs stand flush with the north edge in the western part
+of the block, as two pairs whose pins face a 24 µm channel. The leaf pair is
+at the west with ``u_leaf0`` mirrored, and the level pair follows with
+``u_level0`` mirrored. The backs of ``u_leaf1`` and ``u_level0`` abut across
+a blocked 2 µm gap, so the row is 4 × 16.72 + 2 × 24 + 2 = 116.9 µm wide and
+84 µm tall. The band below it, H − 84 µm tall, holds ``mhe_din`` and the ring
+node at the west edge, then ``mhe_linear`` and ``mhe_sequencer`` under the
+channels.
+
+The two context memories are stacked east of the SRAM row at about
+x = 120 µm, with their pins facing east. The lanes fill the rest of the
+width to the east edge as four horizontal bands, with their context ports at
+their west ends. ``mhe_dout`` sits at the middle of the east edge and is fed
+from the linear layer through two pipeline stages.
+
+8.3 Pins
+--------
+
+The west edge carries the clocks, the resets, the digest input, the ring,
+``test_mode``, ``scan_en`` and ``scan_in``, 236 pins in all, below
+``u_leaf0``. The east edge carries the digest output and ``scan_out``, 146
+pins. At a pitch of four M4 tracks (192 nm) the west pins take 45.3 µm, so
+the outline must satisfy H ≥ 84 + 45.3 = 129.3 µm. The clock enters at the
+west edge.
+
+8.4 Layers and power grid
+-------------------------
+
+Signals use M1 to M7. The power grid uses M8 and M9 straps over the M1 and
+M2 rails with stacked vias, and the block power pins are the M9 straps.
+
+One M7 track in three is reserved over the whole outline for the
+accelerator's buses. No shape of the block lies on a reserved track, via
+landings included, so the via stacks under the straps land between reserved
+tracks and the LEF abstract leaves those tracks free. M7 runs vertically at
+a 64 nm pitch from a 16 nm offset, so the reserved tracks repeat every
+192 nm. The pattern is kept symmetric about the block's centre, so that a
+mirrored instance stays on the top level's grid. With the first reserved
+track at x0, this requires W = 2·x0 + k·192 nm for a whole number k.
+
+The SRAMs' clock pins are joined to the register tree after it is built.
+
+9 Timing and Power Budgets
+==========================
+
+9.1 Corners
+-----------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps
+setup and 8 ps hold uncertainty and 5% OCV derates. The macros have typical
+views only, so their instances carry a 10% derate, and timing figures on
+paths through a macro are estimates.
+
+9.2 Loop stage budget
+---------------------
+
+Each of the eight loop stages has one 889 ps period. The uncertainty takes
+27 ps, and the kit's RVT flip-flop at SS takes about 110 ps from clock to
+output and 25 ps of setup at typical slew and load. That leaves about
+727 ps, or about 690 ps of logic after the 5% derate, which is 12 to 15
+gate levels with a 32-bit add taking 4 to 5.
+
+9.3 Port budgets
+----------------
+
+The external delays are fixed by the neighbours of the block. What remains
+of the period after the external delay and the 27 ps uncertainty is the
+block's share, as listed below. The clock tree's insertion delay at the
+port registers is taken from the output shares.
+
+======================================  ==========  ==========  ==============
+Ports                                   Period      External    Block share
+======================================  ==========  ==========  ==============
+``din_valid``, ``din_data`` (in)        889 ps      445 ps      417 ps
+``din_ready`` (out)                     889 ps      445 ps      417 ps
+``dout_valid``, ``dout_data`` (out)     889 ps      355 ps      507 ps
+``dout_ready`` (in)                     889 ps      355 ps      507 ps
+ring inputs and outputs                 4.0 ns      1.8 ns      2.173 ns
+scan ports (shift)                      10 ns       4.0 ns      5.973 ns
+======================================  ==========  ==========  ==============
+
+All ports but ``dout_ready`` meet a register next to the pin.
+``dout_ready`` drives the load enable of the 129-bit output register and
+the queue pop, so its 507 ps must cover that fanout.
+
+9.4 IR drop
+-----------
+
+Static IR drop is at most 3% of the supply per rail, for VDD and VSS
+separately, measured from the M9 power pins. The analysis assumes 2.0 mW for
+each 256x128 macro and 1.0 mW for each 64x64 macro, 10 mW for the six, with
+the cells' power taken from the workload run's activity. The macro figures
+are assumed, so the IR drop result is an estimate.
+
+9.5 Threshold voltage mix and leakage
+-------------------------------------
+
+Timing is closed first with whatever threshold voltage it needs, with RVT
+flip-flops and clock buffers. The netlist is then moved to at most 35% SLVT
+and at least 30% RVT cells, counted without taps, fill and decap. The
+signed-off database is the recovered one and must show no setup or hold
+violation. Leakage is recorded at TT, 25 C, by Vt class, for the closed and
+the recovered database. The macros' share of it comes from typical-only
+models and is an estimate.
