@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------
+# tools.mk    Tool commands for synthesis, layout and equivalence
+# ----------------------------------------------------------------------
+
+THREADS      ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_TOOL = gatesyn --run-record $(SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+# The stock flow runs on laypnr, which takes OpenROAD's Tcl
+OPENROAD_EXE   := $(shell command -v laypnr)
+ORFS_TOOL_ARGS  = OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+PNR_SCRIPT      = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
+
+# laypnr draws no picture, and OpenROAD can't read laypnr's database:
+# pictures go through DEF into openroad
+IMAGE_SCRIPT    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+EQ_REFERENCE = gatesyn ref
+EQ_CHECK     = eqcheck
