@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------
+# config.mk    Layout settings of the hash block on ASAP7
+# ----------------------------------------------------------------------
+
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR     := $(abspath $(FLOW_CONFIG_DIR)/..)
+
+export DESIGN_NAME     = corregidor_mhe
+export DESIGN_NICKNAME = corregidor_mhe
+export PLATFORM        = asap7
+
+# ======================================================================
+# Libraries and corners
+# ======================================================================
+
+# RVT first, so flops, clock buffers, taps and ties are RVT
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The macros have typical views only, so the same view serves both corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform bars the scan flops and clock gates. Scan flops are
+# needed for the swap and repair, the ICG only as instantiated.
+# Flip-flops other than RVT stay barred, as do cells without a scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* \
+                                 SDFL* DHL* DLL* ICGx*DC_* \
+                                 DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL \
+                                 SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL \
+                                 ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
+
+export GDS_ALLOW_EMPTY = fake.*
+
+# M8 and M9 resistance and the clock wire, on top of the platform's values
+export LAYER_PARASITICS_FILE = $(FLOW_CONFIG_DIR)/parasitics.tcl
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/corregidor_mhe.v
+export SDC_FILE             = $(PROJECT_DIR)/constraints/corregidor_mhe_flow.sdc
+
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the
+# constraints again take them by a name of their own
+export FLOW_SDC             = $(SDC_FILE)
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_CONFIG_DIR)/outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_CONFIG_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
+
+export CORE_UTILIZATION_TARGET = 48
+export DIE_ASPECT              = 1.6
+export CORE_MARGIN_UM          = 1.08
+
+# Pins are placed with the floorplan, and again by the flow's pin step
+# within the same regions once the cells are placed
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL   = M5
+export IO_PLACER_H           = $(PIN_LAYERS_HORIZONTAL)
+export IO_PLACER_V           = $(PIN_LAYERS_VERTICAL)
+
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+
+export PDN_TCL      = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/reserve_m7.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+
+export SCAN_CLK_CHAINS  = 15
+export SCAN_RING_CHAINS = 1
+
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# Hold is repaired 10 ps past the 8 ps of uncertainty, as the fast
+# corner's hold moves once the wires are extracted
+export HOLD_SLACK_MARGIN = 10
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+export SKIP_REPORT_METRICS = 1

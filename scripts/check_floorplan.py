@@ -1,0 +1,286 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_floorplan.py    Floorplan and scan targets of the placed block
+# ----------------------------------------------------------------------
+
+import argparse
+import glob
+import re
+import sys
+
+# ======================================================================
+# Targets
+# ======================================================================
+
+UTILIZATION_TOLERANCE = 1.0     # percentage points, at the floorplan
+ASPECT_TOLERANCE      = 0.01    # relative
+NORTH_TOLERANCE       = 0.27    # um, one row
+SPACING_TOLERANCE     = 0.5     # um, channels and back gap
+CHANNEL               = 24.0
+BACK_GAP              = 2.0
+
+SRAM_ROW = [("u_leaf0", "FN"), ("u_leaf1", "N"), ("u_level0", "FN"), ("u_level1", "N")]
+CONTEXT  = [("u_ctx_input", "FN"), ("u_ctx_result", "FN")]
+
+WEST_PINS = [r"din_.*", r"ring_in_.*", r"ring_out_.*", r"clk", r"ring_clk", r"rst_n",
+             r"ring_rst_n", r"scan_in\[\d+\]", r"test_mode", r"scan_en"]
+EAST_PINS = [r"dout_.*", r"scan_out\[\d+\]"]
+
+# ======================================================================
+# Readers
+# ======================================================================
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_sizes(platform):
+    sizes = {}
+    for path in glob.glob(platform + "/lef/*.lef"):
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def statements(text, section):
+    body = re.search(r"^%s \d+ ;(.*?)^END %s" % (section, section), text, re.S | re.M)
+    if not body:
+        raise SystemExit("check_floorplan: no %s section" % section)
+    return [part.strip() for part in body.group(1).split(";") if part.strip().startswith("-")]
+
+
+class Layout:
+    def __init__(self, path):
+        text = open(path).read()
+        self.unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+        self.die = [value / self.unit for value in die]
+
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            x, y, count, step = (int(value) for value in match.groups())
+            self.rows.append((x / self.unit, y / self.unit, (x + count * step) / self.unit, (y + 270) / self.unit))
+
+        self.components = {}
+        for entry in statements(text, "COMPONENTS"):
+            words = entry.split()
+            placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+            location = (int(placed.group(2)) / self.unit, int(placed.group(3)) / self.unit, placed.group(4)) if placed else None
+            self.components[words[1]] = (words[2], location)
+
+        self.pins = {}
+        for entry in statements(text, "PINS"):
+            name = entry.split()[1]
+            placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            if placed:
+                self.pins[name] = (int(placed.group(1)) / self.unit, int(placed.group(2)) / self.unit)
+
+        self.blockages = []
+        for entry in statements(text, "BLOCKAGES"):
+            layer = re.search(r"LAYER (\S+)", entry)
+            box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if box:
+                self.blockages.append((layer.group(1) if layer else "placement",
+                                       [int(value) / self.unit for value in box.groups()]))
+
+        self.power_m7 = []
+        for entry in statements(text, "SPECIALNETS"):
+            for match in re.finditer(r"M7 (\d+) (?:\+ \S+ )*\( (-?\d+) (-?\d+) \) \( (\S+) (\S+)", entry):
+                width, x0, y0, x1, y1 = match.groups()
+                x1 = x0 if x1 == "*" else x1
+                self.power_m7.append((int(x0) / self.unit, int(width) / self.unit, int(x1) / self.unit))
+
+        self.nets = {}
+        for entry in statements(text, "NETS"):
+            name = entry.split()[1]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", entry)
+
+
+# ======================================================================
+# Checks
+# ======================================================================
+
+
+def check(arguments):
+    failures = []
+    settings = read_settings(arguments.config)
+    sizes = read_sizes(arguments.platform)
+    floorplan = Layout(arguments.floorplan)
+    placed = Layout(arguments.placed)
+
+    def need(condition, message):
+        if not condition:
+            failures.append(message)
+
+    def area(cell):
+        width, height = sizes[cell]
+        return width * height
+
+    # Utilization at the floorplan: cells without taps, and macros, over the core
+    core = [min(row[0] for row in floorplan.rows), min(row[1] for row in floorplan.rows),
+            max(row[2] for row in floorplan.rows), max(row[3] for row in floorplan.rows)]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(area(cell) for cell, _ in floorplan.components.values() if not cell.startswith("TAPCELL"))
+    utilization = 100.0 * used / core_area
+    target = float(settings["CORE_UTILIZATION_TARGET"])
+    need(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+         "utilization %.2f%% at the floorplan, target %.0f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
+
+    # Outline
+    width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
+    aspect = float(settings["DIE_ASPECT"])
+    need(abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect,
+         "die %.3f x %.3f um has aspect %.3f, target %.2f" % (width, height, width / height, aspect))
+
+    # Macros: orientation, north edge, order and spacing
+    macros = {}
+    for instance, (cell, location) in placed.components.items():
+        if cell.startswith("fake"):
+            macros[instance] = (cell, location)
+
+    def find(word):
+        found = [name for name in macros if word + "." in name + "."]
+        need(len(found) == 1, "%d macros named %s" % (len(found), word))
+        return macros[found[0]] if len(found) == 1 else None
+
+    row_x = []
+    for word, orientation in SRAM_ROW:
+        macro = find(word)
+        if not macro:
+            continue
+        cell, (x, y, placed_orientation) = macro
+        need(placed_orientation == orientation, "%s is %s, not %s" % (word, placed_orientation, orientation))
+        need(abs(y + sizes[cell][1] - core[3]) <= NORTH_TOLERANCE,
+             "%s top at %.3f um, core top at %.3f um" % (word, y + sizes[cell][1], core[3]))
+        row_x.append((x, sizes[cell][0]))
+    if len(row_x) == 4:
+        gaps = [row_x[index + 1][0] - row_x[index][0] - row_x[index][1] for index in range(3)]
+        for gap, expected, name in zip(gaps, (CHANNEL, BACK_GAP, CHANNEL), ("leaf channel", "back gap", "level channel")):
+            need(abs(gap - expected) <= SPACING_TOLERANCE, "%s %.3f um, %.1f expected" % (name, gap, expected))
+        gap_x0, gap_x1 = row_x[1][0] + row_x[1][1], row_x[2][0]
+        need(any(layer == "placement" and box[0] <= gap_x0 + 0.01 and box[2] >= gap_x1 - 0.01
+                 for layer, box in placed.blockages), "no placement blockage in the back gap")
+    for word, orientation in CONTEXT:
+        macro = find(word)
+        if macro:
+            need(macro[1][2] == orientation, "%s is %s, not %s" % (word, macro[1][2], orientation))
+
+    # Halos: no row within the halo of a macro
+    halo_x, halo_y = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+    for instance, (cell, (x, y, orientation)) in macros.items():
+        box = (x - halo_x, y - halo_y, x + sizes[cell][0] + halo_x, y + sizes[cell][1] + halo_y)
+        for row in placed.rows:
+            if row[0] < box[2] - 0.01 and box[0] < row[2] - 0.01 and row[1] < box[3] - 0.01 and box[1] < row[3] - 0.01:
+                failures.append("a row reaches into the halo of %s" % instance)
+                break
+
+    # Pin sides
+    for name, (x, y) in placed.pins.items():
+        if any(re.fullmatch(pattern, name) for pattern in WEST_PINS):
+            need(x <= placed.die[0] + 0.5, "pin %s is not on the west edge" % name)
+        elif any(re.fullmatch(pattern, name) for pattern in EAST_PINS):
+            need(x >= placed.die[2] - 0.5, "pin %s is not on the east edge" % name)
+    need(len(placed.pins) >= 380, "%d pins placed" % len(placed.pins))
+
+    # Routing layers
+    need(settings.get("MIN_ROUTING_LAYER") in ("M1", "M2") and settings.get("MAX_ROUTING_LAYER") == "M7",
+         "routing layers %s to %s, M1 to M7 expected" % (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")))
+
+    # Reserved M7 tracks: every third over the whole die, symmetric, free of supply wires
+    reserved = sorted((box[0] + box[2]) / 2 for layer, box in placed.blockages
+                      if layer == "M7" and box[1] <= placed.die[1] and box[3] >= placed.die[3])
+    expected = [0.016 + 0.192 * index for index in range(int((placed.die[2] - 0.016) / 0.192) + 1)]
+    need(len(reserved) == len(expected) and all(abs(a - b) < 0.001 for a, b in zip(reserved, expected)),
+         "%d reserved M7 tracks over the die, %d expected" % (len(reserved), len(expected)))
+    need(all(abs(a + b - placed.die[2]) < 0.001 for a, b in zip(reserved, reversed(reserved))),
+         "reserved M7 tracks are not symmetric about the die centre")
+    for x0, wire_width, x1 in placed.power_m7:
+        for track in reserved:
+            if x0 - wire_width / 2 < track + 0.016 + 0.032 and track - 0.016 - 0.032 < x1 + wire_width / 2:
+                failures.append("supply wire on M7 at x %.3f um next to reserved track %.3f" % (x0, track))
+                break
+
+    # Scan chains: scan_in[i] to scan_out[i] through SI and QN, across the
+    # buffers and inverters that repair puts on the way
+    pin_net, readers = {}, {}
+    for net, pins in placed.nets.items():
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = net
+            readers.setdefault(net, []).append((instance, pin))
+    flops = {name for name, (cell, _) in placed.components.items() if cell.startswith("SDFH")}
+
+    def next_stops(net):
+        stops, nets, seen = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in readers.get(current, []):
+                if pin == "SI" or (instance == "PIN" and pin.startswith("scan_out")):
+                    stops.append((instance, pin))
+                elif pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", placed.components[instance][0]):
+                    if (instance, "Y") in pin_net:
+                        nets.append(pin_net[(instance, "Y")])
+        return stops
+
+    chained = set()
+    lengths = []
+    chains = int(settings["SCAN_CLK_CHAINS"]) + int(settings["SCAN_RING_CHAINS"])
+    for index in range(chains):
+        net = pin_net.get(("PIN", "scan_in[%d]" % index))
+        length, last, ended = 0, None, False
+        while net is not None and length <= len(flops):
+            stops = next_stops(net)
+            if len(stops) != 1:
+                break
+            instance, pin = stops[0]
+            if instance == "PIN":
+                ended = pin == "scan_out[%d]" % index
+                break
+            last = instance
+            chained.add(last)
+            length += 1
+            net = pin_net.get((last, "QN"))
+        need(ended, "chain %d does not run from scan_in[%d] to scan_out[%d]" % (index, index, index))
+        need(last is None or "first_stage" not in last, "chain %d ends on the synchronizer stage %s" % (index, last))
+        lengths.append(length)
+    need(chained == flops, "%d of %d scan flops are on no chain" % (len(flops - chained), len(flops)))
+    core_lengths = lengths[:int(settings["SCAN_CLK_CHAINS"])]
+    need(max(core_lengths) - min(core_lengths) <= 1, "clk chain lengths %d to %d" % (min(core_lengths), max(core_lengths)))
+
+    print("die %.3f x %.3f um, core %.3f %.3f %.3f %.3f, utilization %.2f%%"
+          % (width, height, core[0], core[1], core[2], core[3], utilization))
+    print("macros: " + ", ".join("%s %s (%.3f, %.3f)" % (name, location[2], location[0], location[1])
+                                 for name, (cell, location) in sorted(macros.items())))
+    print("scan chains: " + " ".join(str(length) for length in lengths))
+    print("reserved M7 tracks: %d" % len(reserved))
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    failures = check(parser.parse_args())
+    for failure in failures:
+        print("FAIL " + failure)
+    print("floorplan check: %s" % ("failed" if failures else "passed"))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
