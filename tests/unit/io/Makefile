@@ -11,7 +11,9 @@ BENCHES   := tb_din tb_dout
 VERILATOR ?= verilator
 
 COMMON := $(ROOT)/rtl/mhe_pkg.sv \
-          $(ROOT)/rtl/mhe_reset_sync.sv
+          $(ROOT)/rtl/mhe_reset_sync.sv \
+          $(ROOT)/sim/INVx1_ASAP7_75t_R.sv \
+          $(ROOT)/sim/AOI22xp5_ASAP7_75t_R.sv
 
 tb_din_SOURCES  := $(COMMON) $(ROOT)/rtl/mhe_din.sv tb_din.sv
 tb_dout_SOURCES := $(COMMON) $(ROOT)/rtl/mhe_dout.sv tb_dout.sv

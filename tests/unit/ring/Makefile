@@ -10,6 +10,8 @@ VERILATOR ?= verilator
 SOURCES := $(ROOT)/rtl/mhe_pkg.sv \
            ../common/mhe_sync_model.sv \
            $(ROOT)/rtl/mhe_reset_sync.sv \
+           $(ROOT)/sim/INVx1_ASAP7_75t_R.sv \
+           $(ROOT)/sim/AOI22xp5_ASAP7_75t_R.sv \
            $(ROOT)/rtl/mhe_ring_node.sv \
            tb_ring_node.sv
 
