@@ -118,6 +118,7 @@ module corregidor_mhe
   logic [7:0]   leaf_addr;
   logic         leaf_written;
   logic         leaf_wr_ready;
+  logic [2:0]   leaf_limit;
   logic         din_buffered;
 
   logic         leaf_rd_en;
@@ -135,6 +136,7 @@ module corregidor_mhe
     .leaf_valid  (leaf_valid),
     .leaf_ready  (leaf_ready),
     .leaf_data   (leaf_data),
+    .leaf_limit  (leaf_limit),
     .range_error (range_error),
     .pad_error   (pad_error),
     .buffered    (din_buffered)
@@ -179,6 +181,9 @@ module corregidor_mhe
     .leaf_bank    (leaf_bank),
     .leaf_addr    (leaf_addr),
     .leaf_written (leaf_written),
+    .leaf_held    (din_buffered),
+    .port_ready   (din_ready),
+    .leaf_limit   (leaf_limit),
     .lane_start   (lane_start),
     .lane_group   (lane_group),
     .lane_hashes  (lane_hashes),

@@ -16,6 +16,7 @@ module mhe_din
   output logic         leaf_valid,
   input  logic         leaf_ready,
   output logic [127:0] leaf_data,
+  input  logic [2:0]   leaf_limit,
 
   output logic         range_error,
   output logic         pad_error,
@@ -38,6 +39,8 @@ module mhe_din
   logic [127:0] head;
   logic [127:0] tail;
   logic         pop;
+  logic         pop_q;
+  logic [2:0]   committed;
 
   // ====================================================================
   // Input register
@@ -124,11 +127,23 @@ module mhe_din
   // taken, which keeps din_valid out of the ready path.
   assign in_valid_hold = din_ready | (in_valid & ~in_move);
 
+  // The limit trails the leaf writes by one cycle, so the word written
+  // at the last edge is still counted against it.
+  assign committed = 3'(count) + 3'(in_valid) + 3'(din_ready) + 3'(pop_q);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= pop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_rst || rst) begin
       din_ready <= 1'b0;
     end else begin
-      din_ready <= ~(in_valid_hold & (count_next == 2'd2));
+      din_ready <= ~(in_valid_hold & (count_next == 2'd2)) & (committed < leaf_limit);
     end
   end
 

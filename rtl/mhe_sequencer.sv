@@ -15,6 +15,9 @@ module mhe_sequencer
   output logic                   leaf_bank,
   output logic [7:0]             leaf_addr,
   input  logic                   leaf_written,
+  input  logic                   leaf_held,
+  input  logic                   port_ready,
+  output logic [2:0]             leaf_limit,
 
   output logic [LANES-1:0]       lane_start,
   output logic [LANES-1:0]       lane_group,
@@ -103,11 +106,14 @@ module mhe_sequencer
   logic [1:0]            fill_leaf;
   logic [1:0]            fill_retire;
   logic [1:0]            fill_active;
+  logic [1:0]            fill_loading;
   logic [1:0]            fill_loading_end;
   logic [1:0]            fill_next_active;
   logic [1:0]            fill_next_open;
   logic [1:0]            fill_next_end;
   logic [1:0][7:0]       fill_leaf_count;
+  logic [1:0]            fill_bounded;
+  logic [1:0][2:0]       fill_leaves_left;
   logic [1:0]            fill_best_valid;
   logic [1:0][2:0]       fill_best_level;
   logic [1:0][6:0]       fill_best_index;
@@ -120,8 +126,12 @@ module mhe_sequencer
   logic [1:0]            fill_drained;
   logic [1:0]            fill_root_issue;
   logic [1:0]            fill_root_taken;
+  logic [1:0]            fill_busy;
 
   logic [7:0]            done_position;
+  logic                  port_idle;
+
+  assign port_idle = !port_ready && !leaf_held;
 
   for (genvar f = 0; f < 2; f++) begin : g_fill
     mhe_sequencer_fill u_fill (
@@ -133,12 +143,16 @@ module mhe_sequencer
       .start_size     (size_q),
       .leaf           (fill_leaf[f]),
       .retire         (fill_retire[f]),
+      .port_idle      (port_idle),
       .active         (fill_active[f]),
+      .loading        (fill_loading[f]),
       .loading_end    (fill_loading_end[f]),
       .next_active    (fill_next_active[f]),
       .next_open      (fill_next_open[f]),
       .next_end       (fill_next_end[f]),
       .leaf_count     (fill_leaf_count[f]),
+      .bounded        (fill_bounded[f]),
+      .leaves_left    (fill_leaves_left[f]),
       .best_valid     (fill_best_valid[f]),
       .best_level     (fill_best_level[f]),
       .best_index     (fill_best_index[f]),
@@ -151,7 +165,8 @@ module mhe_sequencer
       .roots_issued   (fill_roots_issued[f]),
       .drained        (fill_drained[f]),
       .root_issue     (fill_root_issue[f]),
-      .root_taken     (fill_root_taken[f])
+      .root_taken     (fill_root_taken[f]),
+      .busy           (fill_busy[f])
     );
   end
 
@@ -159,12 +174,13 @@ module mhe_sequencer
   // Leaf loading
   // ====================================================================
 
-  logic  load_slot;
-  logic  load_new;
-  logic  next_load_slot;
-  logic  next_accept;
-  logic  next_bank;
-  logic  next_new;
+  logic        load_slot;
+  logic        load_new;
+  logic        next_load_slot;
+  logic        next_accept;
+  logic        next_bank;
+  logic        next_new;
+  logic [2:0]  limit_next;
 
   assign fill_start[0] = leaf_written && load_new && !leaf_bank;
   assign fill_start[1] = leaf_written && load_new && leaf_bank;
@@ -173,6 +189,8 @@ module mhe_sequencer
 
   assign next_load_slot = fill_loading_end[load_slot] ? !load_slot : load_slot;
 
+  // A word already held at the port starts the next fill even with RUN
+  // low, since it was taken before the stop reached the port.
   always_comb begin
     if (fill_next_open[next_load_slot] && !fill_next_end[next_load_slot]) begin
       next_accept = 1'b1;
@@ -180,7 +198,7 @@ module mhe_sequencer
       next_new    = 1'b0;
     end else begin
       next_bank   = fill_next_open[next_load_slot] ? !next_load_slot : next_load_slot;
-      next_accept = run && !fill_next_active[next_bank];
+      next_accept = (run || leaf_held) && !fill_next_active[next_bank];
       next_new    = 1'b1;
     end
   end
@@ -202,6 +220,35 @@ module mhe_sequencer
   // A fill that is about to start holds no leaves, so the count of the
   // target bank is the address in both cases.
   assign leaf_addr = fill_leaf_count[leaf_bank];
+
+  // ====================================================================
+  // Port limit
+  // ====================================================================
+
+  // Leaves still taken before loading stops, 7 meaning no limit. The
+  // value is from the state of the cycle before, so the port also counts
+  // the leaf written at the edge that loads it.
+  always_comb begin
+    if (fill_loading[load_slot]) begin
+      if (fill_bounded[load_slot] || fill_active[!load_slot]) begin
+        limit_next = fill_leaves_left[load_slot];
+      end else begin
+        limit_next = 3'd7;
+      end
+    end else if (run && !fill_active[load_slot]) begin
+      limit_next = 3'd7;
+    end else begin
+      limit_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      leaf_limit <= '0;
+    end else begin
+      leaf_limit <= limit_next;
+    end
+  end
 
   // ====================================================================
   // Fill order, roots and retirement
@@ -590,11 +637,13 @@ module mhe_sequencer
   // Busy
   // ====================================================================
 
+  // A leaf being written is counted, because busy trails the fill state
+  // by a cycle and the port no longer holds the word.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= |fill_active || |slot_busy || |pending || roots_out != '0 || op_valid;
+      busy <= |fill_busy || |slot_busy || |pending || roots_out != '0 || op_valid || leaf_written;
     end
   end
 

@@ -15,12 +15,16 @@ module mhe_sequencer_fill
   input  logic [3:0]  start_size,
   input  logic        leaf,
   input  logic        retire,
+  input  logic        port_idle,
   output logic        active,
+  output logic        loading,
   output logic        loading_end,
   output logic        next_active,
   output logic        next_open,
   output logic        next_end,
   output logic [7:0]  leaf_count,
+  output logic        bounded,
+  output logic [2:0]  leaves_left,
 
   // Tree walk
   output logic        best_valid,
@@ -37,7 +41,9 @@ module mhe_sequencer_fill
   output logic        roots_issued,
   output logic        drained,
   input  logic        root_issue,
-  input  logic        root_taken
+  input  logic        root_taken,
+
+  output logic        busy
 );
 
   // Out-of-order completions are remembered over this many nodes of a
@@ -71,7 +77,12 @@ module mhe_sequencer_fill
   logic        sticky_step;
 
   assign subtree_last = &(leaves[7:0] | ~8'((9'd1 << size) - 9'd1));
-  assign loading_end  = active && !closed && (leaves[8] || (boundary && (sticky || !run_now)));
+  assign loading      = active && !closed;
+
+  // A fill stopped by RUN closes only once the input port is shut and
+  // empty. Words taken at the port before the stop reached it then start
+  // one more subtree of this fill instead of waiting for a later fill.
+  assign loading_end  = loading && (leaves[8] || (boundary && (sticky || !run_now) && port_idle));
 
   assign next_active  = (active || start) && !retire;
 
@@ -92,7 +103,7 @@ module mhe_sequencer_fill
   end
 
   assign next_open      = next_active && !closed_step;
-  assign next_end       = next_open && (full_step || (boundary_step && (sticky_step || !run_next)));
+  assign next_end       = next_open && full_step;
   assign leaf_count     = leaves[7:0];
 
   always_ff @(posedge clk) begin
@@ -124,6 +135,40 @@ module mhe_sequencer_fill
       size <= start_size;
     end
   end
+
+  // ====================================================================
+  // Leaves left before the fill closes
+  // ====================================================================
+
+  logic [7:0]  subtree_rest;
+  logic [7:0]  fill_rest;
+  logic [2:0]  subtree_left;
+  logic [2:0]  fill_left;
+
+  // Counts saturate at 7, more than the input port can hold
+  assign subtree_rest = ~leaves[7:0] & 8'((9'd1 << size) - 9'd1);
+  assign fill_rest    = ~leaves[7:0];
+
+  always_comb begin
+    if (boundary) begin
+      subtree_left = '0;
+    end else if (subtree_rest >= 8'd6) begin
+      subtree_left = 3'd7;
+    end else begin
+      subtree_left = subtree_rest[2:0] + 3'd1;
+    end
+
+    if (leaves[8]) begin
+      fill_left = '0;
+    end else if (fill_rest >= 8'd6) begin
+      fill_left = 3'd7;
+    end else begin
+      fill_left = fill_rest[2:0] + 3'd1;
+    end
+  end
+
+  assign bounded     = sticky || !run_now || !run_next;
+  assign leaves_left = bounded ? subtree_left : fill_left;
 
   // ====================================================================
   // Levels
@@ -304,5 +349,8 @@ module mhe_sequencer_fill
   assign root_index   = roots_sent[6:0];
   assign roots_issued = closed && roots_sent == subtrees;
   assign drained      = closed && roots_taken == subtrees;
+
+  // A fill open at a subtree boundary with every root taken holds nothing
+  assign busy         = active && (!boundary || roots_taken != subtrees);
 
 endmodule

@@ -55,6 +55,7 @@ module tb_din;
   logic         leaf_valid;
   logic         leaf_ready = 1'b0;
   logic [127:0] leaf_data;
+  logic [2:0]   leaf_limit = '0;
   logic         range_error;
   logic         pad_error;
   logic         buffered;
@@ -69,6 +70,7 @@ module tb_din;
     .leaf_valid  (leaf_valid),
     .leaf_ready  (leaf_ready),
     .leaf_data   (leaf_data),
+    .leaf_limit  (leaf_limit),
     .range_error (range_error),
     .pad_error   (pad_error),
     .buffered    (buffered)
@@ -94,6 +96,15 @@ module tb_din;
   int           valid_percent = 70;
   int           ready_percent = 60;
   logic         traffic       = 1'b0;
+
+  // Leaves the core still takes, and the edge of the last change that
+  // was not a leaf write
+  localparam int NO_LIMIT = 1 << 20;
+
+  int           leaves_left  = NO_LIMIT;
+  int           limit_edge   = 0;
+  logic         limit_random = 1'b0;
+  int           limit_checks = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -142,7 +153,10 @@ module tb_din;
 
   // Sampled at every rising edge, before the design updates
   always @(posedge clk) begin
-    if (din_valid && din_ready && clk_edge > 4) begin
+    logic taken;
+
+    taken = din_valid && din_ready && clk_edge > 4;
+    if (taken) begin
       if (core_rst) begin
         fail("transfer on din while the logic behind it is in reset");
       end
@@ -173,6 +187,35 @@ module tb_din;
     if (!core_rst && clk_edge > 4) begin
       range_pulses += int'(range_error);
       pad_pulses   += int'(pad_error);
+    end
+
+    // Limit register as the sequencer drives it, from the cycle before
+    leaf_limit <= core_rst ? 3'd0 : leaves_left >= 7 ? 3'd7 : 3'(leaves_left);
+    if (core_rst) begin
+      leaves_left = NO_LIMIT;
+    end else if (leaf_valid && leaf_ready && leaves_left != NO_LIMIT && leaves_left > 0) begin
+      leaves_left--;
+    end
+
+    // Two edges after a change the port must hold no more than the limit
+    if (taken && !core_rst && leaves_left != NO_LIMIT && clk_edge > limit_edge + 2) begin
+      limit_checks++;
+      if (expected.size() > leaves_left) begin
+        fail($sformatf("%0d words held with %0d leaves left", expected.size(), leaves_left));
+      end
+    end
+  end
+
+  // Called between edges. A limit below the words held is allowed, as
+  // when RUN falls, and the port then waits for the writes.
+  function automatic void set_limit(input int value);
+    leaves_left = value;
+    limit_edge  = clk_edge;
+  endfunction
+
+  always @(negedge clk) begin
+    if (limit_random && $urandom_range(99, 0) < 2) begin
+      set_limit($urandom_range(1, 0) == 0 ? NO_LIMIT : $urandom_range(8, 0));
     end
   end
 
@@ -288,10 +331,41 @@ module tb_din;
       fail("din_ready low after the first reset");
     end
 
-    // Random traffic
+    // Random traffic, with limits that change in mid-traffic
     $display("test random traffic");
-    traffic = 1'b1;
+    traffic      = 1'b1;
+    limit_random = 1'b1;
     repeat (20000) @(posedge clk);
+    limit_random = 1'b0;
+    @(negedge clk);
+    set_limit(NO_LIMIT);
+
+    // Exact limits from an empty port
+    $display("test exact limit");
+    for (int round = 0; round < 300; round++) begin
+      int limit;
+      int start_count;
+
+      traffic = 1'b0;
+      set_limit(0);
+      repeat (3) @(negedge clk);
+      while (expected.size() != 0 || din_ready) begin
+        @(negedge clk);
+      end
+      limit = $urandom_range(12, 0);
+      set_limit(limit);
+      start_count   = accepted;
+      valid_percent = $urandom_range(100, 50);
+      ready_percent = $urandom_range(100, 30);
+      traffic       = 1'b1;
+      repeat (100 + 10 * limit) @(negedge clk);
+      if (accepted - start_count != limit) begin
+        fail($sformatf("%0d words accepted with a limit of %0d", accepted - start_count, limit));
+      end
+    end
+    traffic = 1'b0;
+    @(negedge clk);
+    set_limit(NO_LIMIT);
 
     // Full rate with an always-ready consumer
     $display("test full rate");
@@ -337,6 +411,10 @@ module tb_din;
     end
     $display("  %0d accepted, %0d delivered, %0d discarded by resets", accepted, delivered, discarded);
     $display("  %0d words out of range, %0d with pad bits", range_words, pad_words);
+    $display("  %0d transfers checked against a limit", limit_checks);
+    if (limit_checks < 1000) begin
+      fail("too few transfers checked against a limit");
+    end
 
     if (errors == 0) begin
       $display("PASS tb_din");

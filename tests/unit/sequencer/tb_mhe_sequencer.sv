@@ -20,6 +20,9 @@ module tb_mhe_sequencer;
   logic                   leaf_bank;
   logic [7:0]             leaf_addr;
   logic                   leaf_written;
+  logic                   leaf_held = 1'b0;
+  logic                   port_ready = 1'b0;
+  logic [2:0]             leaf_limit;
 
   logic [LANES-1:0]       lane_start;
   logic [LANES-1:0]       lane_group;
@@ -36,11 +39,12 @@ module tb_mhe_sequencer;
   logic                   busy;
 
   logic                   source_valid = 1'b0;
+  logic                   leaf_valid = 1'b0;
   logic                   write_ready = 1'b0;
 
   always #1 clk = !clk;
 
-  assign leaf_written = leaf_accept && source_valid && write_ready;
+  assign leaf_written = leaf_accept && leaf_valid && write_ready;
 
   mhe_sequencer u_dut (.*);
 
@@ -180,6 +184,18 @@ module tb_mhe_sequencer;
   int               source_rate = 1000;
   int               write_percent = 100;
 
+  // Input port
+  localparam int    NO_LIMIT = 1 << 20;
+
+  int               port_words = 0;
+  bit               port_pop_last = 1'b0;
+  int               port_drop_percent = 0;
+  bit               port_idle_now;
+  bit               port_held_now;
+  int               expected_limit = 0;
+  longint           run_change_cycle = 0;
+  int               limit_checks = 0;
+
   // Linear layer
   lin_op_t          op_queue [$];
   bit               linear_busy;
@@ -220,28 +236,50 @@ module tb_mhe_sequencer;
     return fills[slot].active && !fills[slot].closed;
   endfunction
 
-  function automatic bit fill_end(input int slot, input bit run_now);
+  // A fill stopped by RUN closes once the port is shut and empty
+  function automatic bit fill_end(input int slot, input bit run_now, input bit port_idle);
     int n;
     n = 1 << fills[slot].size;
     return fill_open(slot) && (fills[slot].leaves == 256
-           || (fills[slot].leaves % n == 0 && (fills[slot].sticky || !run_now)));
+           || (fills[slot].leaves % n == 0 && (fills[slot].sticky || !run_now) && port_idle));
   endfunction
 
-  task automatic predict_accept();
+  // A word held at the port starts the next fill even with run low
+  task automatic predict_accept(input bit port_held);
     int target;
-    if (fill_open(load_slot) && !fill_end(load_slot, run_seen)) begin
+    if (fill_open(load_slot) && fills[load_slot].leaves != 256) begin
       model_accept = 1'b1;
       model_target = load_slot;
       model_addr   = fills[load_slot].leaves;
       model_new    = 1'b0;
     end else begin
       target       = fill_open(load_slot) ? 1 - load_slot : load_slot;
-      model_accept = run_seen && !fills[target].active;
+      model_accept = (run_seen || port_held) && !fills[target].active;
       model_target = target;
       model_addr   = 0;
       model_new    = 1'b1;
     end
   endtask
+
+  // Leaves the core still takes before loading stops
+  function automatic int model_room(input bit run_last, input bit run_now);
+    int slot;
+    int n;
+    int rest;
+    slot = load_slot;
+    if (fill_open(slot)) begin
+      n    = 1 << fills[slot].size;
+      rest = fills[slot].leaves % n;
+      if (fills[slot].sticky || !run_last || !run_now) begin
+        return rest == 0 ? 0 : n - rest;
+      end
+      if (fills[1 - slot].active) begin
+        return 256 - fills[slot].leaves;
+      end
+      return NO_LIMIT;
+    end
+    return run_now && !fills[slot].active ? NO_LIMIT : 0;
+  endfunction
 
   task automatic clear_model();
     for (int b = 0; b < 2; b++) begin
@@ -268,6 +306,12 @@ module tb_mhe_sequencer;
     roots_out      = 0;
     leaves_to_send = 0;
     phase_known    = 1'b0;
+    port_words     = 0;
+    port_pop_last  = 1'b0;
+    expected_limit = 0;
+    port_ready    <= 1'b0;
+    leaf_valid    <= 1'b0;
+    leaf_held     <= 1'b0;
   endtask
 
   task automatic retire_fill(input int slot);
@@ -307,7 +351,6 @@ module tb_mhe_sequencer;
 
     value = mix(64'(leaf_sequence) ^ 64'h5151_0000_0000_0000);
     leaf_sequence++;
-    leaves_to_send--;
 
     entry = leaf_memory[slot][model_addr];
     if (entry.written) begin
@@ -337,7 +380,7 @@ module tb_mhe_sequencer;
 
     slot     = load_slot;
     open_now = fill_open(slot);
-    end_now  = fill_end(slot, run_seen);
+    end_now  = fill_end(slot, run_seen, port_idle_now);
 
     // A drained fill leaves flight one cycle later
     for (int b = 0; b < 2; b++) begin
@@ -362,6 +405,9 @@ module tb_mhe_sequencer;
 
     if (run && !run_seen) begin
       sampled_size = size;
+    end
+    if (run != run_seen) begin
+      run_change_cycle = cycle;
     end
     run_seen = run;
   endtask
@@ -768,6 +814,51 @@ module tb_mhe_sequencer;
     write_ready  <= $urandom_range(0, 99) < write_percent;
   endtask
 
+  // The limit is registered from the state of the cycle before
+  task automatic check_limit();
+    if (int'(leaf_limit) != expected_limit) begin
+      fail($sformatf("leaf_limit %0d, expected %0d", leaf_limit, expected_limit));
+    end
+    expected_limit = model_room(run_seen, run);
+    if (expected_limit > 7) begin
+      expected_limit = 7;
+    end
+  endtask
+
+  task automatic check_busy();
+    if ((subtree_values.size() != 0 || expected_for_dout.size() != 0) && !busy) begin
+      fail("busy low with a subtree or root in flight");
+    end
+  endtask
+
+  // Port as the digest input port behaves: a word taken at an edge can
+  // be written from the next cycle, and ready counts words held, a word
+  // possibly being taken and the last write against the limit.
+  task automatic step_port();
+    bit  take;
+    int  room;
+    take = source_valid && port_ready;
+    if (take) begin
+      leaves_to_send--;
+    end
+    port_ready <= port_words + int'(port_ready) + int'(port_pop_last) < int'(leaf_limit)
+                  && port_words + int'(port_ready) - int'(leaf_written) < 3
+                  && $urandom_range(0, 99) >= port_drop_percent;
+    port_words    = port_words + int'(take) - int'(leaf_written);
+    port_pop_last = leaf_written;
+    leaf_valid   <= port_words - int'(take) > 0;
+    leaf_held    <= port_words > 0;
+
+    // Once run is settled every word taken fits in what the core takes
+    if (take && cycle - run_change_cycle >= 4) begin
+      room = model_room(run_seen, run);
+      limit_checks++;
+      if (port_words > room) begin
+        fail($sformatf("%0d words held at the port with room for %0d", port_words, room));
+      end
+    end
+  endtask
+
   // ====================================================================
   // Cycle step
   // ====================================================================
@@ -786,12 +877,17 @@ module tb_mhe_sequencer;
       root_taken   <= 1'b0;
     end else begin
       reset_seen = 1'b0;
+      check_limit();
+      check_busy();
+      port_idle_now = !port_ready && port_words == 0;
+      port_held_now = port_words != 0;
       step_lanes();
       step_fill();
       step_dout();
       step_linear();
+      step_port();
       step_source();
-      predict_accept();
+      predict_accept(port_held_now);
     end
   end
 
@@ -824,7 +920,7 @@ module tb_mhe_sequencer;
   task automatic wait_leaves_sent(input longint limit);
     longint start;
     start = cycle;
-    while (leaves_to_send != 0) begin
+    while (leaves_to_send != 0 || port_words != 0) begin
       @(negedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("leaves not taken after %0d cycles", limit));
@@ -836,7 +932,7 @@ module tb_mhe_sequencer;
   task automatic wait_roots(input longint limit);
     longint start;
     start = cycle;
-    while (leaves_to_send != 0 || expected_for_dout.size() != 0) begin
+    while (leaves_to_send != 0 || port_words != 0 || expected_for_dout.size() != 0) begin
       @(negedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("%0d roots missing after %0d cycles", expected_for_dout.size(), limit));
@@ -869,6 +965,7 @@ module tb_mhe_sequencer;
     write_percent  = 100;
     take_enable    = 1'b1;
     take_percent   = 100;
+    port_drop_percent = 0;
   endtask
 
   task automatic begin_case(input string name);
@@ -926,6 +1023,99 @@ module tb_mhe_sequencer;
     wait_roots(40000);
     if (roots_total - roots_before != 1) begin
       fail("no root for a lone 4-leaf subtree");
+    end
+  endtask
+
+  task automatic case_busy_open_fill();
+    begin_case("busy with a fill open between subtrees");
+    set_size(2);
+    set_run(1'b1);
+    send_leaves(8);
+    wait_roots(40000);
+    repeat (20) @(negedge clk);
+    if (!fill_open(load_slot) || fills[load_slot].leaves != 8) begin
+      fail("fill not open after two subtrees");
+    end
+    if (busy) begin
+      fail("busy high with the fill open and every root taken");
+    end
+
+    // Half a subtree keeps busy high until the rest arrives
+    send_leaves(2);
+    wait_leaves_sent(2000);
+    repeat (2000) @(negedge clk);
+    if (!busy) begin
+      fail("busy low with a subtree partly loaded");
+    end
+    send_leaves(2);
+    wait_roots(40000);
+    repeat (20) @(negedge clk);
+    if (!fill_open(load_slot)) begin
+      fail("fill not open after three subtrees");
+    end
+    if (busy) begin
+      fail("busy high after the third subtree with the fill open");
+    end
+  endtask
+
+  // Run falls at random points around subtree boundaries with the port
+  // full, so that words taken before the stop arrives start one more
+  // subtree of the same fill.
+  task automatic case_run_races();
+    begin_case("run falls near subtree boundaries");
+    take_percent = 50;
+    for (int round = 0; round < 60; round++) begin
+      set_size($urandom_range(1, 3));
+      set_run(1'b1);
+      send_leaves($urandom_range(2, 40));
+      repeat ($urandom_range(0, 40)) @(negedge clk);
+      set_run(1'b0);
+      repeat ($urandom_range(1, 60)) @(negedge clk);
+      if (round % 8 == 7) begin
+        set_run(1'b1);
+        wait_leaves_sent(40000);
+        while (subtree_values.size() != 0) begin
+          send_leaves(1);
+          wait_leaves_sent(40000);
+        end
+        wait_roots(400000);
+      end
+    end
+    set_run(1'b1);
+    wait_leaves_sent(40000);
+    while (subtree_values.size() != 0) begin
+      send_leaves(1);
+      wait_leaves_sent(40000);
+    end
+    wait_roots(400000);
+  endtask
+
+  // Run falls as a fill is a few leaves short of 256, with the port
+  // full and the other fill slot free. Words beyond the 256th then start
+  // the next fill with run low.
+  task automatic case_run_falls_at_full();
+    begin_case("run falls as a fill reaches 256 leaves");
+    for (int distance = 0; distance < 8; distance++) begin
+      set_size(2);
+      set_run(1'b1);
+      send_leaves(256 + 12);
+      while (!fill_open(load_slot) || fills[load_slot].leaves < 256 - distance) begin
+        @(negedge clk);
+      end
+      run = 1'b0;
+      repeat (3000) @(negedge clk);
+      set_run(1'b1);
+      wait_leaves_sent(400000);
+      while (subtree_values.size() != 0) begin
+        send_leaves(1);
+        wait_leaves_sent(400000);
+      end
+      wait_roots(400000);
+      set_run(1'b0);
+      repeat (100) @(negedge clk);
+      if (fill_open(load_slot)) begin
+        fail("fill still open with run low at a subtree boundary");
+      end
     end
   endtask
 
@@ -1073,6 +1263,7 @@ module tb_mhe_sequencer;
     source_rate    = 400;
     write_percent  = 80;
     take_percent   = 30;
+    port_drop_percent = 10;
     for (int p = 0; p < phases; p++) begin
       set_run(1'b0);
       repeat ($urandom_range(1, 30)) @(negedge clk);
@@ -1114,6 +1305,9 @@ module tb_mhe_sequencer;
 
     if (only == "all" || only == "directed") begin
       case_four_alone();
+      case_busy_open_fill();
+      case_run_races();
+      case_run_falls_at_full();
       case_five_64();
       case_roots_held(1'b0);
       case_roots_held(1'b1);
@@ -1142,7 +1336,11 @@ module tb_mhe_sequencer;
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
-    $display("PASS: %0d ops, %0d Flystel starts, %0d roots", ops_accepted, starts, roots_total);
+    if (limit_checks == 0 || (only == "all" && limit_checks < 1000)) begin
+      $fatal(1, "FAIL: only %0d port transfers checked against the limit", limit_checks);
+    end
+    $display("PASS: %0d ops, %0d Flystel starts, %0d roots, %0d transfers checked against the limit",
+             ops_accepted, starts, roots_total, limit_checks);
     $finish;
   end
 
