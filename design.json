@@ -60,9 +60,25 @@
       "tb/corregidor_mhe_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases/compress_kat.txt",
+      "tests/cases/tree_kat.txt"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=small",
+      "+test=sizes",
+      "+test=backpressure",
+      "+test=drain",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_sweep",
+      "+test=status_poll",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mhe_model.py",

@@ -54,8 +54,8 @@ Hash Engine Specification. Bench runs are named by the testbench's
    R8, "If a subtree left flight when its root was computed, a 256-leaf fill followed by two small
    ones gives the third the first one's fill slot. Its level entries are overwritten and the output
    deadlocks.", medium, "A fill stays in flight until its last root has left on
-   ``dout``.", "``sizes`` (256 leaves, then 4 and 4) and ``backpressure`` with ``dout_ready`` low
-   across the first root"
+   ``dout``.", "``drain`` (256 leaves, then 4 and 4, with ``dout_ready`` held low across the
+   first root)"
    C1, "A complete subtree never issues while its leaf bank is only partly filled, so its root
    waits for input that may never come.", high, "Level-1 nodes issue as soon as their two leaves
    are written.", "``drain``"
