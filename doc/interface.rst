@@ -313,8 +313,9 @@ or resource, or states that the order is free.
 ===========
 
 In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` =
-1 the reset synchronizers are bypassed, and ``scan_en`` drives the test
-enable of all clock gates. The block has 16 scan chains, 15 in the clk
+1 the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act
+on the logic directly and ``din_ready`` is low from the first clk edge of a
+core reset. ``scan_en`` drives the test enable of all clock gates. The block has 16 scan chains, 15 in the clk
 domain and one in the ring_clk domain, shifted at 100 MHz.
 
 7 Integration Notes

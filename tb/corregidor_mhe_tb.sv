@@ -1124,6 +1124,13 @@ module corregidor_mhe_tb;
     if (value[STATUS_RANGE_ERROR] !== 1'b1 || value[STATUS_PAD_ERROR] !== 1'b0)
       fail($sformatf("STATUS %h after out-of-range elements only", value));
 
+    // the bounds in every element position: p - 1 stays, p becomes 0
+    leaf = {4'b0000, {4{P[30:0] - 31'd1}}};
+    source_queue.push_back(leaf);
+    leaf = {4'b0000, {4{P[30:0]}}};
+    source_queue.push_back(leaf);
+    wait_roots(100000, "subtree with elements at p - 1 and p");
+
     // non-zero pad bits, then both faults in one leaf
     leaf = random_leaf();
     leaf[127:124] = 4'b1000;
@@ -1279,6 +1286,24 @@ module corregidor_mhe_tb;
       void'(source_queue.pop_back());
     complete_subtree();
     wait_roots(400000, "traffic after core resets");
+
+    // reset bypass: with test_mode at 1 the raw reset acts at the next edge
+    clk_cycles(4);
+    test_mode = 1'b1;
+    clk_cycles(2);
+    rst_n = 1'b0;
+    clk_cycles(1);
+    if (din_ready !== 1'b0)
+      fail("din_ready still high one clk edge into a core reset with test_mode at 1");
+    clk_cycles(CORE_RESET_CYCLES);
+    rst_n = 1'b1;
+    clk_cycles(1);
+    if (din_ready !== 1'b0)
+      fail("din_ready high at the first clk edge after a bypassed core reset");
+    test_mode = 1'b0;
+    clk_cycles(8);
+    push_leaves(1 << next_log2);
+    wait_roots(400000, "traffic after a bypassed core reset");
   endtask
 
   task automatic run_ring_reset();
