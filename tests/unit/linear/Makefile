@@ -33,6 +33,7 @@ test: $(BUILD)/Vmhe_linear_tb
 	done
 
 $(BUILD)/Vmhe_linear_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps \
 	  --top-module mhe_linear_tb -Mdir $(BUILD) $(SOURCES)
 
