@@ -24,16 +24,20 @@ No.    Place                        Change                                      
 ==============
 
 The bench held elements at p and p - 1 only in some element positions, so a
-comparator of another position went untested at its bound. The ``errors``
-run now sends a leaf with every element at p - 1 and one with every element at
-p. No run set ``test_mode``, so the reset bypass was never used. The
+comparator of another position went untested at its bound. Because p and 0
+are the same field element, a comparator that misses p changes no root, and
+only RANGE_ERROR shows it. The ``errors`` run now sends, for each position
+alone, a leaf with that element at p - 1 (RANGE_ERROR must stay clear) and one
+with it at p (RANGE_ERROR must be set). A first version that put p into every
+position at once still let the mutant survive in a clean-checkout run of the
+CI checks on commit 8d9fdba, since the other comparators set the sticky bit. No run set ``test_mode``, so the reset bypass was never used. The
 ``core_reset`` run now ends with a core reset taken through the bypass, and
 checks that ``din_ready`` is low after its first clk edge and that a subtree
 hashes correctly after it. Both mutants were planted by hand in a copy of the
-RTL and failed their runs (commit 6e95b7f)::
+RTL and failed their runs::
 
    BENCH FAIL core_reset at 47866.083 ns: din_ready still high one clk edge into a core reset with test_mode at 1
-   BENCH FAIL errors at 54283.411 ns: STATUS.RANGE_ERROR read as 0 after an offending leaf
+   BENCH FAIL errors at 77219.411 ns: STATUS.RANGE_ERROR read as 0 after an offending leaf
 
 3 Survivors without a test
 ==========================

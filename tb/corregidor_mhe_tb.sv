@@ -1131,6 +1131,30 @@ module corregidor_mhe_tb;
     source_queue.push_back(leaf);
     wait_roots(100000, "subtree with elements at p - 1 and p");
 
+    // Each position alone, since p and 0 hash alike: only RANGE_ERROR
+    // shows a comparator that misses p, and p - 1 must leave it clear
+    for (int position = 0; position < 4; position++) begin
+      ring_access(1'b1, REG_STATUS, 32'h0002_0000, 0, value);
+      leaf = random_leaf();
+      leaf[31*position +: 31] = P[30:0] - 31'd1;
+      source_queue.push_back(leaf);
+      push_leaves(1);
+      wait_roots(100000, "subtree with one element at p - 1");
+      #(CROSS_NS);
+      ring_read(REG_STATUS, value);
+      if (value[STATUS_RANGE_ERROR] !== 1'b0)
+        fail($sformatf("RANGE_ERROR set by an element at p - 1 in position %0d", position));
+      leaf = random_leaf();
+      leaf[31*position +: 31] = P[30:0];
+      source_queue.push_back(leaf);
+      push_leaves(1);
+      wait_roots(100000, "subtree with one element at p");
+      #(CROSS_NS);
+      ring_read(REG_STATUS, value);
+      if (value[STATUS_RANGE_ERROR] !== 1'b1)
+        fail($sformatf("RANGE_ERROR clear after an element at p in position %0d", position));
+    end
+
     // non-zero pad bits, then both faults in one leaf
     leaf = random_leaf();
     leaf[127:124] = 4'b1000;
