@@ -30,7 +30,9 @@ only RANGE_ERROR shows it. The ``errors`` run now sends, for each position
 alone, a leaf with that element at p - 1 (RANGE_ERROR must stay clear) and one
 with it at p (RANGE_ERROR must be set). A first version that put p into every
 position at once still let the mutant survive in a clean-checkout run of the
-CI checks on commit 8d9fdba, since the other comparators set the sticky bit. No run set ``test_mode``, so the reset bypass was never used. The
+CI checks on commit 8d9fdba, since the other comparators set the sticky bit.
+
+No run set ``test_mode``, so the reset bypass was never used. The
 ``core_reset`` run now ends with a core reset taken through the bypass, and
 checks that ``din_ready`` is low after its first clk edge and that a subtree
 hashes correctly after it. Both mutants were planted by hand in a copy of the
