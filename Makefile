@@ -12,6 +12,13 @@ RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS      := $(BUILD)/logs/asap7/$(DESIGN)/base
 REPORTS   := $(BUILD)/reports/asap7/$(DESIGN)/base
 
+KLAYOUT   := klayout
+
+# The specification's Vt mix, in percent of the cells without taps,
+# fillers and decap cells
+SLVT_MAX_PCT := 35
+RVT_MIN_PCT  := 30
+
 FIRST_RTL := rtl/mhe_pkg.sv rtl/mhe_round_constants.sv
 RTL       := $(FIRST_RTL) $(filter-out $(FIRST_RTL),$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
@@ -20,8 +27,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS)
 
-.PHONY: synth floorplan place cts route final ci-place place-checks check-floorplan \
-        test-check-floorplan eqcheck early image clean
+.PHONY: synth floorplan place cts route final eco recover ci-place place-checks \
+        check-floorplan test-check-floorplan eqcheck early image layout-image vt-report \
+        clock-report scan-sim xcheck own-checks signoff handoff clean
 
 # ======================================================================
 # Stages
@@ -32,7 +40,9 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+eco: $(RESULTS)/7_eco.odb
+recover: $(RESULTS)/8_recover.odb $(RESULTS)/8_recover.gds
 
 $(NETLIST): $(RTL) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
@@ -66,6 +76,42 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
+# The ECO reads sign-off's parasitics where they are newer than the
+# routed database
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
+                 SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
+                 SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
+                 || (tail -30 $(LOGS)/$(basename $(notdir $@)).log; exit 1)
+
+$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb
+	$(ORFS_RUN)
+	grep "^ECO" $(LOGS)/7_eco.log
+
+$(RESULTS)/8_recover.odb: flow/vt_recover.tcl $(RESULTS)/7_eco.odb
+	$(ORFS_RUN)
+	grep "^Recovery" $(LOGS)/8_recover.log
+
+# Each stage writes its own DEF, without the reserved M7 obstructions
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
+$(RESULTS)/7_eco.def: $(RESULTS)/7_eco.odb ;
+$(RESULTS)/8_recover.def: $(RESULTS)/8_recover.odb ;
+
+# The macros have no layout and stay empty cells. The technology file
+# finds its LEF files from the results folder, where the DEF lies.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LYT      := $(BUILD)/objects/asap7/$(DESIGN)/base/klayout.lyt
+
+$(LYT): flow/config.mk
+	$(ORFS) do-klayout_tech do-klayout
+
+$(RESULTS)/%.gds: $(RESULTS)/%.def $(LYT)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(CURDIR)/$< \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$(CURDIR)/$@ \
+	  -rd tech_file=$(CURDIR)/$(LYT) -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$*_gds.log 2>&1 \
+	  || (tail -20 $(LOGS)/$*_gds.log; exit 1)
+	! grep -q ERROR $(LOGS)/$*_gds.log
+
 # ======================================================================
 # Layout views for checks
 # ======================================================================
@@ -78,6 +124,53 @@ $(BUILD)/%.png: $(RESULTS)/%.def
 	  $(IMAGE_SCRIPT) scripts/layout_image.tcl
 
 image: $(BUILD)/3_3_place_gp.png
+
+# The picture of the README, from the signed-off layout, in 64 colours
+# to stay under 300 kB
+layout-image: $(BUILD)/8_recover.png
+	convert $< -resize 900x -colors 64 png8:doc/layout.png
+	test $$(stat -c %s doc/layout.png) -lt 300000
+
+# ======================================================================
+# Project checks of the final layout
+# ======================================================================
+
+VT_LOG = $(PNR_SCRIPT) scripts/vt_report.tcl > /dev/null
+
+vt-report: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
+	cat $^
+
+# The closed database is only measured. The recovered one is held to
+# the specification's mix.
+$(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl
+	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VT_LOG)
+
+$(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl
+	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# Each corner is timed in a session of its own
+clock-report: $(REPORTS)/clock_SS.txt $(REPORTS)/clock_FF.txt
+	cat $^
+
+$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl
+	ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=$* REPORT_FILE=$@.new \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/clock_$*.log; exit 1)
+	mv $@.new $@
+
+# Hooks for the scan shift simulation and the four-state simulation
+scan-sim:
+	test -x scripts/scan_shift_sim.sh || (echo "scan-sim: scripts/scan_shift_sim.sh is missing"; exit 1)
+	scripts/scan_shift_sim.sh
+
+xcheck:
+	test -x tools/sim_poppy.sh || (echo "xcheck: tools/sim_poppy.sh is missing"; exit 1)
+	grep -q -- "--xcheck" tools/sim_poppy.sh || (echo "xcheck: tools/sim_poppy.sh has no --xcheck run"; exit 1)
+	tools/sim_poppy.sh --xcheck
+
+own-checks: check-floorplan vt-report clock-report scan-sim xcheck
 
 # ======================================================================
 # Continuous integration
@@ -117,5 +210,61 @@ early: $(RESULTS)/3_3_place_gp.def
 
 include tools/eqcheck.mk
 
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every stage to the recovered layout, the sign-off command in both
+# modes and the project's own checks. Each part runs even where an
+# earlier one fails, and the target fails if any did.
+signoff: $(RESULTS)/8_recover.gds $(RESULTS)/8_recover.def
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k own-checks || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+HANDOFF   := build/handoff
+VIEWS_SDC := $(BUILD)/views/$(DESIGN)_views.sdc
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+         $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib \
+         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	ls -l $(HANDOFF)
+
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/8_recover.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/8_recover.odb
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/8_recover.v $@
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/8_recover.odb flow/abstract.tcl
+	mkdir -p $(HANDOFF)
+	ODB_FILE=$< LEF_FILE=$@ $(PNR_SCRIPT) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/abstract.log; exit 1)
+	tail -1 $(LOGS)/abstract.log
+
+# The views are timed without the input driver, which the timing model
+# would count into every arc of the clock port
+$(VIEWS_SDC): constraints/$(DESIGN)_func.sdc
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+# One corner a session, each with its own extraction
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl
+	mkdir -p $(HANDOFF)
+	ODB_FILE=$< CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF)

@@ -108,6 +108,30 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7
 export HOLD_SLACK_MARGIN = 10
 
 # ======================================================================
+# Routing
+# ======================================================================
+
+# The platform's layer adjustment of 0.25 stays. The global router stops
+# with gcell edges one track over the adjusted capacity, each with free
+# tracks beside it, and lower adjustments on M4 and M6 left their count
+# unchanged.
+
+# Rows are filled after routing, in each flavour, so that a gap takes
+# its neighbours' implant. Fillers alone took 470,000 instances.
+override export FILL_CELLS = $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# ======================================================================
+# ECO and leakage recovery
+# ======================================================================
+
+# Hold is repaired 10 ps past the uncertainty again, setup 5 ps past it
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 10
+
+# Setup slack that every swapped cell must leave at the slow corner
+export RECOVER_SETUP_MARGIN = 10
+
+# ======================================================================
 # Reports
 # ======================================================================
 

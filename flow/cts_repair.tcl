@@ -53,9 +53,11 @@ foreach inst [$block getInsts] {
 # Each macro gets a leaf buffer of its own beside its clock pins, fed
 # from the input net of the nearest register leaf buffer of its clock.
 # The macro then clocks with the flops, and no long leaf wire delays it
-# against its 50 ps hold time.
+# against its 50 ps hold time. A macro clock pin loads 25 fF, and a
+# register file has two of them, which a BUFx4 drove at 95 ps of slew
+# (TT), so the buffer is a BUFx12.
 set db          [ord::get_db]
-set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
+set leaf_master [$db findMaster BUFx12_ASAP7_75t_R]
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin port

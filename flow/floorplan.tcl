@@ -126,5 +126,24 @@ set_io_pin_constraint -pin_names [concat $digest_out $scan_out] \
 
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) -exclude top:* -exclude bottom:*
 
+# ======================================================================
+# Reset bypass cells
+# ======================================================================
+
+# The RTL builds each reset synchronizer's test-mode bypass from kit
+# cells, so that no consensus term lets the raw reset through with
+# test_mode at 0. Repair must neither resize nor rebuild them.
+set bypass {}
+foreach inst [$block getInsts] {
+  if {[string match *_rst*_sync.u_* [$inst getName]]} {
+    lappend bypass [$inst getName]
+  }
+}
+if {[llength $bypass] == 0} {
+  utl::error FLW 910 "no reset bypass cells found"
+}
+set_dont_touch [get_cells $bypass]
+puts "Floorplan: [llength $bypass] reset bypass cells kept as they are"
+
 puts [format "Floorplan: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
   $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1]
