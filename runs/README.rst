@@ -1,0 +1,52 @@
+====================
+Corregidor-MHE Runs
+====================
+
+1 Runs
+======
+
+Each layout run from the clock tree to sign-off is listed below, with a
+record of its own for each run that decided something. Slacks are the
+sign-off figures (setup at SS, hold at the worst corner, both modes), except
+where the stage reached is the flow's own, and then they are the flow's on
+its own extraction. Overflow counts the global-route gcell edges over their
+adjusted capacity, every one of which had free tracks, so no run had physical
+overflow. DRC gives the router's markers and those of the sign-off deck that
+stock blocks do not show. Area is the cell area without fill and taps, over
+the die area.
+
+=====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
+Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC           Area (um2)
+=====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
+001    6_final      GDS (flow)          +0.027      0         -0.0008     509       0 / --        9,318 / 31,288
+002    6_final      sign-off, FAIL      +0.0336     0         -0.0015     509       0 / 0         9,318 / 31,288
+003    trial d      GDS (flow)          +0.016      0         +0.010      1,920     0 / --        --
+004    8_recover    sign-off, FAIL      +0.0146     0         +0.0136     1,158     0 / 7         9,275 / 31,174
+005a   8_recover    sign-off, FAIL      +0.0137     0         +0.0141     1,590     0 / 14        9,331 / 31,174
+005b   8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
+006    8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
+=====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
+
+Run 003 gives the figures after the clock tree of the grid that was taken.
+Runs 004 to 005b were rebuilt from the RTL of their hour, so their cell
+counts differ a little. Run 006 is ``make signoff`` from a clean tree, whose
+own checks failed on the two simulations that are not written yet.
+
+2 Records
+=========
+
+The records are these:
+
+- ``001_first_route.rst``: global route, detailed route and fill of the
+  first full netlist.
+- ``002_signoff_routed.rst``: the first sign-off, on the routed database.
+- ``003_power_grid.rst``: the grid trials and the feed points.
+- ``004_signoff_recovered.rst``: the first sign-off of the recovered
+  database, and the V7 enclosure at the core edge.
+- ``005_signoff_final.rst``: the V7 arrays and the signed database.
+- ``006_clean_checkout.rst``: ``make signoff`` and ``make handoff`` from a
+  copy of the work tree without its build folder.
+- ``signoff_excerpt.txt``: report lines of run 005b.
+
+``signoff.csv`` holds the figures that run 005b recorded, against which each
+later run is compared.

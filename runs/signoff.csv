@@ -1,0 +1,19 @@
+name,figure,value
+corregidor_mhe,bench_cycles_per_compression,605
+corregidor_mhe,bench_cycles_per_compression_2,537
+corregidor_mhe,bench_cycles_per_compression_32,620
+corregidor_mhe,bench_lanes,4
+corregidor_mhe,cell_area_um2,9230.42
+corregidor_mhe,core_area_um2,30389.9
+corregidor_mhe,die_area_um2,31174.4
+corregidor_mhe,excepted_endpoints,1024
+corregidor_mhe,exceptions,32
+corregidor_mhe,hold_slack_ns,0.013184
+corregidor_mhe,lane_cycles_per_compression,2420
+corregidor_mhe,max_delays_ns,0.889
+corregidor_mhe,period_ns,0.889
+corregidor_mhe,power_mw,61.5171
+corregidor_mhe,setup_slack_ns,0.01294
+corregidor_mhe,synth_cells,49537
+corregidor_mhe,timed_endpoints,48775
+corregidor_mhe,wire_length_um,336827
