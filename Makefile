@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts route final eco recover ci-place place-checks \
         check-floorplan test-check-floorplan eqcheck early image layout-image vt-report \
-        clock-report scan-sim xcheck own-checks signoff handoff clean
+        clock-report scan-sim scan-sim-test xcheck own-checks signoff handoff clean
 
 # ======================================================================
 # Stages
@@ -165,12 +165,14 @@ scan-sim:
 	test -x scripts/scan_shift_sim.sh || (echo "scan-sim: scripts/scan_shift_sim.sh is missing"; exit 1)
 	scripts/scan_shift_sim.sh
 
-xcheck:
-	test -x tools/sim_poppy.sh || (echo "xcheck: tools/sim_poppy.sh is missing"; exit 1)
-	grep -q -- "--xcheck" tools/sim_poppy.sh || (echo "xcheck: tools/sim_poppy.sh has no --xcheck run"; exit 1)
-	tools/sim_poppy.sh --xcheck
+# The scan check must refuse a wrong chain length
+scan-sim-test:
+	scripts/scan_shift_sim.sh --self-test
 
-own-checks: check-floorplan vt-report clock-report scan-sim xcheck
+xcheck:
+	tools/sim_poppy.sh four-state
+
+own-checks: check-floorplan vt-report clock-report scan-sim scan-sim-test xcheck
 
 # ======================================================================
 # Continuous integration
@@ -209,6 +211,7 @@ early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 include tools/eqcheck.mk
+include tests/tests.mk
 
 # ======================================================================
 # Sign-off

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------
+# tests.mk    Checks of every landing, called by make ci
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/corregidor_mhe.toml
+UNITS          := lane linear sequencer ring io
+
+.PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) function
+
+# ======================================================================
+# All checks of CI
+# ======================================================================
+
+ci: test-model test-units function xcheck ci-place eqcheck
+	@echo "ci: every check passed"
+
+# ======================================================================
+# Model, constants and vectors
+# ======================================================================
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	python3 model/gen_constants.py --check
+	python3 model/gen_vectors.py --check
+
+# ======================================================================
+# Unit tests
+# ======================================================================
+
+test-units: $(addprefix test-unit-,$(UNITS))
+
+$(addprefix test-unit-,$(UNITS)): test-unit-%:
+	$(MAKE) --no-print-directory -C tests/unit/$* test
+
+# ======================================================================
+# Testbench, design rules and mutants at RTL
+# ======================================================================
+
+function:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
