@@ -62,10 +62,10 @@ set ctx_column   120.0
 # SRAM row flush with the north edge. Pins are on the west side of the
 # cell, so the mirrored leaf0 and level0 face their partners across a
 # channel, and leaf1 and level0 stand back to back. The row is lowered
-# by half an M4 pitch, since place_macro snaps the pins to the nearest
-# M4 track and could else lift the macros past the core.
+# by a whole M4 pitch, since place_macro snaps the pins to the nearest
+# M4 track: half a pitch left the row 18 nm past the core's top edge.
 set m4_pitch   [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
-set sram_y     [expr {$core_y1 - $sram_height - $m4_pitch / 2.0}]
+set sram_y     [expr {$core_y1 - $sram_height - $m4_pitch}]
 set leaf0_x    $core_x0
 set leaf1_x    [expr {$leaf0_x + $sram_width + $channel}]
 set level0_x   [expr {$leaf1_x + $sram_width + $back_gap}]
@@ -75,6 +75,12 @@ place_macro -macro_name [$leaf0  getName] -location [list $leaf0_x  $sram_y] -or
 place_macro -macro_name [$leaf1  getName] -location [list $leaf1_x  $sram_y] -orientation R0
 place_macro -macro_name [$level0 getName] -location [list $level0_x $sram_y] -orientation MY
 place_macro -macro_name [$level1 getName] -location [list $level1_x $sram_y] -orientation R0
+
+foreach sram [list $leaf0 $leaf1 $level0 $level1] {
+  if {[[$sram getBBox] yMax] > [$core yMax]} {
+    utl::error FLW 911 "[$sram getName] ends above the core after snapping"
+  }
+}
 
 # Context memories stacked about the mid-height, pins east to the
 # lanes, one halo apart
