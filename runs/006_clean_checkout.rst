@@ -36,3 +36,10 @@ Four-state run     fail      ``tools/sim_poppy.sh`` has no ``--xcheck`` run
 The target therefore ended with an error, as it must while the two
 simulations are missing. ``make handoff`` then wrote the hand-off views in
 11 s, and ``make layout-image`` the README picture (169 kB).
+
+3 Work tree
+===========
+
+The work tree's own build was then made again after the last edits to the
+flow's comments, with the same figures, and its sign-off read
+``SIGNOFF PASS`` with 29 checks and ``record`` 20 of 20, in 32 min.

@@ -3,7 +3,7 @@ corregidor_mhe,bench_cycles_per_compression,605
 corregidor_mhe,bench_cycles_per_compression_2,537
 corregidor_mhe,bench_cycles_per_compression_32,620
 corregidor_mhe,bench_lanes,4
-corregidor_mhe,cell_area_um2,9230.42
+corregidor_mhe,cell_area_um2,9455.45
 corregidor_mhe,core_area_um2,30389.9
 corregidor_mhe,die_area_um2,31174.4
 corregidor_mhe,excepted_endpoints,1024
