@@ -31,3 +31,10 @@ IMAGE_SCRIPT    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -
 
 EQ_REFERENCE = gatesyn ref
 EQ_CHECK     = eqcheck
+
+# ======================================================================
+# Simulation
+# ======================================================================
+
+# No control output unknown after reset, in four-state simulation
+XCHECK = tools/sim_poppy.sh four-state

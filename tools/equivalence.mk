@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eqcheck.mk    Placed netlist against the RTL, by eqcheck
+# equivalence.mk    Placed netlist against the RTL, by eqcheck
 # ----------------------------------------------------------------------
 
 EQ_DIR  := $(BUILD)/eqcheck
@@ -17,7 +17,7 @@ comma := ,
 # folder, so it runs in the real folder with its inputs in in/. The scan
 # outputs leave the reference and the copy of the netlist, and scan_en
 # is held at 0, so the chains are compared in functional mode.
-eqcheck: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
+equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb VERILOG_FILE=$(EQ_DIR)/in/placed_ports.v \
