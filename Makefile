@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS)
 
 .PHONY: synth floorplan place cts route final eco recover ci-place place-checks \
-        check-floorplan test-check-floorplan eqcheck early image layout-image vt-report \
+        check-floorplan test-check-floorplan equivalence early image layout-image vt-report \
         clock-report scan-sim scan-sim-test xcheck own-checks signoff handoff clean
 
 # ======================================================================
@@ -170,7 +170,7 @@ scan-sim-test:
 	scripts/scan_shift_sim.sh --self-test
 
 xcheck:
-	tools/sim_poppy.sh four-state
+	$(XCHECK)
 
 own-checks: check-floorplan vt-report clock-report scan-sim scan-sim-test xcheck
 
@@ -210,7 +210,7 @@ test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tests/tests.mk
 
 # ======================================================================

@@ -30,7 +30,7 @@ Floorplan          pass      utilization 48.07%, 16 chains, 1,164 reserved
 Vt mix             pass      SLVT 1.0%, RVT 96.6%
 Clock report       measured  clk 332 to 390 ps at SS, 181 to 215 ps at FF
 Scan shift         fail      ``scripts/scan_shift_sim.sh`` does not exist
-Four-state run     fail      ``tools/sim_poppy.sh`` has no ``--xcheck`` run
+Four-state run     fail      the simulator script had no ``--xcheck`` run
 =================  ========  ================================================
 
 The target therefore ended with an error, as it must while the two

@@ -11,7 +11,7 @@ UNITS          := lane linear sequencer ring io
 # All checks of CI
 # ======================================================================
 
-ci: test-model test-units function xcheck ci-place eqcheck
+ci: test-model test-units function xcheck ci-place equivalence
 	@echo "ci: every check passed"
 
 # ======================================================================
