@@ -1,5 +1,5 @@
 ==================================================
-Run 005: V7 enclosure and the signed database
+Run 005: V7 enclosure and the first pass
 ==================================================
 
 1 Cause

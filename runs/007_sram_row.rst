@@ -60,8 +60,16 @@ SLVT 1.1% and RVT 97.1% after recovery. Cell leakage at TT, 25 C, fell from
 The floorplan check read 48.07% at the floorplan, the scan shift passed on
 all 16 chains and refused a wrong length, and the four-state check passed.
 
-4 Not run
-=========
+4 Whole sign-off with the new record
+====================================
 
-A whole sign-off after the placement figures were recorded, which would show
-``record`` passing, is the next run.
+A whole sign-off then ran again on the same layout, in the work tree, whose
+recovered DEF is identical (by its SHA-256 in the report's inputs) to that
+of the clean clone. It read ``SIGNOFF PASS``, 29 checks passed, with
+``record`` 20 of 20::
+
+   pass cell_area_um2: 9455.5, recorded as 9455.5 (within 189)
+   SIGNOFF PASS corregidor_mhe: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+``runs/signoff_excerpt.txt`` holds its report lines.

@@ -25,12 +25,14 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 005a   8_recover    sign-off, FAIL      +0.0137     0         +0.0141     1,590     0 / 14        9,331 / 31,174
 005b   8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
 006    8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
+007    8_recover    sign-off, PASS      +0.0108     0         +0.0121     1,254     0 / 0         9,455 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken.
 Runs 004 to 005b were rebuilt from the RTL of their hour, so their cell
-counts differ a little. Run 006 is ``make signoff`` from a clean tree, whose
-own checks failed on the two simulations that are not written yet.
+counts differ a little, and run 007 moved the SRAM row. Run 006 is
+``make signoff`` from a clean tree, whose own checks then failed on the two
+simulations that were not yet written.
 
 2 Records
 =========
@@ -43,10 +45,13 @@ The records are these:
 - ``003_power_grid.rst``: the grid trials and the feed points.
 - ``004_signoff_recovered.rst``: the first sign-off of the recovered
   database, and the V7 enclosure at the core edge.
-- ``005_signoff_final.rst``: the V7 arrays and the signed database.
+- ``005_signoff_final.rst``: the V7 arrays and the first sign-off that
+  passed.
 - ``006_clean_checkout.rst``: ``make signoff`` and ``make handoff`` from a
   copy of the work tree without its build folder.
-- ``signoff_excerpt.txt``: report lines of run 005b.
+- ``007_sram_row.rst``: the SRAM row inside the core, and the database that
+  is signed off now.
+- ``signoff_excerpt.txt``: report lines of run 007.
 
-``signoff.csv`` holds the figures that run 005b recorded, against which each
-later run is compared.
+``signoff.csv`` holds the figures that run 005b recorded, with the placement
+figures of run 007, against which each later run is compared.

@@ -43,14 +43,16 @@ typical-only timing and power models are estimates.
 
 ## Status
 
-Run 007 passed every sign-off check but `record`, whose reference figures
-came from the layout before the SRAM row was lowered by 48 nm. Those
-figures were recorded again from run 007, and a whole sign-off that shows
-`record` passing with them is the next run, so the block is not yet
-claimed as signed off in this README. The project's own checks passed in
-run 007: floorplan and scan targets, Vt mix and leakage, clock report, scan
-shift through every chain (and its self-test), and the four-state check
-after reset. CI passed from a clean clone with an empty HOME in 12 minutes.
+The block is signed off. In run 007 `make signoff` from a clean clone
+passed every sign-off check but `record`, whose reference figures came from
+the layout before the SRAM row was lowered by 48 nm. After those figures
+were recorded again, a whole sign-off of the same layout (identical recovered
+DEF) gave SIGNOFF PASS in both modes at SS, TT and FF, 29 checks with
+`record` passing. The project's own checks passed in run 007: floorplan and
+scan targets, Vt mix and leakage, clock report, scan shift through every
+chain (and its self-test), and the four-state check after reset. There is no
+`signoff/pending`. CI passed from a clean clone with an empty HOME in
+12 minutes.
 
 RTL freeze is declared at commit 0540ecd, the last change to `rtl/`. At that
 commit the synthesized netlist has 49,460 logic cells with LANES = 4 (the
