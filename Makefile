@@ -142,10 +142,10 @@ vt-report: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
 
 # The closed database is only measured. The recovered one is held to
 # the specification's mix.
-$(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl
+$(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl flow/corner_libraries.tcl
 	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VT_LOG)
 
-$(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl
+$(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl flow/corner_libraries.tcl
 	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
@@ -154,7 +154,7 @@ $(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl
 clock-report: $(REPORTS)/clock_SS.txt $(REPORTS)/clock_FF.txt
 	cat $^
 
-$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl
+$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl flow/corner_libraries.tcl
 	ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=$* REPORT_FILE=$@.new \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/clock_$*.log; exit 1)
@@ -263,7 +263,7 @@ $(VIEWS_SDC): constraints/$(DESIGN)_func.sdc
 	grep -v set_driving_cell $< > $@
 
 # One corner a session, each with its own extraction
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl
 	mkdir -p $(HANDOFF)
 	ODB_FILE=$< CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \

@@ -5,14 +5,7 @@
 set corner  $::env(CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-foreach vt {RVT LVT SLVT} {
-  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
-                SIMPLE_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+source flow/corner_libraries.tcl
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 

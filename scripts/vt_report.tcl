@@ -7,14 +7,8 @@ set report_file $::env(REPORT_FILE)
 set lib_dir     $::env(PLATFORM_DIR)/lib/NLDM
 
 # Leakage is read at TT, 25 C, 0.7 V, from each flavour's own library
-foreach vt {RVT LVT SLVT} {
-  foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
-                SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+set corner TT
+source flow/corner_libraries.tcl
 read_db $odb_file
 
 # ======================================================================
