@@ -194,7 +194,8 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) 
 check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
 	$(CHECK_FLOORPLAN) --config flow/config.mk --placed $(RESULTS)/3_3_place_gp.def
 
-# The check must refuse wrong settings and a macro turned the wrong way
+# The check must refuse wrong settings, a moved outline and a macro
+# turned the wrong way
 BAD_PLACED := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
 
 test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
@@ -204,6 +205,7 @@ test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
 	  > $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL utilization" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL routing layers" $(dir $(BAD_PLACED))/result.txt
+	grep -q "FAIL die of the placed database" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL u_leaf0 is N, not FN" $(dir $(BAD_PLACED))/result.txt
 	@echo "floorplan check refuses the wrong case"
 

@@ -516,8 +516,20 @@ A_macros = 4 × 16.72 × 84.0 + 2 × 8.36 × 28.0 = 6,086 µm²:
     H      = sqrt(A_core / 1.6)
 
 W is then rounded to the M7 rule of section 8.4 and H to a whole number of
-0.270 µm rows. The synthesized area and the resulting outline are recorded
-in runs/.
+0.270 µm rows, with a core margin of 1.08 µm. The synthesized area and the
+resulting outline are recorded in runs/.
+
+This derivation set the outline once, for the frozen RTL: 14,607.5 µm² of
+cells (each flip-flop counted as its scan twin) and macros gave a core of
+30,432 µm² at 48%, hence a die of 223.328 x 139.590 µm (31,174 µm², aspect
+1.600) with 509 rows. These are now fixed figures of the floorplan (die
+0 0 223.328 139.590, core 1.080 1.080 222.210 138.510), within the
+specification's limits of at most 31,175 µm² and an aspect of 1.59 to 1.61.
+A later fix or an ECO cannot move them: the floorplan step reports the
+utilization that the netlist gives in the fixed core (48.07% at the freeze)
+and what the derivation would give, and the floorplan check holds the
+database's die and core rows to the fixed figures to the nanometre and the
+utilization to 48 ± 1%.
 
 8.2 Placement
 -------------

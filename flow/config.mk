@@ -62,6 +62,13 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_CONFIG_DIR)/outline.tcl
 export FOOTPRINT_TCL      = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
 
+# The outline is fixed at the figures that the derivation of the
+# specification (section 8.1) gave for the frozen RTL: 48% starting
+# utilization, aspect 1.6, a 1.08 um core margin. The floorplan check
+# holds the database to them, and the utilization to the target.
+export DIE_AREA  = 0 0 223.328 139.590
+export CORE_AREA = 1.080 1.080 222.210 138.510
+
 export CORE_UTILIZATION_TARGET = 48
 export DIE_ASPECT              = 1.6
 export CORE_MARGIN_UM          = 1.08

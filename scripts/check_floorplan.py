@@ -14,6 +14,7 @@ import sys
 
 UTILIZATION_TOLERANCE = 1.0     # percentage points, at the floorplan
 ASPECT_TOLERANCE      = 0.01    # relative
+OUTLINE_TOLERANCE     = 0.0005  # um, the fixed die and core
 NORTH_TOLERANCE       = 0.27    # um, one row
 SPACING_TOLERANCE     = 0.5     # um, channels and back gap
 CHANNEL               = 24.0
@@ -137,7 +138,16 @@ def check(arguments):
     need(abs(utilization - target) <= UTILIZATION_TOLERANCE,
          "utilization %.2f%% at the floorplan, target %.0f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
 
-    # Outline
+    # Outline: the fixed die and core of the settings, to the nanometre
+    die_setting = [float(value) for value in settings["DIE_AREA"].split()]
+    core_setting = [float(value) for value in settings["CORE_AREA"].split()]
+    for name, layout in (("floorplan", floorplan), ("placed", placed)):
+        need(all(abs(a - b) < OUTLINE_TOLERANCE for a, b in zip(layout.die, die_setting)),
+             "die of the %s database %s um, fixed at %s" % (name, " ".join("%.3f" % v for v in layout.die),
+                                                            settings["DIE_AREA"]))
+    need(all(abs(a - b) < OUTLINE_TOLERANCE for a, b in zip(core, core_setting)),
+         "core rows span %s um, fixed at %s" % (" ".join("%.3f" % v for v in core), settings["CORE_AREA"]))
+
     width, height = placed.die[2] - placed.die[0], placed.die[3] - placed.die[1]
     aspect = float(settings["DIE_ASPECT"])
     need(abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect,

@@ -87,3 +87,14 @@ load_ff = 5.0
 figure = "lane_cycles_per_compression"
 value  = "bench_cycles_per_compression * bench_lanes"
 max    = 2460
+
+# Outline of the frozen RTL: 48% starting utilization, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max    = 31175
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.59
+max    = 1.61
