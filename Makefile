@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS)
 
-.PHONY: synth floorplan place cts route final eco recover ci-place place-checks \
+.PHONY: synth floorplan place cts grt route final eco recover ci-place place-checks \
         check-floorplan test-check-floorplan equivalence early image layout-image vt-report \
         clock-report scan-sim scan-sim-test xcheck own-checks signoff handoff clean
 
@@ -39,6 +39,7 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 eco: $(RESULTS)/7_eco.odb
@@ -61,7 +62,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/parasitic
                             flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl flow/anchors_release.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
@@ -70,8 +71,13 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+# Ideas are judged at global routing, and detailed routing starts from
+# its database
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -93,13 +93,23 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ======================================================================
 
+# The digest output registers are placed beside their pins before the
+# first global placement and released after the second
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_CONFIG_DIR)/anchors.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_CONFIG_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_CONFIG_DIR)/anchors_release.tcl
 
 export SCAN_CLK_CHAINS  = 15
 export SCAN_RING_CHAINS = 1
 
-export PLACE_DENSITY     = 0.60
-export GPL_TIMING_DRIVEN = 1
+# The lanes' multiplier trees and slot multiplexers crowd M4 and M6
+# when packed to the density that the rest of the block can take. A
+# site of padding on each side of every cell and a density of 0.50 in
+# place of 0.60 spread them over the free area east of the context
+# memories (global-route overflow 762 -> 380, run 008).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY                      = 0.50
+export GPL_TIMING_DRIVEN                  = 1
 
 # ======================================================================
 # Clock tree
@@ -109,6 +119,11 @@ export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+
+# Only the root net takes the double-spaced rule. With the upper half
+# of the tree on it, the trunks across the lanes took two tracks each
+# where the lanes' own wires were densest (overflow 380 -> 257, run 008).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -apply_ndr root_only
 
 # Hold is repaired 10 ps past the 8 ps of uncertainty, as the fast
 # corner's hold moves once the wires are extracted

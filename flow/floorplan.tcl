@@ -120,15 +120,33 @@ set_io_pin_constraint -pin_names $ring_out  -group -order
 set_io_pin_constraint -pin_names $control   -group -order
 set_io_pin_constraint -pin_names $west      -region [format "left:%.3f-%.3f" $core_y0 $west_top]
 
-# East: digest output and scan outputs about the middle of the edge
+# East: digest output and scan outputs spread evenly over 50 um about
+# the middle of the edge, south to north. Packed at the least pitch, the
+# 128 digest bits took 12 um of the edge, and their wires crowded M4 and
+# M6 in one band across the lanes.
 set digest_out [concat dout_valid dout_ready [port_names dout_data*]]
 set scan_out   [port_names scan_out*]
+set east       [concat $digest_out $scan_out]
 set east_half  25.0
 
-set_io_pin_constraint -pin_names $digest_out -group -order
-set_io_pin_constraint -pin_names $scan_out   -group -order
-set_io_pin_constraint -pin_names [concat $digest_out $scan_out] \
-  -region [format "right:%.3f-%.3f" [expr {$middle_y - $east_half}] [expr {$middle_y + $east_half}]]
+set m4          [$tech findLayer M4]
+set m4_tracks   [[$block findTrackGrid $m4] getGridY]
+set east_y0     [expr {round(($middle_y - $east_half) * $dbu)}]
+set east_y1     [expr {round(($middle_y + $east_half) * $dbu)}]
+set east_tracks {}
+foreach track $m4_tracks {
+  if {$track >= $east_y0 && $track <= $east_y1} {
+    lappend east_tracks $track
+  }
+}
+set east_step [expr {double([llength $east_tracks] - 1) / ([llength $east] - 1)}]
+
+set index 0
+foreach pin $east {
+  set y [lindex $east_tracks [expr {round($index * $east_step)}]]
+  place_pin -pin_name $pin -layer M4 -location [list $die_x1 [expr {$y / double($dbu)}]] -force_to_die_boundary
+  incr index
+}
 
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) -exclude top:* -exclude bottom:*
 
