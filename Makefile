@@ -156,15 +156,89 @@ $(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl flow
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
 
-# Each corner is timed in a session of its own
-clock-report: $(REPORTS)/clock_SS.txt $(REPORTS)/clock_FF.txt
+# Each corner and mode is timed in a session of its own
+CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/clock_$(corner)_$(mode).txt))
+
+clock-report: $(CLOCK_REPORTS)
 	cat $^
 
-$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl flow/corner_libraries.tcl
-	ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=$* REPORT_FILE=$@.new \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 \
+$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl flow/corner_libraries.tcl \
+                        constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=$(word 1,$(subst _, ,$*)) \
+	  MODE=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/clock_$*.log; exit 1)
 	mv $@.new $@
+
+# The report must refuse a clock that the constraints do not define
+.PHONY: clock-report-test
+clock-report-test: $(RESULTS)/8_recover.odb scripts/clock_report.tcl
+	rm -f $(REPORTS)/clock_test.txt
+	! ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=SS MODE=func CLOCKS=no_such_clock \
+	  REPORT_FILE=$(REPORTS)/clock_test.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_test.log 2>&1
+	grep -q "ERROR: no clock no_such_clock" $(LOGS)/clock_test.log
+	test ! -e $(REPORTS)/clock_test.txt
+	@echo "clock-report-test: the report refused a missing clock"
+
+# Worst slack by path group, both modes at SS and FF, each in a session
+# of its own. The sign-off's extraction is timed from the DEF in the
+# sign-off's own timer, with its copies of the sequential libraries,
+# because the layout tool's timer gave 27 ps less on one path of the
+# linear layer. The flow's extraction is timed in the layout tool.
+.PHONY: path-groups path-groups-test
+
+SIGNOFF_TIMER  = openroad -exit -no_init -no_splash -threads $(THREADS)
+SIGNOFF_SEQ   := $(SIGNOFF_OUT)/liberty$(PLATFORM_DIR)/lib/NLDM
+GROUP_DIR     := $(REPORTS)/path_groups
+GROUP_TABLES   = python3 scripts/path_groups.py --sessions $(GROUP_DIR) --signoff $(SIGNOFF_OUT) --config flow/config.mk
+GROUP_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach source,signoff flow,\
+                    $(GROUP_DIR)/$(mode)_$(corner)_$(source).tsv)))
+
+path-groups: $(REPORTS)/path_groups.txt
+	cat $<
+
+$(REPORTS)/path_groups.txt: $(GROUP_SESSIONS) scripts/path_groups.py flow/config.mk $(SIGNOFF_OUT)/report.json
+	$(GROUP_TABLES) > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+$(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/8_recover.def $(SIGNOFF_OUT)/report.json scripts/path_groups.tcl \
+                            constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	mkdir -p $(GROUP_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$< \
+	  SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) \
+	  REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) $(SIGNOFF_TIMER) scripts/path_groups.tcl \
+	  > $(LOGS)/path_groups_$*_signoff.log 2>&1 || (tail -20 $(LOGS)/path_groups_$*_signoff.log; exit 1)
+	mv $@.new $@
+
+$(GROUP_DIR)/%_flow.tsv: $(RESULTS)/8_recover.odb scripts/path_groups.tcl flow/corner_libraries.tcl \
+                         constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	mkdir -p $(GROUP_DIR)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB_FILE=$< \
+	  SPEF_FILE=$(RESULTS)/8_recover.spef REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/path_groups.tcl > $(LOGS)/path_groups_$*_flow.log 2>&1 \
+	  || (tail -20 $(LOGS)/path_groups_$*_flow.log; exit 1)
+	mv $@.new $@
+
+# The check must refuse a group that a renamed register leaves empty,
+# endpoints that no group holds, and timing that is not the sign-off's
+GROUP_TEST     := $(BUILD)/path_groups_test
+GROUP_TEST_RUN  = MODE=func CORNER=SS ODB_FILE=$(RESULTS)/8_recover.odb SPEF_FILE=$(RESULTS)/8_recover.spef \
+                  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/path_groups.tcl
+
+path-groups-test: $(RESULTS)/8_recover.odb $(GROUP_SESSIONS)
+	rm -rf $(GROUP_TEST)
+	mkdir -p $(GROUP_TEST)
+	! GROUP_CHANGES=tests/cases/path_groups_renamed.tcl REPORT_FILE=$(GROUP_TEST)/renamed.tsv \
+	  $(GROUP_TEST_RUN) > $(GROUP_TEST)/renamed.log 2>&1
+	grep -q "FAIL group lane 1 operand select: .*a_reg.* matches nothing" $(GROUP_TEST)/renamed.log
+	! GROUP_CHANGES=tests/cases/path_groups_unclaimed.tcl REPORT_FILE=$(GROUP_TEST)/unclaimed.tsv \
+	  $(GROUP_TEST_RUN) > $(GROUP_TEST)/unclaimed.log 2>&1
+	grep -q "FAIL setup: [0-9]* path ends in no group" $(GROUP_TEST)/unclaimed.log
+	! $(GROUP_TABLES) --compare flow > $(GROUP_TEST)/compare.txt
+	grep -q "FAIL worst setup func SS" $(GROUP_TEST)/compare.txt
+	grep -q "FAIL worst setup shift SS" $(GROUP_TEST)/compare.txt
+	@echo "path-groups-test: the check refused an empty group, unclaimed endpoints and other timing"
 
 # Hooks for the scan shift simulation and the four-state simulation
 scan-sim:
@@ -178,7 +252,8 @@ scan-sim-test:
 xcheck:
 	$(XCHECK)
 
-own-checks: check-floorplan vt-report clock-report scan-sim scan-sim-test xcheck
+own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test \
+            scan-sim scan-sim-test xcheck
 
 # ======================================================================
 # Continuous integration

@@ -1,0 +1,338 @@
+# ----------------------------------------------------------------------
+# path_groups.tcl    Worst slack of each path group at one corner
+# ----------------------------------------------------------------------
+
+set mode    $::env(MODE)
+set corner  $::env(CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# ======================================================================
+# Libraries, layout, parasitics and constraints
+# ======================================================================
+
+# The sign-off reads its own copies of the sequential libraries, whose
+# clock gate arcs carry no condition (SEQ_LIBERTY_DIR). Its timer stops
+# the clock at every gate in shift mode on the kit's own.
+if {[info exists ::env(SEQ_LIBERTY_DIR)]} {
+  set seq_dir $::env(SEQ_LIBERTY_DIR)
+  foreach vt {RVT LVT SLVT} {
+    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+      read_liberty $lib_dir/asap7sc7p5t_$name
+    }
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram_256x128.lib
+  read_liberty $lib_dir/fakeregfile_64x64.lib
+} else {
+  source flow/corner_libraries.tcl
+}
+
+# A DEF goes with a timer that can't read the layout tool's database
+if {[info exists ::env(DEF_FILE)]} {
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x128.lef
+  read_lef $lef_dir/fakeregfile_64x64.lef
+  read_def $::env(DEF_FILE)
+  set layout $::env(DEF_FILE)
+} else {
+  read_db $::env(ODB_FILE)
+  set layout $::env(ODB_FILE)
+}
+read_spef $::env(SPEF_FILE)
+
+set ::clock_tree_built 1
+source constraints/corregidor_mhe_$mode.sdc
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# The port budgets of the SDC leave reduced net models behind
+read_spef $::env(SPEF_FILE)
+
+# ======================================================================
+# Groups
+# ======================================================================
+
+# A group holds endpoint pins or ports (to), or startpoint cells or
+# ports (from). A path belongs to the group of its startpoint where one
+# holds it, and otherwise to that of its endpoint. An endpoint named by
+# two endpoint groups belongs to the first below, and a scan link to the
+# scan group whatever its startpoint.
+set groups {}
+
+proc group {name side args} {
+  dict set ::groups $name [list $side $args]
+}
+
+# Lane loop, by the stage whose register ends the path. The RTL adds the
+# product in stage 3, forms u in stage 5 and folds in stages 7 and 8.
+group "lane 1 operand select"    to pins {g_lane[*].u_lane.u_mult.a_q[*]*/D g_lane[*].u_lane.u_mult.neg_q[*]*/D
+                                          g_lane[*].u_lane.u_mult.one_q[*]*/D g_lane[*].u_lane.u_mult.two_q[*]*/D}
+group "lane 2 partial products"  to pins {g_lane[*].u_lane.u_mult.rows_q[*]*/D}
+group "lane 3 product"           to pins {g_lane[*].u_lane.u_mult.product_q[*]*/D}
+group "lane 4 reduction factor"  to pins {g_lane[*].u_lane.u_mult.factor_q[*]*/D g_lane[*].u_lane.u_mult.high_q[*]*/D
+                                          g_lane[*].u_lane.u_mult.carry_q[*]*/D}
+group "lane 5 reduced u, base"  to pins {g_lane[*].u_lane.u_mult.u[*]*/D g_lane[*].u_lane.u_fold.offset_base_q[*]*/D
+                                          g_lane[*].u_lane.u_fold.shift_add_q*/D g_lane[*].u_lane.u_fold.shift_sub_q*/D
+                                          g_lane[*].u_lane.u_fold.plain_sub_q*/D}
+group "lane 6 step sum"          to pins {g_lane[*].u_lane.u_fold.w_q[*]*/D}
+group "lane 7 fold sum"          to pins {g_lane[*].u_lane.u_fold.v_q[*]*/D}
+group "lane 8 select, writeback" to pins {g_lane[*].u_lane.g_slot[*].x[*]*/D g_lane[*].u_lane.g_slot[*].y[*]*/D
+                                          g_lane[*].u_lane.g_slot[*].acc[*]*/D g_lane[*].u_lane.g_slot[*].x3[*]*/D
+                                          g_lane[*].u_lane.ctx_wr_data[*]*/D}
+group "lane control"             to pins {g_lane[*].u_lane.u_control.*/D}
+
+# Other units
+group "linear layer"             to pins {u_linear.*/D}
+group "sequencer, tree walk"     to pins {u_sequencer.*/D}
+group "input unit"               to pins {u_din.*/D}
+group "output unit"              to pins {u_dout.*/D}
+group "clock gate enables"       to pins {*/ENA}
+
+# Memories, from the macro's clock and to its inputs
+foreach {label macro} {
+  u_leaf0      u_leaf_buffer.u_leaf0.u_macro
+  u_leaf1      u_leaf_buffer.u_leaf1.u_macro
+  u_level0     u_level_buffer.u_level0.u_macro
+  u_level1     u_level_buffer.u_level1.u_macro
+  u_ctx_input  u_ctx.u_ctx_input.u_macro
+  u_ctx_result u_ctx.u_ctx_result.u_macro
+} {
+  group "$label read"  from cells [list $macro]
+  group "$label write" to pins [list $macro/*]
+}
+
+# Ports
+group "din"                      from ports {din_valid din_data[*]}
+group "din_ready"                to ports {din_ready}
+group "dout"                     to ports {dout_valid dout_data[*]}
+group "dout_ready load, pop"     from ports {dout_ready}
+group "ring in"                  from ports {ring_in_valid ring_in_data[*]}
+group "ring out"                 to ports {ring_out_valid ring_out_data[*]}
+
+# Crossings, as bounded by set_max_delay in the SDC
+group "crossings"                to pins {u_ring_node.u_run_sync.first_stage*/D u_ring_node.u_size_sync.first_stage*/D
+                                          u_ring_node.u_subtree_sync.first_stage*/D u_ring_node.u_busy_sync.first_stage*/D
+                                          u_ring_node.u_error_sync.first_stage*/D}
+group "ring node"                to pins {u_ring_node.*/D}
+
+# Resets, into the synchronizers and from them through the distribution
+# registers
+group "reset pins"               from ports {rst_n ring_rst_n}
+group "synchronous reset"        from cells {u_core_rst_sync.*_stage* u_ring_rst_sync.*_stage* u_ring_rst_core_sync.*_stage*
+                                             rst_din* rst_dout* rst_lane[*]* rst_linear* rst_sequencer*}
+
+# Scan chains, in every mode
+group "scan chains"              to pins {*/SI} ports {scan_out[*]}
+
+# Registers of the buffer wrappers that no unit group takes
+group "other"                    to pins {u_leaf_buffer.rd_bank_last*/D u_level_buffer.bank_last*/D}
+
+if {[info exists ::env(GROUP_CHANGES)]} {
+  source $::env(GROUP_CHANGES)
+}
+
+# ======================================================================
+# Objects of each group
+# ======================================================================
+
+set failed 0
+set endpoint_group [dict create]
+set start_group    [dict create]
+
+proc find {side kind pattern} {
+  switch $side,$kind {
+    to,pins {
+      set found {}
+      foreach pin [get_pins -quiet -filter "direction == input" $pattern] {
+        if {![get_property $pin is_clock]} {
+          lappend found $pin
+        }
+      }
+      return $found
+    }
+    to,ports   { return [get_ports -quiet $pattern] }
+    from,cells { return [get_cells -quiet $pattern] }
+    from,ports { return [get_ports -quiet $pattern] }
+  }
+  error "unknown group kind $side $kind"
+}
+
+dict for {name definition} $groups {
+  lassign $definition side lists
+  set objects {}
+  foreach {kind patterns} $lists {
+    foreach pattern $patterns {
+      set found [find $side $kind $pattern]
+      if {[llength $found] == 0} {
+        puts "FAIL group $name: $pattern matches nothing"
+        set failed 1
+      }
+      lappend objects {*}$found
+    }
+  }
+
+  set owned 0
+  foreach object $objects {
+    set object_name [get_full_name $object]
+    if {$side eq "to"} {
+      if {![dict exists $endpoint_group $object_name]} {
+        dict set endpoint_group $object_name $name
+        incr owned
+      }
+    } elseif {[dict exists $start_group $object_name]} {
+      puts "FAIL group $name: $object_name already starts [dict get $start_group $object_name]"
+      set failed 1
+    } else {
+      dict set start_group $object_name $name
+      incr owned
+    }
+  }
+  if {[llength $objects] && !$owned} {
+    puts "FAIL group $name: an earlier group holds every endpoint"
+    set failed 1
+  }
+  if {$side eq "from" && $owned} {
+    group_path -name $name -from $objects
+  }
+}
+if {$failed} {
+  exit 1
+}
+
+# Startpoints that no startpoint group holds
+set start_cells [dict create]
+dict for {object_name name} $start_group {
+  foreach cell [get_cells -quiet $object_name] {
+    dict set start_cells [get_full_name $cell] 1
+  }
+}
+set other_starts {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $start_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend other_starts $pin
+  }
+}
+foreach port [all_inputs] {
+  if {![dict exists $start_group [get_full_name $port]]} {
+    lappend other_starts $port
+  }
+}
+
+# ======================================================================
+# Path ends
+# ======================================================================
+
+set limit 1000000
+set worst [dict create]
+
+proc record {check name path_end} {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set slack    [get_property $path_end slack]
+  set key      [list $check $name $endpoint]
+  if {![dict exists $::worst $key] || $slack < [lindex [dict get $::worst $key] 1]} {
+    dict set ::worst $key [list [get_full_name [get_property $path_end startpoint]] $slack]
+  }
+}
+
+foreach {check delay} {setup max hold min} {
+  dict for {name definition} $groups {
+    if {[lindex $definition 0] ne "from"} {
+      continue
+    }
+    foreach path_end [find_timing_paths -path_group [list $name] -path_delay $delay \
+                        -group_path_count $limit -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path_end endpoint]]
+      if {[dict exists $endpoint_group $endpoint] && [dict get $endpoint_group $endpoint] eq "scan chains"} {
+        record $check "scan chains" $path_end
+      } else {
+        record $check $name $path_end
+      }
+    }
+  }
+
+  set unclaimed {}
+  foreach path_end [find_timing_paths -from $other_starts -path_delay $delay \
+                      -group_path_count $limit -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {[dict exists $endpoint_group $endpoint]} {
+      record $check [dict get $endpoint_group $endpoint] $path_end
+    } else {
+      lappend unclaimed "$endpoint from [get_full_name [get_property $path_end startpoint]]"
+    }
+  }
+  if {[llength $unclaimed]} {
+    puts "FAIL $check: [llength $unclaimed] path ends in no group, for example"
+    foreach line [lrange [lsort -unique $unclaimed] 0 9] {
+      puts "  $line"
+    }
+    set failed 1
+  }
+
+  # The groups together must hold every timed endpoint at its own worst
+  # slack, so that no startpoint escapes both lists
+  set grouped [dict create]
+  dict for {key value} $worst {
+    lassign $key key_check name endpoint
+    if {$key_check eq $check} {
+      set slack [lindex $value 1]
+      if {![dict exists $grouped $endpoint] || $slack < [dict get $grouped $endpoint]} {
+        dict set grouped $endpoint $slack
+      }
+    }
+  }
+  set timed 0
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count $limit -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack    [get_property $path_end slack]
+    incr timed
+    if {![dict exists $grouped $endpoint]} {
+      puts "FAIL $check: $endpoint is timed but no group holds it"
+      set failed 1
+    } elseif {$slack < [dict get $grouped $endpoint] - 0.001} {
+      puts "FAIL $check: $endpoint has [format %.3f $slack] ps, its groups [format %.3f [dict get $grouped $endpoint]] ps"
+      set failed 1
+    }
+  }
+  puts "Path groups: $check, [dict size $grouped] endpoints grouped, $timed path ends timed"
+}
+
+# Hold may be false on a whole group, setup never
+set timed_groups [dict create]
+dict for {key value} $worst {
+  if {[lindex $key 0] eq "setup"} {
+    dict set timed_groups [lindex $key 1] 1
+  }
+}
+foreach name [dict keys $groups] {
+  if {![dict exists $timed_groups $name]} {
+    puts "FAIL group $name: no setup path is timed"
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
+
+set lines {}
+lappend lines "# mode $mode, corner $corner"
+lappend lines "# layout [file tail $layout], parasitics $::env(SPEF_FILE)"
+lappend lines "# registers with an asynchronous pin: [llength [all_registers -async_pins]]"
+dict for {name definition} $groups {
+  lappend lines "# group\t$name\t[lindex $definition 0]"
+}
+lappend lines "# check\tgroup\tendpoint\tstartpoint\tslack_ps"
+dict for {key value} $worst {
+  lappend lines [format "%s\t%s\t%s\t%s\t%.3f" {*}$key {*}$value]
+}
+
+set channel [open $::env(REPORT_FILE) w]
+puts $channel [join $lines \n]
+close $channel
+puts "Path groups: [dict size $worst] rows of [dict size $groups] groups written, $mode $corner"
