@@ -316,10 +316,15 @@ signoff: $(RESULTS)/8_recover.gds $(RESULTS)/8_recover.def
 HANDOFF   := build/handoff
 VIEWS_SDC := $(BUILD)/views/$(DESIGN)_views.sdc
 
+# The GDS is read through the klayout module
+PYTHON_EXE    ?= python3
+CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk --interface doc/interface.rst
+
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib \
-         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing
 	ls -l $(HANDOFF)
+	$(CHECK_HANDOFF) --views $(HANDOFF)
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/8_recover.gds
 	mkdir -p $(HANDOFF)
@@ -329,9 +334,62 @@ $(HANDOFF)/$(DESIGN).v: $(RESULTS)/8_recover.odb
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/8_recover.v $@
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
-	mkdir -p $(HANDOFF)
-	cp $< $@
+# The mode's constraints with the helper's values resolved. Port delays
+# follow the clock arrival of each corner, which is measured in a
+# session of its own, and the SS session writes the file.
+HANDOFF_SDC = ODB_FILE=$(RESULTS)/8_recover.odb MODE_SDC=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+                $(PNR_SCRIPT) scripts/handoff_sdc.tcl
+ARRIVAL     = $(BUILD)/views/arrival_$*
+
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl flow/corner_libraries.tcl \
+                            $(RESULTS)/8_recover.odb $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib
+	mkdir -p $(HANDOFF) $(BUILD)/views
+	CORNER=FF SPEF_FILE=$(HANDOFF)/$(DESIGN)_FF.spef ARRIVAL_FILE=$(ARRIVAL)_FF.tcl \
+	  $(HANDOFF_SDC) > $(LOGS)/handoff_sdc_$*_FF.log 2>&1 || (tail -20 $(LOGS)/handoff_sdc_$*_FF.log; exit 1)
+	CORNER=SS SPEF_FILE=$(HANDOFF)/$(DESIGN)_SS.spef ARRIVAL_FILE=$(ARRIVAL)_SS.tcl \
+	  ARRIVAL_FILES="$(ARRIVAL)_SS.tcl $(ARRIVAL)_FF.tcl" SDC_FILE=$@ \
+	  $(HANDOFF_SDC) > $(LOGS)/handoff_sdc_$*_SS.log 2>&1 || (tail -20 $(LOGS)/handoff_sdc_$*_SS.log; exit 1)
+	grep -h "^Arrival" $(LOGS)/handoff_sdc_$*_FF.log $(LOGS)/handoff_sdc_$*_SS.log
+
+# A fresh OpenSTA session reads the hand-off netlist, SPEF and SDC with
+# the kit's Liberty, and its worst slack must stay within 5 ps of the
+# sign-off's. The SPEF is the sign-off's own, and the difference left
+# comes from the reference registers of the port delays, which the
+# hand-off SDC picks again from that SPEF (up to 4 ps on run 007's
+# layout).
+.PHONY: handoff-timing handoff-timing-test
+
+HANDOFF_STA      = sta -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF_REPORT  := $(SIGNOFF_OUT)/report.json
+SETUP_TOLERANCE := 5
+HOLD_TOLERANCE  := 5
+HANDOFF_TIMING   = NETLIST=$(HANDOFF)/$(DESIGN).v SIGNOFF_REPORT=$(SIGNOFF_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+                   SETUP_TOLERANCE_PS=$(SETUP_TOLERANCE) HOLD_TOLERANCE_PS=$(HOLD_TOLERANCE) \
+                   $(HANDOFF_STA) scripts/handoff_timing.tcl
+
+handoff-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(BUILD)/views/timing_$(check).txt)
+	cat $^
+
+$(BUILD)/views/timing_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+                             scripts/handoff_timing.tcl flow/corner_libraries.tcl $(SIGNOFF_REPORT)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SPEF_FILE=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef \
+	  SDC_FILE=$(HANDOFF)/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc REPORT_FILE=$@.new \
+	  $(HANDOFF_TIMING) > $(LOGS)/handoff_timing_$*.log 2>&1 || (tail -8 $(LOGS)/handoff_timing_$*.log; exit 1)
+	mv $@.new $@
+
+# The check must refuse a clk of the wrong period
+BAD_SDC := $(BUILD)/handoff_timing_test/$(DESIGN)_func.sdc
+
+handoff-timing-test: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc scripts/handoff_timing.tcl $(SIGNOFF_REPORT)
+	mkdir -p $(dir $(BAD_SDC))
+	sed 's/-name clk -period 889 /-name clk -period 800 /' $(HANDOFF)/$(DESIGN)_func.sdc > $(BAD_SDC)
+	grep -q -- "-name clk -period 800 " $(BAD_SDC)
+	! MODE=func CORNER=SS SPEF_FILE=$(HANDOFF)/$(DESIGN)_SS.spef SDC_FILE=$(BAD_SDC) \
+	  REPORT_FILE=$(dir $(BAD_SDC))result.txt $(HANDOFF_TIMING) > $(dir $(BAD_SDC))session.log 2>&1
+	grep -q "^func  SS setup .* FAIL$$" $(dir $(BAD_SDC))result.txt
+	grep -q "^ERROR: func at SS: 1 of 2 figures outside the tolerance" $(dir $(BAD_SDC))session.log
+	@echo "hand-off timing refuses a clk of the wrong period"
 
 $(HANDOFF)/$(DESIGN).lef: $(RESULTS)/8_recover.odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
@@ -345,12 +403,70 @@ $(VIEWS_SDC): constraints/$(DESIGN)_func.sdc
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-# One corner a session, each with its own extraction
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl
+# The sign-off's parasitics of each corner
+$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# One corner a session
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
+                            $(HANDOFF)/$(DESIGN)_%.spef
 	mkdir -p $(HANDOFF)
 	ODB_FILE=$< CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
+
+# The check must refuse edited copies of the views: a slow output and
+# clock, an input that breaks hold, a pin on the wrong edge and layer, M7 shapes
+# on and beside a reserved track, a short bus, a wrong outline, and
+# views that are missing or can't be read
+.PHONY: handoff-check-test
+
+HANDOFF_TEST := $(BUILD)/check_handoff_test
+CASE          = $(HANDOFF_TEST)/$(DESIGN)
+
+handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+                    $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib
+	rm -rf $(HANDOFF_TEST)
+	mkdir -p $(HANDOFF_TEST)
+
+	sed -e '/^    pin("dout_valid")/,/^    }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/1500/g;}' \
+	  -e '/^    pin("clk")/,/^    }/s/values("[0-9.]*")/values("2000")/' \
+	  $(HANDOFF)/$(DESIGN)_SS.lib > $(CASE)_slow_SS.lib
+	sed '/^    pin("din_valid")/,/^    }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/1500/g;}' \
+	  $(HANDOFF)/$(DESIGN)_FF.lib > $(CASE)_hold_FF.lib
+	sed -e '/^  PIN dout_valid$$/,/^  END dout_valid$$/s/RECT  [0-9.]* \([0-9.]*\) [0-9.]* /RECT  0 \1 0.069 /' \
+	  -e '/^  PIN din_valid$$/,/^  END din_valid$$/s/LAYER M[46] ;/LAYER M5 ;/' \
+	  -e '/^    LAYER M7 ;$$/a RECT 0.160 0.000 0.256 139.590 ;' \
+	  -e '/^ *RECT  0\.064 /d' $(HANDOFF)/$(DESIGN).lef > $(CASE)_moved.lef
+	sed 's/\[127:0\] din_data;/[126:0] din_data;/' $(HANDOFF)/$(DESIGN).v > $(CASE)_short.v
+	! $(CHECK_HANDOFF) --views $(HANDOFF) --ss $(CASE)_slow_SS.lib --ff $(CASE)_hold_FF.lib \
+	  --lef $(CASE)_moved.lef --netlist $(CASE)_short.v > $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL SS clock-to-output of dout_valid misses" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL SS clk minimum period 2000.0 ps" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL FF input hold of din_valid misses" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL pin dout_valid at .* is not on the east edge" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL pin din_valid on M5" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL reserved M7 track at x 0.208 um has an M7 shape" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL 2 M7 tracks outside the reserved ones are not blocked" $(HANDOFF_TEST)/views.txt
+	grep -q "FAIL netlist lacks 1 of the ports of the interface specification: din_data\[127\]" $(HANDOFF_TEST)/views.txt
+
+	sed 's/^export DIE_AREA .*/export DIE_AREA = 0 0 223.520 139.590/' flow/config.mk > $(HANDOFF_TEST)/wide.mk
+	! $(PYTHON_EXE) scripts/check_handoff.py --config $(HANDOFF_TEST)/wide.mk --interface doc/interface.rst \
+	  --views $(HANDOFF) > $(HANDOFF_TEST)/outline.txt
+	grep -q "FAIL LEF SIZE 223.328 x 139.590 um, die 223.520 x 139.590 um" $(HANDOFF_TEST)/outline.txt
+	grep -q "FAIL GDS bounding box 0.000 0.000 223.328 139.590 um, die 0.000 0.000 223.520 139.590 um" \
+	  $(HANDOFF_TEST)/outline.txt
+
+	sed '0,/timing() {/s/timing() {/timing() {{/' $(HANDOFF)/$(DESIGN)_SS.lib > $(CASE)_broken_SS.lib
+	sed '0,/^ *RECT /{/^ *RECT /s/ [0-9.]* ;$$/ ;/;}' $(HANDOFF)/$(DESIGN).lef > $(CASE)_broken.lef
+	! $(CHECK_HANDOFF) --views $(HANDOFF) --ss $(CASE)_broken_SS.lib --lef $(CASE)_broken.lef \
+	  --netlist $(CASE)_absent.v --gds $(CASE)_absent.gds > $(HANDOFF_TEST)/unread.txt
+	grep -q "FAIL SS Liberty unreadable: .*unexpected {" $(HANDOFF_TEST)/unread.txt
+	grep -q "FAIL LEF unreadable: .*RECT not read" $(HANDOFF_TEST)/unread.txt
+	grep -q "FAIL netlist unreadable: netlist missing" $(HANDOFF_TEST)/unread.txt
+	grep -q "FAIL GDS unreadable: GDS missing" $(HANDOFF_TEST)/unread.txt
+	@echo "hand-off check refuses the wrong views"
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF)

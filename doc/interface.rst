@@ -339,7 +339,8 @@ The pins sit on two sides. The west edge carries ``clk``, ``rst_n``,
 ``scan_out``.
 
 The block routes signals on M1 to M7 and power on M8 and M9, with its power
-pins on the M9 straps. One M7 track in three is left free over the whole
+pins on the M9 straps. The M8 straps run to the west and east edges, and
+their ends there are pin shapes of VDD and VSS as well. One M7 track in three is left free over the whole
 outline for the accelerator's buses that cross the hash row. The reserved
 pattern repeats every 192 nm and is symmetric about the block's centre, so
 a mirrored instance keeps it on the top level's grid.
