@@ -96,6 +96,16 @@ module tb_dout;
   // Sampled at every rising edge, before the design updates
   always @(posedge clk) begin
 
+    // holding feeds STATUS.BUSY, so it must cover a root from the edge
+    // after root_valid, through both pipeline stages, until its transfer
+    if (clk_edge > 4 && !port_rst && !core_rst) begin
+      if (expected.size() > 0 && !holding) begin
+        fail($sformatf("holding low with %0d roots in the unit", expected.size()));
+      end else if (expected.size() == 0 && holding) begin
+        fail("holding high with no root in the unit");
+      end
+    end
+
     // A root offered and not taken stays offered with the same data,
     // unless a reset drops it
     if (held_valid && !port_rst && !core_rst && clk_edge > 4) begin
