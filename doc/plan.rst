@@ -201,26 +201,29 @@ The loop from operand select to a result that the same slot can use is
 exactly 8 cycles, so a lane interleaves 8 column slots. The interleave
 depth, the frame and the context layout all depend on this, so work may move
 between stages but the loop stays at 8 cycles. The stages are assigned as
-follows.
+follows in the RTL, one stage earlier for the product and the reduction than
+the first assignment, which gave the fold two stages.
 
 =====  ==========================================================================
 Stage  Work
 =====  ==========================================================================
-1      slot select (8:1) and operand select (acc, x, x3) into operand registers
-2      radix-4 Booth partial products, first compression level
-3      compression to two rows
-4      62-bit carry-propagate add, product t
-5      m = (t mod 2^32)·0x77FFFFFF mod 2^32 as (t≪31) − (t≪27) − t
-6      t + m·p with m·p = (m≪31) − (m≪27) + m, shifted right by 32
-7      u − p, and beside it the positive sum w of the slot update, below 64p
-8      fold w = h·2^31 + l as l + T[h] − k·p, k = 0, 1 or 2, select, writeback
+1      slot select (8:1) and operand select (acc, x, x3), radix-4 Booth digits
+2      partial products, compression from 16 rows to 4
+3      compression to two rows and 62-bit carry-propagate add, product t
+4      m = (t mod 2^32)·0x77FFFFFF mod 2^32 as (t≪31) − (t≪27) − t
+5      u = (t + m·p) / 2^32 with m·p = (m≪31) − (m≪27) + m, and beside it the
+       base operand of the slot update plus the offset of its step
+6      the positive sum w of the slot update, below 64p, or w = u
+7      v = l + T[h] with w = h·2^31 + l
+8      v − k·p for k = 0, 1 or 2, select, writeback
 =====  ==========================================================================
 
-Stage 7 works from the uncorrected u (below 2p), so w is
+Stage 6 works from the uncorrected u (below 2p), so w is
 x + 63p − G − 31u at j = 0, y + 2p − u at j = 41 and x + 31u at j = 42.
 T is a 64-entry table of h·2^31 mod p, which covers all w below
-64p < 2^37. Stage 8 then needs only a table read, one add and a choice among
-three subtractions.
+64p < 2^37, and v stays below 2^31 + p < 3p. Stage 8 then needs only a
+choice among three subtractions. The worst setup slack of each stage on the
+signed-off layout is given in run 009.
 
 4.3 Lane frame
 --------------
@@ -545,9 +548,17 @@ channels.
 
 The two context memories are stacked east of the SRAM row at about
 x = 120 µm, with their pins facing east. The lanes fill the rest of the
-width to the east edge as four horizontal bands, with their context ports at
-their west ends. ``mhe_dout`` sits at the middle of the east edge and is fed
-from the linear layer through two pipeline stages.
+width to the east edge, where the placer arranges them. Held to four
+horizontal bands, by fences or by registers placed at the west end of each
+band, they crowded the global route more than in the placer's own
+arrangement (run 008). ``mhe_dout`` is fed from the level memories through
+two pipeline stages, and its 129 output registers are placed beside their
+pins at the middle of the east edge before global placement.
+
+Every cell is padded by one site on each side during global placement, at a
+target density of 0.50. The lanes' multiplier trees and slot multiplexers
+would otherwise pack to the density that the rest of the block can take, and
+their wires overflow M4 and M6.
 
 8.3 Pins
 --------
@@ -557,13 +568,17 @@ The west edge carries the clocks, the resets, the digest input, the ring,
 ``u_leaf0``. The east edge carries the digest output and ``scan_out``, 146
 pins. At a pitch of four M4 tracks (192 nm) the west pins take 45.3 µm, so
 the outline must satisfy H ≥ 84 + 45.3 = 129.3 µm. The clock enters at the
-west edge.
+west edge. The east pins are spread evenly over 50 µm about the middle of
+the edge, on M4, with ``dout_valid`` and ``dout_ready`` at the south end,
+then ``dout_data[0]`` to ``dout_data[127]`` and ``scan_out``.
 
 8.4 Layers and power grid
 -------------------------
 
 Signals use M1 to M7. The power grid uses M8 and M9 straps over the M1 and
 M2 rails with stacked vias, and the block power pins are the M9 straps.
+The M8 straps run to the west and east edges, so their ends there are pin
+shapes too.
 
 One M7 track in three is reserved over the whole outline for the
 accelerator's buses. No shape of the block lies on a reserved track, via
@@ -601,8 +616,11 @@ gate levels with a 32-bit add taking 4 to 5.
 
 The external delays are fixed by the neighbours of the block. What remains
 of the period after the external delay and the 27 ps uncertainty is the
-block's share, as listed below. The clock tree's insertion delay at the
-port registers is taken from the output shares.
+block's share, as listed below. The external delays count from the clock
+at the block's port registers, that is from the mean arrival of the clock
+tree there, so the insertion delay is not part of either share. The
+neighbours are expected to balance their own clock to the same arrival, and
+the hand-off SDC gives that arrival for each corner.
 
 ======================================  ==========  ==========  ==============
 Ports                                   Period      External    Block share
