@@ -146,13 +146,14 @@ VT_LOG = $(PNR_SCRIPT) scripts/vt_report.tcl > /dev/null
 vt-report: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
 	cat $^
 
-# The closed database is only measured. The recovered one is held to
-# the specification's mix.
+# The closed database is only measured against the specification's mix.
+# The recovered one is held to it.
 $(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl flow/corner_libraries.tcl
-	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(VT_LOG)
+	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG)
 
 $(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl flow/corner_libraries.tcl
-	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
 
@@ -321,7 +322,7 @@ PYTHON_EXE    ?= python3
 CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk --interface doc/interface.rst
 
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-         $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib \
+         $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
          $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing
 	ls -l $(HANDOFF)
 	$(CHECK_HANDOFF) --views $(HANDOFF)
@@ -333,6 +334,13 @@ $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/8_recover.gds
 $(HANDOFF)/$(DESIGN).v: $(RESULTS)/8_recover.odb
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/8_recover.v $@
+
+# The Vt report of the closed and the recovered database
+$(HANDOFF)/$(DESIGN)_vt.txt: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
+	mkdir -p $(HANDOFF)
+	cat $(REPORTS)/vt_closed.txt > $@
+	echo >> $@
+	cat $(REPORTS)/vt_recovered.txt >> $@
 
 # The mode's constraints with the helper's values resolved. Port delays
 # follow the clock arrival of each corner, which is measured in a

@@ -80,11 +80,16 @@ lappend lines [format "%-8s %8d %8s %14.3f" Cells $cells "" [expr {1e6 * $cell_l
 lappend lines [format "%-8s %8d %8s %14.3f" Macros $count(macro) "" [expr {1e6 * $leakage(macro)}]]
 lappend lines ""
 lappend lines "Taps, fillers and decap cells left out: $count(physical)"
+lappend lines "Macro leakage comes from the macros' typical-only views and is an estimate."
 
 set slvt_share [expr {100.0 * $count(SLVT) / $cells}]
 set rvt_share  [expr {100.0 * $count(RVT) / $cells}]
 set failures {}
-if {[info exists ::env(SLVT_MAX_PCT)]} {
+if {[info exists ::env(SLVT_MAX_PCT)] && ![info exists ::env(VT_HOLD)]} {
+  lappend lines ""
+  lappend lines [format "Not held: SLVT %.1f%% (limit at most %s%%), RVT %.1f%% (limit at least %s%%)" \
+    $slvt_share $::env(SLVT_MAX_PCT) $rvt_share $::env(RVT_MIN_PCT)]
+} elseif {[info exists ::env(SLVT_MAX_PCT)]} {
   if {$slvt_share > $::env(SLVT_MAX_PCT)} {
     lappend failures [format "SLVT share %.1f%% is over %s%%" $slvt_share $::env(SLVT_MAX_PCT)]
   }
