@@ -204,6 +204,7 @@ $(REPORTS)/path_groups.txt: $(GROUP_SESSIONS) scripts/path_groups.py flow/config
 	mv $@.new $@
 
 $(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/8_recover.def $(SIGNOFF_OUT)/report.json scripts/path_groups.tcl \
+                            flow/corner_libraries.tcl flow/read_layout.tcl \
                             constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$< \
@@ -416,16 +417,25 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-# One corner a session
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.odb $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
-                            $(HANDOFF)/$(DESIGN)_%.spef
+# One corner a session, in the sign-off's timer from the DEF, since the
+# layout tool's timer read 30 ps less setup slack than the sign-off's on
+# the linear layer. That timer's writer leaves the semicolon off the
+# cell's area, which stricter Liberty readers refuse, and writes the
+# supplies as signal inputs; they become pg_pin groups. It writes no
+# minimum period, since the internal paths are signed off in the block.
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.def $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
+                            flow/read_layout.tcl scripts/liberty_power_pins.py $(HANDOFF)/$(DESIGN)_%.spef
 	mkdir -p $(HANDOFF)
-	ODB_FILE=$< CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
+	DEF_FILE=$(RESULTS)/8_recover.def CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ \
+	  SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SIGNOFF_TIMER) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
+	sed -i 's/^\(    area : [0-9.]*\) *$$/\1;/' $@
+	grep -q "^    area : [0-9.]*;$$" $@
+	python3 scripts/liberty_power_pins.py $@
 
-# The check must refuse edited copies of the views: a slow output and
-# clock, an input that breaks hold, a pin on the wrong edge and layer, M7 shapes
+# The check must refuse edited copies of the views: a slow output, an
+# input that breaks hold, a pin on the wrong edge and layer, M7 shapes
 # on and beside a reserved track, a short bus, a wrong outline, and
 # views that are missing or can't be read
 .PHONY: handoff-check-test
@@ -439,7 +449,6 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	mkdir -p $(HANDOFF_TEST)
 
 	sed -e '/^    pin("dout_valid")/,/^    }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/1500/g;}' \
-	  -e '/^    pin("clk")/,/^    }/s/values("[0-9.]*")/values("2000")/' \
 	  $(HANDOFF)/$(DESIGN)_SS.lib > $(CASE)_slow_SS.lib
 	sed '/^    pin("din_valid")/,/^    }/{/^ *\(values(\)\?"/s/[0-9][0-9.]*/1500/g;}' \
 	  $(HANDOFF)/$(DESIGN)_FF.lib > $(CASE)_hold_FF.lib
@@ -451,7 +460,6 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	! $(CHECK_HANDOFF) --views $(HANDOFF) --ss $(CASE)_slow_SS.lib --ff $(CASE)_hold_FF.lib \
 	  --lef $(CASE)_moved.lef --netlist $(CASE)_short.v > $(HANDOFF_TEST)/views.txt
 	grep -q "FAIL SS clock-to-output of dout_valid misses" $(HANDOFF_TEST)/views.txt
-	grep -q "FAIL SS clk minimum period 2000.0 ps" $(HANDOFF_TEST)/views.txt
 	grep -q "FAIL FF input hold of din_valid misses" $(HANDOFF_TEST)/views.txt
 	grep -q "FAIL pin dout_valid at .* is not on the east edge" $(HANDOFF_TEST)/views.txt
 	grep -q "FAIL pin din_valid on M5" $(HANDOFF_TEST)/views.txt

@@ -499,8 +499,17 @@ def check_timing(liberty, corner, failures, worst):
             if arc["type"] in ("minimum_period", "min_pulse_width"):
                 limits[arc["type"]] = max(liberty.lookup(table, {"related_pin_transition": transition})
                                           for table in arc["tables"].values() for transition in PORT_TRANSITIONS)
+        insertion_range = (min(insertion[(clock, t)] for t in PORT_TRANSITIONS),
+                           max(insertion[(clock, t)] for t in PORT_TRANSITIONS))
+        transitions = "/".join("%g" % t for t in PORT_TRANSITIONS)
+
+        # A view may leave the internal paths out, and then gives neither
+        if not limits:
+            print("%s %-8s insertion %.1f to %.1f ps over %s ps transitions, no minimum period or pulse width"
+                  % ((corner, clock) + insertion_range + (transitions,)))
+            continue
         if set(limits) != {"minimum_period", "min_pulse_width"}:
-            raise ViewError("%s: %s has no minimum period or pulse width" % (liberty.path, clock))
+            raise ViewError("%s: %s has only %s" % (liberty.path, clock, " and ".join(sorted(limits))))
         if limits["minimum_period"] > period:
             failures.append("%s %s minimum period %.1f ps, period %.0f ps"
                             % (corner, clock, limits["minimum_period"], period))
@@ -508,9 +517,7 @@ def check_timing(liberty, corner, failures, worst):
             failures.append("%s %s minimum pulse width %.1f ps, half period %.1f ps"
                             % (corner, clock, limits["min_pulse_width"], period / 2))
         print("%s %-8s insertion %.1f to %.1f ps over %s ps transitions, minimum period %.1f ps, pulse %.1f ps"
-              % (corner, clock, min(insertion[(clock, t)] for t in PORT_TRANSITIONS),
-                 max(insertion[(clock, t)] for t in PORT_TRANSITIONS), "/".join("%g" % t for t in PORT_TRANSITIONS),
-                 limits["minimum_period"], limits["min_pulse_width"]))
+              % ((corner, clock) + insertion_range + (transitions, limits["minimum_period"], limits["min_pulse_width"])))
 
     for port, direction in sorted(liberty.pins.items()):
         budget = next((entry for entry in BUDGETS if re.fullmatch(entry[1], port)), None)

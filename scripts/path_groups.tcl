@@ -10,39 +10,8 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # Libraries, layout, parasitics and constraints
 # ======================================================================
 
-# The sign-off reads its own copies of the sequential libraries, whose
-# clock gate arcs carry no condition (SEQ_LIBERTY_DIR). Its timer stops
-# the clock at every gate in shift mode on the kit's own.
-if {[info exists ::env(SEQ_LIBERTY_DIR)]} {
-  set seq_dir $::env(SEQ_LIBERTY_DIR)
-  foreach vt {RVT LVT SLVT} {
-    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-      read_liberty $lib_dir/asap7sc7p5t_$name
-    }
-    read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram_256x128.lib
-  read_liberty $lib_dir/fakeregfile_64x64.lib
-} else {
-  source flow/corner_libraries.tcl
-}
-
-# A DEF goes with a timer that can't read the layout tool's database
-if {[info exists ::env(DEF_FILE)]} {
-  set lef_dir $::env(PLATFORM_DIR)/lef
-  read_lef $lef_dir/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $lef_dir/fakeram_256x128.lef
-  read_lef $lef_dir/fakeregfile_64x64.lef
-  read_def $::env(DEF_FILE)
-  set layout $::env(DEF_FILE)
-} else {
-  read_db $::env(ODB_FILE)
-  set layout $::env(ODB_FILE)
-}
+source flow/corner_libraries.tcl
+source flow/read_layout.tcl
 read_spef $::env(SPEF_FILE)
 
 set ::clock_tree_built 1

@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------
+# read_layout.tcl    Layout from the database or from its DEF
+# ----------------------------------------------------------------------
+
+# A DEF goes with a timer that can't read the layout tool's database
+if {[info exists ::env(DEF_FILE)]} {
+  set lef_dir $::env(PLATFORM_DIR)/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x128.lef
+  read_lef $lef_dir/fakeregfile_64x64.lef
+  read_def $::env(DEF_FILE)
+  set layout $::env(DEF_FILE)
+} else {
+  read_db $::env(ODB_FILE)
+  set layout $::env(ODB_FILE)
+}
