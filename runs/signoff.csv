@@ -3,17 +3,18 @@ corregidor_mhe,bench_cycles_per_compression,605
 corregidor_mhe,bench_cycles_per_compression_2,537
 corregidor_mhe,bench_cycles_per_compression_32,620
 corregidor_mhe,bench_lanes,4
-corregidor_mhe,cell_area_um2,9455.45
+corregidor_mhe,cell_area_um2,9352.44
 corregidor_mhe,core_area_um2,30389.9
 corregidor_mhe,die_area_um2,31174.4
+corregidor_mhe,die_aspect,1.59989
 corregidor_mhe,excepted_endpoints,1024
 corregidor_mhe,exceptions,32
-corregidor_mhe,hold_slack_ns,0.013184
+corregidor_mhe,hold_slack_ns,0.011907
 corregidor_mhe,lane_cycles_per_compression,2420
 corregidor_mhe,max_delays_ns,0.889
 corregidor_mhe,period_ns,0.889
-corregidor_mhe,power_mw,61.5171
-corregidor_mhe,setup_slack_ns,0.01294
+corregidor_mhe,power_mw,62.4639
+corregidor_mhe,setup_slack_ns,0.009595
 corregidor_mhe,synth_cells,49537
 corregidor_mhe,timed_endpoints,48775
-corregidor_mhe,wire_length_um,336827
+corregidor_mhe,wire_length_um,384396
