@@ -501,6 +501,97 @@ Clock gates are ``mhe_clock_gate`` cells with enable = function enable OR
 reset. They gate each lane while it is idle, each slot's registers and the
 linear layer's accumulators.
 
+7.4 Clock tree
+--------------
+
+Each clock has a buffer tree of its own, rooted at its port on the west
+edge. ``clk`` drives ``clkbuf_0_clk``, a BUFx12 beside the port, from which
+the tree fans out to the clock gates, the flip-flops and the macro leaf
+buffers. ``ring_clk`` drives five BUFx12 leaf buffers directly over the 134
+flip-flops of the ring node and its synchronizers. The tree builder uses
+RVT BUFx12, BUFx8 and BUFx4 only, estimates clock wires on M5, and routes
+them on M4 to M7. Only the root net of each tree has the double-spaced
+rule. The trees of run 009 are listed below.
+
+==========  =======================================  ===========  ======
+Clock       Buffers                                  Clock gates  Levels
+==========  =======================================  ===========  ======
+clk         745 (BUFx12, BUFx8 and BUFx4)            158          8
+ring_clk    5 (BUFx12)                               none         1
+==========  =======================================  ===========  ======
+
+Levels count the buffers from the port to the deepest sink. A clock gate is
+not counted as a level.
+
+Every clock gate is an ``mhe_clock_gate`` instance, an ICG cell whose
+enable is the function enable ORed with reset and whose test enable is
+``scan_en``. Repair sizes them from ICGx1 up to ICGx5. Together they gate
+8,609 of the 11,689 ``clk`` flip-flops, as listed below.
+
+====================================================  =====  ================================  ================================
+Instances                                             Count  Enable                            Registers gated
+====================================================  =====  ================================  ================================
+``g_lane[*].u_lane.u_lane_gate``                      4      lane start or busy                lane control, multiplier, fold
+``g_lane[*].u_lane.g_slot[*].u_{x,y,acc,x3}_gate``    128    write of that slot register       slot register x, y, acc or x3
+``u_linear.u_gate_hold``                              1      op accepted                       held op
+``u_linear.g_entry[*].u_gate_entry``                  8      issue into that op table entry    op table entry
+``u_linear.u_gate_a``                                 1      start of the A phase              A phase op fields
+``u_linear.u_gate_{source,left,right,root}``          4      load of that word                 source, left, right, root word
+``u_linear.g_slot[*].u_gate_slot``                    7      input result for that slot        slot value
+``u_linear.u_gate_row``                               1      row transfer                      row x and y
+``u_linear.g_parent[*].u_gate_parent``                4      Jive result of that column        parent element
+====================================================  =====  ================================  ================================
+
+The tree builder would put the six macros on a tree of their own, clocked
+well before the flip-flops. Their eight clock pins are therefore taken off
+the clock net before the tree is built, and each macro then gets a BUFx12
+leaf buffer (``clkbuf_memory_*``) beside its pins, fed from the input net of
+the nearest register leaf buffer. A register file has both clock pins on
+one buffer.
+
+7.5 Clock tree figures
+----------------------
+
+The figures below come from ``make clock-report`` on the layout of run
+009, with the flow's extraction and each mode's constraints, one corner and
+mode a session. Arrivals are rising edges midway between early and late.
+The shift mode gives the same figures as the functional one, because its
+settings reach the tree only at the test enables of the clock gates.
+Insertion delay is given as least, mean and latest arrival in ps.
+
+==========  ======  =======================  =======================  =======================
+Clock       Corner  Flip-flops               Clock gates              Macro clock pins
+==========  ======  =======================  =======================  =======================
+clk         SS      327.7 / 337.8 / 359.8    162.1 / 255.9 / 265.8    352.3 / 366.2 / 379.9
+clk         FF      175.2 / 182.7 / 194.8    90.9 / 140.3 / 146.8     191.4 / 196.8 / 204.8
+ring_clk    SS      66.6 / 67.4 / 68.3       none                     none
+ring_clk    FF      33.4 / 34.6 / 35.7       none                     none
+==========  ======  =======================  =======================  =======================
+
+Skew and slew are given below in ps. Global skew is taken over the
+flip-flops and macro clock pins. The port registers (537 on ``clk``, 85 on
+``ring_clk``) capture an input or launch an output of a port, and their
+offset is the largest distance of one from the mean flip-flop arrival,
+which is the reference of the port budgets. Sink slew is the worst at a
+flip-flop or macro clock pin, tree slew the worst at any pin of the tree.
+
+==========  ======  ===========  ===========  ===========  ==========  ==========
+Clock       Corner  Global skew  Port spread  Port offset  Sink slew   Tree slew
+==========  ======  ===========  ===========  ===========  ==========  ==========
+clk         SS      52.3         14.9         10.6         60.0        78.1
+clk         FF      29.7         7.3          6.8          31.1        39.8
+ring_clk    SS      1.7          1.4          0.8          31.8        44.9
+ring_clk    FF      2.3          2.1          1.1          17.2        24.0
+==========  ======  ===========  ===========  ===========  ==========  ==========
+
+The macro clock pins arrive after the mean flip-flop, by 14 to 42 ps at SS
+and 9 to 22 ps at FF, the context memories latest. Their read paths have
+over 230 ps of setup slack at SS, and the late clock adds to the hold
+margin of their writes. The worst sink slew at SS is at the register file
+clock pins, behind the leaf buffer of ``u_ctx_result``. The constraints set
+no limit on clock slew, and the sign-off holds the register clock pins to
+60 ps at TT.
+
 8 Floorplan
 ===========
 

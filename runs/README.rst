@@ -26,9 +26,14 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 005b   8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
 006    8_recover    sign-off, PASS      +0.0129     0         +0.0132     1,273     0 / 0         9,230 / 31,174
 007    8_recover    sign-off, PASS      +0.0108     0         +0.0121     1,254     0 / 0         9,455 / 31,174
+008    5_1_grt      global route        +0.023      0         +0.010      257       --            --
+009    8_recover    sign-off, FAIL      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
+009b   8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
-Run 003 gives the figures after the clock tree of the grid that was taken.
+Run 003 gives the figures after the clock tree of the grid that was taken,
+and run 008 those of the flow after the clock tree for the attempt that was
+taken, of thirteen.
 Runs 004 to 005b were rebuilt from the RTL of their hour, so their cell
 counts differ a little, and run 007 moved the SRAM row. Run 006 is
 ``make signoff`` from a clean tree, whose own checks then failed on the two
@@ -51,7 +56,13 @@ The records are these:
   copy of the work tree without its build folder.
 - ``007_sram_row.rst``: the SRAM row inside the core, and the database that
   is signed off now.
-- ``signoff_excerpt.txt``: report lines of run 007.
+- ``008_global_route.rst``: the attempts on the global-route overflow, with
+  a picture of it before and after (``008_congestion.png``).
+- ``009_closed_layout.rst``: the sign-off of the closed layout, its margins
+  by path group, its clock tree and the hand-off views' timing.
+- ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
+  and the three survivors.
+- ``signoff_excerpt.txt``: report lines of the latest whole sign-off.
 
-``signoff.csv`` holds the figures that run 005b recorded, with the placement
-figures of run 007, against which each later run is compared.
+``signoff.csv`` holds the figures that run 009b recorded, against which each
+later run is compared.

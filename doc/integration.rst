@@ -1,0 +1,483 @@
+==================================
+Corregidor-MHE Integration Notes
+==================================
+
+1 Design
+========
+
+Corregidor-MHE (cell ``corregidor_mhe``) is a hard block that builds Merkle
+subtrees of 2 to 256 leaves with an Anemoi-style compression over the field
+p = 15·2^27 + 1. Leaves enter as 128-bit digests on a valid/ready stream at
+the west edge, and one root per subtree leaves on a second stream at the
+east edge. A register ring on its own 250 MHz clock sizes, starts and
+watches the block. The accelerator carries 24 instances on one ring. The
+function is specified in the Corregidor-MHE Hash Engine Specification, and
+the ports and registers in the Corregidor-MHE Interface Specification.
+
+The block is a fixed rectangle of 223.328 x 139.590 µm. It routes signals on
+M1 to M7, has its supply pins on M8 and M9, and leaves one M7 track in three
+free for the accelerator's buses. Unless a figure names another run, it
+comes from run 009, the sign-off of the recovered layout whose views are
+listed below. ``make handoff`` writes them into ``build/handoff/``.
+
+============  ============================  =================================================
+View          File                          Contents
+============  ============================  =================================================
+GDS           ``corregidor_mhe.gds``        recovered layout, the six macros as empty cells
+LEF abstract  ``corregidor_mhe.lef``        size, pins, obstructions, reserved M7 tracks open
+Liberty, SS   ``corregidor_mhe_SS.lib``     timing model at SS, functional mode
+Liberty, FF   ``corregidor_mhe_FF.lib``     timing model at FF, functional mode
+Netlist       ``corregidor_mhe.v``          recovered netlist, flat, scan chains stitched
+Parasitics    ``corregidor_mhe_SS.spef``,   sign-off's extraction of the recovered layout
+              ``corregidor_mhe_FF.spef``
+Constraints   ``corregidor_mhe_func.sdc``,  mode constraints with the clock arrival of each
+              ``corregidor_mhe_shift.sdc``  corner written in
+Vt report     ``corregidor_mhe_vt.txt``     Vt mix and leakage at TT, 25 C, of the closed
+                                            and the recovered database
+============  ============================  =================================================
+
+2 Views and Corners
+===================
+
+2.1 Corners
+-----------
+
+Sign-off times both modes (``func`` and ``shift``) at the three corners
+below, with 5% OCV derates on cells and wires, 27 ps setup and 8 ps hold
+uncertainty. Setup is binding at SS and hold at SS and FF. The typical
+corner serves power, IR drop, clock slew and leakage.
+
+======  ==============  ====================================  ===========================
+Corner  Conditions      Used for                              View
+======  ==============  ====================================  ===========================
+SS      0.63 V, 100 C   setup, hold                           ``corregidor_mhe_SS.lib``
+FF      0.77 V, 0 C     hold                                  ``corregidor_mhe_FF.lib``
+TT      0.70 V, 25 C    power, IR drop, clock slew, leakage   Vt report
+======  ==============  ====================================  ===========================
+
+2.2 Parasitics
+--------------
+
+The kit has one set of RC rules, so a single extraction of the routed
+layout serves every corner. In run 009 the sign-off's SS, TT and FF SPEF
+files are identical, and both hand-off SPEF files are copies of that
+extraction. Hold at FF is therefore timed with the same wire RC as setup at
+SS, and no RC spread between corners is modelled.
+
+2.3 Macros
+----------
+
+The four ``fakeram_256x128`` and two ``fakeregfile_64x64`` macros have a
+typical Liberty view only (0.7 V, 25 C), which is read at every corner.
+Their instances carry a 10% derate on cell delay (0.90 early, 1.10 late) in
+both mode SDC files. The kit has no layout for them, so they are empty cells
+in the GDS, and DRC and LVS at the top level take them as black boxes by
+their LEF pins, as the block's sign-off did. The following figures rest on
+these models and are estimates:
+
+- timing of every path that starts or ends at a macro pin,
+- the block's power, whose macro share is the typical Liberty figure plus
+  the specification's 2.0 mW for each 256x128 macro and 1.0 mW for each
+  64x64 macro,
+- the IR drop of section 4, which is computed at that power,
+- the macro leakage of the Vt report.
+
+2.4 Timing models
+-----------------
+
+Each Liberty model is written in a session that loads one corner's cell
+libraries, the sign-off's parasitics and the functional constraints without
+their input driver. The models therefore hold the functional mode
+(``test_mode`` and ``scan_en`` at 0). Scan shift at the top level is timed
+on the netlist with its SPEF and ``corregidor_mhe_shift.sdc``. The ``clk``
+and ``ring_clk`` pins carry ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, so the insertion delay of section 5 is part
+of every arc from those pins. The models are written by OpenSTA, the
+sign-off's timer, and give no minimum period or pulse width, since the
+paths inside the block are signed off in the block.
+
+3 Outline and Pins
+==================
+
+3.1 Outline
+-----------
+
+The outline was fixed for the frozen RTL by the derivation in the Hash
+Engine Specification, section 8.1, and is the same in every view. Its
+figures are as follows.
+
+==================  ==============================================
+Item                Value
+==================  ==============================================
+Die                 0 0 223.328 139.590 µm (31,174 µm², 1.600:1)
+Core                1.080 1.080 222.210 138.510 µm
+Rows                509 rows of 0.270 µm, site ``asap7sc7p5t``
+==================  ==============================================
+
+3.2 Pin map
+-----------
+
+Every signal pin is a rectangle on the die edge. The table gives the pins of
+run 009 by group, with the span of the pin centres along the edge, measured
+from the south edge of the die. Within a group the pins run northward in
+the order given, buses from bit 0.
+
+=====================================================  =====  =====  ================  ==========
+Pins, in order                                         Edge   Layer  Centres y (µm)    Pitch (nm)
+=====================================================  =====  =====  ================  ==========
+``ring_in_valid``, ``ring_in_data[0:40]``              west   M6     31.504 to 36.752  128
+``ring_out_valid``, ``ring_out_data[0:40]``            west   M4     32.172 to 36.108  96
+``din_valid``, ``din_ready``, ``din_data[0:127]``      west   M4     40.044 to 52.428  96
+``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,      west   M6     46.224 to 46.864  128
+``test_mode``, ``scan_en``
+``scan_in[0:15]``                                      west   M6     46.992 to 48.912  128
+``dout_valid``, ``dout_ready``, ``dout_data[0:127]``   east   M4     44.796 to 89.244  336 or 384
+``scan_out[0:15]``                                     east   M4     89.580 to 94.764  336 or 384
+=====================================================  =====  =====  ================  ==========
+
+An M4 pin is 84 nm deep and 24 nm wide, an M6 pin 69 nm deep and 32 nm wide.
+The north and south edges carry no signal pin. The east pins are spread over
+50 µm about the middle of the edge, so the wires of the digest output do not
+crowd one band.
+
+3.3 Reserved M7 tracks
+----------------------
+
+M7 runs vertically with a 64 nm pitch from a 16 nm offset. Every third track
+from the first is reserved for the top level over the whole height of the
+block, at x = 0.016 + 0.192 j µm for j = 0 to 1163 (1,164 tracks in run
+008). The last reserved track lies at 223.312 µm, as far from the east edge
+as the first lies from the west edge, so the pattern is symmetric about the
+centre of the block. The block's M7 shapes, its power straps and via
+landings included, lie on the other two tracks of each three. The LEF
+abstract obstructs M1 to M9 over the whole die except the reserved tracks
+and their spacing.
+
+An instance keeps the reserved tracks on the top level's M7 grid when its
+x origin lies on the top's own pattern, that is at x_top − 0.016 µm plus a
+whole number of 0.192 µm steps, where x_top is a reserved track of the top
+level. A copy mirrored about the y axis keeps the pattern because of its
+symmetry, but its west and east pins change sides. A copy mirrored about
+the x axis keeps every pin on its edge.
+
+4 Power
+=======
+
+4.1 Power pins
+--------------
+
+The grid has M1 and M2 rails, M7 straps in pairs every 1.344 µm on
+unreserved tracks, M8 straps of 1.6 µm every 5.4 µm and M9 straps of 3.2 µm
+every 10.752 µm. The M9 straps are the block's power pins over the core
+height. The M8 straps run out to the west and east edges, where their ends
+are pin shapes too. The pins of run 009 are listed below.
+
+===  =====  ===========  =================================  ============================
+Net  Layer  Count        Position of the centres (µm)       Size (µm)
+===  =====  ===========  =================================  ============================
+VDD  M9     21           x = 5.080 + 10.752 k, k = 0 to 20  3.2 wide, y 1.071 to 138.519
+VSS  M9     20           x = 9.280 + 10.752 k, k = 0 to 19  3.2 wide, y 1.071 to 138.519
+VDD  M8     26 per edge  y = 3.08 + 5.4 k, k = 0 to 25      1.6 tall, 0.04 deep
+VSS  M8     25 per edge  y = 5.68 + 5.4 k, k = 0 to 24      1.6 tall, 0.04 deep
+===  =====  ===========  =================================  ============================
+
+4.2 Feed assumed by the analysis
+--------------------------------
+
+The static IR drop was computed with ideal supplies at fixed points on the
+block's own M9 straps. These stand for top-level supply straps that cross
+the block horizontally every 20 µm, VDD and VSS in turn from y = 10 µm, and
+connect to every M9 strap of their net. VDD is fed at y = 10, 50, 90 and
+130 µm on each of its 21 straps (84 points), and VSS at y = 30, 70 and
+110 µm on each of its 20 straps (60 points). The top level must feed every
+M9 strap of each net at least that densely. The analysis holds for an
+instance whose feed rows fall at these heights. Other heights, which a
+shifted or flipped instance sees, were not analysed.
+
+4.3 IR drop
+-----------
+
+The specification limits the static drop to 3% of the supply per rail for
+the block and the top level together, since their drops add. The table
+gives the block's own drop at TT (0.70 V) at the workload's power of
+62.5 mW in run 009, and what is left to the top level.
+
+=====  =================  ==============  =================  ====================================
+Rail   Block, run 009     Specification   Left to the top    Worst point in the block
+=====  =================  ==============  =================  ====================================
+VDD    1.15% (8.07 mV)    3% (21.0 mV)    1.85% (12.93 mV)   ``u_ctx_input`` at (125.26, 84.72)
+VSS    1.28% (8.95 mV)    3% (21.0 mV)    1.72% (12.05 mV)   ``u_ctx_result`` at (125.26, 54.72)
+=====  =================  ==============  =================  ====================================
+
+The worst point of both rails lies at a context memory, whose power is
+assumed, so these figures are estimates. The top level's own drop is
+counted from its supply to the feed points of section 4.2.
+
+5 Clocks
+========
+
+5.1 Insertion delay and skew
+----------------------------
+
+``clk`` (889 ps) and ``ring_clk`` (4.0 ns) enter at the west edge and are
+asynchronous to each other. In the shift mode both run at 10 ns. Every
+crossing between them is inside the block, so the top level needs no
+relation between them. Each tree is built from its pin, ``clk`` through
+clock gates to 11,689 flip-flops and the six macros, ``ring_clk`` to 134
+flip-flops. The table gives the arrival at the flip-flops from the clock
+pin in ps, midway between early and late, from the clock reports of run
+008, which time the flow's own extraction. The functional and shift modes
+give the same figures. Global skew covers flip-flops and macro pins. Port
+offset is the largest distance of a port register from the mean arrival at
+the flip-flops.
+
+======  ============  =====  =====  ======  ===========  ==============  ===========
+Corner  Clock         Least  Mean   Latest  Global skew  Port registers  Port offset
+======  ============  =====  =====  ======  ===========  ==============  ===========
+SS      ``clk``       327.7  337.8  359.8   52.3         537             10.6
+SS      ``ring_clk``  66.6   67.4   68.3    1.7          85              0.8
+FF      ``clk``       175.2  182.7  194.8   29.7         537             6.8
+FF      ``ring_clk``  33.4   34.6   35.7    2.3          85              1.1
+======  ============  =====  =====  ======  ===========  ==============  ===========
+
+The macro clock pins of ``clk`` arrive up to 42.1 ps (SS) and 22.1 ps (FF)
+after the mean flip-flop arrival, at ``u_ctx_input``, so the latest
+``clk`` sink is that macro at 379.9 ps (SS). The worst slew at a sink is
+60.0 ps at SS and 31.1 ps at FF. The ``clk`` tree has 745 buffers in 8
+levels and 158 clock gates, the ``ring_clk`` tree 5 buffers in one level.
+
+5.2 Constraints for the neighbours
+----------------------------------
+
+The port delays of the hand-off SDC count from the clock's mean arrival at
+the block's port registers, not from the clock pin, so the insertion delay
+is part of neither the block's nor the neighbour's share. A neighbour meets
+its share only when its own clock arrives at that same time, so the top
+level balances the neighbours' registers to the block's clock pin plus the
+insertion delay. The sign-off of run 009 measured that mean arrival on its
+own extraction as follows, in ps. The port registers lay within 8.4 ps of
+it at SS, against the sign-off's limit of 44.45 ps (5% of the period).
+
+======  =======  ============
+Corner  ``clk``  ``ring_clk``
+======  =======  ============
+SS      339.3    66.1
+TT      240.6    45.2
+FF      184.1    34.1
+======  =======  ============
+
+The SDC holds that arrival for each corner as numbers (early and late
+rising arrival at one reference register, derates included). The Tcl
+variable ``corner`` selects them and must be set in the global namespace
+before the file is read. The file stops with an error when it is missing or
+is neither ``SS`` nor ``FF``. A flat timing of one instance at SS reads the
+kit's SS cell libraries and the two macro libraries, and then the views as
+follows.
+
+::
+
+    set corner SS
+    read_verilog corregidor_mhe.v
+    link_design corregidor_mhe
+    read_spef corregidor_mhe_SS.spef
+    read_sdc corregidor_mhe_func.sdc
+
+Input delays add the late arrival for setup and the early arrival for hold,
+and output delays take them off. The file needs nothing of the sign-off
+tools. ``make handoff`` times the hand-off netlist, SPEF and SDC in a fresh
+timer session and holds their worst setup and hold slack within 5 ps of
+the sign-off's at SS and FF in both modes.
+
+6 Resets
+========
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low
+and may be asserted and released asynchronously, because the block
+synchronizes each on both edges. Each instance has its own pair, and either
+may be applied while its neighbours run. The clocks must run during a
+reset, and ``test_mode`` must be 0. The minimum low times and the effect of
+each reset alone are given below (Interface Specification, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 38 30
+
+   * - Reset
+     - Minimum low time
+     - Effect
+     - First access after it
+   * - ``rst_n``
+     - 16 clk cycles
+     - Subtrees in flight, buffered leaves and queued roots are discarded.
+       ``din_ready`` and ``dout_valid`` go low. RUN, CONFIG, the errors and
+       SUBTREES are kept, and the ring keeps working.
+     - ``din_ready`` rises within 8 clk cycles of the release when RUN is 1,
+       or once RUN is written 1.
+   * - ``ring_rst_n``
+     - 4 ring_clk cycles and 16 clk cycles
+     - RUN is cleared, CONFIG set to 8, the errors and SUBTREES cleared.
+       Words reaching the node are lost. Subtrees in flight complete.
+     - The first ring word is accepted at the 3rd ``ring_clk`` edge after
+       the release.
+   * - both
+     - both minimums
+     - both effects
+     - ``din_ready`` stays low until RUN is written 1.
+
+A core reset clears ``din_ready`` and ``dout_valid`` at the 3rd clk edge
+after ``rst_n`` falls at the latest, and resets the logic behind them one
+edge later. A transfer at any edge up to the one that clears the port
+completes. The node is in ring reset from the 2nd ``ring_clk`` edge after
+``ring_rst_n`` falls until the 3rd edge after it rises. Edge counts can move
+one edge later when a reset pin changes inside a synchronizer's setup
+window.
+
+7 Port Budgets
+==============
+
+The neighbours' external delays are fixed by the specification. What is
+left of the period after the external delay and 27 ps of setup uncertainty
+is the block's share (Hash Engine Specification, section 9.3). The table
+gives both with the worst slack of each port group in run 009, setup at SS
+and hold at FF, on the sign-off's extraction in the sign-off's timer. The
+scan ports are given in the shift mode, the others in the functional mode.
+
+===================================  ======  ========  ===========  =============  ============
+Ports                                Period  External  Block share  Setup SS (ps)  Hold FF (ps)
+===================================  ======  ========  ===========  =============  ============
+``din_valid``, ``din_data`` (in)     889 ps  445 ps    417 ps       126.3          29.9
+``din_ready`` (out)                  889 ps  445 ps    417 ps       151.9          97.6
+``dout_valid``, ``dout_data`` (out)  889 ps  355 ps    507 ps       276.4          59.5
+``dout_ready`` (in)                  889 ps  355 ps    507 ps       17.8           26.2
+ring inputs                          4.0 ns  1.8 ns    2.173 ns     2,025.6        11.9
+ring outputs                         4.0 ns  1.8 ns    2.173 ns     1,993.4        54.5
+``scan_in``, ``scan_out`` (shift)    10 ns   4.0 ns    5.973 ns     5,582.2        14.5
+===================================  ======  ========  ===========  =============  ============
+
+The budgets assume that each neighbour's clock arrives together with the
+block's mean arrival at its port registers (section 5.2), and that the
+external delay covers the neighbour's own logic, wire and setup. The
+minimum external delay is 0 ps on every port. A neighbour must therefore
+hold its outputs to the block until that arrival, and the block holds its
+own outputs until then, so a capturing register in a neighbour may need no
+hold time beyond it. ``din_valid`` must not depend on ``din_ready``.
+
+``dout_ready`` is not registered in the block. It drives the load of the
+129-bit output register and the queue pop, so its 507 ps share covers that
+fanout, and it has the least setup slack of the port groups. The scan ports take the budget of the
+digest port on their edge in the functional mode (or of the ring, for
+``scan_in[15]`` and ``scan_out[15]``), and 4.0 ns of the 10 ns period in the
+shift mode.
+
+8 Ring of 24 Instances
+======================
+
+The instances are chained ``ring_out`` to ``ring_in``, with the ring
+controller closing the loop. Both pin groups are on the west edge (section
+3.2). Each node registers ``ring_in`` and drives ``ring_out`` from a
+register, so a word moves one node per ``ring_clk`` cycle and the link
+between neighbours has nearly the whole 4 ns period. The ring has no flow
+control, and the controller may send one word every cycle. A word is 41
+bits, qualified by ``ring_*_valid`` (Interface Specification, section 3).
+
+The controller reaches the n-th instance after itself (n = 0 for the first)
+with hops = n. The 5-bit field reaches 32 instances. Each node passing a
+word with hops not 0 decrements it, and the target executes the word, sets
+done and returns the register value in the data field. A word that meets
+no node in ring reset comes back to the controller after 24 ``ring_clk``
+cycles plus the controller's own registers. A word that returns with done clear has addressed no instance.
+
+A node in ring reset neither executes nor forwards a word, and
+``ring_out_valid`` stays low for it, whatever the word's target. A ring
+reset of one instance therefore breaks the ring for the time given in
+section 6, and the controller must time out after the ring latency.
+
+The ring inputs have the block's least hold slack, 11.9 ps at FF against a
+minimum external delay of 0 ps (section 7). The hold of each link therefore
+depends on the ``ring_clk`` skew between the two instances, which only a
+top-level timing can check.
+
+9 Scan
+======
+
+The block is fully scanned with 16 chains, stitched by location from west
+to east in horizontal bands. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains of run 009 are as follows, 11,823 scan
+flip-flops in all.
+
+====================================  ============  ============  ===================
+Chains                                Clock         Flip-flops    At ``scan_out``
+====================================  ============  ============  ===================
+0 to 2, 4 to 6, 8 to 10, 12 and 13    ``clk``       779 each      inverted
+3, 7, 11 and 14                       ``clk``       780 each      true
+15                                    ``ring_clk``  134           true
+====================================  ============  ============  ===================
+
+Each flip-flop feeds the next from its inverting output, so a chain of odd
+length delivers the shifted data inverted. Shift uses the settings below,
+with both clocks at 10 ns (100 MHz).
+
+=============  ========  =========  ==========================================
+Pin            func      shift      Effect when 1
+=============  ========  =========  ==========================================
+``test_mode``  0         1          reset synchronizers bypassed, so ``rst_n``
+                                    and ``ring_rst_n`` act directly
+``scan_en``    0         1          scan enable of every scan flip-flop and
+                                    test enable of every clock gate
+=============  ========  =========  ==========================================
+
+Both pins are static in each mode and are held by case analysis in the
+mode SDC files. The shift mode's port delays are 4.0 ns of the 10 ns period
+at every port, counted like those of section 7.
+
+10 Verification Status
+======================
+
+The table lists what was run on the layout of run 009 and its result.
+
+====================================================  ================================================
+Check                                                 Result in run 009
+====================================================  ================================================
+Sign-off (``signoff run``), both modes at SS, TT, FF  SIGNOFF PASS in run 009b, 28 checks pass and 6
+                                                      do not apply. Run 009 had failed ``record``
+                                                      alone, whose figures came from an earlier
+                                                      layout.
+Setup, worst                                          +9.6 ps (func, SS), +189.9 ps (shift, SS)
+Hold, worst                                           +11.9 ps (FF, ``ring_in_data[39]``)
+Port-register skew                                    8.4 ps at SS (sign-off's limit 44.45 ps)
+Static IR drop                                        VDD 1.15%, VSS 1.28% (estimate, section 4.3)
+Power, workload at TT                                 62.5 mW, 35.0 mW of it in the macros (estimate)
+Vt mix of the recovered netlist                       SLVT 0.9%, LVT 2.0%, RVT 97.1%
+Leakage of the cells at TT, 25 C                      33.1 µW closed, 12.1 µW recovered, and
+                                                      773.4 µW in the macros (estimate)
+Path groups, sign-off extraction against the flow's   pass
+Floorplan and scan targets                            pass, utilization 48.07% at the floorplan
+Scan shift through every chain, and its self-test     pass
+Four-state simulation after reset                     pass
+Mutants caught by the testbench                       29 of 30, and 18 of 20 in control logic
+Hand-off views (``make handoff``), their check and    pass, every worst slack within 0.02 ps of the
+timing against the sign-off                           sign-off's (run 009, section 5)
+====================================================  ================================================
+
+The following was not run or rests on models:
+
+- No top-level flat timing was run. The links between instances (ring,
+  digest streams, scan) are timed only against the budgets of section 7.
+- The sign-off's DRC deck ran on 65 of the die's 322 windows, and its LVS
+  traced the metal to the cells' pins without device extraction, since the
+  kit has no LVS deck. Both took the macros as black boxes by their LEF
+  pins.
+- The Liberty models were not compared with a flat timing of a netlist
+  that holds several instances.
+- Timing through the macros, the block's power and IR drop, and the macro
+  leakage rest on typical-only models and are estimates (section 2.3).
+- The IR drop was computed for the feed of section 4.2 only.
+- The scan shift simulation runs without delays. It shows each chain's
+  connection, length and polarity, not its shift timing, which the
+  sign-off's ``shift`` mode covers. No test patterns were generated and no
+  fault coverage was measured.
+- The testbench holds one instance and stands for three further nodes of the
+  ring itself. A ring of 24 instances was not simulated.
+- Three mutants (2, 99 and 103) survive the block's testbench in the
+  sign-off's mutant check. Runs 020 and 021 list them and give the reasoning
+  that no port sequence shows them, which was not proved.
