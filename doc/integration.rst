@@ -146,7 +146,7 @@ crowd one band.
 M7 runs vertically with a 64 nm pitch from a 16 nm offset. Every third track
 from the first is reserved for the top level over the whole height of the
 block, at x = 0.016 + 0.192 j µm for j = 0 to 1163 (1,164 tracks in run
-008). The last reserved track lies at 223.312 µm, as far from the east edge
+009). The last reserved track lies at 223.312 µm, as far from the east edge
 as the first lies from the west edge, so the pattern is symmetric about the
 centre of the block. The block's M7 shapes, its power straps and via
 landings included, lie on the other two tracks of each three. The LEF
@@ -226,7 +226,7 @@ relation between them. Each tree is built from its pin, ``clk`` through
 clock gates to 11,689 flip-flops and the six macros, ``ring_clk`` to 134
 flip-flops. The table gives the arrival at the flip-flops from the clock
 pin in ps, midway between early and late, from the clock reports of run
-008, which time the flow's own extraction. The functional and shift modes
+009, which time the flow's own extraction. The functional and shift modes
 give the same figures. Global skew covers flip-flops and macro pins. Port
 offset is the largest distance of a port register from the mean arrival at
 the flip-flops.
