@@ -125,7 +125,7 @@ $(RESULTS)/%.gds: $(RESULTS)/%.def $(LYT)
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_SCRIPT) $(FLOW_HOME)/scripts/write_def.tcl
 
-$(BUILD)/%.png: $(RESULTS)/%.def
+$(BUILD)/%.png: $(RESULTS)/%.def scripts/layout_image.tcl flow/read_layout.tcl
 	DEF_FILE=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(IMAGE_SCRIPT) scripts/layout_image.tcl
 
