@@ -324,6 +324,7 @@ CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk 
 
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
+         $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef \
          $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing
 	ls -l $(HANDOFF)
 	$(CHECK_HANDOFF) --views $(HANDOFF)
@@ -436,8 +437,8 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.def $(VIEWS_SDC) flow/timing_vi
 
 # The check must refuse edited copies of the views: a slow output, an
 # input that breaks hold, a pin on the wrong edge and layer, M7 shapes
-# on and beside a reserved track, a short bus, a wrong outline, and
-# views that are missing or can't be read
+# on and beside a reserved track, a short bus, a wrong outline, views
+# that are missing or can't be read, and a folder without the SPEF
 .PHONY: handoff-check-test
 
 HANDOFF_TEST := $(BUILD)/check_handoff_test
@@ -482,6 +483,11 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	grep -q "FAIL LEF unreadable: .*RECT not read" $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL netlist unreadable: netlist missing" $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL GDS unreadable: GDS missing" $(HANDOFF_TEST)/unread.txt
+
+	mkdir -p $(HANDOFF_TEST)/partial
+	cp $(HANDOFF)/$(DESIGN).* $(HANDOFF)/$(DESIGN)_*.lib $(HANDOFF_TEST)/partial
+	! $(CHECK_HANDOFF) --views $(HANDOFF_TEST)/partial > $(HANDOFF_TEST)/partial.txt
+	grep -q "FAIL hand-off view .*_SS.spef is missing" $(HANDOFF_TEST)/partial.txt
 	@echo "hand-off check refuses the wrong views"
 
 clean:

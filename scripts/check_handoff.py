@@ -60,6 +60,7 @@ M7_SPACING     = 32
 RESERVED_EVERY = 3
 
 POWER_LAYERS = ["M9"]
+OTHER_VIEWS = ["_SS.spef", "_FF.spef", "_func.sdc", "_shift.sdc", "_vt.txt"]
 EDGE_POWER_LAYER = "M8"
 
 
@@ -752,6 +753,12 @@ def main():
         failures = check(arguments)
     except Exception as error:
         failures = ["check stopped: %s: %s" % (type(error).__name__, error)]
+
+    # The views that are handed on without a check of their contents
+    for suffix in OTHER_VIEWS:
+        path = os.path.join(arguments.views, arguments.design + suffix)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            failures.append("hand-off view %s is missing or empty" % path)
     for failure in failures:
         print("FAIL " + failure)
     print("hand-off check: %s" % ("failed" if failures else "passed"))
