@@ -18,7 +18,9 @@ The block is a fixed rectangle of 223.328 x 139.590 µm. It routes signals on
 M1 to M7, has its supply pins on M8 and M9, and leaves one M7 track in three
 free for the accelerator's buses. Unless a figure names another run, it
 comes from run 009, the sign-off of the recovered layout whose views are
-listed below. ``make handoff`` writes them into ``build/handoff/``.
+listed below. Release 1.0 (run 010) rebuilt that layout from a clean clone
+to the identical DEF, with the same figures. ``make handoff`` writes the
+views into ``build/handoff/``.
 
 ============  ============================  =================================================
 View          File                          Contents

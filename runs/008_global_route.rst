@@ -48,7 +48,7 @@ A        lanes in four horizontal bands and the digest output    failed         
          at the east edge, as placement regions
 B        east pins spread over 50 µm, output registers placed    1,024 / 762      445,073      +16.9
          beside their pins before global placement
-C        B, and each lane's context write register placed at    2,170 / 836      449,887      +2.5
+C        B, and each lane's context write register placed at     2,170 / 836      449,887      +2.5
          the west end of its band
 D        B, and the placer's routability target at 0.7           1,794 / 1,790    443,813      +17.8
 E        B, and a placement density of 0.50                      590 / 546        470,813      +15.8

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 020: First Mutant Run and Its Survivors
-==========================================
+===========================================
 
 1 Run
 =====

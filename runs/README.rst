@@ -29,6 +29,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 008    5_1_grt      global route        +0.023      0         +0.010      257       --            --
 009    8_recover    sign-off, FAIL      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 009b   8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
+010    8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -37,7 +38,8 @@ taken, of thirteen.
 Runs 004 to 005b were rebuilt from the RTL of their hour, so their cell
 counts differ a little, and run 007 moved the SRAM row. Run 006 is
 ``make signoff`` from a clean tree, whose own checks then failed on the two
-simulations that were not yet written.
+simulations that were not yet written. Run 010 is ``make signoff`` from a
+clean clone, whose layout is identical to that of run 009.
 
 2 Records
 =========
@@ -60,9 +62,11 @@ The records are these:
   a picture of it before and after (``008_congestion.png``).
 - ``009_closed_layout.rst``: the sign-off of the closed layout, its margins
   by path group, its clock tree and the hand-off views' timing.
+- ``010_release.rst``: release 1.0, built from a clean clone, with its
+  hand-off views and the release run.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of the latest whole sign-off.
+- ``signoff_excerpt.txt``: report lines of the release run of run 010.
 
 ``signoff.csv`` holds the figures that run 009b recorded, against which each
 later run is compared.

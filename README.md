@@ -14,13 +14,17 @@ A register ring on its own 250 MHz clock starts, sizes and watches the block.
 
 ## Targets and results
 
-The figures below come from run 009 (`runs/009_closed_layout.rst`):
-`make signoff` on commit efcfb57, whose RTL, constraints and layout
-settings are those of this README's commit, and run 009b, a whole sign-off
-of the same layout that gave SIGNOFF PASS and recorded `runs/signoff.csv`.
-Throughput comes from the testbench's workload run in the same sign-off.
-Figures that rest on the macros' typical-only timing and power models are
-estimates.
+This is release 1.0 of the block, at commit 377cb1c. Run 010
+(`runs/010_release.rst`) built it from a clean clone of commit e4b1b73,
+whose RTL, constraints, layout and sign-off settings are those of 377cb1c,
+with `make signoff` (SIGNOFF PASS, 28 checks, and the project's own checks
+passing), then ran `make handoff` with its checks and `signoff run
+--release` at 377cb1c. Later commits change only documents and records.
+Run 010 rebuilt the layout of run 009 to the identical DEF, with the same
+figures, so the table below gives those of runs 009 and 010
+(`runs/009_closed_layout.rst`). Throughput comes from the testbench's
+workload run in the same sign-off. Figures that rest on the macros'
+typical-only timing and power models are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -46,15 +50,17 @@ estimates.
 
 ## Status
 
-The block is signed off: run 009b gave SIGNOFF PASS in both modes at SS, TT
-and FF, 28 checks, on the layout of run 009, whose own checks all passed
-(floorplan and scan targets, Vt mix and leakage, clock report, margins by
-path group, scan shift through every chain, the four-state check after
-reset, and the self-test of each). The outline is fixed at the figures of
-the frozen RTL, which the specification's limits now hold. There is no
-`signoff/pending`. RTL freeze is declared at commit 0540ecd, the last
-change to `rtl/`; an RTL change after it needs a reason from a report, a
-review or a failing test, written in its commit.
+The block is signed off and released as 1.0. Run 010 gave SIGNOFF PASS
+from a clean clone in both modes at SS, TT and FF, 28 checks, with the
+figures recorded in `runs/signoff.csv` by run 009b, and its own checks all
+passed (floorplan and scan targets, Vt mix and leakage, clock report,
+margins by path group, scan shift through every chain, the four-state
+check after reset, and the self-test of each). `signoff run --release` on
+the same layout gave SIGNOFF PASS, 29 checks with the lock, with nothing
+open. The outline is fixed at the figures of the frozen RTL, which the
+specification's limits now hold. There is no `signoff/pending`. RTL freeze is declared at commit
+0540ecd, the last change to `rtl/`; an RTL change after it needs a reason
+from a report, a review or a failing test, written in its commit.
 
 Still open or not covered:
 
