@@ -39,7 +39,9 @@ Hash Engine Specification. Bench runs are named by the testbench's
    R4, "Loop stage 8 cannot form x − 31u − c mod p in one cycle. Its chain is about 1,250 ps at SS
    against about 700 ps, and a ninth stage breaks the loop and the throughput goal.", high, "Stage
    7 forms the positive sum w beside u − p. Stage 8 folds w with a 64-entry table and picks one of
-   three subtractions.", "placed timing run at SS (runs/), then sign-off setup"
+   three subtractions. As built, stage 6 forms w, stage 7 adds the table entry and stage 8 picks the
+   subtraction.", "placed timing run at SS (runs/), then sign-off setup; run 009 times each loop
+   stage at SS (+12.9 ps and more)"
    R5, "A core reset clears the Gray-coded SUBTREES, so several bits change at once and the ring
    can read a count the core never held.", medium, "SUBTREES is cleared only by the ring reset,
    through its own synchronizer into clk.", "``core_reset`` with STATUS read before and after"

@@ -105,7 +105,7 @@ scan chains               11839  116.2   0     ``scan_out[4]``                  
 other                     2      547.2   0     ``u_level_buffer.bank_last$_DFF_P_/D``                             539.7
 ========================  =====  ======  ====  =================================================================  ======
 
-Every stage of the lane loop meets setup at SS with 13 to 36 ps, so the
+Every stage of the lane loop meets setup at SS with 12.9 to 35.6 ps, so the
 8-cycle loop of finding R4 holds at the slow corner. The linear layer is the
 worst group, with 71 endpoints below 20 ps. The scan path from ``scan_in[0]``
 that was the worst ``func`` path of run 007 now has 116 ps. In ``shift``

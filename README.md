@@ -28,7 +28,7 @@ typical-only timing and power models are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 889 ps, 27 ps uncertainty, 5% OCV | met, +9.6 ps (`func`, linear layer); lane loop stages +13.2 ps and more |
+| Core clock, setup at SS (0.63 V, 100 C) | 889 ps, 27 ps uncertainty, 5% OCV | met, +9.6 ps (`func`, linear layer); lane loop stages +12.9 ps and more |
 | Core clock, hold at SS and FF | 8 ps uncertainty | met, +11.9 ps (FF), +40.0 ps (SS) |
 | Ring clock | 4.0 ns, asynchronous | met in `func` at every corner |
 | Scan shift | 10 ns | met, setup +189.9 ps (SS), hold +11.9 ps (FF) |
