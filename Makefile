@@ -213,7 +213,7 @@ $(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/8_recover.def $(SIGNOFF_OUT)/report.json 
 	  > $(LOGS)/path_groups_$*_signoff.log 2>&1 || (tail -20 $(LOGS)/path_groups_$*_signoff.log; exit 1)
 	mv $@.new $@
 
-$(GROUP_DIR)/%_flow.tsv: $(RESULTS)/8_recover.odb scripts/path_groups.tcl flow/corner_libraries.tcl \
+$(GROUP_DIR)/%_flow.tsv: $(RESULTS)/8_recover.odb scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
                          constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB_FILE=$< \
@@ -352,7 +352,7 @@ HANDOFF_SDC = ODB_FILE=$(RESULTS)/8_recover.odb MODE_SDC=$< PLATFORM_DIR=$(PLATF
 ARRIVAL     = $(BUILD)/views/arrival_$*
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl flow/corner_libraries.tcl \
-                            $(RESULTS)/8_recover.odb $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib
+                            $(RESULTS)/8_recover.odb $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef
 	mkdir -p $(HANDOFF) $(BUILD)/views
 	CORNER=FF SPEF_FILE=$(HANDOFF)/$(DESIGN)_FF.spef ARRIVAL_FILE=$(ARRIVAL)_FF.tcl \
 	  $(HANDOFF_SDC) > $(LOGS)/handoff_sdc_$*_FF.log 2>&1 || (tail -20 $(LOGS)/handoff_sdc_$*_FF.log; exit 1)
