@@ -425,15 +425,13 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
 # supplies as signal inputs; they become pg_pin groups. It writes no
 # minimum period, since the internal paths are signed off in the block.
 $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.def $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
-                            flow/read_layout.tcl scripts/liberty_power_pins.py $(HANDOFF)/$(DESIGN)_%.spef
+                            flow/read_layout.tcl scripts/tidy_timing_view.py $(HANDOFF)/$(DESIGN)_%.spef
 	mkdir -p $(HANDOFF)
 	DEF_FILE=$(RESULTS)/8_recover.def CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ \
 	  SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SIGNOFF_TIMER) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
-	sed -i 's/^\(    area : [0-9.]*\) *$$/\1;/' $@
-	grep -q "^    area : [0-9.]*;$$" $@
-	python3 scripts/liberty_power_pins.py $@
+	python3 scripts/tidy_timing_view.py $@
 
 # The check must refuse edited copies of the views: a slow output, an
 # input that breaks hold, a pin on the wrong edge and layer, M7 shapes

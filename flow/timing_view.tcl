@@ -8,7 +8,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # This corner alone is loaded, so that the view takes no clock-to-output
 # of another corner. The parasitics are the sign-off's, which the
 # hand-off folder also carries, and the timer is the sign-off's, so that
-# the view's arcs and minimum period follow its slack.
+# the view's arcs follow its slack.
 source flow/corner_libraries.tcl
 source flow/read_layout.tcl
 
