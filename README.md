@@ -19,7 +19,9 @@ This is release 1.0 of the block, at commit 377cb1c. Run 010
 whose RTL, constraints, layout and sign-off settings are those of 377cb1c,
 with `make signoff` (SIGNOFF PASS, 28 checks, and the project's own checks
 passing), then ran `make handoff` with its checks and `signoff run
---release` at 377cb1c. Later commits change only documents and records.
+--release` at 377cb1c. Later commits change documents and records, two
+make dependencies and the script that tidies the Liberty views, which
+writes the same files.
 Run 010 rebuilt the layout of run 009 to the identical DEF, with the same
 figures, so the table below gives those of runs 009 and 010
 (`runs/009_closed_layout.rst`). Throughput comes from the testbench's
