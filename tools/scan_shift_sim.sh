@@ -27,7 +27,7 @@ case "${1:-}" in
     bad_chain=$2
     ;;
   --self-test)
-    log=build/scan/bad_length_3/sim.log
+    log=build/scan/${LAYOUT:-9_broadcast}/bad_length_3/sim.log
     tools/scan_shift_sim.sh --bad-length 3
     status=$?
     if [ $status -ne 0 ] && grep -q "^SCAN FAIL" "$log" \
@@ -43,12 +43,16 @@ case "${1:-}" in
     ;;
 esac
 
+# LAYOUT names the database (8_recover for release 1.0, 9_broadcast for
+# 1.1) and HANDOFF the folder of its views
 design=corregidor_mhe
+layout=${LAYOUT:-9_broadcast}
+handoff=${HANDOFF:-build/handoff/1.1}
 results=build/flow/results/asap7/$design/base
 report=build/flow/reports/asap7/$design/base/scan_chains.txt
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 build=build/scan
-run=$build/${bad_chain:+bad_length_$bad_chain}
+run=$build/$layout${bad_chain:+/bad_length_$bad_chain}
 run=${run%/}
 timeout_s=${SCAN_SIM_TIMEOUT:-1800}
 mkdir -p "$run"
@@ -64,15 +68,15 @@ fail () {
 
 # The hand-off netlist is taken while it is as new as the final
 # database. Otherwise a netlist is written from the database here.
-netlist=build/handoff/$design.v
-if [ ! -s "$netlist" ] || [ "$results/8_recover.odb" -nt "$netlist" ]; then
-  [ -s "$results/8_recover.odb" ] || fail "no final database $results/8_recover.odb"
-  netlist=$build/$design.v
-  if [ ! -s "$netlist" ] || [ "$results/8_recover.odb" -nt "$netlist" ]; then
-    ODB_FILE=$results/8_recover.odb VERILOG_FILE=$netlist \
+netlist=$handoff/$design.v
+if [ ! -s "$netlist" ] || [ "$results/$layout.odb" -nt "$netlist" ]; then
+  [ -s "$results/$layout.odb" ] || fail "no final database $results/$layout.odb"
+  netlist=$build/$layout/$design.v
+  if [ ! -s "$netlist" ] || [ "$results/$layout.odb" -nt "$netlist" ]; then
+    ODB_FILE=$results/$layout.odb VERILOG_FILE=$netlist \
       timeout "$timeout_s" laypnr -exit -no_init -no_splash -threads 4 \
-      tools/write_placed_netlist.tcl > "$build/write_netlist.log" 2>&1 \
-      || fail "netlist not written, see $build/write_netlist.log"
+      tools/write_placed_netlist.tcl > "$build/$layout/write_netlist.log" 2>&1 \
+      || fail "netlist not written, see $build/$layout/write_netlist.log"
   fi
 fi
 [ -s "$netlist" ] || fail "no netlist $netlist"

@@ -6,19 +6,22 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# SOURCES holds rtl/, sim/ and tb/: the repository for release 1.0, the
+# patched copy for 1.1
 mode=${1:-four-state}
-build=build/bench/poppy
+sources=${SOURCES:-.}
+build=build/bench/poppy/$(basename "$(realpath "$sources")")
 mkdir -p "$build"
 
 # Packages first, then the rest of the RTL, the macro models and the testbench
 files=$build/files.f
 {
-  echo rtl/mhe_pkg.sv
-  echo rtl/mhe_round_constants.sv
-  ls rtl/*.sv | grep -v -e '/mhe_pkg\.sv$' -e '/mhe_round_constants\.sv$'
-  ls sim/*.sv
-  echo tb/mhe_ref_pkg.sv
-  echo tb/corregidor_mhe_tb.sv
+  echo $sources/rtl/mhe_pkg.sv
+  echo $sources/rtl/mhe_round_constants.sv
+  ls $sources/rtl/*.sv | grep -v -e '/mhe_pkg\.sv$' -e '/mhe_round_constants\.sv$'
+  ls $sources/sim/*.sv
+  echo $sources/tb/mhe_ref_pkg.sv
+  echo $sources/tb/corregidor_mhe_tb.sv
 } > "$files"
 
 simulate () {
