@@ -8,6 +8,7 @@ import argparse
 import gzip
 import random
 import re
+import subprocess
 from collections import defaultdict
 
 PATTERNS = 4096
@@ -233,9 +234,8 @@ class Design:
     def signature(self, net, memo):
         return self.evaluate(net, self.random_leaf, (1 << PATTERNS) - 1, memo)
 
-    def support(self, net, limit=EXHAUSTIVE_LEAVES, cuts=None):
-        """Leaves and cut points of a net's cone, or None past the limit."""
-        cuts = cuts or {}
+    def support(self, net, limit=EXHAUSTIVE_LEAVES):
+        """Leaves of a net's cone, or None past the limit."""
         leaves = set()
         seen = set()
         stack = [net]
@@ -244,9 +244,6 @@ class Design:
             if current in seen:
                 continue
             seen.add(current)
-            if current in cuts:
-                leaves.add(cuts[current])
-                continue
             leaf = self.leaf(current)
             if leaf is not None:
                 if leaf != "constant":
@@ -259,24 +256,79 @@ class Design:
             stack.extend(net for pin, net in pins.items() if not self.is_output(master, pin))
         return leaves if len(leaves) <= limit else None
 
-    def cone(self, net):
-        """Gate outputs of a net's cone, leaves first."""
-        order = []
-        seen = set()
-        stack = [(net, False)]
+    def formula(self, net, prefix, definitions, names):
+        """SMT-LIB definitions of a net's cone; leaves are shared by name."""
+        stack = [net]
         while stack:
-            current, done = stack.pop()
-            if done:
-                order.append(current)
+            current = stack[-1]
+            if current in names:
+                stack.pop()
                 continue
-            if current in seen or self.leaf(current) is not None:
+            leaf = self.leaf(current)
+            if leaf == "constant":
+                names[current] = "true" if current.endswith("1") else "false"
+                stack.pop()
                 continue
-            seen.add(current)
-            stack.append((current, True))
-            name, _ = self.drivers[current]
-            master, pins = self.instances[name]
-            stack.extend((net, False) for pin, net in pins.items() if not self.is_output(master, pin))
-        return order
+            if leaf is not None:
+                name = "|" + leaf.replace("|", "/") + "|"
+                name_pin = self.drivers.get(current)
+                if leaf.startswith("register:") and name_pin and name_pin[1] == "QN":
+                    name = f"(not {name})"
+                names[current] = name
+                stack.pop()
+                continue
+            instance, pin = self.drivers[current]
+            master, pins = self.instances[instance]
+            inputs = [p for p in self.liberty[master]["pins"] if not self.is_output(master, p)]
+            pending = [pins[p] for p in inputs if p in pins and pins[p] not in names]
+            if pending:
+                stack.extend(pending)
+                continue
+            key = (master, pin)
+            if key not in self.functions:
+                self.functions[key] = compile_function(self.liberty[master]["pins"][pin][1])
+            values = {p: Term(names[pins[p]] if p in pins else "false") for p in inputs}
+            name = f"{prefix}{len(definitions)}"
+            definitions.append(f"(define-fun {name} () Bool {self.functions[key](values, Term('true')).text})")
+            names[current] = name
+            stack.pop()
+        return names[net]
+
+
+class Term:
+    """A Boolean expression in SMT-LIB, built by the Liberty functions."""
+
+    def __init__(self, text):
+        self.text = text
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {other.text})")
+
+
+def smt_equal(old, old_net, new, new_net):
+    """True or False from the SMT solver, None if it gives no answer."""
+    definitions = []
+    old_root = old.formula(old_net, "o", definitions, {})
+    new_root = new.formula(new_net, "n", definitions, {})
+    leaves = sorted(set(re.findall(r"\|[^|]*\|", "\n".join(definitions) + old_root + new_root)))
+    script = "".join(f"(declare-const {leaf} Bool)\n" for leaf in leaves)
+    script += "\n".join(definitions)
+    script += f"\n(assert (not (= {old_root} {new_root})))\n(check-sat)\n"
+    try:
+        result = subprocess.run(["z3", "-in", "-T:60"], input=script, capture_output=True, text=True, timeout=90)
+    except (OSError, subprocess.TimeoutExpired):
+        return None
+    answer = result.stdout.strip()
+    return {"unsat": True, "sat": False}.get(answer)
 
 
 def truth_tables(leaves):
@@ -294,61 +346,39 @@ def truth_tables(leaves):
     return columns, (1 << size) - 1
 
 
-def exhaustive(old, old_net, new, new_net, old_cuts, new_cuts):
-    """True or False by the full truth table over leaves and cut points, None if too large."""
-    old_support = old.support(old_net, cuts=old_cuts)
-    new_support = new.support(new_net, cuts=new_cuts)
+def exhaustive(old, old_net, new, new_net):
+    """True or False by the full truth table, None if it is too large."""
+    old_support = old.support(old_net)
+    new_support = new.support(new_net)
     if old_support is None or new_support is None:
         return None
     leaves = old_support | new_support
     if len(leaves) > EXHAUSTIVE_LEAVES:
         return None
     columns, mask = truth_tables(leaves)
-    old_memo = {net: columns[cut] for net, cut in old_cuts.items() if cut in columns}
-    new_memo = {net: columns[cut] for net, cut in new_cuts.items() if cut in columns}
-    return old.evaluate(old_net, columns.get, mask, old_memo) == new.evaluate(new_net, columns.get, mask, new_memo)
+    return old.evaluate(old_net, columns.get, mask, {}) == new.evaluate(new_net, columns.get, mask, {})
 
 
 def same_function(old, old_net, new, new_net, old_memo, new_memo, counts, prove=True):
     """Equal signatures, then a proof where asked.
 
-    The proof takes the full truth table over the cones' leaves. Where
-    that is too large, inner nets of the two cones that are proved equal
-    become shared cut points, which can only hide an equality, never
-    make one. A function that stays unproved counts as different.
+    Small cones are proved by their full truth table, the rest by the SMT
+    solver. A function that stays unproved counts as different.
     """
     if old.signature(old_net, old_memo) != new.signature(new_net, new_memo):
         return False
     if not prove:
         counts["sampled"] += 1
         return True
-    result = exhaustive(old, old_net, new, new_net, {}, {})
+    result = exhaustive(old, old_net, new, new_net)
     if result is None:
-        old_by_signature = defaultdict(list)
-        for net in old.cone(old_net):
-            old_by_signature[old.signature(net, old_memo)].append(net)
-        old_cuts = {}
-        new_cuts = {}
-        for net in new.cone(new_net):
-            for candidate in old_by_signature.get(new.signature(net, new_memo), []):
-                if candidate in old_cuts:
-                    continue
-                if exhaustive(old, candidate, new, net, old_cuts, new_cuts):
-                    cut = f"cut:{len(old_cuts)}"
-                    old_cuts[candidate] = cut
-                    new_cuts[net] = cut
-                    break
-        result = exhaustive(old, old_net, new, new_net, old_cuts, new_cuts) or None
+        result = smt_equal(old, old_net, new, new_net)
     if result is None:
         counts["unproved"] += 1
         return False
     counts["proved"] += 1
     return result
 
-
-# ======================================================================
-# Change
-# ======================================================================
 
 # A register whose next state differs between the two netlists has
 # changed. Its cone is copied from the new synthesis, gate by gate back
@@ -492,7 +522,7 @@ def main():
         stream.write("}\n")
         stream.write(f"set eco_removed {tcl_list(removed)}\n")
 
-    print(f"Registers compared: {sum(register_counts.values())}, {register_counts['proved']} by full truth table, "
+    print(f"Registers compared: {sum(register_counts.values())}, {register_counts['proved']} proved, "
           f"{register_counts['sampled']} outside {args.scope or 'the scope'} by {PATTERNS} random patterns, "
           f"{register_counts['unproved']} unproved and taken as changed")
     print(f"Nets of the routed netlist reused: {counts['proved'] - register_counts['proved']} proved, "
