@@ -119,6 +119,31 @@ $(RESULTS)/%.gds: $(RESULTS)/%.def $(LYT)
 	! grep -q ERROR $(LOGS)/$*_gds.log
 
 # ======================================================================
+# Release
+# ======================================================================
+
+# The checks and views take the database of one release: 1.1 is the
+# CONFIG broadcast ECO on 1.0's recovered database
+RELEASE ?= 1.1
+
+ifeq ($(RELEASE),1.0)
+  LAYOUT       := 8_recover
+  SIGNOFF_NAME := $(DESIGN)
+  SOURCES      := .
+  VT_REPORTS   := vt_closed vt_recovered
+else ifeq ($(RELEASE),1.1)
+  LAYOUT       := 9_broadcast
+  SIGNOFF_NAME := $(DESIGN)-broadcast
+  SOURCES      := build/broadcast/src
+  VT_REPORTS   := vt_recovered vt_broadcast
+else
+  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+RELEASE_OUT     := build/signoff/$(SIGNOFF_NAME)
+RELEASE_REPORTS := $(REPORTS)/$(LAYOUT)
+
+# ======================================================================
 # Layout views for checks
 # ======================================================================
 
@@ -133,7 +158,7 @@ image: $(BUILD)/3_3_place_gp.png
 
 # The picture of the README, from the signed-off layout, in 64 colours
 # to stay under 300 kB
-layout-image: $(BUILD)/8_recover.png
+layout-image: $(BUILD)/$(LAYOUT).png
 	convert $< -resize 900x -colors 64 png8:doc/layout.png
 	test $$(stat -c %s doc/layout.png) -lt 300000
 
@@ -143,11 +168,11 @@ layout-image: $(BUILD)/8_recover.png
 
 VT_LOG = $(PNR_SCRIPT) scripts/vt_report.tcl > /dev/null
 
-vt-report: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
+vt-report: $(foreach report,$(VT_REPORTS),$(REPORTS)/$(report).txt)
 	cat $^
 
 # The closed database is only measured against the specification's mix.
-# The recovered one is held to it.
+# The recovered one and the ECO's are held to it.
 $(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl flow/corner_libraries.tcl
 	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG)
@@ -157,29 +182,34 @@ $(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl flow
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
 
+$(REPORTS)/vt_broadcast.txt: $(RESULTS)/9_broadcast.odb scripts/vt_report.tcl flow/corner_libraries.tcl
+	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
+	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
+	mv $@.new $@
+
 # Each corner and mode is timed in a session of its own
-CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/clock_$(corner)_$(mode).txt))
+CLOCK_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(RELEASE_REPORTS)/clock_$(corner)_$(mode).txt))
 
 clock-report: $(CLOCK_REPORTS)
 	cat $^
 
-$(REPORTS)/clock_%.txt: $(RESULTS)/8_recover.odb scripts/clock_report.tcl flow/corner_libraries.tcl \
+$(RELEASE_REPORTS)/clock_%.txt: $(RESULTS)/$(LAYOUT).odb scripts/clock_report.tcl flow/corner_libraries.tcl \
                         constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
-	ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=$(word 1,$(subst _, ,$*)) \
+	ODB_FILE=$< SPEF_FILE=$(RESULTS)/$(LAYOUT).spef CORNER=$(word 1,$(subst _, ,$*)) \
 	  MODE=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/clock_$*.log; exit 1)
+	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/$(LAYOUT)_clock_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(LAYOUT)_clock_$*.log; exit 1)
 	mv $@.new $@
 
 # The report must refuse a clock that the constraints do not define
 .PHONY: clock-report-test
-clock-report-test: $(RESULTS)/8_recover.odb scripts/clock_report.tcl
-	rm -f $(REPORTS)/clock_test.txt
-	! ODB_FILE=$< SPEF_FILE=$(RESULTS)/8_recover.spef CORNER=SS MODE=func CLOCKS=no_such_clock \
-	  REPORT_FILE=$(REPORTS)/clock_test.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/clock_test.log 2>&1
-	grep -q "ERROR: no clock no_such_clock" $(LOGS)/clock_test.log
-	test ! -e $(REPORTS)/clock_test.txt
+clock-report-test: $(RESULTS)/$(LAYOUT).odb scripts/clock_report.tcl
+	rm -f $(RELEASE_REPORTS)/clock_test.txt
+	! ODB_FILE=$< SPEF_FILE=$(RESULTS)/$(LAYOUT).spef CORNER=SS MODE=func CLOCKS=no_such_clock \
+	  REPORT_FILE=$(RELEASE_REPORTS)/clock_test.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/$(LAYOUT)_clock_test.log 2>&1
+	grep -q "ERROR: no clock no_such_clock" $(LOGS)/$(LAYOUT)_clock_test.log
+	test ! -e $(RELEASE_REPORTS)/clock_test.txt
 	@echo "clock-report-test: the report refused a missing clock"
 
 # Worst slack by path group, both modes at SS and FF, each in a session
@@ -190,45 +220,45 @@ clock-report-test: $(RESULTS)/8_recover.odb scripts/clock_report.tcl
 .PHONY: path-groups path-groups-test
 
 SIGNOFF_TIMER  = openroad -exit -no_init -no_splash -threads $(THREADS)
-SIGNOFF_SEQ   := $(SIGNOFF_OUT)/liberty$(PLATFORM_DIR)/lib/NLDM
-GROUP_DIR     := $(REPORTS)/path_groups
-GROUP_TABLES   = python3 scripts/path_groups.py --sessions $(GROUP_DIR) --signoff $(SIGNOFF_OUT) --config flow/config.mk
+SIGNOFF_SEQ   := $(RELEASE_OUT)/liberty$(PLATFORM_DIR)/lib/NLDM
+GROUP_DIR     := $(RELEASE_REPORTS)/path_groups
+GROUP_TABLES   = python3 scripts/path_groups.py --sessions $(GROUP_DIR) --signoff $(RELEASE_OUT) --config flow/config.mk
 GROUP_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach source,signoff flow,\
                     $(GROUP_DIR)/$(mode)_$(corner)_$(source).tsv)))
 
-path-groups: $(REPORTS)/path_groups.txt
+path-groups: $(RELEASE_REPORTS)/path_groups.txt
 	cat $<
 
-$(REPORTS)/path_groups.txt: $(GROUP_SESSIONS) scripts/path_groups.py flow/config.mk $(SIGNOFF_OUT)/report.json
+$(RELEASE_REPORTS)/path_groups.txt: $(GROUP_SESSIONS) scripts/path_groups.py flow/config.mk $(RELEASE_OUT)/report.json
 	$(GROUP_TABLES) > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 
-$(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/8_recover.def $(SIGNOFF_OUT)/report.json scripts/path_groups.tcl \
+$(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/report.json scripts/path_groups.tcl \
                             flow/corner_libraries.tcl flow/read_layout.tcl \
                             constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$< \
-	  SPEF_FILE=$(SIGNOFF_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) \
+	  SPEF_FILE=$(RELEASE_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) \
 	  REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) $(SIGNOFF_TIMER) scripts/path_groups.tcl \
-	  > $(LOGS)/path_groups_$*_signoff.log 2>&1 || (tail -20 $(LOGS)/path_groups_$*_signoff.log; exit 1)
+	  > $(LOGS)/$(LAYOUT)_path_groups_$*_signoff.log 2>&1 || (tail -20 $(LOGS)/$(LAYOUT)_path_groups_$*_signoff.log; exit 1)
 	mv $@.new $@
 
-$(GROUP_DIR)/%_flow.tsv: $(RESULTS)/8_recover.odb scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
+$(GROUP_DIR)/%_flow.tsv: $(RESULTS)/$(LAYOUT).odb scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
                          constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB_FILE=$< \
-	  SPEF_FILE=$(RESULTS)/8_recover.spef REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_SCRIPT) scripts/path_groups.tcl > $(LOGS)/path_groups_$*_flow.log 2>&1 \
-	  || (tail -20 $(LOGS)/path_groups_$*_flow.log; exit 1)
+	  SPEF_FILE=$(RESULTS)/$(LAYOUT).spef REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/path_groups.tcl > $(LOGS)/$(LAYOUT)_path_groups_$*_flow.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(LAYOUT)_path_groups_$*_flow.log; exit 1)
 	mv $@.new $@
 
 # The check must refuse a group that a renamed register leaves empty,
 # endpoints that no group holds, and timing that is not the sign-off's
 GROUP_TEST     := $(BUILD)/path_groups_test
-GROUP_TEST_RUN  = MODE=func CORNER=SS ODB_FILE=$(RESULTS)/8_recover.odb SPEF_FILE=$(RESULTS)/8_recover.spef \
+GROUP_TEST_RUN  = MODE=func CORNER=SS ODB_FILE=$(RESULTS)/$(LAYOUT).odb SPEF_FILE=$(RESULTS)/$(LAYOUT).spef \
                   PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/path_groups.tcl
 
-path-groups-test: $(RESULTS)/8_recover.odb $(GROUP_SESSIONS)
+path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS)
 	rm -rf $(GROUP_TEST)
 	mkdir -p $(GROUP_TEST)
 	! GROUP_CHANGES=tests/cases/path_groups_renamed.tcl REPORT_FILE=$(GROUP_TEST)/renamed.tsv \
@@ -245,16 +275,16 @@ path-groups-test: $(RESULTS)/8_recover.odb $(GROUP_SESSIONS)
 # Hooks for the scan shift simulation and the four-state simulation
 scan-sim:
 	test -x scripts/scan_shift_sim.sh || (echo "scan-sim: scripts/scan_shift_sim.sh is missing"; exit 1)
-	scripts/scan_shift_sim.sh
+	LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) scripts/scan_shift_sim.sh
 
 # The scan check must refuse a wrong chain length
 scan-sim-test:
-	scripts/scan_shift_sim.sh --self-test
+	LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) scripts/scan_shift_sim.sh --self-test
 
 xcheck:
-	$(XCHECK)
+	SOURCES=$(SOURCES) $(XCHECK)
 
-own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test \
+own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test broadcast-changes-test \
             scan-sim scan-sim-test xcheck
 
 # ======================================================================
@@ -274,8 +304,15 @@ place-checks: $(RESULTS)/3_3_place_gp.odb
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(RESULTS)/2_floorplan.def
 
-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
-	$(CHECK_FLOORPLAN) --config flow/config.mk --placed $(RESULTS)/3_3_place_gp.def
+# Release 1.0 is checked at global placement, and the ECO's database
+# again, whole, with the reserved M7 obstructions
+CHECKED_DEF := $(if $(filter 1.0,$(RELEASE)),$(RESULTS)/3_3_place_gp.def,$(BUILD)/$(LAYOUT)_whole.def)
+
+check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF)
+	$(CHECK_FLOORPLAN) --config flow/config.mk --placed $(CHECKED_DEF)
+
+$(BUILD)/%_whole.def: $(RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_SCRIPT) $(FLOW_HOME)/scripts/write_def.tcl
 
 # The check must refuse wrong settings, a moved outline and a macro
 # turned the wrong way
@@ -302,21 +339,26 @@ include tests/tests.mk
 # Sign-off
 # ======================================================================
 
-# Every stage to the recovered layout, the sign-off command in both
-# modes and the project's own checks. Each part runs even where an
-# earlier one fails, and the target fails if any did.
-signoff: $(RESULTS)/8_recover.gds $(RESULTS)/8_recover.def
+# Every stage to the recovered layout of release 1.0 and the ECO of 1.1
+# on it, then for each release the sign-off command in both modes and
+# the project's own checks. Each part runs even where an earlier one
+# fails, and the target fails if any did.
+signoff: $(foreach layout,8_recover 9_broadcast,$(RESULTS)/$(layout).gds $(RESULTS)/$(layout).def) \
+         build/broadcast/design.json
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k own-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k own-checks RELEASE=1.0 || touch $(BUILD)/signoff.failed
+	signoff run signoff/$(DESIGN)_broadcast.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	$(MAKE) --no-print-directory -k own-checks RELEASE=1.1 || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 # ======================================================================
 # Hand-off views
 # ======================================================================
 
-HANDOFF   := build/handoff
-VIEWS_SDC := $(BUILD)/views/$(DESIGN)_views.sdc
+HANDOFF   := build/handoff/$(RELEASE)
+VIEWS     := $(BUILD)/views/$(RELEASE)
+VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
 # The GDS is read through the klayout module
 PYTHON_EXE    ?= python3
@@ -329,37 +371,37 @@ handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).
 	ls -l $(HANDOFF)
 	$(CHECK_HANDOFF) --views $(HANDOFF)
 
-$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/8_recover.gds
+$(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(LAYOUT).gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(RESULTS)/8_recover.odb
+$(HANDOFF)/$(DESIGN).v: $(RESULTS)/$(LAYOUT).odb
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/8_recover.v $@
+	cp $(RESULTS)/$(LAYOUT).v $@
 
 # The Vt report of the closed and the recovered database
-$(HANDOFF)/$(DESIGN)_vt.txt: $(REPORTS)/vt_closed.txt $(REPORTS)/vt_recovered.txt
+$(HANDOFF)/$(DESIGN)_vt.txt: $(foreach report,$(VT_REPORTS),$(REPORTS)/$(report).txt)
 	mkdir -p $(HANDOFF)
-	cat $(REPORTS)/vt_closed.txt > $@
+	cat $(word 1,$^) > $@
 	echo >> $@
-	cat $(REPORTS)/vt_recovered.txt >> $@
+	cat $(word 2,$^) >> $@
 
 # The mode's constraints with the helper's values resolved. Port delays
 # follow the clock arrival of each corner, which is measured in a
 # session of its own, and the SS session writes the file.
-HANDOFF_SDC = ODB_FILE=$(RESULTS)/8_recover.odb MODE_SDC=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+HANDOFF_SDC = ODB_FILE=$(RESULTS)/$(LAYOUT).odb MODE_SDC=$< PLATFORM_DIR=$(PLATFORM_DIR) \
                 $(PNR_SCRIPT) scripts/handoff_sdc.tcl
-ARRIVAL     = $(BUILD)/views/arrival_$*
+ARRIVAL     = $(VIEWS)/arrival_$*
 
 $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl flow/corner_libraries.tcl \
-                            $(RESULTS)/8_recover.odb $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef
-	mkdir -p $(HANDOFF) $(BUILD)/views
+                            $(RESULTS)/$(LAYOUT).odb $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef
+	mkdir -p $(HANDOFF) $(VIEWS)
 	CORNER=FF SPEF_FILE=$(HANDOFF)/$(DESIGN)_FF.spef ARRIVAL_FILE=$(ARRIVAL)_FF.tcl \
-	  $(HANDOFF_SDC) > $(LOGS)/handoff_sdc_$*_FF.log 2>&1 || (tail -20 $(LOGS)/handoff_sdc_$*_FF.log; exit 1)
+	  $(HANDOFF_SDC) > $(LOGS)/$(LAYOUT)_handoff_sdc_$*_FF.log 2>&1 || (tail -20 $(LOGS)/$(LAYOUT)_handoff_sdc_$*_FF.log; exit 1)
 	CORNER=SS SPEF_FILE=$(HANDOFF)/$(DESIGN)_SS.spef ARRIVAL_FILE=$(ARRIVAL)_SS.tcl \
 	  ARRIVAL_FILES="$(ARRIVAL)_SS.tcl $(ARRIVAL)_FF.tcl" SDC_FILE=$@ \
-	  $(HANDOFF_SDC) > $(LOGS)/handoff_sdc_$*_SS.log 2>&1 || (tail -20 $(LOGS)/handoff_sdc_$*_SS.log; exit 1)
-	grep -h "^Arrival" $(LOGS)/handoff_sdc_$*_FF.log $(LOGS)/handoff_sdc_$*_SS.log
+	  $(HANDOFF_SDC) > $(LOGS)/$(LAYOUT)_handoff_sdc_$*_SS.log 2>&1 || (tail -20 $(LOGS)/$(LAYOUT)_handoff_sdc_$*_SS.log; exit 1)
+	grep -h "^Arrival" $(LOGS)/$(LAYOUT)_handoff_sdc_$*_FF.log $(LOGS)/$(LAYOUT)_handoff_sdc_$*_SS.log
 
 # A fresh OpenSTA session reads the hand-off netlist, SPEF and SDC with
 # the kit's Liberty, and its worst slack must stay within 5 ps of the
@@ -370,22 +412,22 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc scripts/handoff_sdc.tcl 
 .PHONY: handoff-timing handoff-timing-test
 
 HANDOFF_STA      = sta -no_init -no_splash -exit -threads $(THREADS)
-SIGNOFF_REPORT  := $(SIGNOFF_OUT)/report.json
+SIGNOFF_REPORT  := $(RELEASE_OUT)/report.json
 SETUP_TOLERANCE := 5
 HOLD_TOLERANCE  := 5
 HANDOFF_TIMING   = NETLIST=$(HANDOFF)/$(DESIGN).v SIGNOFF_REPORT=$(SIGNOFF_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
                    SETUP_TOLERANCE_PS=$(SETUP_TOLERANCE) HOLD_TOLERANCE_PS=$(HOLD_TOLERANCE) \
                    $(HANDOFF_STA) scripts/handoff_timing.tcl
 
-handoff-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(BUILD)/views/timing_$(check).txt)
+handoff-timing: $(foreach check,func_SS func_FF shift_SS shift_FF,$(VIEWS)/timing_$(check).txt)
 	cat $^
 
-$(BUILD)/views/timing_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+$(VIEWS)/timing_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
                              scripts/handoff_timing.tcl flow/corner_libraries.tcl $(SIGNOFF_REPORT)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SPEF_FILE=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef \
 	  SDC_FILE=$(HANDOFF)/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc REPORT_FILE=$@.new \
-	  $(HANDOFF_TIMING) > $(LOGS)/handoff_timing_$*.log 2>&1 || (tail -8 $(LOGS)/handoff_timing_$*.log; exit 1)
+	  $(HANDOFF_TIMING) > $(LOGS)/$(LAYOUT)_handoff_timing_$*.log 2>&1 || (tail -8 $(LOGS)/$(LAYOUT)_handoff_timing_$*.log; exit 1)
 	mv $@.new $@
 
 # The check must refuse a clk of the wrong period
@@ -401,11 +443,11 @@ handoff-timing-test: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc script
 	grep -q "^ERROR: func at SS: 1 of 2 figures outside the tolerance" $(dir $(BAD_SDC))session.log
 	@echo "hand-off timing refuses a clk of the wrong period"
 
-$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/8_recover.odb flow/abstract.tcl
+$(HANDOFF)/$(DESIGN).lef: $(RESULTS)/$(LAYOUT).odb flow/abstract.tcl
 	mkdir -p $(HANDOFF)
-	ODB_FILE=$< LEF_FILE=$@ $(PNR_SCRIPT) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 \
-	  || (tail -20 $(LOGS)/abstract.log; exit 1)
-	tail -1 $(LOGS)/abstract.log
+	ODB_FILE=$< LEF_FILE=$@ $(PNR_SCRIPT) flow/abstract.tcl > $(LOGS)/$(LAYOUT)_abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(LAYOUT)_abstract.log; exit 1)
+	tail -1 $(LOGS)/$(LAYOUT)_abstract.log
 
 # The views are timed without the input driver, which the timing model
 # would count into every arc of the clock port
@@ -414,7 +456,7 @@ $(VIEWS_SDC): constraints/$(DESIGN)_func.sdc
 	grep -v set_driving_cell $< > $@
 
 # The sign-off's parasitics of each corner
-$(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
+$(HANDOFF)/$(DESIGN)_%.spef: $(RELEASE_OUT)/parasitics/%.spef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -424,13 +466,13 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(SIGNOFF_OUT)/parasitics/%.spef
 # cell's area, which stricter Liberty readers refuse, and writes the
 # supplies as signal inputs; they become pg_pin groups. It writes no
 # minimum period, since the internal paths are signed off in the block.
-$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/8_recover.def $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
+$(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/$(LAYOUT).def $(VIEWS_SDC) flow/timing_view.tcl flow/corner_libraries.tcl \
                             flow/read_layout.tcl scripts/tidy_timing_view.py $(HANDOFF)/$(DESIGN)_%.spef
 	mkdir -p $(HANDOFF)
-	DEF_FILE=$(RESULTS)/8_recover.def CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ \
+	DEF_FILE=$(RESULTS)/$(LAYOUT).def CORNER=$* SDC_FILE=$(VIEWS_SDC) LIB_FILE=$@ \
 	  SPEF_FILE=$(HANDOFF)/$(DESIGN)_$*.spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(SIGNOFF_TIMER) flow/timing_view.tcl > $(LOGS)/timing_view_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/timing_view_$*.log; exit 1)
+	  $(SIGNOFF_TIMER) flow/timing_view.tcl > $(LOGS)/$(LAYOUT)_timing_view_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(LAYOUT)_timing_view_$*.log; exit 1)
 	python3 scripts/tidy_timing_view.py $@
 
 # The check must refuse edited copies of the views: a slow output, an
@@ -488,5 +530,87 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	grep -q "FAIL hand-off view .*_SS.spef is missing" $(HANDOFF_TEST)/partial.txt
 	@echo "hand-off check refuses the wrong views"
 
+# ======================================================================
+# Release 1.1: CONFIG broadcast ECO
+# ======================================================================
+
+# The change reaches the signed-off 1.0 database as an ECO. Its RTL and
+# test changes are patches, applied to a copy of the sources, and the
+# 1.0 sources and flow stay as they are.
+BROADCAST         := build/broadcast
+BROADCAST_SRC     := $(BROADCAST)/src
+BROADCAST_PATCHES := $(sort $(wildcard eco/broadcast/*.patch))
+BROADCAST_RTL     := $(addprefix $(BROADCAST_SRC)/,$(RTL))
+BROADCAST_NETLIST := $(BROADCAST)/synth/$(DESIGN).v
+BROADCAST_SOURCES := $(RTL) $(wildcard tb/*.sv sim/*.sv) $(shell find tests/unit -type f -not -name '*.pyc')
+
+.PHONY: broadcast broadcast-sources broadcast-synth
+
+broadcast-sources: $(BROADCAST)/design.json
+
+$(BROADCAST_SRC)/applied: $(BROADCAST_PATCHES) $(BROADCAST_SOURCES)
+	rm -rf $(BROADCAST_SRC)
+	mkdir -p $(BROADCAST_SRC)
+	cp -r --parents rtl tb sim tests/unit $(BROADCAST_SRC)
+	for patch in $(BROADCAST_PATCHES); do patch -p1 -s -d $(BROADCAST_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(BROADCAST_RTL): $(BROADCAST_SRC)/applied ;
+
+# The design description of the patched copy, for its sign-off
+$(BROADCAST)/design.json: design.json $(BROADCAST_SRC)/applied
+	sed -e 's|"rtl/|"$(BROADCAST_SRC)/rtl/|' -e 's|"tb/|"$(BROADCAST_SRC)/tb/|' $< > $@.new
+	! grep -q '"\(rtl\|tb\)/' $@.new
+	mv $@.new $@
+
+# Synthesis of the patched RTL with the 1.0 script and constraints. It
+# gives the logic of the change and the netlist for equivalence.
+broadcast-synth: $(BROADCAST_NETLIST)
+
+$(BROADCAST_NETLIST): SYNTH_DIR := $(BROADCAST)/synth
+$(BROADCAST_NETLIST): $(BROADCAST_RTL) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(BROADCAST_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
+	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# The cell changes: the cones of the registers whose next state the
+# patch changes, taken from its synthesis, less the nets that the
+# recovered netlist already has
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+ECO_LIBERTY  := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+                  $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz) \
+                $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+$(BROADCAST)/changes.tcl: $(RESULTS)/8_recover.odb $(BROADCAST_NETLIST) scripts/functional_eco.py
+	python3 scripts/functional_eco.py --routed $(RESULTS)/8_recover.v --synthesis $(BROADCAST_NETLIST) \
+	  --liberty $(ECO_LIBERTY) --scope u_ring_node. --prefix broadcast --changes $@.new \
+	  > $(BROADCAST)/changes.txt || (cat $(BROADCAST)/changes.txt; exit 1)
+	cat $(BROADCAST)/changes.txt
+	mv $@.new $@
+
+# The derivation must refuse a synthesis that changes no register
+.PHONY: broadcast-changes-test
+
+broadcast-changes-test: $(RESULTS)/8_recover.odb $(NETLIST) scripts/functional_eco.py
+	mkdir -p $(BROADCAST)/changes_test
+	! python3 scripts/functional_eco.py --routed $(RESULTS)/8_recover.v --synthesis $(NETLIST) \
+	  --liberty $(ECO_LIBERTY) --scope u_ring_node. --changes $(BROADCAST)/changes_test/changes.tcl \
+	  > $(BROADCAST)/changes_test/result.txt 2>&1
+	grep -q "FAIL the new synthesis changes no register" $(BROADCAST)/changes_test/result.txt
+	@echo "broadcast-changes-test: the derivation refused a synthesis without a change"
+
+# The ECO stage on the recovered database
+broadcast: $(RESULTS)/9_broadcast.odb $(RESULTS)/9_broadcast.gds
+
+$(RESULTS)/9_broadcast.odb: flow/broadcast.tcl $(RESULTS)/8_recover.odb $(BROADCAST)/changes.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_broadcast \
+	  BROADCAST_CHANGES=$(CURDIR)/$(BROADCAST)/changes.tcl > /dev/null \
+	  || (tail -30 $(LOGS)/9_broadcast.log; exit 1)
+	grep "^Broadcast" $(LOGS)/9_broadcast.log
+
+$(RESULTS)/9_broadcast.def: $(RESULTS)/9_broadcast.odb ;
+
 clean:
-	rm -rf $(BUILD) $(HANDOFF)
+	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST)
