@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/corregidor_mhe.toml
 UNITS          := lane linear sequencer ring io
 
-.PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) function
+.PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast function
 
 # ======================================================================
 # All checks of CI
@@ -27,14 +27,20 @@ test-model:
 # Unit tests
 # ======================================================================
 
-test-units: $(addprefix test-unit-,$(UNITS))
+test-units: $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast
 
 $(addprefix test-unit-,$(UNITS)): test-unit-%:
 	$(MAKE) --no-print-directory -C tests/unit/$* test
+
+# The ring node of release 1.1, from the patched copy
+test-unit-ring-broadcast: broadcast-sources
+	$(MAKE) --no-print-directory -C build/broadcast/src/tests/unit/ring test
 
 # ======================================================================
 # Testbench, design rules and mutants at RTL
 # ======================================================================
 
-function:
+function: broadcast-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
+	  --out build/signoff/function_broadcast
