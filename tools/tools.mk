@@ -38,3 +38,6 @@ EQ_CHECK     = eqcheck
 
 # No control output unknown after reset, in four-state simulation
 XCHECK = tools/sim_poppy.sh four-state
+
+# Testbench runs from a random start, given a seed and the runs
+SIMULATE_RANDOM = tools/sim_poppy.sh random
