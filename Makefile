@@ -131,11 +131,13 @@ ifeq ($(RELEASE),1.0)
   SIGNOFF_NAME := $(DESIGN)
   SOURCES      := .
   VT_REPORTS   := vt_closed vt_recovered
+  ECO_CHECKS   :=
 else ifeq ($(RELEASE),1.1)
   LAYOUT       := 9_broadcast
   SIGNOFF_NAME := $(DESIGN)-broadcast
   SOURCES      := build/broadcast/src
   VT_REPORTS   := vt_recovered vt_broadcast
+  ECO_CHECKS   := broadcast-changes-test broadcast-mutants broadcast-mutants-test
 else
   $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
 endif
@@ -284,8 +286,8 @@ scan-sim-test:
 xcheck:
 	SOURCES=$(SOURCES) $(XCHECK)
 
-own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test broadcast-changes-test \
-            scan-sim scan-sim-test xcheck
+own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test \
+            scan-sim scan-sim-test xcheck $(ECO_CHECKS)
 
 # ======================================================================
 # Continuous integration
@@ -544,7 +546,7 @@ BROADCAST_RTL     := $(addprefix $(BROADCAST_SRC)/,$(RTL))
 BROADCAST_NETLIST := $(BROADCAST)/synth/$(DESIGN).v
 BROADCAST_SOURCES := $(RTL) $(wildcard tb/*.sv sim/*.sv) $(shell find tests/unit -type f -not -name '*.pyc')
 
-.PHONY: broadcast broadcast-sources broadcast-synth
+.PHONY: broadcast broadcast-sources broadcast-synth broadcast-picture
 
 broadcast-sources: $(BROADCAST)/design.json
 
@@ -611,6 +613,46 @@ $(RESULTS)/9_broadcast.odb: flow/broadcast.tcl $(RESULTS)/8_recover.odb $(BROADC
 	grep "^Broadcast" $(LOGS)/9_broadcast.log
 
 $(RESULTS)/9_broadcast.def: $(RESULTS)/9_broadcast.odb ;
+
+# Mutants of the changed lines. The patched copy must pass the runs that
+# test CONFIG, and each mutant of it must fail one of them.
+BROADCAST_MUTANTS := $(sort $(wildcard tests/cases/broadcast_mutants/*.patch))
+MUTANT_RUNS       := errors ring_reset reset_sweep
+
+.PHONY: broadcast-mutants
+
+broadcast-mutants: $(BROADCAST_SRC)/applied
+	SOURCES=$(BROADCAST_SRC) $(SIMULATE_RANDOM) 1 $(MUTANT_RUNS)
+	test -n "$(BROADCAST_MUTANTS)"
+	for patch in $(BROADCAST_MUTANTS); do \
+	  copy=$(BROADCAST)/mutants/$$(basename $$patch .patch); \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(BROADCAST_SRC)/rtl $(BROADCAST_SRC)/sim $(BROADCAST_SRC)/tb $$copy; \
+	  patch -p1 -s -d $$copy < $$patch || exit 1; \
+	  if SOURCES=$$copy $(SIMULATE_RANDOM) 1 $(MUTANT_RUNS) > $$copy/result.txt; then \
+	    echo "FAIL mutant $$(basename $$patch .patch) survived"; cat $$copy/result.txt; exit 1; \
+	  fi; \
+	  echo "mutant $$(basename $$patch .patch): caught by $$(grep -c FAIL $$copy/result.txt) of $(words $(MUTANT_RUNS)) runs"; \
+	done
+
+# The check must report a mutant that changes no logic as a survivor
+.PHONY: broadcast-mutants-test
+
+broadcast-mutants-test: $(BROADCAST_SRC)/applied
+	mkdir -p $(BROADCAST)/mutants_test
+	! $(MAKE) --no-print-directory broadcast-mutants \
+	  BROADCAST_MUTANTS=tests/cases/broadcast_mutant_no_change.patch > $(BROADCAST)/mutants_test/result.txt 2>&1
+	grep -q "FAIL mutant broadcast_mutant_no_change survived" $(BROADCAST)/mutants_test/result.txt
+	@echo "broadcast-mutants-test: the check reported a mutant that changes nothing"
+
+# The ECO's cells and rerouted wires, for its run record
+CELL_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+broadcast-picture: $(RESULTS)/8_recover.def $(RESULTS)/9_broadcast.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(RESULTS)/8_recover.def --final $(RESULTS)/9_broadcast.def \
+	  --lef $(CELL_LEF) --cells 'broadcast_*' --svg $(BROADCAST)/cells.svg > $(BROADCAST)/rerouted.txt
+	head -1 $(BROADCAST)/rerouted.txt
+	convert $(BROADCAST)/cells.svg -resize 700x png8:runs/011_broadcast_cells.png
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST)
