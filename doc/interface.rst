@@ -161,14 +161,22 @@ Reg   Name        Bits      Field             Access   Reset (ring)
 2     STATUS      [17]      RANGE_ERROR       W1C      0
 2     STATUS      [16]      CONFIG_ERROR      W1C      0
 2     STATUS      [15:0]    SUBTREES          RO       0
-3     INFO        [31:16]   VERSION           RO       0x0100
+3     INFO        [31:16]   VERSION           RO       0x0101
 3     INFO        [3:0]     LANES             RO       4
 ====  ==========  ========  ================  =======  ===========================================
 
-A write to CONFIG while RUN is 1, or with bits [3:0] outside 1 to 8, is
-rejected. CONFIG keeps its value and STATUS.CONFIG_ERROR is set. The word
-returns the unchanged CONFIG. The three error bits are sticky and are
-cleared by writing 1 to them. Writing 0 leaves them as they are.
+A write to CONFIG is accepted while RUN is 0 if bits [3:0] are 1 to 8. While
+RUN is 1 it is accepted only if bits [3:0] equal the current LOG2_LEAVES, so
+that the ring controller can broadcast a job's CONFIG to every instance
+before it raises RUN on the idle ones. An accepted write that equals the
+current value changes no bit of CONFIG and leaves CONFIG_ERROR as it was.
+Every other write is rejected. CONFIG then keeps its value and
+STATUS.CONFIG_ERROR is set. In both cases the word returns CONFIG as it is
+after the write. The three error bits are sticky and are cleared by writing
+1 to them. Writing 0 leaves them as they are.
+
+CONFIG never changes while RUN is 1. The core samples it through a
+synchronizer (section 3.4), which relies on that.
 
 3.4 RUN and subtree size
 ------------------------
@@ -263,7 +271,9 @@ or resource, or states that the order is free.
 
    * - Case
      - Outcome
-   * - CONFIG written while RUN is 1
+   * - CONFIG written while RUN is 1, bits [3:0] equal to LOG2_LEAVES
+     - Accepted. CONFIG is unchanged and CONFIG_ERROR keeps its value.
+   * - CONFIG written while RUN is 1, any other value
      - Rejected. CONFIG is unchanged and CONFIG_ERROR is set.
    * - RUN written 0 within a subtree
      - The rest of the subtree is still accepted and hashed. The fill closes
@@ -349,3 +359,18 @@ Each instance has its own ``rst_n`` and ``ring_rst_n``, and either may be
 applied while its neighbours run. Words passing through an instance in ring
 reset are lost as well, whatever their target. The hand-off views are the
 GDS, the LEF, SS and FF Liberty models, the netlist and the Vt report.
+
+8 Revisions
+===========
+
+The revisions of the block are listed below. Release 1.1 was made as an ECO
+on the layout of release 1.0, so its ports, pins, outline, clocks and
+throughput are those of 1.0.
+
+=======  =======  ==========================================================
+Release  VERSION  Change
+=======  =======  ==========================================================
+1.0      0x0100   First release.
+1.1      0x0101   A CONFIG write while RUN is 1 whose bits [3:0] equal
+                  LOG2_LEAVES is accepted and no longer sets CONFIG_ERROR.
+=======  =======  ==========================================================

@@ -413,7 +413,8 @@ lose one.
 crosses through synchronizer flip-flops into a copy that follows it only
 while ``core_run`` is 0. CONFIG is stable for a ring_clk cycle before RUN
 rises and cannot change while RUN is 1, so the core never sees a partly
-changed size. The core samples the copy at the synchronized rise of RUN or at
+changed size. From release 1.1 the ring accepts a CONFIG write while RUN is 1
+when it equals the held size, which changes no bit of the register. The core samples the copy at the synchronized rise of RUN or at
 the end of a core reset with RUN at 1. The error pulses and BUSY cross into
 the ring domain through synchronizers, and SUBTREES crosses Gray-coded.
 
