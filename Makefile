@@ -197,6 +197,7 @@ clock-report: $(CLOCK_REPORTS)
 
 $(RELEASE_REPORTS)/clock_%.txt: $(RESULTS)/$(LAYOUT).odb scripts/clock_report.tcl flow/corner_libraries.tcl \
                         constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+	mkdir -p $(dir $@)
 	ODB_FILE=$< SPEF_FILE=$(RESULTS)/$(LAYOUT).spef CORNER=$(word 1,$(subst _, ,$*)) \
 	  MODE=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_SCRIPT) scripts/clock_report.tcl > $(LOGS)/$(LAYOUT)_clock_$*.log 2>&1 \
