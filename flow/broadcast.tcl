@@ -105,8 +105,7 @@ foreach change $eco_reconnect {
 }
 
 # Cells left without loads lose their signal pins now and their place
-# after routing, so that the router sees the same cells around the
-# neighbours' pins and keeps their access
+# after routing
 foreach name $eco_removed {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
