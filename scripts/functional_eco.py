@@ -366,6 +366,7 @@ def same_function(old, old_net, new, new_net, old_memo, new_memo, counts, prove=
     solver. A function that stays unproved counts as different.
     """
     if old.signature(old_net, old_memo) != new.signature(new_net, new_memo):
+        counts["proved"] += 1
         return False
     if not prove:
         counts["sampled"] += 1
@@ -476,6 +477,7 @@ def derive(old, new, vt_suffix, prefix, scope):
                 loads[input_net] -= 1
                 queue.append(input_net)
 
+    counts["reused"] = len(matched)
     return changed, unproved_registers, order, reconnect, removed, register_counts, counts
 
 
@@ -522,10 +524,10 @@ def main():
         stream.write("}\n")
         stream.write(f"set eco_removed {tcl_list(removed)}\n")
 
-    print(f"Registers compared: {sum(register_counts.values())}, {register_counts['proved']} proved, "
+    print(f"Registers compared: {sum(register_counts.values())}, {register_counts['proved']} proved equal or different, "
           f"{register_counts['sampled']} outside {args.scope or 'the scope'} by {PATTERNS} random patterns, "
           f"{register_counts['unproved']} unproved and taken as changed")
-    print(f"Nets of the routed netlist reused: {counts['proved'] - register_counts['proved']} proved, "
+    print(f"Nets of the routed netlist reused: {counts['reused']} proved equal, "
           f"{counts['unproved'] - register_counts['unproved']} candidates unproved and not reused")
     print(f"Changed registers: {len(changed)}")
     for key, _, _ in changed:
