@@ -18,3 +18,22 @@ corregidor_mhe,setup_slack_ns,0.009595
 corregidor_mhe,synth_cells,49537
 corregidor_mhe,timed_endpoints,48775
 corregidor_mhe,wire_length_um,384396
+corregidor_mhe-broadcast,bench_cycles_per_compression,605
+corregidor_mhe-broadcast,bench_cycles_per_compression_2,537
+corregidor_mhe-broadcast,bench_cycles_per_compression_32,620
+corregidor_mhe-broadcast,bench_lanes,4
+corregidor_mhe-broadcast,cell_area_um2,9353.24
+corregidor_mhe-broadcast,core_area_um2,30389.9
+corregidor_mhe-broadcast,die_area_um2,31174.4
+corregidor_mhe-broadcast,die_aspect,1.59989
+corregidor_mhe-broadcast,excepted_endpoints,1024
+corregidor_mhe-broadcast,exceptions,32
+corregidor_mhe-broadcast,hold_slack_ns,0.011882
+corregidor_mhe-broadcast,lane_cycles_per_compression,2420
+corregidor_mhe-broadcast,max_delays_ns,0.889
+corregidor_mhe-broadcast,period_ns,0.889
+corregidor_mhe-broadcast,power_mw,62.4646
+corregidor_mhe-broadcast,setup_slack_ns,0.009595
+corregidor_mhe-broadcast,synth_cells,49963
+corregidor_mhe-broadcast,timed_endpoints,48775
+corregidor_mhe-broadcast,wire_length_um,384507
