@@ -17,25 +17,34 @@ the ports and registers in the Corregidor-MHE Interface Specification.
 The block is a fixed rectangle of 223.328 x 139.590 µm. It routes signals on
 M1 to M7, has its supply pins on M8 and M9, and leaves one M7 track in three
 free for the accelerator's buses. Unless a figure names another run, it
-comes from run 009, the sign-off of the recovered layout whose views are
-listed below. Release 1.0 (run 010) rebuilt that layout from a clean clone
-to the identical DEF, with the same figures. ``make handoff`` writes the
-views into ``build/handoff/``.
+comes from run 009, the sign-off of the recovered layout of release 1.0.
+Release 1.0 (run 010) rebuilt that layout from a clean clone to the
+identical DEF, with the same figures.
+
+Release 1.1 is an ECO on that layout (run 011). It changes one rule of the
+ring node's CONFIG register and VERSION (Interface Specification, section
+8), with 10 cells added and 4 removed in the ring node, no cell moved and
+the clock tree kept. Its outline, pins, LEF abstract and port budgets are
+those of 1.0, and its worst setup and hold slacks at SS and FF differ from
+1.0's by less than 0.1 ps (section 10). ``make handoff`` writes the 1.1 views
+into ``build/handoff/1.1/``, and ``make handoff RELEASE=1.0`` the 1.0
+views into ``build/handoff/1.0/``.
 
 ============  ============================  =================================================
 View          File                          Contents
 ============  ============================  =================================================
-GDS           ``corregidor_mhe.gds``        recovered layout, the six macros as empty cells
+GDS           ``corregidor_mhe.gds``        layout, the six macros as empty cells
 LEF abstract  ``corregidor_mhe.lef``        size, pins, obstructions, reserved M7 tracks open
 Liberty, SS   ``corregidor_mhe_SS.lib``     timing model at SS, functional mode
 Liberty, FF   ``corregidor_mhe_FF.lib``     timing model at FF, functional mode
-Netlist       ``corregidor_mhe.v``          recovered netlist, flat, scan chains stitched
-Parasitics    ``corregidor_mhe_SS.spef``,   sign-off's extraction of the recovered layout
+Netlist       ``corregidor_mhe.v``          netlist, flat, scan chains stitched
+Parasitics    ``corregidor_mhe_SS.spef``,   sign-off's extraction of the layout
               ``corregidor_mhe_FF.spef``
 Constraints   ``corregidor_mhe_func.sdc``,  mode constraints with the clock arrival of each
               ``corregidor_mhe_shift.sdc``  corner written in
 Vt report     ``corregidor_mhe_vt.txt``     Vt mix and leakage at TT, 25 C, of the closed
-                                            and the recovered database
+                                            and the recovered database (1.0), or of the
+                                            recovered database and the ECO's (1.1)
 ============  ============================  =================================================
 
 2 Views and Corners
@@ -382,6 +391,13 @@ between neighbours has nearly the whole 4 ns period. The ring has no flow
 control, and the controller may send one word every cycle. A word is 41
 bits, qualified by ``ring_*_valid`` (Interface Specification, section 3).
 
+To start a job, the controller can broadcast CONFIG to every instance and
+then raise RUN on the idle ones. From release 1.1 an instance that is still
+running accepts the write when it holds the same size, without setting
+CONFIG_ERROR, so the error bit marks only a write that was refused. An
+instance of 1.0 reads VERSION 0x0100 and sets CONFIG_ERROR on any CONFIG
+write while RUN is 1.
+
 The controller reaches the n-th instance after itself (n = 0 for the first)
 with hops = n. The 5-bit field reaches 32 instances. Each node passing a
 word with hops not 0 decrements it, and the target executes the word, sets
@@ -459,6 +475,24 @@ Four-state simulation after reset                     pass
 Mutants caught by the testbench                       29 of 30, and 18 of 20 in control logic
 Hand-off views (``make handoff``), their check and    pass, every worst slack within 0.02 ps of the
 timing against the sign-off                           sign-off's (run 009, section 5)
+====================================================  ================================================
+
+The ECO of release 1.1 was signed off on its own (run 011), with the
+results below.
+
+====================================================  ================================================
+Check                                                 Result in run 011
+====================================================  ================================================
+Sign-off of the ECO's configuration                   SIGNOFF PASS, 30 checks pass and 4 do not apply
+Frozen against 1.0                                    ports, pins, pin order, outline and clock tree
+                                                      unchanged, no cell moved or resized
+Cells added and removed                               10 and 4, all in the ring node
+Setup, worst                                          +9.6 ps (func, SS), +189.9 ps (shift, SS)
+Hold, worst                                           +11.9 ps (FF, ring inputs)
+Static IR drop, power                                 VSS 1.28%, 62.5 mW at TT (estimates)
+Vt mix of the ECO's netlist                           SLVT 0.9%, LVT 2.0%, RVT 97.1%, 12.1 µW
+Own checks of the ECO's database                      pass, and the seven mutants of the changed
+                                                      lines are caught by the testbench
 ====================================================  ================================================
 
 The following was not run or rests on models:
