@@ -88,7 +88,41 @@ therefore missed by these two nets.
 4 Timing, Power and Vt
 ======================
 
-SLACK_TABLE
+The sign-off gave the worst slacks below, in ps, for 1.0 (run 009, the
+identical layout of run 010) and for the ECO (this run). The TT setup
+slack of ``func`` moved by 1.2 ps on a path of the core, and no other
+figure by more than 0.1 ps.
+
+======  ======  =============  =============  ============  ============
+Mode    Corner  Setup 1.0      Setup 1.1      Hold 1.0      Hold 1.1
+======  ======  =============  =============  ============  ============
+func    SS      +9.6           +9.6           +40.0         +39.9
+func    TT      +167.9         +166.7         +22.2         +22.2
+func    FF      +244.9         +244.9         +11.9         +11.9
+shift   SS      +189.9         +189.9         +40.0         +39.9
+shift   TT      +397.7         +397.7         +22.2         +22.2
+shift   FF      +508.9         +508.9         +11.9         +11.9
+======  ======  =============  =============  ============  ============
+
+The ring node's path groups (``make path-groups``, in the sign-off's timer
+with its extraction) moved by at most 0.1 ps in ``func``, and by 3.3 ps
+of the 10 ns period in ``shift``:
+
+============  ========  =================  =================
+Group         Check     1.0                1.1
+============  ========  =================  =================
+ring in       setup SS  +2025.6            +2025.6
+ring in       hold FF   +11.9              +11.9
+ring out      setup SS  +1993.4            +1993.3
+ring out      hold FF   +54.5              +54.5
+crossings     setup SS  +633.1             +633.1
+ring node     setup SS  +51.0              +51.0
+ring node     hold FF   +24.6              +24.6
+ring node     shift SS  +8963.8            +8960.5
+============  ========  =================  =================
+
+The static drop (VSS 1.28%, VDD 1.15%) and the workload power (62.5 mW at
+TT, 35.0 mW of it in the macros, estimates) are those of 1.0.
 
 Vt mix and leakage of the cells at TT, 25 C (``make vt-report``):
 
@@ -105,7 +139,38 @@ and the wires of the 47 nets whose routing differs from 1.0
 
 .. image:: 011_broadcast_cells.png
 
-5 Function
+5 Sign-off
+==========
+
+Run 011a ran the ECO's configuration whole at 8 cores (38 minutes). Every
+check passed but ``record``, since ``runs/signoff.csv`` held no figures of
+the configuration yet::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for corregidor_mhe-broadcast: run once with --record, and commit it
+   SIGNOFF FAIL corregidor_mhe-broadcast (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Run 011b repeated it on the same layout with ``--record``::
+
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  frozen       5 of 5 items passed, 282 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 2186 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS corregidor_mhe-broadcast: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks passed on the ECO's database: floorplan and scan
+targets (from a DEF of the whole database), Vt mix and leakage, clock
+report (the tree of 1.0, ``clk`` 327.7 to 359.8 ps at SS), path groups
+against the sign-off, scan shift through all 16 chains, the four-state run
+of the patched RTL, and the self-tests. ``make handoff`` built the 1.1
+views, whose check passed and whose timing matched the sign-off's worst
+slacks within 1.5 ps (``func`` setup at FF, 243.5 ps against 244.9 ps).
+The LEF abstract is identical to 1.0's, and every port arc moved by at
+most 0.1 ps against the 1.0 views, the ring inputs' hold margin at FF
+from 16.7 to 16.6 ps.
+
+6 Function
 ==========
 
 The sign-off's bench ran the twelve runs on the patched RTL and the
@@ -117,7 +182,7 @@ VERSION included, and each fails the ``errors``, ``ring_reset`` or
 ``reset_sweep`` run. The three survivors of 1.0 (mutants 2, 99 and 103)
 survive again.
 
-6 Not Run
+7 Not Run
 =========
 
 - The team's own equivalence tool was not run on the ECO netlist. The

@@ -30,6 +30,8 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 009    8_recover    sign-off, FAIL      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 009b   8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 010    8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
+011a   9_broadcast  sign-off, FAIL      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
+011b   9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -39,7 +41,11 @@ Runs 004 to 005b were rebuilt from the RTL of their hour, so their cell
 counts differ a little, and run 007 moved the SRAM row. Run 006 is
 ``make signoff`` from a clean tree, whose own checks then failed on the two
 simulations that were not yet written. Run 010 is ``make signoff`` from a
-clean clone, whose layout is identical to that of run 009.
+clean clone, whose layout is identical to that of run 009. Runs 011a and
+011b signed off the CONFIG broadcast ECO of release 1.1 on the layout of
+run 010: 011a failed only ``record``, which had no figures of the ECO's
+configuration yet, and 011b ran with ``--record``. The ECO's incremental
+global route gives no overflow figure.
 
 2 Records
 =========
@@ -64,9 +70,13 @@ The records are these:
   by path group, its clock tree and the hand-off views' timing.
 - ``010_release.rst``: release 1.0, built from a clean clone, with its
   hand-off views and the release run.
+- ``011_broadcast_eco.rst``: the CONFIG broadcast ECO of release 1.1, its
+  derivation, stage, frozen figures and sign-off, with a picture of its
+  cells (``011_broadcast_cells.png``).
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of the release run of run 010.
 
-``signoff.csv`` holds the figures that run 009b recorded, against which each
-later run is compared.
+``signoff.csv`` holds the figures that run 009b recorded for the 1.0
+configuration and run 011b for the ECO's, against which each later run is
+compared.
