@@ -188,10 +188,8 @@ class Design:
             return f"output:{name}/{pin}"
         return None
 
-    def evaluate(self, net, leaves, mask, memo):
-        """A net's value for the given leaf values."""
-        if net in memo:
-            return memo[net]
+    def propagate(self, net, memo, constant, leaf_value, gate_value):
+        """A value for a net, built from its leaves and cells up."""
         stack = [net]
         while stack:
             current = stack[-1]
@@ -200,15 +198,13 @@ class Design:
                 continue
             leaf = self.leaf(current)
             if leaf == "constant":
-                memo[current] = mask if current.endswith("1") else 0
+                memo[current] = constant(current.endswith("1"))
                 stack.pop()
                 continue
             if leaf is not None:
-                value = leaves(leaf)
-                name_pin = self.drivers.get(current)
-                if leaf.startswith("register:") and name_pin and name_pin[1] == "QN":
-                    value = ~value & mask
-                memo[current] = value
+                driver = self.drivers.get(current)
+                inverted = leaf.startswith("register:") and driver is not None and driver[1] == "QN"
+                memo[current] = leaf_value(leaf, inverted)
                 stack.pop()
                 continue
             name, pin = self.drivers[current]
@@ -221,10 +217,17 @@ class Design:
             key = (master, pin)
             if key not in self.functions:
                 self.functions[key] = compile_function(self.liberty[master]["pins"][pin][1])
-            values = {p: (memo[pins[p]] if p in pins else 0) for p in inputs}
-            memo[current] = self.functions[key](values, mask)
+            memo[current] = gate_value(self.functions[key], {p: memo.get(pins.get(p)) for p in inputs})
             stack.pop()
         return memo[net]
+
+    def evaluate(self, net, leaves, mask, memo):
+        """A net's value for the given leaf values."""
+        return self.propagate(
+            net, memo,
+            lambda one: mask if one else 0,
+            lambda leaf, inverted: ~leaves(leaf) & mask if inverted else leaves(leaf),
+            lambda function, values: function({p: 0 if v is None else v for p, v in values.items()}, mask))
 
     def random_leaf(self, leaf):
         if leaf not in self.random:
@@ -258,41 +261,17 @@ class Design:
 
     def formula(self, net, prefix, definitions, names):
         """SMT-LIB definitions of a net's cone; leaves are shared by name."""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in names:
-                stack.pop()
-                continue
-            leaf = self.leaf(current)
-            if leaf == "constant":
-                names[current] = "true" if current.endswith("1") else "false"
-                stack.pop()
-                continue
-            if leaf is not None:
-                name = "|" + leaf.replace("|", "/") + "|"
-                name_pin = self.drivers.get(current)
-                if leaf.startswith("register:") and name_pin and name_pin[1] == "QN":
-                    name = f"(not {name})"
-                names[current] = name
-                stack.pop()
-                continue
-            instance, pin = self.drivers[current]
-            master, pins = self.instances[instance]
-            inputs = [p for p in self.liberty[master]["pins"] if not self.is_output(master, p)]
-            pending = [pins[p] for p in inputs if p in pins and pins[p] not in names]
-            if pending:
-                stack.extend(pending)
-                continue
-            key = (master, pin)
-            if key not in self.functions:
-                self.functions[key] = compile_function(self.liberty[master]["pins"][pin][1])
-            values = {p: Term(names[pins[p]] if p in pins else "false") for p in inputs}
+        def leaf_name(leaf, inverted):
+            name = "|" + leaf.replace("|", "/") + "|"
+            return f"(not {name})" if inverted else name
+
+        def define(function, values):
+            terms = {p: Term("false" if v is None else v) for p, v in values.items()}
             name = f"{prefix}{len(definitions)}"
-            definitions.append(f"(define-fun {name} () Bool {self.functions[key](values, Term('true')).text})")
-            names[current] = name
-            stack.pop()
-        return names[net]
+            definitions.append(f"(define-fun {name} () Bool {function(terms, Term('true')).text})")
+            return name
+
+        return self.propagate(net, names, lambda one: "true" if one else "false", leaf_name, define)
 
 
 class Term:
