@@ -477,8 +477,9 @@ Hand-off views (``make handoff``), their check and    pass, every worst slack wi
 timing against the sign-off                           sign-off's (run 009, section 5)
 ====================================================  ================================================
 
-The ECO of release 1.1 was signed off on its own (run 011), with the
-results below.
+The ECO of release 1.1 was signed off on its own (run 011), and again
+from a clean clone in run 012, whose release run passed with nothing open.
+Both gave the results below.
 
 ====================================================  ================================================
 Check                                                 Result in run 011

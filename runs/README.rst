@@ -32,6 +32,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 010    8_recover    sign-off, PASS      +0.0096     0         +0.0119     257       0 / 0         9,352 / 31,174
 011a   9_broadcast  sign-off, FAIL      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 011b   9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
+012    9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -45,7 +46,8 @@ clean clone, whose layout is identical to that of run 009. Runs 011a and
 011b signed off the CONFIG broadcast ECO of release 1.1 on the layout of
 run 010: 011a failed only ``record``, which had no figures of the ECO's
 configuration yet, and 011b ran with ``--record``. The ECO's incremental
-global route gives no overflow figure.
+global route gives no overflow figure. Run 012 is ``make signoff`` from a clean clone at release 1.1, which
+signed off both databases (the row gives the ECO's), and the release run.
 
 2 Records
 =========
@@ -73,9 +75,11 @@ The records are these:
 - ``011_broadcast_eco.rst``: the CONFIG broadcast ECO of release 1.1, its
   derivation, stage, frozen figures and sign-off, with a picture of its
   cells (``011_broadcast_cells.png``).
+- ``012_release.rst``: release 1.1, built from clean clones, with both
+  sign-offs, the release run and the hand-off views.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of the release run of run 010.
+- ``signoff_excerpt.txt``: report lines of the release run of run 012.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration and run 011b for the ECO's, against which each later run is
