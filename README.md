@@ -31,16 +31,17 @@ abstract, clock tree, throughput and the other registers are those of
 ## Targets and results
 
 This is release 1.1 of the block, at commit 5186f40. Run 012
-(`runs/012_release.rst`) built it from a clean clone of that commit beside
-the lock with `make signoff`, which rebuilt the 1.0 database to the DEF of
-run 010, applied the ECO and gave SIGNOFF PASS for both configurations,
-with the project's own checks passing on both databases. `signoff run
---release` on the ECO's configuration then passed, and `make handoff`
-built the 1.1 views with their checks. Later commits change documents,
-records and the script that derives the ECO's cells, whose output is the
-same. The table gives the figures of the 1.1 sign-off. Throughput comes from the testbench's workload run in the
-same sign-off. Figures that rest on the macros' typical-only timing and
-power models are estimates.
+(`runs/012_release.rst`) built it from a clean clone of that commit with
+`make signoff`, which rebuilt the 1.0 database to the DEF of run 010,
+applied the ECO and gave SIGNOFF PASS for both configurations, with the
+project's own checks passing on both databases. `signoff run --release`
+on the ECO's configuration then passed with the lock compared, and `make
+handoff` built the 1.1 views with their checks. Later commits change
+documents, records and the script that derives the ECO's cells, whose
+output is the same. The table gives the figures of the 1.1 sign-off.
+Throughput comes from the testbench's workload run in the same sign-off.
+Figures that rest on the macros' typical-only timing and power models are
+estimates.
 
 | Target | Specification | Result (1.1) |
 |---|---|---|
