@@ -66,14 +66,14 @@ def compile_function(function):
 # ======================================================================
 
 def read_netlist(path):
-    """Instances with their pin connections, and the top's ports."""
+    """Instances with their pin connections, and the top's port bits."""
     with open(path) as stream:
         text = stream.read()
     text = re.sub(r"//.*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
     body = module.group(3)
-    ports = {}
+    ports = set()
     assigns = []
     instances = {}
     for statement in split_statements(body):
@@ -81,8 +81,7 @@ def read_netlist(path):
         if not words:
             continue
         if words[0] in ("input", "output", "inout"):
-            for name, width in declared(words[1]):
-                ports[name] = (words[0], width)
+            ports.update(declared(words[1]))
         elif words[0] == "wire":
             continue
         elif words[0] == "assign":
@@ -112,13 +111,19 @@ def split_statements(body):
 
 
 def declared(text):
-    width = None
+    """The nets of a port declaration, a bus bit by bit."""
+    bits = None
     match = re.match(r"\[(\d+):(\d+)\]\s*(.*)", text)
     if match:
-        width = (int(match.group(1)), int(match.group(2)))
+        high, low = int(match.group(1)), int(match.group(2))
+        bits = range(min(high, low), max(high, low) + 1)
         text = match.group(3)
     for name in text.split(","):
-        yield name.strip().lstrip("\\"), width
+        name = name.strip().lstrip("\\")
+        if bits is None:
+            yield name
+        else:
+            yield from (f"{name}[{bit}]" for bit in bits)
 
 
 def net_name(text):
@@ -392,7 +397,7 @@ def derive(old, new, vt_suffix, prefix, scope):
 
     # Nets of the routed netlist by signature
     by_signature = defaultdict(list)
-    for net in list(old.drivers) + list(old.ports):
+    for net in list(old.drivers) + sorted(old.ports - old.drivers.keys()):
         by_signature[old.signature(net, old_memo)].append(net)
 
     matched = {}
