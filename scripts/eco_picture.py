@@ -23,18 +23,8 @@ def read_sizes(paths):
     return sizes
 
 
-def net_entries(path):
-    text = open(path).read()
-    section = text[text.index("\nNETS"):text.index("END NETS")]
-    entries = {}
-    for entry in section.split(";\n"):
-        name = re.search(r"-\s+(\S+)", entry)
-        if name:
-            entries[name.group(1)] = entry
-    return entries
-
-
-def read_def(path, nets_wanted):
+def read_def(path):
+    """Units, placed components and each net's entry of a DEF."""
     text = open(path).read()
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     components = {}
@@ -43,21 +33,26 @@ def read_def(path, nets_wanted):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry, re.S)
         if match:
             components[match.group(1)] = (match.group(2), int(match.group(3)) / unit, int(match.group(4)) / unit)
-    wires = []
+    nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for entry in section.split(";\n"):
         name = re.search(r"-\s+(\S+)", entry)
-        if not name or name.group(1) not in nets_wanted:
-            continue
-        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", entry):
-            previous = None
-            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
-                x = previous[0] if x == "*" else int(x) / unit
-                y = previous[1] if y == "*" else int(y) / unit
-                if previous is not None:
-                    wires.append((layer, previous, (x, y)))
-                previous = (x, y)
-    return components, wires
+        if name:
+            nets[name.group(1)] = entry
+    return unit, components, nets
+
+
+def wire_segments(entry, unit):
+    segments = []
+    for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", entry):
+        previous = None
+        for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points):
+            x = previous[0] if x == "*" else int(x) / unit
+            y = previous[1] if y == "*" else int(y) / unit
+            if previous is not None:
+                segments.append((layer, previous, (x, y)))
+            previous = (x, y)
+    return segments
 
 
 def main():
@@ -70,12 +65,12 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    start_nets = net_entries(args.start)
-    final_nets = net_entries(args.final)
+    _, start, start_nets = read_def(args.start)
+    unit, final, final_nets = read_def(args.final)
     rerouted = {name for name in start_nets.keys() | final_nets.keys()
                 if start_nets.get(name) != final_nets.get(name)}
-    start, _ = read_def(args.start, set())
-    final, wires = read_def(args.final, rerouted)
+    wires = [segment for name in sorted(rerouted & final_nets.keys())
+             for segment in wire_segments(final_nets[name], unit)]
     new = [name for name in final if fnmatch.fnmatchcase(name, args.cells)]
     if not new:
         raise SystemExit(f"FAIL no cell matches {args.cells}")
