@@ -179,13 +179,11 @@ $(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl flow/corner
 	ODB_FILE=$< REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG)
 
-$(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb scripts/vt_report.tcl flow/corner_libraries.tcl
-	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
-	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
-	mv $@.new $@
+$(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb
+$(REPORTS)/vt_broadcast.txt: $(RESULTS)/9_broadcast.odb
 
-$(REPORTS)/vt_broadcast.txt: $(RESULTS)/9_broadcast.odb scripts/vt_report.tcl flow/corner_libraries.tcl
-	ODB_FILE=$< REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
+$(REPORTS)/vt_recovered.txt $(REPORTS)/vt_broadcast.txt: scripts/vt_report.tcl flow/corner_libraries.tcl
+	ODB_FILE=$(filter %.odb,$^) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
 
@@ -579,16 +577,13 @@ $(BROADCAST_NETLIST): $(BROADCAST_RTL) $(FLOW_SDC) tools/synth.tcl
 
 # The cell changes: the cones of the registers whose next state the
 # patch changes, taken from its synthesis, less the nets that the
-# recovered netlist already has
-LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
-ECO_LIBERTY  := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
-                  $(foreach group,SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz) \
-                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz) \
-                $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+# recovered netlist already has. Only the cells' functions are read, from
+# the libraries of the equivalence check.
+FUNCTIONAL_ECO = python3 scripts/functional_eco.py --routed $(RESULTS)/8_recover.v --liberty $(EQ_LIBS) \
+                   --scope u_ring_node.
 
 $(BROADCAST)/changes.tcl: $(RESULTS)/8_recover.odb $(BROADCAST_NETLIST) scripts/functional_eco.py
-	python3 scripts/functional_eco.py --routed $(RESULTS)/8_recover.v --synthesis $(BROADCAST_NETLIST) \
-	  --liberty $(ECO_LIBERTY) --scope u_ring_node. --prefix broadcast --changes $@.new \
+	$(FUNCTIONAL_ECO) --synthesis $(BROADCAST_NETLIST) --prefix broadcast --changes $@.new \
 	  > $(BROADCAST)/changes.txt || (cat $(BROADCAST)/changes.txt; exit 1)
 	cat $(BROADCAST)/changes.txt
 	mv $@.new $@
@@ -598,8 +593,7 @@ $(BROADCAST)/changes.tcl: $(RESULTS)/8_recover.odb $(BROADCAST_NETLIST) scripts/
 
 broadcast-changes-test: $(RESULTS)/8_recover.odb $(NETLIST) scripts/functional_eco.py
 	mkdir -p $(BROADCAST)/changes_test
-	! python3 scripts/functional_eco.py --routed $(RESULTS)/8_recover.v --synthesis $(NETLIST) \
-	  --liberty $(ECO_LIBERTY) --scope u_ring_node. --changes $(BROADCAST)/changes_test/changes.tcl \
+	! $(FUNCTIONAL_ECO) --synthesis $(NETLIST) --changes $(BROADCAST)/changes_test/changes.tcl \
 	  > $(BROADCAST)/changes_test/result.txt 2>&1
 	grep -q "FAIL the new synthesis changes no register" $(BROADCAST)/changes_test/result.txt
 	@echo "broadcast-changes-test: the derivation refused a synthesis without a change"
