@@ -28,11 +28,11 @@ read_parasitics $results/8_recover.spef
 
 # The ring node's own paths and the whole block
 proc report_slack {stage} {
-  set ring [get_cells -quiet u_ring_node.*]
+  set ring [get_pins -of_objects [get_cells -quiet u_ring_node.*]]
   puts [format "Broadcast %s: setup %.1f ps, hold %.1f ps, ring node setup %.1f ps, hold %.1f ps" $stage \
     [worst_slack -max] [worst_slack -min] \
-    [get_property [lindex [find_timing_paths -through [get_pins -of_objects $ring] -path_delay max] 0] slack] \
-    [get_property [lindex [find_timing_paths -through [get_pins -of_objects $ring] -path_delay min] 0] slack]]
+    [get_property [lindex [find_timing_paths -through $ring -path_delay max] 0] slack] \
+    [get_property [lindex [find_timing_paths -through $ring -path_delay min] 0] slack]]
 }
 
 report_slack before
@@ -128,7 +128,7 @@ foreach name [dict keys $touched] {
 # Placement
 # ======================================================================
 
-# Fill and decap cells by row, in order of x
+# Fill and decap cells by row
 set fill_runs [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
