@@ -27,10 +27,8 @@ keep  = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # The change needs what its derivation lists (build/broadcast/changes.txt):
 # 10 cells added and 4 removed, on the cones of config_error and
-# ring_out_data[16]. Its rerouted nets are the 41 nets whose pins
-# changed, the 4 nets that went with the removed cells, and 2 nets whose
-# via or patch the router moved at a pin beside a changed net on the
-# same cell (_030318_ at _068977_, net1624 at _085270_).
+# ring_out_data[16]. Only its nets may be rerouted: the 41 nets whose
+# pins changed and the 4 nets that went with the removed cells.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -49,7 +47,7 @@ max    = 4
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 47
+max    = 45
 
 # ======================================================================
 # Crossings
