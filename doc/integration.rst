@@ -484,7 +484,9 @@ Both gave the results below.
 ====================================================  ================================================
 Check                                                 Result in run 011
 ====================================================  ================================================
-Sign-off of the ECO's configuration                   SIGNOFF PASS, 30 checks pass and 4 do not apply
+Sign-off of the ECO's configuration                   SIGNOFF PASS, 30 checks pass and 4 do not apply,
+                                                      with the goal at 47 rerouted nets; held to 45,
+                                                      ``goals`` is open on that item
 Frozen against 1.0                                    ports, pins, pin order, outline and clock tree
                                                       unchanged, no cell moved or resized
 Cells added and removed                               10 and 4, all in the ring node

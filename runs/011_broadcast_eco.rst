@@ -72,8 +72,8 @@ Figure                Value   Goal and reason
 ``cells_removed``     4       at most 4, the derivation's count
 ``cells_resized``     0       0
 ``cells_moved``       0       0
-``nets_rerouted``     47      at most 47: 41 changed, 4 removed with their cells,
-                              2 neighbours (see below)
+``nets_rerouted``     47      at most 45: 41 changed, 4 removed with their cells;
+                              missed by 2 neighbours (see below)
 ports, pins,          0       kept (``[frozen]`` keep list)
 pin order, outline,
 clock tree
@@ -83,7 +83,11 @@ The two neighbours are ``_030318_``, whose access via at pin B2 of
 ``_068977_`` moved by 72 nm, and ``net1624``, which gained a metal patch at
 pin C1 of ``_085270_``. Both cells also carry a changed net (``_017917_``
 and ``_030314_``). The target of rerouting only the changed nets is
-therefore missed by these two nets.
+therefore missed by these two nets. Runs 011a and 011b ran with a goal of
+47 that counted them in. The goal is now 45, and the miss stands in
+``signoff/pending`` with its figure and cause, so the configuration gives
+SIGNOFF OPEN on it (checked with ``--only frozen,goals,bench,placement``:
+``OPEN goals 8 of 9 items passed``).
 
 4 Timing, Power and Vt
 ======================

@@ -87,9 +87,12 @@ The 1.1 Vt report gives the recovered 1.0 database and the ECO's::
 3 Open at Release
 =================
 
-The release has no row in ``signoff/pending`` or ``tb/pending``. Two nets
-beyond those that the change touched had their wiring moved by the ECO's
-detailed route (run 011). The global route of 1.0 ends with 257 gcell
+The release runs had no row in ``signoff/pending``, with the ECO's goal at
+47 rerouted nets. Two of those are nets beyond the ones that the change
+touched, whose wiring the ECO's detailed route moved (run 011). The goal
+was later set to 45, the nets that the change touched, and that miss
+stands in ``signoff/pending``, so the ECO's configuration gives SIGNOFF
+OPEN on it. The global route of 1.0 ends with 257 gcell
 edges one track over the adjusted capacity (run 008), three mutants
 survive the block's testbench (run 021), the figures through the macros
 are estimates, the scan shift simulation has no delays, and the order of

@@ -36,9 +36,12 @@ This is release 1.1 of the block, at commit 5186f40. Run 012
 applied the ECO and gave SIGNOFF PASS for both configurations, with the
 project's own checks passing on both databases. `signoff run --release`
 on the ECO's configuration then passed with the lock compared, and `make
-handoff` built the 1.1 views with their checks. Later commits change
-documents, records and the script that derives the ECO's cells, whose
-output is the same. The table gives the figures of the 1.1 sign-off.
+handoff` built the 1.1 views with their checks. The ECO's goal then let 47
+nets be rerouted. Commit 9e47a74 holds it to the 45 nets that the change
+touched, so the two others are now a pending miss and the ECO's
+configuration gives SIGNOFF OPEN (section Status). Other later commits
+change documents, records, and scripts and make rules whose outputs were
+checked to be byte-identical (cell changes, ECO DEF, ECO picture). The table gives the figures of the 1.1 sign-off.
 Throughput comes from the testbench's workload run in the same sign-off.
 Figures that rest on the macros' typical-only timing and power models are
 estimates.
@@ -55,7 +58,7 @@ estimates.
 | Outline | fixed at 31,175 µm² at most, aspect 1.59 to 1.61 | die 223.328 x 139.590 µm (31,174 µm², 1.600), 51.2% final |
 | Pins | din and ring west, dout east | met (floorplan and hand-off checks); LEF identical to 1.0's |
 | Layers | signals M1 to M7, power M8 and M9, one M7 track in three reserved | met (routing, floorplan and hand-off checks) |
-| ECO | no cell moved, cells as the change needs, only changed nets rerouted | 0 moved, 0 resized, 10 added, 4 removed; 47 nets rerouted: 41 changed, 4 removed, 2 neighbours (not met for these two) |
+| ECO | no cell moved, cells as the change needs, only changed nets rerouted | 0 moved, 0 resized, 10 added, 4 removed; not met: 47 nets rerouted against 45 (41 changed, 4 removed, 2 neighbours), pending |
 | Frozen against 1.0 | ports, pins, pin order, outline, clock tree | unchanged |
 | Global routing | no overflow | not met in 1.0: 257 gcell edges one track over the adjusted capacity, each with free tracks (run 008); detailed route clean |
 | Static IR drop | at most 3% per rail | VDD 1.15%, VSS 1.28% (estimate) |
@@ -69,19 +72,24 @@ estimates.
 
 ## Status
 
-The block is signed off and released as 1.1. Release 1.0 (commit
-377cb1c, run 010) is what the top level integrated, and `make signoff`
-still rebuilds its database and signs it off beside 1.1's. There is no
-`signoff/pending`. RTL freeze stands at commit 0540ecd; the 1.1 change
-lives only in `eco/broadcast/`.
+Release 1.0 (commit 377cb1c, run 010) is signed off, and `make signoff`
+still rebuilds its database and gives SIGNOFF PASS for it. Release 1.1
+meets every check of the specification's limits, but its ECO misses the
+target of rerouting only the nets that the change touched, so its
+configuration now gives SIGNOFF OPEN on one row of `signoff/pending`
+(`corregidor_mhe-broadcast:goals:nets_rerouted`, 47 against 45). Runs
+011b and 012 gave SIGNOFF PASS on the same layout while the goal still
+allowed 47. RTL freeze stands at commit 0540ecd; the 1.1 change lives only
+in `eco/broadcast/`.
 
 Still open or not covered:
 
 - Two nets that the change did not touch (`_030318_`, `net1624`) had a
   via moved or a patch added by the ECO's detailed route, at pins of cells
   that also carry a changed net, so the target of rerouting only the
-  changed nets is missed by these two. The ECO's goals allow 47 rerouted
-  nets for that reason.
+  changed nets is missed by these two (pending, above). Placing the new
+  cells with free sites beside them and fill above and below cut the
+  extra nets from four to two, not to none.
 - Global routing of the 1.0 layout ends with 257 gcell edges one track
   over the capacity that the platform's layer adjustment leaves, against
   a target of none (run 008).
