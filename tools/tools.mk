@@ -21,6 +21,11 @@ OPENROAD_EXE   := $(shell command -v laypnr)
 ORFS_TOOL_ARGS  = OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
 PNR_SCRIPT      = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
+# Timer settings that every layout session of the 1.25 GHz grade reads
+# first: the flow's stages through the platform hook, the project's own
+# sessions through read_layout.tcl
+FLOW_TIMER_TCL := $(CURDIR)/tools/flow_timer.tcl
+
 # laypnr draws no picture, and OpenROAD can't read laypnr's database:
 # pictures go through DEF into openroad
 IMAGE_SCRIPT    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
