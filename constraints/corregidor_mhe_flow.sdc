@@ -6,7 +6,14 @@
 # Clocks
 # ======================================================================
 
-create_clock -name clk      -period 889  [get_ports clk]
+# The core clock's period in ps: 889 in the 1.125 GHz grade, 800 in the
+# 1.25 GHz grade, whose flow and sign-off set CLK_PERIOD_PS
+set clk_period 889
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -86,24 +93,24 @@ set_output_delay {*}$ring_edge -min 0    [get_ports {scan_out[15]}]
 # the bits of a synchronized word arrive within one period of each other.
 
 # RUN into clk, single bit
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
 
 # CONFIG into clk. The ring holds it while RUN is high, and the core
 # samples it only while its synchronized RUN is low.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
 
 # SUBTREES into ring_clk, Gray coded so one bit changes per step
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
 
 # BUSY into ring_clk, single bit
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
 
 # Error toggles into ring_clk, each changing at most once in 16 clk cycles
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
 
 # ======================================================================
@@ -114,7 +121,7 @@ set_false_path -hold                    -from [get_clocks clk] -to [get_cells -h
 # they are left free, so that clock gates pass edges and gated registers
 # are timed, and bounded like asynchronous inputs, so that scan_en gets
 # a buffer tree into both domains and no false crossing is timed.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 set_false_path -hold                    -from [get_ports {test_mode scan_en}]
 
 # ======================================================================
@@ -124,7 +131,7 @@ set_false_path -hold                    -from [get_ports {test_mode scan_en}]
 # Both resets are asynchronous inputs. Each reaches only the first stage
 # of its reset synchronizers (rst_n into clk, ring_rst_n into ring_clk
 # and into clk), bounded like the crossings above.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                    -from [get_ports rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold                    -from [get_ports ring_rst_n]

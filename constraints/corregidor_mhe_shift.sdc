@@ -6,6 +6,13 @@
 # Clocks
 # ======================================================================
 
+# The core clock's period in ps: 889 in the 1.125 GHz grade, 800 in the
+# 1.25 GHz grade, whose flow and sign-off set CLK_PERIOD_PS
+set clk_period 889
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
@@ -72,23 +79,23 @@ set_output_delay {*}$ring_edge -min 0    $ring_outputs
 # them. The functional crossings keep the bound of the functional mode.
 
 # RUN into clk
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_run_sync*first_stage*]
 
 # CONFIG into clk, held by the ring while RUN is high
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks ring_clk] -to [get_cells -hierarchical *u_size_sync*first_stage*]
 
 # SUBTREES into ring_clk, Gray coded
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_subtree_sync*first_stage*]
 
 # BUSY into ring_clk
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_busy_sync*first_stage*]
 
 # Error toggles into ring_clk
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
 set_false_path -hold                    -from [get_clocks clk] -to [get_cells -hierarchical *u_error_sync*first_stage*]
 
 # ======================================================================
@@ -97,7 +104,7 @@ set_false_path -hold                    -from [get_clocks clk] -to [get_cells -h
 
 # The resets stay asynchronous inputs in shift. With the synchronizers
 # bypassed they reach the reset nets directly, under the same bound.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                    -from [get_ports rst_n]
-set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold                    -from [get_ports ring_rst_n]
