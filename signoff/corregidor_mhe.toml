@@ -15,6 +15,18 @@ def   = "$results/$layout.def"
 gds   = "$results/$layout.gds"
 
 # ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/corregidor_mhe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corregidor_mhe_shift.sdc"]
+
+# ======================================================================
 # Crossings
 # ======================================================================
 

@@ -50,6 +50,18 @@ figure = "nets_rerouted"
 max    = 45
 
 # ======================================================================
+# Modes
+# ======================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/corregidor_mhe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corregidor_mhe_shift.sdc"]
+
+# ======================================================================
 # Crossings
 # ======================================================================
 

@@ -1,18 +1,6 @@
 # ----------------------------------------------------------------------
-# corregidor_mhe_common.toml    Sign-off settings of both releases
+# corregidor_mhe_common.toml    Sign-off settings shared by the grades
 # ----------------------------------------------------------------------
-
-# ======================================================================
-# Modes
-# ======================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/corregidor_mhe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/corregidor_mhe_shift.sdc"]
 
 # ======================================================================
 # Ports
