@@ -4,13 +4,80 @@
 
 include tools/tools.mk
 
-DESIGN    := corregidor_mhe
-BUILD     := build/flow
+DESIGN := corregidor_mhe
+
+FIRST_RTL := rtl/mhe_pkg.sv rtl/mhe_round_constants.sv
+RTL       := $(FIRST_RTL) $(filter-out $(FIRST_RTL),$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
+
+# ======================================================================
+# Release
+# ======================================================================
+
+# The stages, checks and views take the database of one release. 1.1 is
+# the CONFIG broadcast ECO on 1.0's recovered database. 1.2 adds the
+# 1.25 GHz grade: 1.1's RTL laid out again at 800 ps in a build of its
+# own, with 1.0's outline, pins and grid.
+RELEASE ?= 1.1
+
+BROADCAST     := build/broadcast
+BROADCAST_SRC := $(BROADCAST)/src
+
+ifeq ($(RELEASE),1.0)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)
+  SOURCES        := .
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS :=
+else ifeq ($(RELEASE),1.1)
+  LAYOUT         := 9_broadcast
+  SIGNOFF_NAME   := $(DESIGN)-broadcast
+  SOURCES        := $(BROADCAST_SRC)
+  VT_REPORTS     := vt_recovered vt_broadcast
+  RELEASE_CHECKS := broadcast-changes-test broadcast-mutants broadcast-mutants-test
+else ifeq ($(RELEASE),1.2)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)_1250
+  SOURCES        := $(BROADCAST_SRC)
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS := clock-arrival clock-arrival-test
+else
+  $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+endif
+
+# The 1.125 GHz grade's layout (releases 1.0 and 1.1) and the 1.25 GHz
+# grade's are built apart. The constraints take the grade's period.
+ifeq ($(RELEASE),1.2)
+  CLK_PERIOD  := 800
+  BUILD       := build/grade1250
+  FLOW_CONFIG := flow/config_1250.mk
+  SYNTH_RTL   := $(addprefix $(BROADCAST_SRC)/,$(RTL))
+  export CLK_PERIOD_PS := $(CLK_PERIOD)
+  export TIMER_TCL     := $(FLOW_TIMER_TCL)
+  GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
+  SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def
+  CTS_INPUTS  := flow/cts_1250.tcl
+else
+  CLK_PERIOD  := 889
+  BUILD       := build/flow
+  FLOW_CONFIG := flow/config.mk
+  SYNTH_RTL   := $(RTL)
+endif
+
+# The grade's floorplan takes its pins from 1.0's recovered layout
+ifeq ($(RELEASE),1.2)
+build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
+	$(MAKE) --no-print-directory RELEASE=1.0 $@
+endif
+
 SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS      := $(BUILD)/logs/asap7/$(DESIGN)/base
 REPORTS   := $(BUILD)/reports/asap7/$(DESIGN)/base
+
+RELEASE_OUT     := build/signoff/$(SIGNOFF_NAME)
+RELEASE_REPORTS := $(REPORTS)/$(LAYOUT)
 
 KLAYOUT   := klayout
 
@@ -19,13 +86,9 @@ KLAYOUT   := klayout
 SLVT_MAX_PCT := 35
 RVT_MIN_PCT  := 30
 
-FIRST_RTL := rtl/mhe_pkg.sv rtl/mhe_round_constants.sv
-RTL       := $(FIRST_RTL) $(filter-out $(FIRST_RTL),$(sort $(wildcard rtl/*.sv)))
-FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
-
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-         SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS)
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
+         SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS) $(GRADE_ARGS)
 
 .PHONY: synth floorplan place cts grt route final eco recover ci-place place-checks \
         check-floorplan test-check-floorplan equivalence early image layout-image vt-report \
@@ -45,9 +108,9 @@ final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 eco: $(RESULTS)/7_eco.odb
 recover: $(RESULTS)/8_recover.odb $(RESULTS)/8_recover.gds
 
-$(NETLIST): $(RTL) $(FLOW_SDC) tools/synth.tcl
+$(NETLIST): $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
+	DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
 	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
@@ -58,8 +121,8 @@ $(RESULTS)/1_synth.odb: $(NETLIST)
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/parasitics.tcl \
-                            flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk flow/parasitics.tcl \
+                            flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SLOT_INPUTS)
 	$(ORFS) do-floorplan
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl flow/anchors_release.tcl
@@ -68,7 +131,7 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/sc
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(CTS_INPUTS)
 	$(ORFS) do-cts
 
 # Ideas are judged at global routing, and detailed routing starts from
@@ -82,9 +145,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# The ECO reads sign-off's parasitics where they are newer than the
-# routed database
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# The ECO reads the grade's sign-off parasitics where they are newer
+# than the routed database
+SIGNOFF_OUT := build/signoff/$(if $(filter 1.2,$(RELEASE)),$(DESIGN)_1250,$(DESIGN))
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
                  SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
@@ -108,7 +171,7 @@ $(RESULTS)/8_recover.def: $(RESULTS)/8_recover.odb ;
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LYT      := $(BUILD)/objects/asap7/$(DESIGN)/base/klayout.lyt
 
-$(LYT): flow/config.mk
+$(LYT): $(FLOW_CONFIG) flow/config.mk
 	$(ORFS) do-klayout_tech do-klayout
 
 $(RESULTS)/%.gds: $(RESULTS)/%.def $(LYT)
@@ -117,33 +180,6 @@ $(RESULTS)/%.gds: $(RESULTS)/%.def $(LYT)
 	  -rd tech_file=$(CURDIR)/$(LYT) -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$*_gds.log 2>&1 \
 	  || (tail -20 $(LOGS)/$*_gds.log; exit 1)
 	! grep -q ERROR $(LOGS)/$*_gds.log
-
-# ======================================================================
-# Release
-# ======================================================================
-
-# The checks and views take the database of one release: 1.1 is the
-# CONFIG broadcast ECO on 1.0's recovered database
-RELEASE ?= 1.1
-
-ifeq ($(RELEASE),1.0)
-  LAYOUT       := 8_recover
-  SIGNOFF_NAME := $(DESIGN)
-  SOURCES      := .
-  VT_REPORTS   := vt_closed vt_recovered
-  ECO_CHECKS   :=
-else ifeq ($(RELEASE),1.1)
-  LAYOUT       := 9_broadcast
-  SIGNOFF_NAME := $(DESIGN)-broadcast
-  SOURCES      := build/broadcast/src
-  VT_REPORTS   := vt_recovered vt_broadcast
-  ECO_CHECKS   := broadcast-changes-test broadcast-mutants broadcast-mutants-test
-else
-  $(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
-
-RELEASE_OUT     := build/signoff/$(SIGNOFF_NAME)
-RELEASE_REPORTS := $(REPORTS)/$(LAYOUT)
 
 # ======================================================================
 # Layout views for checks
@@ -194,7 +230,7 @@ clock-report: $(CLOCK_REPORTS)
 	cat $^
 
 $(RELEASE_REPORTS)/clock_%.txt: $(RESULTS)/$(LAYOUT).odb scripts/clock_report.tcl flow/corner_libraries.tcl \
-                        constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+                        flow/read_layout.tcl constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(dir $@)
 	ODB_FILE=$< SPEF_FILE=$(RESULTS)/$(LAYOUT).spef CORNER=$(word 1,$(subst _, ,$*)) \
 	  MODE=$(word 2,$(subst _, ,$*)) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -212,6 +248,46 @@ clock-report-test: $(RESULTS)/$(LAYOUT).odb scripts/clock_report.tcl
 	grep -q "ERROR: no clock no_such_clock" $(LOGS)/$(LAYOUT)_clock_test.log
 	test ! -e $(RELEASE_REPORTS)/clock_test.txt
 	@echo "clock-report-test: the report refused a missing clock"
+
+# The top level balances its fabric to the block's mean clk arrival,
+# which the grade must hold within 10 ps of 1.0's at SS and FF, in ps.
+# The specification gives the sign-off's mean over the flip-flops of
+# run 009. The port registers are held to 1.0's mean as this report
+# gives it on the run 009 layout, where they arrive about 4 ps later.
+CLK_ARRIVAL_SS_PS        := 339.3
+CLK_ARRIVAL_FF_PS        := 184.1
+CLK_PORT_ARRIVAL_SS_PS   := 341.9
+CLK_PORT_ARRIVAL_FF_PS   := 186.9
+CLK_ARRIVAL_TOLERANCE_PS := 10
+
+.PHONY: clock-arrival clock-arrival-test
+
+ARRIVAL_REPORTS := $(RELEASE_REPORTS)/clock_SS_func.txt $(RELEASE_REPORTS)/clock_FF_func.txt
+CLOCK_ARRIVAL    = python3 scripts/clock_arrival.py --tolerance $(CLK_ARRIVAL_TOLERANCE_PS)
+ARRIVAL_SS       = --report SS $(CLK_ARRIVAL_SS_PS) $(CLK_PORT_ARRIVAL_SS_PS)
+ARRIVAL_FF       = --report FF $(CLK_ARRIVAL_FF_PS) $(CLK_PORT_ARRIVAL_FF_PS)
+
+clock-arrival: $(ARRIVAL_REPORTS) scripts/clock_arrival.py
+	$(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS))
+
+# The check must refuse means 1 ps outside the tolerance and a report
+# without the port registers' mean
+ARRIVAL_TEST := $(BUILD)/clock_arrival_test
+
+clock-arrival-test: $(ARRIVAL_REPORTS) scripts/clock_arrival.py tests/cases/clock_arrival_moved.awk
+	rm -rf $(ARRIVAL_TEST)
+	mkdir -p $(ARRIVAL_TEST)
+	awk -v flops=$(CLK_ARRIVAL_SS_PS) -v ports=$(CLK_PORT_ARRIVAL_SS_PS) -v tolerance=$(CLK_ARRIVAL_TOLERANCE_PS) \
+	  -f tests/cases/clock_arrival_moved.awk $(word 1,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/late_SS.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(ARRIVAL_TEST)/late_SS.txt $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  > $(ARRIVAL_TEST)/late.txt
+	grep -q "^FAIL SS mean clk arrival at the flip-flops .* ps from $(CLK_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
+	grep -q "^FAIL SS mean clk arrival at the port registers .* ps from $(CLK_PORT_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
+	grep -v "^Mean arrival at the port registers" $(word 2,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/lacking_FF.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(ARRIVAL_TEST)/lacking_FF.txt \
+	  > $(ARRIVAL_TEST)/lacking.txt
+	grep -q "^FAIL FF report .* has no mean arrival at the port registers" $(ARRIVAL_TEST)/lacking.txt
+	@echo "clock-arrival-test: the check refused moved means and a report without one"
 
 # Worst slack by path group, both modes at SS and FF, each in a session
 # of its own. The sign-off's extraction is timed from the DEF in the
@@ -286,7 +362,7 @@ xcheck:
 	SOURCES=$(SOURCES) $(XCHECK)
 
 own-checks: check-floorplan vt-report clock-report clock-report-test path-groups path-groups-test \
-            scan-sim scan-sim-test xcheck $(ECO_CHECKS)
+            scan-sim scan-sim-test xcheck $(RELEASE_CHECKS)
 
 # ======================================================================
 # Continuous integration
@@ -305,21 +381,32 @@ place-checks: $(RESULTS)/3_3_place_gp.odb
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --floorplan $(RESULTS)/2_floorplan.def
 
-# Release 1.0 is checked at global placement, and the ECO's database
-# again, whole, with the reserved M7 obstructions
+# Release 1.0 is checked at global placement. The ECO's database and the
+# grade's are checked again, whole, with the reserved M7 obstructions,
+# since they are the layouts that the top level takes.
 CHECKED_DEF := $(if $(filter 1.0,$(RELEASE)),$(RESULTS)/3_3_place_gp.def,$(BUILD)/$(LAYOUT)_whole.def)
 
-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF)
-	$(CHECK_FLOORPLAN) --config flow/config.mk --placed $(CHECKED_DEF)
+# The grade must fit 1.0's slot, so its outline, macros and signal pins
+# are held to 1.0's recovered layout, and its utilization is only reported
+SLOT_DEF := $(filter %.def,$(SLOT_INPUTS))
+ifeq ($(SLOT_DEF),)
+  FLOORPLAN_SETTINGS := --config flow/config.mk
+else
+  FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --slot $(SLOT_DEF)
+endif
+
+check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF) $(SLOT_DEF)
+	$(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(CHECKED_DEF)
 
 $(BUILD)/%_whole.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_SCRIPT) $(FLOW_HOME)/scripts/write_def.tcl
 
 # The check must refuse wrong settings, a moved outline and a macro
-# turned the wrong way
-BAD_PLACED := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
+# turned the wrong way, and in the grade a pin and a macro out of the slot
+BAD_PLACED  := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
+OUT_OF_SLOT := $(BUILD)/check_floorplan_test/placed_out_of_slot.def
 
-test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
+test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def $(if $(SLOT_DEF),$(CHECKED_DEF) $(SLOT_DEF))
 	mkdir -p $(dir $(BAD_PLACED))
 	sed -e '/u_leaf0\.u_macro fakeram_256x128/s/ FN ;/ N ;/' $(RESULTS)/3_3_place_gp.def > $(BAD_PLACED)
 	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_settings.mk --placed $(BAD_PLACED) \
@@ -328,6 +415,14 @@ test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def
 	grep -q "FAIL routing layers" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL die of the placed database" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL u_leaf0 is N, not FN" $(dir $(BAD_PLACED))/result.txt
+ifneq ($(SLOT_DEF),)
+	sed -f tests/cases/floorplan_slot_moved.sed $(CHECKED_DEF) > $(OUT_OF_SLOT)
+	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(OUT_OF_SLOT) > $(dir $(OUT_OF_SLOT))/slot.txt
+	grep -q "^FAIL pin din_valid M4 0.000 40.248 0.084 40.272 N, slot M4 0.000 40.032 0.084 40.056 N$$" \
+	  $(dir $(OUT_OF_SLOT))/slot.txt
+	grep -q "^FAIL macro u_ctx.u_ctx_input.u_macro .* FN at (121.296, 70.800), slot .* FN at (121.080, 70.800)$$" \
+	  $(dir $(OUT_OF_SLOT))/slot.txt
+endif
 	@echo "floorplan check refuses the wrong case"
 
 early: $(RESULTS)/3_3_place_gp.def
@@ -340,18 +435,26 @@ include tests/tests.mk
 # Sign-off
 # ======================================================================
 
-# Every stage to the recovered layout of release 1.0 and the ECO of 1.1
-# on it, then for each release the sign-off command in both modes and
-# the project's own checks. Each part runs even where an earlier one
-# fails, and the target fails if any did.
-signoff: $(foreach layout,8_recover 9_broadcast,$(RESULTS)/$(layout).gds $(RESULTS)/$(layout).def) \
-         build/broadcast/design.json
-	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k own-checks RELEASE=1.0 || touch $(BUILD)/signoff.failed
-	signoff run signoff/$(DESIGN)_broadcast.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	$(MAKE) --no-print-directory -k own-checks RELEASE=1.1 || touch $(BUILD)/signoff.failed
-	test ! -e $(BUILD)/signoff.failed
+# Each release's layout, its sign-off and the project's own checks: the
+# 1.125 GHz grade's recovered layout (1.0), the ECO on it (1.1) and the
+# 1.25 GHz grade's recovered layout (1.2). Each part runs even where an
+# earlier one fails, and the target fails if any did.
+SIGNOFF_RELEASES := 1.0:$(DESIGN) 1.1:$(DESIGN)_broadcast 1.2:$(DESIGN)_1250
+SIGNOFF_FAILED   := build/signoff.failed
+
+.PHONY: release-layout
+
+release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json
+
+signoff:
+	rm -f $(SIGNOFF_FAILED)
+	for entry in $(SIGNOFF_RELEASES); do \
+	  release=$${entry%%:*}; config=$${entry#*:}; \
+	  $(MAKE) --no-print-directory release-layout RELEASE=$$release || { touch $(SIGNOFF_FAILED); continue; }; \
+	  signoff run signoff/$$config.toml -j $(THREADS) || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory -k own-checks RELEASE=$$release || touch $(SIGNOFF_FAILED); \
+	done
+	test ! -e $(SIGNOFF_FAILED)
 
 # ======================================================================
 # Hand-off views
@@ -363,7 +466,8 @@ VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
 # The GDS is read through the klayout module
 PYTHON_EXE    ?= python3
-CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk --interface doc/interface.rst
+CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk --interface doc/interface.rst \
+                   --clk-period $(CLK_PERIOD)
 
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
@@ -431,13 +535,14 @@ $(VIEWS)/timing_%.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc $(HA
 	  $(HANDOFF_TIMING) > $(LOGS)/$(LAYOUT)_handoff_timing_$*.log 2>&1 || (tail -8 $(LOGS)/$(LAYOUT)_handoff_timing_$*.log; exit 1)
 	mv $@.new $@
 
-# The check must refuse a clk of the wrong period
-BAD_SDC := $(BUILD)/handoff_timing_test/$(DESIGN)_func.sdc
+# The check must refuse a clk of the other grade's period
+BAD_SDC    := $(BUILD)/handoff_timing_test/$(DESIGN)_func.sdc
+BAD_PERIOD := $(if $(filter 800,$(CLK_PERIOD)),889,800)
 
 handoff-timing-test: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_func.sdc scripts/handoff_timing.tcl $(SIGNOFF_REPORT)
 	mkdir -p $(dir $(BAD_SDC))
-	sed 's/-name clk -period 889 /-name clk -period 800 /' $(HANDOFF)/$(DESIGN)_func.sdc > $(BAD_SDC)
-	grep -q -- "-name clk -period 800 " $(BAD_SDC)
+	sed 's/-name clk -period $(CLK_PERIOD) /-name clk -period $(BAD_PERIOD) /' $(HANDOFF)/$(DESIGN)_func.sdc > $(BAD_SDC)
+	grep -q -- "-name clk -period $(BAD_PERIOD) " $(BAD_SDC)
 	! MODE=func CORNER=SS SPEF_FILE=$(HANDOFF)/$(DESIGN)_SS.spef SDC_FILE=$(BAD_SDC) \
 	  REPORT_FILE=$(dir $(BAD_SDC))result.txt $(HANDOFF_TIMING) > $(dir $(BAD_SDC))session.log 2>&1
 	grep -q "^func  SS setup .* FAIL$$" $(dir $(BAD_SDC))result.txt
@@ -538,8 +643,6 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 # The change reaches the signed-off 1.0 database as an ECO. Its RTL and
 # test changes are patches, applied to a copy of the sources, and the
 # 1.0 sources and flow stay as they are.
-BROADCAST         := build/broadcast
-BROADCAST_SRC     := $(BROADCAST)/src
 BROADCAST_PATCHES := $(sort $(wildcard eco/broadcast/*.patch))
 BROADCAST_RTL     := $(addprefix $(BROADCAST_SRC)/,$(RTL))
 BROADCAST_NETLIST := $(BROADCAST)/synth/$(DESIGN).v

@@ -2,6 +2,11 @@
 # read_layout.tcl    Layout from the database or from its DEF
 # ----------------------------------------------------------------------
 
+# The timer settings of the grade's flow, where the caller gives them
+if {[info exists ::env(TIMER_TCL)]} {
+  source $::env(TIMER_TCL)
+}
+
 # A DEF goes with a timer that can't read the layout tool's database
 if {[info exists ::env(DEF_FILE)]} {
   set lef_dir $::env(PLATFORM_DIR)/lef

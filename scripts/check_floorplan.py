@@ -32,12 +32,13 @@ EAST_PINS = [r"dout_.*", r"scan_out\[\d+\]"]
 # ======================================================================
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -61,6 +62,19 @@ def statements(text, section):
     return [part.strip() for part in body.group(1).split(";") if part.strip().startswith("-")]
 
 
+# Layer and box of each port of a pin in DBU, offset as for N. The
+# orientation is kept, so that a turned port compares unequal.
+def pin_shapes(entry):
+    shapes = []
+    for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+        x, y, orientation = (int(placed.group(1)), int(placed.group(2)), placed.group(3)) if placed else (0, 0, "unplaced")
+        for layer, x0, y0, x1, y1 in re.findall(r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            box = (x + int(x0), y + int(y0), x + int(x1), y + int(y1))
+            shapes.append((layer, box, orientation))
+    return sorted(shapes)
+
+
 class Layout:
     def __init__(self, path):
         text = open(path).read()
@@ -81,11 +95,14 @@ class Layout:
             self.components[words[1]] = (words[2], location)
 
         self.pins = {}
+        self.signal_pins = {}
         for entry in statements(text, "PINS"):
             name = entry.split()[1]
             placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
             if placed:
                 self.pins[name] = (int(placed.group(1)) / self.unit, int(placed.group(2)) / self.unit)
+            if "+ SPECIAL" not in entry and not re.search(r"\+ USE (POWER|GROUND)", entry):
+                self.signal_pins[name] = pin_shapes(entry)
 
         self.blockages = []
         for entry in statements(text, "BLOCKAGES"):
@@ -113,12 +130,27 @@ class Layout:
 # ======================================================================
 
 
+def macro_place(entry):
+    if not entry:
+        return "missing"
+    cell, (x, y, orientation) = entry
+    return "%s %s at (%.3f, %.3f)" % (cell, orientation, x, y)
+
+
+def pin_place(shapes, unit):
+    if shapes is None:
+        return "missing"
+    return ", ".join("%s %s %s" % (layer, " ".join("%.3f" % (value / unit) for value in box), orientation)
+                     for layer, box, orientation in shapes) or "unplaced"
+
+
 def check(arguments):
     failures = []
     settings = read_settings(arguments.config)
     sizes = read_sizes(arguments.platform)
     floorplan = Layout(arguments.floorplan)
     placed = Layout(arguments.placed)
+    slot = Layout(arguments.slot) if arguments.slot else None
 
     def need(condition, message):
         if not condition:
@@ -134,9 +166,10 @@ def check(arguments):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(area(cell) for cell, _ in floorplan.components.values() if not cell.startswith("TAPCELL"))
     utilization = 100.0 * used / core_area
-    target = float(settings["CORE_UTILIZATION_TARGET"])
-    need(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-         "utilization %.2f%% at the floorplan, target %.0f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
+    if not slot:
+        target = float(settings["CORE_UTILIZATION_TARGET"])
+        need(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+             "utilization %.2f%% at the floorplan, target %.0f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
 
     # Outline: the fixed die and core of the settings, to the nanometre
     die_setting = [float(value) for value in settings["DIE_AREA"].split()]
@@ -194,6 +227,25 @@ def check(arguments):
             if row[0] < box[2] - 0.01 and box[0] < row[2] - 0.01 and row[1] < box[3] - 0.01 and box[1] < row[3] - 0.01:
                 failures.append("a row reaches into the halo of %s" % instance)
                 break
+
+    # Slot: die, rows, macros and signal pins as in the given layout, to the DBU
+    if slot:
+        need(placed.unit == slot.unit and placed.die == slot.die,
+             "die %s um, slot die %s um" % (" ".join("%.3f" % v for v in placed.die),
+                                          " ".join("%.3f" % v for v in slot.die)))
+        moved_rows = set(placed.rows) ^ set(slot.rows)
+        need(not moved_rows, "%d rows differ from the slot's" % len(moved_rows))
+
+        slot_macros = {name: entry for name, entry in slot.components.items() if entry[0].startswith("fake")}
+        for name in sorted(set(slot_macros) | set(macros)):
+            if macros.get(name) != slot_macros.get(name):
+                failures.append("macro %s %s, slot %s" % (name, macro_place(macros.get(name)),
+                                                          macro_place(slot_macros.get(name))))
+
+        for name in sorted(set(slot.signal_pins) | set(placed.signal_pins)):
+            if placed.signal_pins.get(name) != slot.signal_pins.get(name):
+                failures.append("pin %s %s, slot %s" % (name, pin_place(placed.signal_pins.get(name), placed.unit),
+                                                        pin_place(slot.signal_pins.get(name), slot.unit)))
 
     # Pin sides
     for name, (x, y) in placed.pins.items():
@@ -276,15 +328,19 @@ def check(arguments):
                                  for name, (cell, location) in sorted(macros.items())))
     print("scan chains: " + " ".join(str(length) for length in lengths))
     print("reserved M7 tracks: %d" % len(reserved))
+    if slot:
+        print("slot %s: die, %d rows, %d macros and %d signal pins compared; utilization not held"
+              % (arguments.slot.split("/")[-1], len(slot.rows), len(slot_macros), len(slot.signal_pins)))
     return failures
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="settings, later files override")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--slot", help="layout whose outline, macros and pins the placed one must keep")
     failures = check(parser.parse_args())
     for failure in failures:
         print("FAIL " + failure)

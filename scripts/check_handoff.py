@@ -27,16 +27,17 @@ from check_floorplan import read_settings
 # insertion does. For hold the external delay is zero: the insertion
 # must exceed an input's hold arc by the hold uncertainty, and an
 # output's early clock-to-output must exceed the insertion by as much.
+# The grade sets clk's period (--clk-period).
 PERIODS      = {"clk": 889.0, "ring_clk": 4000.0}
 SHIFT_PERIOD = 10000.0
 
 BUDGETS = [
-    # group  ports                                     clock       period           external
-    ("din",  r"din_valid|din_data\[\d+\]|din_ready",    "clk",      PERIODS["clk"],      445.0),
-    ("dout", r"dout_valid|dout_data\[\d+\]|dout_ready", "clk",      PERIODS["clk"],      355.0),
-    ("ring", r"ring_(in|out)_(valid|data\[\d+\])",     "ring_clk", PERIODS["ring_clk"], 1800.0),
-    ("scan", r"scan_(in|out)\[15\]",                   "ring_clk", SHIFT_PERIOD,        4000.0),
-    ("scan", r"scan_(in|out)\[\d+\]",                  "clk",      SHIFT_PERIOD,        4000.0),
+    # group  ports                                     clock       period       external
+    ("din",  r"din_valid|din_data\[\d+\]|din_ready",    "clk",      "clk",           445.0),
+    ("dout", r"dout_valid|dout_data\[\d+\]|dout_ready", "clk",      "clk",           355.0),
+    ("ring", r"ring_(in|out)_(valid|data\[\d+\])",     "ring_clk", "ring_clk",      1800.0),
+    ("scan", r"scan_(in|out)\[15\]",                   "ring_clk", SHIFT_PERIOD,    4000.0),
+    ("scan", r"scan_(in|out)\[\d+\]",                  "clk",      SHIFT_PERIOD,    4000.0),
 ]
 
 SETUP_UNCERTAINTY = 27.0
@@ -525,6 +526,7 @@ def check_timing(liberty, corner, failures, worst):
         if budget is None:
             continue
         group, _, clock, period, external = budget
+        period = PERIODS.get(period, period)
         arcs = liberty.arcs[port]
         for arc in arcs:
             if arc["related"] != clock:
@@ -742,9 +744,11 @@ def main():
     parser.add_argument("--views", default="build/handoff", help="folder of the views, named by the design")
     parser.add_argument("--config", required=True)
     parser.add_argument("--interface", required=True)
+    parser.add_argument("--clk-period", type=float, default=PERIODS["clk"], help="clk period in ps")
     for view in ("ss", "ff", "lef", "netlist", "gds"):
         parser.add_argument("--" + view)
     arguments = parser.parse_args()
+    PERIODS["clk"] = arguments.clk_period
     for view, suffix in (("ss", "_SS.lib"), ("ff", "_FF.lib"), ("lef", ".lef"), ("netlist", ".v"), ("gds", ".gds")):
         if getattr(arguments, view) is None:
             setattr(arguments, view, os.path.join(arguments.views, arguments.design + suffix))

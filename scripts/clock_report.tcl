@@ -21,7 +21,7 @@ if {![file exists $sdc_file]} {
 }
 
 source flow/corner_libraries.tcl
-read_db $::env(ODB_FILE)
+source flow/read_layout.tcl
 read_spef $::env(SPEF_FILE)
 
 # The constraints ask for the mean arrival, and the timer keeps the net
@@ -151,6 +151,7 @@ proc walk_tree {port} {
 
 set delay_lines {}
 set skew_lines  {}
+set port_means  {}
 set tree_lines  {}
 set macro_lines {}
 
@@ -255,9 +256,10 @@ foreach clock_name $clock_names {
       set port_worst [get_full_name $pin]
     }
   }
-  lassign [spread $port_flops] port_count port_least - port_latest
+  lassign [spread $port_flops] port_count port_least port_mean port_latest
   lappend skew_lines [format "%-10s %8.1f %6d %8.1f %8.1f  %s" $clock_name [expr {$latest - $earliest}] \
     $port_count [expr {$port_latest - $port_least}] $port_offset $port_worst]
+  lappend port_means [format "%s %.1f" $clock_name $port_mean]
 
   # Slew, buffers and levels
   set worst_slew 0.0
@@ -307,6 +309,7 @@ lappend lines "Skew. Global is over flops and macro pins. Port offset is the"
 lappend lines "largest distance of a port register from the mean flop arrival."
 lappend lines [format "%-10s %8s %6s %8s %8s  %s" Clock Global Ports Spread Offset "Worst port register"]
 lappend lines {*}$skew_lines
+lappend lines "Mean arrival at the port registers: [join $port_means {, }]"
 lappend lines ""
 lappend lines "Tree. Levels count buffers from the port to the deepest sink. Slew"
 lappend lines "is the worst at a sink clock pin, and then at any pin of the tree."

@@ -40,7 +40,11 @@ test-unit-ring-broadcast: broadcast-sources
 # Testbench, design rules and mutants at RTL
 # ======================================================================
 
+# The 1.25 GHz grade has release 1.1's design description, RTL and
+# bench, so its bench would repeat the run of the broadcast configuration
 function: broadcast-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_broadcast
+	grep -q '^design *= *"build/broadcast/design.json"' signoff/corregidor_mhe_1250.toml
+	signoff run signoff/corregidor_mhe_1250.toml -j 4 --only lock,design --out build/signoff/function_1250
