@@ -35,6 +35,15 @@ sdc  = ["constraints/corregidor_mhe_shift.sdc"]
 vars = { CLK_PERIOD_PS = "800" }
 
 # ======================================================================
+# Power
+# ======================================================================
+
+# The workload run takes clk at the grade's period, not the 0.889 ns of
+# the design description that it shares with release 1.1
+[power]
+workload = "test=workload +period_ns=0.8"
+
+# ======================================================================
 # Slot
 # ======================================================================
 
