@@ -194,11 +194,13 @@ $(BUILD)/%.png: $(RESULTS)/%.def scripts/layout_image.tcl flow/read_layout.tcl
 
 image: $(BUILD)/3_3_place_gp.png
 
-# The picture of the README, from the signed-off layout, in 64 colours
-# to stay under 300 kB
+# The pictures of the README, from each grade's signed-off layout, in 64
+# colours to stay under 300 kB
+LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250).png
+
 layout-image: $(BUILD)/$(LAYOUT).png
-	convert $< -resize 900x -colors 64 png8:doc/layout.png
-	test $$(stat -c %s doc/layout.png) -lt 300000
+	convert $< -resize 900x -colors 64 png8:$(LAYOUT_PICTURE)
+	test $$(stat -c %s $(LAYOUT_PICTURE)) -lt 300000
 
 # ======================================================================
 # Project checks of the final layout
@@ -302,23 +304,29 @@ GROUP_DIR     := $(RELEASE_REPORTS)/path_groups
 GROUP_TABLES   = python3 scripts/path_groups.py --sessions $(GROUP_DIR) --signoff $(RELEASE_OUT) --config flow/config.mk
 GROUP_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach source,signoff flow,\
                     $(GROUP_DIR)/$(mode)_$(corner)_$(source).tsv)))
+GROUP_PATHS   := $(GROUP_DIR)/func_SS_signoff_paths.tsv
 
 path-groups: $(RELEASE_REPORTS)/path_groups.txt
 	cat $<
 
-$(RELEASE_REPORTS)/path_groups.txt: $(GROUP_SESSIONS) scripts/path_groups.py flow/config.mk $(RELEASE_OUT)/report.json
+$(RELEASE_REPORTS)/path_groups.txt: $(GROUP_SESSIONS) $(GROUP_PATHS) scripts/path_groups.py flow/config.mk \
+                                    $(RELEASE_OUT)/report.json
 	$(GROUP_TABLES) > $@.new || (cat $@.new; exit 1)
 	mv $@.new $@
 
-$(GROUP_DIR)/%_signoff.tsv: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/report.json scripts/path_groups.tcl \
-                            flow/corner_libraries.tcl flow/read_layout.tcl \
+# The sign-off session of func at SS also writes the worst setup path
+# of each group in parts
+$(GROUP_DIR)/%_signoff.tsv $(GROUP_DIR)/%_signoff_paths.tsv: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/report.json \
+                            scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
                             constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 	mkdir -p $(GROUP_DIR)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$< \
 	  SPEF_FILE=$(RELEASE_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) \
-	  REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) $(SIGNOFF_TIMER) scripts/path_groups.tcl \
+	  REPORT_FILE=$(GROUP_DIR)/$*_signoff.tsv.new $(if $(filter func_SS,$*),PATHS_FILE=$(GROUP_PATHS).new) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(SIGNOFF_TIMER) scripts/path_groups.tcl \
 	  > $(LOGS)/$(LAYOUT)_path_groups_$*_signoff.log 2>&1 || (tail -20 $(LOGS)/$(LAYOUT)_path_groups_$*_signoff.log; exit 1)
-	mv $@.new $@
+	$(if $(filter func_SS,$*),mv $(GROUP_PATHS).new $(GROUP_PATHS))
+	mv $(GROUP_DIR)/$*_signoff.tsv.new $(GROUP_DIR)/$*_signoff.tsv
 
 $(GROUP_DIR)/%_flow.tsv: $(RESULTS)/$(LAYOUT).odb scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
                          constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
@@ -330,12 +338,14 @@ $(GROUP_DIR)/%_flow.tsv: $(RESULTS)/$(LAYOUT).odb scripts/path_groups.tcl flow/c
 	mv $@.new $@
 
 # The check must refuse a group that a renamed register leaves empty,
-# endpoints that no group holds, and timing that is not the sign-off's
+# endpoints that no group holds, timing that is not the sign-off's, a
+# missing breakdown of the worst paths and a path whose parts miss its
+# slack
 GROUP_TEST     := $(BUILD)/path_groups_test
 GROUP_TEST_RUN  = MODE=func CORNER=SS ODB_FILE=$(RESULTS)/$(LAYOUT).odb SPEF_FILE=$(RESULTS)/$(LAYOUT).spef \
                   PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/path_groups.tcl
 
-path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS)
+path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS) $(GROUP_PATHS) tests/cases/path_groups_wire_changed.awk
 	rm -rf $(GROUP_TEST)
 	mkdir -p $(GROUP_TEST)
 	! GROUP_CHANGES=tests/cases/path_groups_renamed.tcl REPORT_FILE=$(GROUP_TEST)/renamed.tsv \
@@ -347,7 +357,13 @@ path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS)
 	! $(GROUP_TABLES) --compare flow > $(GROUP_TEST)/compare.txt
 	grep -q "FAIL worst setup func SS" $(GROUP_TEST)/compare.txt
 	grep -q "FAIL worst setup shift SS" $(GROUP_TEST)/compare.txt
-	@echo "path-groups-test: the check refused an empty group, unclaimed endpoints and other timing"
+	! $(GROUP_TABLES) --paths $(GROUP_TEST)/missing.tsv > $(GROUP_TEST)/missing.txt 2>&1
+	grep -q "FAIL $(GROUP_TEST)/missing.tsv is missing" $(GROUP_TEST)/missing.txt
+	awk -f tests/cases/path_groups_wire_changed.awk $(GROUP_PATHS) > $(GROUP_TEST)/wire_changed.tsv
+	! $(GROUP_TABLES) --paths $(GROUP_TEST)/wire_changed.tsv > $(GROUP_TEST)/wire_changed.txt
+	grep -q "FAIL worst path of linear layer: the parts add up to" $(GROUP_TEST)/wire_changed.txt
+	@echo "path-groups-test: the check refused an empty group, unclaimed endpoints, other timing," \
+	  "a missing breakdown and a path whose parts miss its slack"
 
 # Hooks for the scan shift simulation and the four-state simulation
 scan-sim:

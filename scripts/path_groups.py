@@ -13,12 +13,17 @@ import sys
 # Settings
 # ======================================================================
 
-NEAR_PS      = 20.0   # an endpoint below this slack counts as near
-TOLERANCE_PS = 0.5    # overall worst slack against the sign-off's own
-PRINTED_PS   = 0.05   # rounding of the sign-off's path reports, in ns to 4 places
-MODES        = ["func", "shift"]
-TABLES       = [("setup", "SS"), ("hold", "SS"), ("hold", "FF")]
-CHECKS       = [("setup", "SS"), ("hold", "SS"), ("setup", "FF"), ("hold", "FF")]
+NEAR_PS       = 20.0    # an endpoint below this slack counts as near
+TOLERANCE_PS  = 0.5     # overall worst slack against the sign-off's own
+PRINTED_PS    = 0.05    # rounding of the sign-off's path reports, in ns to 4 places
+PARTS_PS      = 0.5     # parts of a worst path against its slack
+SAME_SLACK_PS = 0.002   # the same path's slack, printed to 3 places in two files
+MODES         = ["func", "shift"]
+TABLES        = [("setup", "SS"), ("hold", "SS"), ("hold", "FF")]
+CHECKS        = [("setup", "SS"), ("hold", "SS"), ("setup", "FF"), ("hold", "FF")]
+PATH_COLUMNS  = ["group", "endpoint", "startpoint", "slack_ps", "period_ps", "skew_ps", "crpr_ps", "launch_ps",
+                 "rvt_ps", "lvt_ps", "slvt_ps", "wire_ps", "setup_ps", "uncertainty_ps", "cells", "lvt_cells",
+                 "slvt_cells"]
 
 # ======================================================================
 # Sessions
@@ -48,6 +53,36 @@ def read_session(path):
     if not groups or not rows:
         sys.exit(f"FAIL {path} holds no groups or no path ends")
     return header, groups, rows
+
+
+def read_paths(path):
+    if not os.path.exists(path):
+        sys.exit(f"FAIL {path} is missing")
+    header = {}
+    paths = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line.startswith("# group\t"):
+                if line[2:].split("\t") != PATH_COLUMNS:
+                    sys.exit(f"FAIL {path}:{number}: unknown columns")
+            elif line.startswith("# "):
+                key, _, value = line[2:].partition(" ")
+                header[key] = value
+            else:
+                fields = line.split("\t")
+                try:
+                    if len(fields) != len(PATH_COLUMNS) or fields[0] in paths:
+                        raise ValueError
+                    row = dict(zip(PATH_COLUMNS[:3], fields[:3]))
+                    row.update((name, float(value)) for name, value in zip(PATH_COLUMNS[3:14], fields[3:14]))
+                    row.update((name, int(value)) for name, value in zip(PATH_COLUMNS[14:], fields[14:]))
+                except ValueError:
+                    sys.exit(f"FAIL {path}:{number}: unparsed line")
+                paths[fields[0]] = row
+    if header.get("mode") != "func, corner SS" or not paths:
+        sys.exit(f"FAIL {path} holds no func paths at SS")
+    return paths
 
 
 def summary(rows, check, group):
@@ -138,6 +173,50 @@ def table(lines, title, groups, signoff_rows, flow_rows, check):
     return differences
 
 
+def path_table(lines, groups, paths, signoff_rows):
+    lines.append("func, setup at SS, worst path of each group (sign-off)")
+    lines.append("")
+    lines.append("Skew is the capture clock's arrival less the launch clock's, at the register pins or at a")
+    lines.append("port's reference register, and CRPR the pessimism removed from it. Launch is the clock-to-output")
+    lines.append("delay, or the input delay with the port's driver. Setup holds the output delay of a port, and")
+    lines.append("Period the max_delay of a path that ignores clock latency. Logic cells are the combinational")
+    lines.append("cells of the path. Period + Skew + CRPR - Launch - RVT - LVT - SLVT - Wire - Setup - Uncertainty")
+    lines.append(f"must give the slack within {PARTS_PS} ps.")
+    lines.append("")
+    lines.append(f"{'':<26} {'':>8} {'':>8} {'':>7} {'':>6} {'':>7}  {'Cell delay':<22} {'':>6} {'':>7} "
+                 f"{'':>11}  {'Logic cells'}")
+    lines.append(f"{'Group':<26} {'Slack':>8} {'Period':>8} {'Skew':>7} {'CRPR':>6} {'Launch':>7}  {'RVT':>6} "
+                 f"{'LVT':>7} {'SLVT':>7} {'Wire':>6} {'Setup':>7} {'Uncertainty':>11}  {'All':>4} {'LVT':>5} "
+                 f"{'SLVT':>5}")
+    lines.append("-" * len(lines[-1]))
+    problems = []
+    for group in groups:
+        row = paths.get(group)
+        if row is None:
+            lines.append(f"{group:<26} {'none':>8}")
+            problems.append(f"FAIL worst path of {group}: no row in the breakdown")
+            continue
+        parts = (row["period_ps"] + row["skew_ps"] + row["crpr_ps"] - row["launch_ps"] - row["rvt_ps"]
+                 - row["lvt_ps"] - row["slvt_ps"] - row["wire_ps"] - row["setup_ps"] - row["uncertainty_ps"])
+        lines.append(f"{group:<26} {row['slack_ps']:>8.1f} {row['period_ps']:>8.1f} {row['skew_ps']:>7.1f} "
+                     f"{row['crpr_ps']:>6.1f} {row['launch_ps']:>7.1f}  {row['rvt_ps']:>6.1f} {row['lvt_ps']:>7.1f} "
+                     f"{row['slvt_ps']:>7.1f} {row['wire_ps']:>6.1f} {row['setup_ps']:>7.1f} "
+                     f"{row['uncertainty_ps']:>11.1f}  {row['cells']:>4} {row['lvt_cells']:>5} {row['slvt_cells']:>5}")
+        if abs(parts - row["slack_ps"]) > PARTS_PS:
+            problems.append(f"FAIL worst path of {group}: the parts add up to {parts:.3f} ps, "
+                            f"the slack is {row['slack_ps']:.3f} ps")
+        own = summary(signoff_rows, "setup", group)
+        if own is None or abs(own["slack"] - row["slack_ps"]) > SAME_SLACK_PS:
+            problems.append(f"FAIL worst path of {group}: {row['slack_ps']:.3f} ps, the group's worst "
+                            f"{cell(own and own['slack'])} ps")
+    for group in paths:
+        if group not in groups:
+            problems.append(f"FAIL worst path of {group}: no such group")
+    lines.extend(problems)
+    lines.append("")
+    return bool(problems)
+
+
 def endpoint_differences(signoff_rows, flow_rows, check):
     found = []
     for (row_check, group), ends in signoff_rows.items():
@@ -156,6 +235,7 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--compare", choices=["signoff", "flow"], default="signoff")
+    parser.add_argument("--paths")
     arguments = parser.parse_args()
 
     report_path = os.path.join(arguments.signoff, "report.json")
@@ -171,6 +251,7 @@ def main():
             for source in ("signoff", "flow"):
                 path = os.path.join(arguments.sessions, f"{mode}_{corner}_{source}.tsv")
                 sessions[mode, corner, source] = read_session(path)
+    paths = read_paths(arguments.paths or os.path.join(arguments.sessions, "func_SS_signoff_paths.tsv"))
 
     failed = False
     lines = []
@@ -252,6 +333,11 @@ def main():
                 lines.append(f"FAIL worst {check} {mode} {corner}: script {cell(own)} ps on {count} endpoints, "
                              f"sign-off {cell(figure)} ps on {listed} endpoints")
     lines.append("")
+
+    # Worst paths in parts
+    if path_table(lines, sessions["func", "SS", "signoff"][1], paths, sessions["func", "SS", "signoff"][2]):
+        failed = True
+
     lines.append("PATH GROUPS FAIL" if failed else "PATH GROUPS PASS")
     print("\n".join(lines))
     return 1 if failed else 0

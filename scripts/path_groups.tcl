@@ -305,3 +305,159 @@ set channel [open $::env(REPORT_FILE) w]
 puts $channel [join $lines \n]
 close $channel
 puts "Path groups: [dict size $worst] rows of [dict size $groups] groups written, $mode $corner"
+
+# ======================================================================
+# Worst setup path of each group, in parts
+# ======================================================================
+
+# The data path comes from the path's points, at full precision. The
+# clock and check rows come from its report, because no method of a
+# path end gives the uncertainty or the pessimism removed.
+if {[info exists ::env(PATHS_FILE)]} {
+  set group_worst [dict create]
+  dict for {key value} $worst {
+    lassign $key check name endpoint
+    if {$check eq "setup" && (![dict exists $group_worst $name] ||
+                              [lindex $value 1] < [lindex [dict get $worst [dict get $group_worst $name]] 1])} {
+      dict set group_worst $name $key
+    }
+  }
+
+  set lines {}
+  lappend lines "# mode $mode, corner $corner"
+  lappend lines [join {"# group" endpoint startpoint slack_ps period_ps skew_ps crpr_ps launch_ps rvt_ps lvt_ps slvt_ps
+                       wire_ps setup_ps uncertainty_ps cells lvt_cells slvt_cells} \t]
+  foreach name [dict keys $groups] {
+    set key [dict get $group_worst $name]
+    set endpoint [lindex $key 2]
+    lassign [dict get $worst $key] startpoint slack
+
+    # Path
+    if {[llength [get_ports -quiet $startpoint]]} {
+      set selection [list -from [get_ports $startpoint]]
+    } else {
+      set selection [list -through [get_pins $startpoint]]
+    }
+    lappend selection -to [concat [get_pins -quiet $endpoint] [get_ports -quiet $endpoint]]
+    set path_end [lindex [find_timing_paths -path_delay max {*}$selection] 0]
+    if {$path_end eq "" || abs([get_property $path_end slack] - $slack) > 0.001} {
+      puts "FAIL group $name: no path from $startpoint to $endpoint at $slack ps"
+      exit 1
+    }
+    set path_slack [get_property $path_end slack]
+    set points [lmap point [get_property $path_end points] {
+      list [get_property $point pin] [get_property $point arrival]
+    }]
+
+    # The report searches again, which frees the path end
+    with_output_to_variable text [list report_checks -path_delay max -format full -digits 3 {*}$selection]
+
+    # Clock and check rows
+    set launch_edge     0.0
+    set launch_latency  0.0
+    set port_time       {}
+    set capture_edge    {}
+    set capture_latency 0.0
+    set crpr            0.0
+    set uncertainty     0.0
+    set setup           {}
+    set arrival         {}
+    set required        {}
+    set printed_slack   {}
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(.*\S)\s*$} $line -> delay time label]} {
+        if {$arrival eq ""} {
+          switch -regexp -- $label {
+            {^clock \S+ \((rise|fall) edge\)$} { set launch_edge $time }
+            {^clock network delay }             { set launch_latency $delay }
+            {^[v^] \S+ \(in\)$} {
+              if {[lindex [split $label] 1] eq $startpoint} {
+                set port_time $time
+              }
+            }
+          }
+        } elseif {$required eq ""} {
+          switch -regexp -- $label {
+            {^clock \S+ \((rise|fall) edge\)$} -
+            {^max_delay$}                         { set capture_edge $time }
+            {^clock network delay }               { set capture_latency $delay }
+            {^clock uncertainty$}                 { set uncertainty [expr {-$delay}] }
+            {^clock reconvergence pessimism$}     { set crpr $delay }
+            {^(library setup|clock gating setup) time$} -
+            {^output external delay$}             { set setup [expr {-$delay}] }
+            default {
+              puts "FAIL group $name: unknown row in the path report: $line"
+              exit 1
+            }
+          }
+        }
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(.*\S)\s*$} $line -> time label]} {
+        switch -regexp -- $label {
+          {^data arrival time$}  { if {$arrival eq ""} { set arrival $time } }
+          {^data required time$} { if {$required eq ""} { set required $time } }
+          {^slack }              { lappend printed_slack $time }
+        }
+      }
+    }
+    if {$arrival eq "" || $required eq "" || $capture_edge eq "" || $setup eq "" || [llength $printed_slack] != 1 ||
+        abs($printed_slack - $slack) > 0.001} {
+      puts "FAIL group $name: the path report from $startpoint to $endpoint was not read"
+      puts $text
+      exit 1
+    }
+
+    # Data path from its points. Their arrivals keep the launch clock's
+    # latency where a max_delay ignores it, and the report's do not.
+    set offset [expr {[lindex $points end 1] - $arrival}]
+    set origin [expr {$launch_edge + $launch_latency}]
+    lassign [lindex $points 0] first first_time
+    if {[get_property $first is_port]} {
+      if {$port_time eq ""} {
+        puts "FAIL group $name: no row for port $startpoint in the path report"
+        exit 1
+      }
+      set previous $port_time
+    } elseif {[get_property $first direction] eq "output"} {
+      set previous [expr {$first_time - $offset}]
+    } else {
+      puts "FAIL group $name: the path starts at input pin [get_full_name $first]"
+      exit 1
+    }
+    set launch [expr {$previous - $origin}]
+    set delay [dict create R 0.0 L 0.0 SL 0.0]
+    set count [dict create R 0 L 0 SL 0]
+    set wire 0.0
+    set previous_pin $first
+    foreach point [lrange $points 1 end] {
+      lassign $point pin time
+      set time [expr {$time - $offset}]
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output" &&
+          ![get_property $previous_pin is_port] && [get_cells -of_objects $previous_pin] eq $cell} {
+        set master [get_property $cell ref_name]
+        if {![regexp {_(R|L|SL)$} $master -> vt]} {
+          puts "FAIL group $name: no Vt class for $master"
+          exit 1
+        }
+        dict set delay $vt [expr {[dict get $delay $vt] + $time - $previous}]
+        dict incr count $vt
+      } else {
+        set wire [expr {$wire + $time - $previous}]
+      }
+      set previous $time
+      set previous_pin $pin
+    }
+
+    lappend lines [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%d\t%d" \
+                     $name $endpoint $startpoint $path_slack [expr {$capture_edge - $launch_edge}] \
+                     [expr {$capture_latency - $launch_latency}] $crpr $launch \
+                     [dict get $delay R] [dict get $delay L] [dict get $delay SL] $wire $setup $uncertainty \
+                     [expr {[dict get $count R] + [dict get $count L] + [dict get $count SL]}] \
+                     [dict get $count L] [dict get $count SL]]
+  }
+
+  set channel [open $::env(PATHS_FILE) w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "Path groups: worst setup path of [llength [dict keys $groups]] groups in parts, $mode $corner"
+}
