@@ -453,7 +453,7 @@ def read_interface(path):
 
 def read_config(path):
     opened(path, "settings").close()
-    return read_settings(path)
+    return read_settings([path])
 
 
 def read_gds_box(path, design):

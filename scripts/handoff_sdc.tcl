@@ -381,7 +381,7 @@ for {set number 1} {$number <= [llength $text]} {incr number} {
     } else {
       set dropped 1
     }
-  } elseif {[lindex $words 0] eq "set"} {
+  } elseif {[lindex $words 0] in {set if}} {
     regsub -all {\{[^{}]*\}} $chunk {} bare
     foreach {- inner} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
       if {$inner ni $queries} {
