@@ -69,3 +69,29 @@ Hash Engine Specification. Bench runs are named by the testbench's
    C3, "A size change during a partly loaded subtree puts two sizes into one fill.", high, "The
    fall of RUN is remembered until the next subtree boundary and closes the fill there. A new size
    applies only from the next fill.", "``sizes``"
+
+2 Speed Grade at 1.25 GHz
+=========================
+
+Section 10 of the Corregidor-MHE Hash Engine Specification and the
+grade's limits were reviewed against the budgets of the released block
+before the grade was built. The table lists the findings and the run or
+test that covers each. A third finding, on the reading of the locked
+pending list, was rejected by a test of the lock and changed nothing.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   S1, "``dout_ready`` is not registered (R3) and drives the output register's load enable and the
+   queue pop, 388 endpoints. At +17.8 ps at 889 ps with the 355 ps input delay held, it starts at
+   about −71 ps at 800 ps.", high, "``dout_ready`` is a path class of its own (specification,
+   section 10.3): SLVT on its fan-out and enable logic, the output queue beside the east pins, and
+   as fallback an RTL change that keeps R3.", "``make path-groups RELEASE=1.2``, row ``dout_ready
+   load, pop`` at 800 ps (run 014); ``backpressure`` and ``drain`` in the sign-off's bench on the
+   same RTL"
+   S2, "The top level balances its fabric to the block's mean ``clk`` arrival (339.3 ps at SS,
+   184.1 ps at FF). A new tree 30 to 40 ps away passes the block's sign-off but fails ``din`` setup
+   or hold in the slot.", medium, "The grade holds its mean arrival at the flip-flops and at the
+   port registers within 10 ps of 1.0's at SS and FF (specification, section 10.5).", "``make
+   clock-arrival RELEASE=1.2`` and its self-test, on the clock reports of runs 013 and 014"

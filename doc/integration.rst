@@ -30,6 +30,12 @@ those of 1.0, and its worst setup and hold slacks at SS and FF differ from
 into ``build/handoff/1.1/``, and ``make handoff RELEASE=1.0`` the 1.0
 views into ``build/handoff/1.0/``.
 
+Release 1.2 adds the 1.25 GHz grade (section 11): release 1.1's function
+laid out again with ``clk`` at 800 ps in the same slot, with the same
+outline, pins and LEF abstract. ``make handoff RELEASE=1.2`` writes its
+views into ``build/handoff/1.2/``. Sections 2 to 10 give the 1.125 GHz
+grade unless they name the other.
+
 ============  ============================  =================================================
 View          File                          Contents
 ============  ============================  =================================================
@@ -520,3 +526,96 @@ The following was not run or rests on models:
 - Three mutants (2, 99 and 103) survive the block's testbench in the
   sign-off's mutant check. Runs 020 and 021 list them and give the reasoning
   that no port sequence shows them, which was not proved.
+
+11 Speed Grade at 1.25 GHz
+==========================
+
+11.1 Slot
+---------
+
+The 1.25 GHz grade is the cell ``corregidor_mhe`` of release 1.1 (INFO.VERSION
+0x0101), implemented again from synthesis with ``clk`` at 800 ps. Its outline,
+pins, pin order, macro placement, power grid and reserved M7 tracks are those
+of the 1.125 GHz grade, and its LEF abstract is identical to 1.0's, so either
+grade drops into each of the 24 slots. The views are those of section 2, from
+run 014, in ``build/handoff/1.2/``. The SDC files give ``clk`` 800 ps and
+bound the crossings and reset inputs to 800 ps. Everything else in sections 3
+to 9 applies unchanged, including the ring, the resets and scan.
+
+11.2 Clocks
+-----------
+
+The top level balances the fabric to the block's mean ``clk`` arrival, which
+the grade holds within 10 ps of 1.0's. The table gives the sign-off's mean
+over the flip-flops in runs 009 and 014, which the hand-off SDC carries as
+the port delays' reference, and the views' clock insertion, in ps.
+
+====================================  ========  ========  ========  ========
+Figure                                1.0 SS    1.2 SS    1.0 FF    1.2 FF
+====================================  ========  ========  ========  ========
+Mean ``clk`` arrival, flip-flops      339.3     338.3     184.1     186.7
+``clk`` insertion in the views        --        336.8     --        184.0
+Mean ``ring_clk`` arrival             66.1      82.8      34.1      43.9
+====================================  ========  ========  ========  ========
+
+The ``ring_clk`` tree of the grade has 11 buffers in 2 levels against 5, and
+arrives about 17 ps later at SS. The ring ports keep more than 2 ns of setup
+slack, and the top takes the ring's reference arrival from the grade's
+hand-off SDC.
+
+11.3 Port budgets
+-----------------
+
+With the external delays held, the block's share of the period shrinks by
+89 ps. The table gives the shares and the worst slack of each port group in
+run 014, setup at SS and hold at FF, as in section 7.
+
+===================================  ======  ========  ===========  =============  ============
+Ports                                Period  External  Block share  Setup SS (ps)  Hold FF (ps)
+===================================  ======  ========  ===========  =============  ============
+``din_valid``, ``din_data`` (in)     800 ps  445 ps    328 ps       40.3           21.8
+``din_ready`` (out)                  800 ps  445 ps    328 ps       61.5           95.0
+``dout_valid``, ``dout_data`` (out)  800 ps  355 ps    418 ps       235.0          57.1
+``dout_ready`` (in)                  800 ps  355 ps    418 ps       15.1           28.4
+ring inputs                          4.0 ns  1.8 ns    2.173 ns     2,038.7        12.2
+ring outputs                         4.0 ns  1.8 ns    2.173 ns     2,002.3        53.4
+``scan_in``, ``scan_out`` (shift)    10 ns   4.0 ns    5.973 ns     5,667.3        14.5
+===================================  ======  ========  ===========  =============  ============
+
+The hand-off check found every port arc of the grade's views within these
+budgets at SS and FF. ``din`` keeps 40 ps of setup, so a neighbour whose
+clock lands more than that after the block's mean arrival misses it.
+
+11.4 Power and leakage
+----------------------
+
+The workload at TT at 800 ps takes 69.4 mW, 38.8 mW of it in the macros, whose
+power the specification assumes at 2.22 and 1.11 mW each (estimate). The
+static IR drop is 1.42% on the worse rail with the feed of section 4.2. The
+recovered netlist is 1.4% SLVT, 3.8% LVT and 94.8% RVT, and its cells leak
+15.9 µW at TT, 25 C, against 32.4 µW before the recovery (12.1 µW in 1.0).
+The macros add 773.4 µW (estimate).
+
+11.5 Verification status
+------------------------
+
+The table lists what was run on the grade's layout in run 014.
+
+====================================================  ================================================
+Check                                                 Result in run 014
+====================================================  ================================================
+Sign-off (``signoff run``), both modes at SS, TT, FF  SIGNOFF PASS, 29 checks pass and 5 do not apply
+Setup, worst                                          +13.1 ps (func, SS), +149.1 ps (shift, SS)
+Hold, worst                                           +12.2 ps (FF, ring inputs)
+Frozen against 1.0                                    ports, pins, pin order and outline unchanged
+Mean ``clk`` arrival against 1.0's                    within 10 ps at SS and FF (section 11.2)
+Path groups, sign-off extraction against the flow's   pass, every group met at 800 ps
+Floorplan and scan targets                            pass, utilization 48.36% at the floorplan
+Scan shift through every chain, and its self-test     pass
+Four-state simulation after reset                     pass
+Hand-off views, their check and timing                pass, LEF identical to 1.0's, every worst slack
+                                                      within 0.65 ps of the sign-off's
+====================================================  ================================================
+
+What section 10 lists as not run or resting on models holds for the grade
+too.

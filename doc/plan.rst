@@ -748,3 +748,136 @@ signed-off database is the recovered one and must show no setup or hold
 violation. Leakage is recorded at TT, 25 C, by Vt class, for the closed and
 the recovered database. The macros' share of it comes from typical-only
 models and is an estimate.
+
+10 Speed Grade at 1.25 GHz
+==========================
+
+10.1 Grade
+----------
+
+The 1.25 GHz grade is release 1.1's function (INFO.VERSION 0x0101, the
+same RTL and testbench) synthesized and laid out again with ``clk`` at
+800 ps at SS, 0.63 V, 100 C. It takes the slot of the 1.125 GHz grade, so
+either grade drops into each of the accelerator's 24 positions. Only the
+core clock and the macros' assumed power change, as listed below.
+Everything else is held, including the port delays, which are the
+fabric's wire delays across the die and do not shrink with the clock.
+
+==============================  ======================  ======================
+Item                            1.125 GHz grade         1.25 GHz grade
+==============================  ======================  ======================
+``clk`` period at SS            889 ps                  800 ps
+Crossing and reset bounds       889 ps                  800 ps
+Macro power (256x128, 64x64)    2.0 mW, 1.0 mW          2.22 mW, 1.11 mW
+``ring_clk``, scan shift        4 ns, 10 ns             4 ns, 10 ns
+Port delays                     section 9.3             section 9.3
+Outline, pins, grid, macros     section 8               section 8
+Mean ``clk`` arrival            run 009                 run 009 ± 10 ps
+Vt mix after recovery           section 9.5             section 9.5
+==============================  ======================  ======================
+
+The constraints take the period from ``CLK_PERIOD_PS`` (889 ps where it is
+not set), and the grade's flow (``make RELEASE=1.2``, settings in
+``flow/config_1250.mk``) and sign-off configuration set it to 800 ps.
+
+10.2 Budget by path group
+-------------------------
+
+At 800 ps each register-to-register path loses 89 ps. Flip-flops and wires
+do not speed up with the cells' threshold voltage, so the budget is drawn
+on the logic delay of each group's worst path in run 009, taken from the
+path-group report of that layout (sign-off extraction, func, SS). In the
+kit's SS libraries an LVT cell is about 20% faster than its RVT twin, and
+an SLVT cell about 35%. The need is 89 ps less the group's margin at
+889 ps. The LVT and SLVT columns give what the path's cells could gain if
+every RVT cell became LVT, and if every cell became SLVT.
+
+==========================  =========  ========  ===========  =======  =======  ====================
+Group                       Margin     Need at   Logic delay  LVT      SLVT     Source
+                            at 889 ps  800 ps    (share)      gain     gain
+==========================  =========  ========  ===========  =======  =======  ====================
+lane 1 operand select       35.6       53.4      655 (8.1%)   125      225      LVT, sizing
+lane 2 partial products     16.6       72.4      695 (10.4%)  122      229      LVT, sizing
+lane 3 product              13.2       75.8      647 (11.7%)  62       142      SLVT on the cone
+lane 4 reduction factor     17.3       71.7      680 (10.6%)  58       156      SLVT on the cone
+lane 5 reduced u, base      15.0       74.0      691 (10.7%)  56       131      SLVT on the cone
+lane 6 step sum             12.9       76.1      694 (11.0%)  59       134      SLVT on the cone
+lane 7 fold sum             14.0       75.0      679 (11.0%)  32       120      SLVT on the cone
+lane 8 select, writeback    18.5       70.5      650 (10.8%)  116      205      LVT, sizing
+linear layer                9.6        79.4      733 (10.8%)  110      210      LVT, sizing
+sequencer, tree walk        22.6       66.4      659 (10.1%)  112      215      LVT, sizing
+input unit                  21.5       67.5      655 (10.3%)  117      218      LVT, sizing
+clock gate enables          19.0       70.0      543 (12.9%)  58       127      SLVT on the cone
+``dout_ready`` load, pop    17.8       71.2      414 (17.2%)  61       107      SLVT, placement
+ring node                   51.0       38.0      654 (5.8%)   131      229      LVT
+synchronous reset           71.0       18.0      650 (2.8%)   130      228      LVT
+==========================  =========  ========  ===========  =======  =======  ====================
+
+Every other group keeps more than 89 ps at 889 ps. Each group needs 10 to
+13% of its logic delay, which LVT alone covers where the path is still
+mostly RVT. The lane stages 3 to 7 and the clock-gate enables already hold
+LVT and SLVT cells in run 009, so they need SLVT on their critical cones.
+No group needs useful skew or an RTL change on this estimate. The
+estimate covers one path a group, while the groups hold up to 4,216
+endpoints, so the flow must also size and restructure the paths behind
+the worst one, and the recovery must leave SLVT on the cones that need it.
+
+10.3 ``dout_ready``
+-------------------
+
+``dout_ready`` is not registered (section 9.3) and drives the load
+enable of the 129-bit output register and the queue pop, 388 endpoints. It
+had +17.8 ps at 889 ps with 355 ps of the period taken by the input
+delay, so it starts at about −71 ps at 800 ps, and it is budgeted as a
+class of its own. Its worst path in run 009 spends 414 ps in 12 cells
+(4 of them SLVT) and 14 ps in wires, so SLVT on its fan-out tree and
+enable logic (up to 107 ps) covers the need only if the output queue stays
+beside the east pins. The fallback is an RTL change in which
+``dout_ready`` drives only the last select in front of each register that
+it loads, with both next states formed ahead of it. A registered ready is
+no fix, because the output register must change at the edge where the root
+is taken.
+
+10.4 Flow timing
+----------------
+
+The layout tool's own timer read the 1.0 layout's worst setup slack as
+−20.6 ps where the sign-off reads +9.6 ps, because it adds a delay to cell
+arcs whose other inputs can switch together (run 013). At 800 ps the flow
+would then repair paths that the sign-off passes and spend area and SLVT
+on them, so the grade's stages and the project's own sessions in the
+layout tool turn that addition off. The Flow column of the path-group
+report shows the agreement by group.
+
+10.5 Clock arrival
+------------------
+
+The top level balances the commit fabric and the tree reducer to the
+block's mean ``clk`` arrival, which the hand-off constraints carry. The
+grade must hold it within 10 ps of 1.0's at SS and FF: the sign-off's
+mean over the flip-flops of run 009 (339.3 ps at SS, 184.1 ps at FF), and
+the mean at the 538 port registers as the project's clock report gives it
+on the run 009 layout (341.9 ps and 186.9 ps). A tree that moved 30 to
+40 ps would pass the block's own sign-off and fail ``din`` setup or hold
+in the slot. ``make clock-arrival RELEASE=1.2`` holds both means.
+
+10.6 Crossings
+--------------
+
+The crossings and the reset inputs are bounded to one ``clk`` period,
+800 ps, so that the bits of a synchronized word arrive within one period
+of each other. The cycle rules hold at 800 ps. The error toggles change at
+most once in 16 ``clk`` cycles (12.8 ns, more than three ``ring_clk``
+cycles). BUSY stays high for 16 ``clk`` cycles after SUBTREES last
+stepped, 12.8 ns against the 12 ns that SUBTREES may take to reach the
+ring domain, so BUSY = 0 still means SUBTREES is final.
+
+10.7 Outline, utilization and Vt
+--------------------------------
+
+The outline of section 8.1 is held, not its 48% starting utilization. The
+grade's synthesis at 800 ps gives 50,117 cells and 13,711 µm² of cell area
+(49,543 and 13,622 µm² at 889 ps), which is 48.36% at the floorplan in
+the held core. Timing is closed with whatever Vt it needs, and the
+recovery of section 9.5 then brings the netlist to at most 35% SLVT and at
+least 30% RVT.

@@ -33,6 +33,8 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 011a   9_broadcast  sign-off, FAIL      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 011b   9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 012    9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
+013    8_recover    sign-off, FAIL      +0.0119     0         +0.0135     177       0 / 0         9,459 / 31,174
+014    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -48,6 +50,10 @@ run 010: 011a failed only ``record``, which had no figures of the ECO's
 configuration yet, and 011b ran with ``--record``. The ECO's incremental
 global route gives no overflow figure. Run 012 is ``make signoff`` from a clean clone at release 1.1, which
 signed off both databases (the row gives the ECO's), and the release run.
+Runs 013 and 014 are the 1.25 GHz grade (``make RELEASE=1.2``), whose
+rows give setup at 800 ps. Run 013 failed ``power`` and ``ir`` on the
+workload's period and ``record``, which had no rows of the grade yet, and
+run 014 ran with ``--record``.
 
 2 Records
 =========
@@ -77,10 +83,16 @@ The records are these:
   cells (``011_broadcast_cells.png``).
 - ``012_release.rst``: release 1.1, built from clean clones, with both
   sign-offs, the release run and the hand-off views.
+- ``013_grade_first_layout.rst``: the first layout of the 1.25 GHz grade,
+  the flow's timing against the sign-off, the pins of the slot and the
+  clock arrival.
+- ``014_grade_closed.rst``: the sign-off of the grade, its margins by path
+  group at 800 ps against the budget, its clock arrival, Vt mix and power,
+  with a picture of it (``doc/layout_1250.png``).
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of the release run of run 012.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
-configuration and run 011b for the ECO's, against which each later run is
-compared.
+configuration, run 011b for the ECO's and run 014 for the grade's, against
+which each later run is compared.

@@ -37,3 +37,22 @@ corregidor_mhe-broadcast,setup_slack_ns,0.009595
 corregidor_mhe-broadcast,synth_cells,49963
 corregidor_mhe-broadcast,timed_endpoints,48775
 corregidor_mhe-broadcast,wire_length_um,384507
+corregidor_mhe_1250,bench_cycles_per_compression,605
+corregidor_mhe_1250,bench_cycles_per_compression_2,537
+corregidor_mhe_1250,bench_cycles_per_compression_32,620
+corregidor_mhe_1250,bench_lanes,4
+corregidor_mhe_1250,cell_area_um2,9441.29
+corregidor_mhe_1250,core_area_um2,30389.9
+corregidor_mhe_1250,die_area_um2,31174.4
+corregidor_mhe_1250,die_aspect,1.59989
+corregidor_mhe_1250,excepted_endpoints,1024
+corregidor_mhe_1250,exceptions,32
+corregidor_mhe_1250,hold_slack_ns,0.012221
+corregidor_mhe_1250,lane_cycles_per_compression,2420
+corregidor_mhe_1250,max_delays_ns,0.8
+corregidor_mhe_1250,period_ns,0.8
+corregidor_mhe_1250,power_mw,69.4254
+corregidor_mhe_1250,setup_slack_ns,0.013081
+corregidor_mhe_1250,synth_cells,50111
+corregidor_mhe_1250,timed_endpoints,48775
+corregidor_mhe_1250,wire_length_um,378886

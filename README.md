@@ -2,7 +2,7 @@
 
 Corregidor-MHE is a Merkle-tree hash engine for the polynomial commitment of a
 SNARK prover accelerator, hardened as one flat ASAP7 block (`corregidor_mhe`)
-at 1.125 GHz. It takes leaves as 128-bit digests on a valid/ready stream at
+at 1.125 GHz, and in a second grade at 1.25 GHz in the same slot. It takes leaves as 128-bit digests on a valid/ready stream at
 the west edge, builds subtrees of 2 to 256 leaves with an Anemoi-style
 compression over the field p = 15·2^27 + 1, and sends each root out at the
 east edge. Four Montgomery multiplier lanes run the open Flystel in 8-cycle
@@ -12,7 +12,16 @@ A register ring on its own 250 MHz clock starts, sizes and watches the block.
 
 ![Layout of corregidor_mhe](doc/layout.png)
 
-## Release 1.1
+## Releases
+
+| Release | Grade | What it is | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | 1.125 GHz | the block as first signed off (commit 377cb1c, run 010) | `signoff/corregidor_mhe.toml` |
+| 1.1 | 1.125 GHz | the CONFIG broadcast ECO on 1.0's recovered database (commit 5186f40, runs 011 and 012) | `signoff/corregidor_mhe_broadcast.toml` |
+| 1.2 | 1.25 GHz | release 1.1's function laid out again at 800 ps in the same slot (runs 013 to 015) | `signoff/corregidor_mhe_1250.toml` |
+
+Release 1.2 holds both grades: the 1.125 GHz grade is release 1.1 as it
+was, and the 1.25 GHz grade is new.
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]
 equal the size that CONFIG holds, so the accelerator's ring controller can
@@ -24,27 +33,57 @@ INFO.VERSION reads 0x0101. The change was made as an ECO on the signed-off
 unchanged, the RTL and test changes stand as patches in `eco/broadcast/`,
 and `flow/broadcast.tcl` adds 10 RVT cells and removes 4 in the ring node,
 with no cell moved and only the nets whose pins changed routed again, save
-two neighbours (`runs/011_broadcast_eco.rst`). Ports, pins, outline, LEF
-abstract, clock tree, throughput and the other registers are those of
-1.0.
+two neighbours (`runs/011_broadcast_eco.rst`).
+
+The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
+`clk` at 800 ps and laid out in a build of its own (`make RELEASE=1.2`,
+settings in `flow/config_1250.mk`). It keeps 1.0's outline, macro
+placement, grid and M7 reservation, copies each pin from 1.0's recovered
+layout, and holds the mean `clk` arrival within 10 ps of 1.0's, so either
+grade drops into each of the accelerator's 24 slots (specification,
+section 10; integration notes, section 11). Its flow times cells as the
+sign-off does (`runs/013_grade_first_layout.rst`), and every path group
+closed at 800 ps by synthesis, sizing and Vt, with 1.4% SLVT after the
+leakage recovery and no RTL change (`runs/014_grade_closed.rst`).
+
+![Layout of the 1.25 GHz grade](doc/layout_1250.png)
 
 ## Targets and results
 
-This is release 1.1 of the block, at commit 5186f40. Run 012
-(`runs/012_release.rst`) built it from a clean clone of that commit with
-`make signoff`, which rebuilt the 1.0 database to the DEF of run 010,
-applied the ECO and gave SIGNOFF PASS for both configurations, with the
-project's own checks passing on both databases. `signoff run --release`
-on the ECO's configuration then passed with the lock compared, and `make
-handoff` built the 1.1 views with their checks. The ECO's goal then let 47
-nets be rerouted. Commit 9e47a74 holds it to the 45 nets that the change
-touched, so the two others are now a pending miss and the ECO's
-configuration gives SIGNOFF OPEN (section Status). Other later commits
-change documents, records, and scripts and make rules whose outputs were
-checked to be byte-identical (cell changes, ECO DEF, ECO picture). The table gives the figures of the 1.1 sign-off.
-Throughput comes from the testbench's workload run in the same sign-off.
-Figures that rest on the macros' typical-only timing and power models are
-estimates.
+This is release 1.2 of the block. The 1.25 GHz grade's figures come from
+run 014 (`runs/014_grade_closed.rst`), the sign-off of the layout that
+`make RELEASE=1.2` builds from commit 5b890ea, with SIGNOFF PASS, its rows
+recorded in `runs/signoff.csv`, the project's own checks passing and the
+hand-off views built and checked. The 1.125 GHz grade's figures are those
+of release 1.1's sign-off (run 012), whose layouts `make` still rebuilds
+byte-identical (1.0 and the ECO). Figures that rest on the macros'
+typical-only timing and power models are estimates. Throughput comes from
+the testbench's workload run in the same sign-off.
+
+### 1.25 GHz grade
+
+| Target | Specification | Result (1.2, 1.25 GHz) |
+|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) | 800 ps, 27 ps uncertainty, 5% OCV | met, +13.1 ps (`func`, linear layer); every path group +13.1 ps or more |
+| Core clock, hold at SS and FF | 8 ps uncertainty | met, +12.2 ps (FF, ring inputs), +38.1 ps (SS) |
+| `dout_ready` load and pop | met at 800 ps, unregistered | +15.1 ps at SS, by implementation, no RTL change |
+| Ring clock | 4.0 ns, asynchronous | met in `func` at every corner |
+| Scan shift | 10 ns | met, setup +149.1 ps (SS), hold +12.2 ps (FF) |
+| Port budgets | din 445 ps, dout 355 ps, ring 1.8 ns, absolute | met; `din` +40.3 ps, port-register skew 15.4 ps |
+| Clock arrival | mean `clk` arrival within 10 ps of 1.0's | sign-off mean 338.3 ps SS, 186.7 ps FF against 339.3 and 184.1; port registers +2.1 ps (SS), +5.0 ps (FF) from 1.0's |
+| Slot | outline, pins, pin order, macros and grid of 1.0; LEF identical | met (frozen against 1.0, floorplan check); LEF identical to 1.0's |
+| Throughput | at most 2,460 lane cycles per compression | 2,420 (605 cycles at LANES = 4) |
+| Size | about 50,000 cells | 50,111 synthesized, 59,493 placed; 48.36% at the floorplan, 51.4% final |
+| Global routing | no overflow | not met: 207 gcell edges one track over the adjusted capacity, each with free tracks; detailed route clean |
+| Static IR drop | at most 3% per rail, macros at 2.22 and 1.11 mW | 1.42% (estimate) |
+| Vt mix, final netlist | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 3.8%, RVT 94.8% |
+| Leakage at TT, 25 C (cells) | recorded for each database | 32.4 µW closed, 15.9 µW recovered; macros 773 µW (estimate) |
+| Power, workload at TT | recorded | 69.4 mW, 38.8 mW of it in the macros (estimate) |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
+| Function | release 1.1's; bench, coverage, mutants, gate-level simulation, equivalence | all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20 |
+| Hand-off views | stand alone | every worst slack within 0.65 ps of the sign-off's; every port arc within its budget |
+
+### 1.125 GHz grade
 
 | Target | Specification | Result (1.1) |
 |---|---|---|
@@ -72,29 +111,32 @@ estimates.
 
 ## Status
 
-Release 1.0 (commit 377cb1c, run 010) is signed off, and `make signoff`
-still rebuilds its database and gives SIGNOFF PASS for it. Release 1.1
-meets every check of the specification's limits, but its ECO misses the
-target of rerouting only the nets that the change touched, so its
-configuration now gives SIGNOFF OPEN on one row of `signoff/pending`
+The 1.25 GHz grade (`corregidor_mhe_1250`) is signed off: run 014 gave
+SIGNOFF PASS with every check of the grade's limits. Release 1.0 (commit
+377cb1c, run 010) is signed off, and `make signoff` still rebuilds its
+database and gives SIGNOFF PASS for it. Release 1.1 meets every check of
+the specification's limits, but its ECO misses the target of rerouting
+only the nets that the change touched, so its configuration gives SIGNOFF
+OPEN on one row of `signoff/pending`
 (`corregidor_mhe-broadcast:goals:nets_rerouted`, 47 against 45). Runs
 011b and 012 gave SIGNOFF PASS on the same layout while the goal still
 allowed 47. RTL freeze stands at commit 0540ecd; the 1.1 change lives only
-in `eco/broadcast/`.
+in `eco/broadcast/`, and the 1.25 GHz grade has no RTL change of its own.
 
 Still open or not covered:
 
-- Two nets that the change did not touch (`_030318_`, `net1624`) had a
+- Global routing ends with gcell edges one track over the capacity that
+  the platform's layer adjustment leaves, against a target of none: 257
+  in the 1.125 GHz grade (run 008) and 207 in the 1.25 GHz grade (run
+  014). Every such edge has free tracks, and detailed routing is clean.
+- Two nets that the 1.1 change did not touch (`_030318_`, `net1624`) had a
   via moved or a patch added by the ECO's detailed route, at pins of cells
   that also carry a changed net, so the target of rerouting only the
   changed nets is missed by these two (pending, above). Placing the new
   cells with free sites beside them and fill above and below cut the
   extra nets from four to two, not to none.
-- Global routing of the 1.0 layout ends with 257 gcell edges one track
-  over the capacity that the platform's layer adjustment leaves, against
-  a target of none (run 008).
 - Three mutants survive the testbench in the sign-off's mutant check, in
-  1.0 and 1.1 alike. Unit tests catch all three, but the block's ports do
+  every release. Unit tests catch all three, but the block's ports do
   not show them in any run, which was not proved (`runs/021_mutant_survivors.rst`).
 - That CONFIG never changes while RUN is 1 is checked at the ports in
   every testbench run and asserted on the register in the unit test, not
@@ -110,6 +152,10 @@ Still open or not covered:
   run. The view writer does not fix the order of a pin's arcs: two builds
   of the 1.1 SS view listed the two setup arcs of `ring_rst_n` in either
   order, with the same values (run 012).
+- The 1.25 GHz grade's `ring_clk` tree arrives about 17 ps later than
+  1.0's at SS (82.8 against 66.1 ps). No limit holds it, and the ring
+  ports keep over 2 ns of setup slack, but a top that balances the ring to
+  1.0's figure must take the grade's from its hand-off SDC.
 
 ## Building and checking
 
@@ -122,30 +168,37 @@ own synthesis, layout, simulation and equivalence tools are named only in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command of CI): model tests, unit tests (the ring node's also on the 1.1 patch), testbench, design rules and mutants at RTL, the 1.1 configuration's design and bench checks, four-state check, synthesis to global placement with its checks, equivalence of the placed netlist, early sign-off |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | one stage of the layout, each from the database of the stage before |
-| `make eco`, `make recover` | the timing ECO stage on the routed database, then the leakage recovery: the 1.0 database |
+| `make ci` | the checks of every landing (the test command of CI): model tests, unit tests (the ring node's also on the 1.1 patch), testbench, design rules and mutants at RTL, the 1.1 configuration's design and bench checks, the 1.25 GHz grade's lock and design checks, four-state check, synthesis to global placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | one stage of the layout, each from the database of the stage before; with `RELEASE=1.2`, of the 1.25 GHz grade in `build/grade1250` |
+| `make eco`, `make recover` | the timing ECO stage on the routed database, then the leakage recovery: the 1.0 database, or with `RELEASE=1.2` the grade's |
 | `make broadcast` | release 1.1: the patches of `eco/broadcast/` applied to a copy, its synthesis, the derived cell changes and the CONFIG broadcast ECO on the recovered 1.0 database |
-| `make signoff` | every stage from a clean checkout to both databases, then for each release the whole sign-off and the project's own checks |
-| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt report of 1.1 into `build/handoff/1.1/`, with the views' checks and their timing against the sign-off |
-| `make handoff RELEASE=1.0` | the same views of release 1.0 into `build/handoff/1.0/` |
-| `make own-checks`, `clock-report`, `path-groups` | the project's own checks, clock tree figures and timing margins by path group of 1.1, or of 1.0 with `RELEASE=1.0` |
+| `make signoff` | every stage from a clean checkout to the three databases (1.0, the 1.1 ECO, the 1.25 GHz grade), then for each the whole sign-off and the project's own checks |
+| `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt report of 1.1 into `build/handoff/1.1/`, with the views' checks and their timing against the sign-off; `RELEASE=1.0` or `RELEASE=1.2` for the other releases |
+| `make own-checks`, `clock-report`, `path-groups` | the project's own checks, clock tree figures and timing margins by path group of 1.1, or of the release that `RELEASE` names |
+| `make clock-arrival RELEASE=1.2` | the grade's mean `clk` arrival against 1.0's (part of its own checks) |
+| `make layout-image` | the README's picture of 1.1, or with `RELEASE=1.2` of the 1.25 GHz grade |
 | `make broadcast-mutants`, `broadcast-picture` | the mutants of the lines that 1.1 changed, and the picture of the ECO's cells |
 
 The 1.0 database is rebuilt by `make recover` (its DEF identical to run
 010's), and `signoff run signoff/corregidor_mhe.toml` signs it off. The
-ECO's configuration is `signoff/corregidor_mhe_broadcast.toml`. `build/`
-holds every generated file. CI runs `.ci/run`, which installs the
+ECO's configuration is `signoff/corregidor_mhe_broadcast.toml`, and `make
+broadcast` rebuilds its DEF identical to run 011's. `make recover
+RELEASE=1.2` builds the grade, which `signoff/corregidor_mhe_1250.toml`
+signs off. The constraints take `clk`'s period from `CLK_PERIOD_PS`, which
+the grade's flow and sign-off set to 800 ps. CI runs the grade's lock and
+design checks but not its bench, because the grade has release 1.1's
+design description, RTL and testbench, whose bench CI already runs.
+`build/` holds every generated file. CI runs `.ci/run`, which installs the
 packages it uses and then calls `make ci`.
 
 ## Documents
 
 | File | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: function, lanes, memories, clocks, resets, floorplan and budgets |
+| `doc/plan.rst` | the specification: function, lanes, memories, clocks, resets, floorplan, budgets and the 1.25 GHz grade |
 | `doc/interface.rst` | ports, ring registers and what is seen at them |
 | `doc/design_review.rst` | the review of the plan and the test or run that covers each finding |
-| `doc/integration.rst` | integration notes for the top level: views, pins, power, clocks, resets, budgets, ring and scan |
+| `doc/integration.rst` | integration notes for the top level: views, pins, power, clocks, resets, budgets, ring, scan and the 1.25 GHz grade |
 | `eco/broadcast/` | the RTL, testbench and unit-test changes of release 1.1, as patches |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `model/` | the reference model, the round-constant generator and the vector writer |
