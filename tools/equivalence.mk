@@ -2,7 +2,14 @@
 # equivalence.mk    Placed netlist against the RTL, by eqcheck
 # ----------------------------------------------------------------------
 
-EQ_DIR  := $(BUILD)/eqcheck
+# The database whose netlist is compared (the placed one in CI), the
+# RTL and the synthesis whose stages serve as hints. Each can be named on
+# the command line, as for the ECO of release 1.1 on its patched RTL.
+EQ_ODB   ?= $(RESULTS)/3_3_place_gp.odb
+EQ_RTL   ?= $(SYNTH_RTL)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+
+EQ_DIR  ?= $(BUILD)/eqcheck
 EQ_LIBS := $(foreach vt,RVT LVT SLVT,\
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -17,15 +24,15 @@ comma := ,
 # folder, so it runs in the real folder with its inputs in in/. The scan
 # outputs leave the reference and the copy of the netlist, and scan_en
 # is held at 0, so the chains are compared in functional mode.
-equivalence: $(RESULTS)/3_3_place_gp.odb $(NETLIST)
+equivalence: $(EQ_ODB) $(NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	ODB_FILE=$(RESULTS)/3_3_place_gp.odb VERILOG_FILE=$(EQ_DIR)/in/placed_ports.v \
+	ODB_FILE=$(EQ_ODB) VERILOG_FILE=$(EQ_DIR)/in/placed_ports.v \
 	  $(PNR_SCRIPT) tools/write_placed_netlist.tcl
 	python3 tools/scan_out_to_wire.py $(EQ_DIR)/in/placed_ports.v $(EQ_DIR)/in/placed.v
 	$(EQ_REFERENCE) --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  -o $(EQ_DIR)/in/reference.v $(RTL) > $(EQ_DIR)/reference.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	  -o $(EQ_DIR)/in/reference.v $(EQ_RTL) > $(EQ_DIR)/reference.log 2>&1
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
