@@ -789,8 +789,9 @@ on the logic delay of each group's worst path in run 009, taken from the
 path-group report of that layout (sign-off extraction, func, SS). In the
 kit's SS libraries an LVT cell is about 20% faster than its RVT twin, and
 an SLVT cell about 35%. The need is 89 ps less the group's margin at
-889 ps. The LVT and SLVT columns give what the path's cells could gain if
-every RVT cell became LVT, and if every cell became SLVT.
+889 ps, and its share is the need over the path's logic delay. The LVT
+and SLVT columns give what the path's cells could gain if every RVT cell
+became LVT, and if every cell became SLVT. Figures are in ps.
 
 ==========================  =========  ========  ===========  =======  =======  ====================
 Group                       Margin     Need at   Logic delay  LVT      SLVT     Source
@@ -821,6 +822,11 @@ No group needs useful skew or an RTL change on this estimate. The
 estimate covers one path a group, while the groups hold up to 4,216
 endpoints, so the flow must also size and restructure the paths behind
 the worst one, and the recovery must leave SLVT on the cones that need it.
+The grade's layout of run 014 met every group at 800 ps, with 13.1 ps
+of margin at worst (linear layer) and 1.4% SLVT after the recovery. Its
+worst paths took 36 to 136 ps out of their logic, by synthesis at 800 ps
+and sizing where they stayed mostly RVT, and by LVT and SLVT on lane
+stages 3, 5 and 7.
 
 10.3 ``dout_ready``
 -------------------
