@@ -64,10 +64,12 @@ else
   SYNTH_RTL   := $(RTL)
 endif
 
-# The grade's floorplan takes its pins from 1.0's recovered layout
+# The grade's floorplan takes its pins from 1.0's recovered layout. That
+# build must not see the grade's exported settings, or it is made at the
+# grade's period.
 ifeq ($(RELEASE),1.2)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
-	$(MAKE) --no-print-directory RELEASE=1.0 $@
+	env -u CLK_PERIOD_PS -u TIMER_TCL $(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
 
 SYNTH_DIR := $(BUILD)/synth
