@@ -201,6 +201,9 @@ foreach port [all_inputs] {
 set limit 1000000
 set worst [dict create]
 
+# Slack agreement between searches, in ps, well below the tables' 0.1 ps
+set slack_tolerance 0.01
+
 proc record {check name path_end} {
   set endpoint [get_full_name [get_property $path_end endpoint]]
   set slack    [get_property $path_end slack]
@@ -245,7 +248,9 @@ foreach {check delay} {setup max hold min} {
   }
 
   # The groups together must hold every timed endpoint at its own worst
-  # slack, so that no startpoint escapes both lists
+  # slack, so that no startpoint escapes both lists. Two searches of one
+  # endpoint can differ in the last digits: two sessions of the same
+  # layout and parasitics gave one shift path 9263.840 and 9263.832 ps.
   set grouped [dict create]
   dict for {key value} $worst {
     lassign $key key_check name endpoint
@@ -264,7 +269,7 @@ foreach {check delay} {setup max hold min} {
     if {![dict exists $grouped $endpoint]} {
       puts "FAIL $check: $endpoint is timed but no group holds it"
       set failed 1
-    } elseif {$slack < [dict get $grouped $endpoint] - 0.001} {
+    } elseif {$slack < [dict get $grouped $endpoint] - $slack_tolerance} {
       puts "FAIL $check: $endpoint has [format %.3f $slack] ps, its groups [format %.3f [dict get $grouped $endpoint]] ps"
       set failed 1
     }
@@ -340,7 +345,7 @@ if {[info exists ::env(PATHS_FILE)]} {
     }
     lappend selection -to [concat [get_pins -quiet $endpoint] [get_ports -quiet $endpoint]]
     set path_end [lindex [find_timing_paths -path_delay max {*}$selection] 0]
-    if {$path_end eq "" || abs([get_property $path_end slack] - $slack) > 0.001} {
+    if {$path_end eq "" || abs([get_property $path_end slack] - $slack) > $slack_tolerance} {
       puts "FAIL group $name: no path from $startpoint to $endpoint at $slack ps"
       exit 1
     }
@@ -400,7 +405,7 @@ if {[info exists ::env(PATHS_FILE)]} {
       }
     }
     if {$arrival eq "" || $required eq "" || $capture_edge eq "" || $setup eq "" || [llength $printed_slack] != 1 ||
-        abs($printed_slack - $slack) > 0.001} {
+        abs($printed_slack - $slack) > $slack_tolerance} {
       puts "FAIL group $name: the path report from $startpoint to $endpoint was not read"
       puts $text
       exit 1
