@@ -617,5 +617,8 @@ Hand-off views, their check and timing                pass, LEF identical to 1.0
                                                       within 0.65 ps of the sign-off's
 ====================================================  ================================================
 
-What section 10 lists as not run or resting on models holds for the grade
-too.
+Release 1.2 (run 015) rebuilt the identical layout from clean clones, where
+``make signoff`` and the grade's release run gave SIGNOFF PASS again and
+the hand-off views came out the same but for the order of two arcs of
+``ring_rst_n`` in the FF view. What section 10 lists as not run or
+resting on models holds for the grade too.

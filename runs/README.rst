@@ -35,6 +35,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 012    9_broadcast  sign-off, PASS      +0.0096     0         +0.0119     --        0 / 0         9,353 / 31,174
 013    8_recover    sign-off, FAIL      +0.0119     0         +0.0135     177       0 / 0         9,459 / 31,174
 014    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
+015    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -54,6 +55,9 @@ Runs 013 and 014 are the 1.25 GHz grade (``make RELEASE=1.2``), whose
 rows give setup at 800 ps. Run 013 failed ``power`` and ``ir`` on the
 workload's period and ``record``, which had no rows of the grade yet, and
 run 014 ran with ``--record``.
+Run 015 is release 1.2: ``make signoff`` from a clean clone, which
+signed off the three databases (the row gives the grade's), and the
+grade's release run.
 
 2 Records
 =========
@@ -89,9 +93,13 @@ The records are these:
 - ``014_grade_closed.rst``: the sign-off of the grade, its margins by path
   group at 800 ps against the budget, its clock arrival, Vt mix and power,
   with a picture of it (``doc/layout_1250.png``).
+- ``015_release.rst``: release 1.2, built from clean clones, with the
+  three sign-offs, the grade's release run and hand-off views, and a fault
+  of the grade's make rules that the release run found.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of the release run of run 012.
+- ``signoff_excerpt.txt``: report lines of the grade's release run in run
+  015, and the verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's and run 014 for the grade's, against

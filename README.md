@@ -18,7 +18,7 @@ A register ring on its own 250 MHz clock starts, sizes and watches the block.
 |---|---|---|---|
 | 1.0 | 1.125 GHz | the block as first signed off (commit 377cb1c, run 010) | `signoff/corregidor_mhe.toml` |
 | 1.1 | 1.125 GHz | the CONFIG broadcast ECO on 1.0's recovered database (commit 5186f40, runs 011 and 012) | `signoff/corregidor_mhe_broadcast.toml` |
-| 1.2 | 1.25 GHz | release 1.1's function laid out again at 800 ps in the same slot (runs 013 to 015) | `signoff/corregidor_mhe_1250.toml` |
+| 1.2 | 1.25 GHz | release 1.1's function laid out again at 800 ps in the same slot (commit 00a663b, runs 013 to 015) | `signoff/corregidor_mhe_1250.toml` |
 
 Release 1.2 holds both grades: the 1.125 GHz grade is release 1.1 as it
 was, and the 1.25 GHz grade is new.
@@ -50,15 +50,21 @@ leakage recovery and no RTL change (`runs/014_grade_closed.rst`).
 
 ## Targets and results
 
-This is release 1.2 of the block. The 1.25 GHz grade's figures come from
-run 014 (`runs/014_grade_closed.rst`), the sign-off of the layout that
-`make RELEASE=1.2` builds from commit 5b890ea, with SIGNOFF PASS, its rows
-recorded in `runs/signoff.csv`, the project's own checks passing and the
-hand-off views built and checked. The 1.125 GHz grade's figures are those
-of release 1.1's sign-off (run 012), whose layouts `make` still rebuilds
-byte-identical (1.0 and the ECO). Figures that rest on the macros'
-typical-only timing and power models are estimates. Throughput comes from
-the testbench's workload run in the same sign-off.
+This is release 1.2 of the block, at commit 00a663b. Run 015
+(`runs/015_release.rst`) built it from clean clones: `make signoff`
+rebuilt the 1.0 database, the 1.1 ECO and the 1.25 GHz grade to the DEFs
+of runs 010, 011 and 014, and gave SIGNOFF PASS for 1.0 and the grade and
+SIGNOFF OPEN for the ECO on its one pending row. The project's own checks
+passed on 1.0 and the ECO, and on the grade after the path groups'
+tolerance for two searches of one endpoint was set to 0.01 ps (commit
+00a663b; one session had disagreed by 0.008 ps). `signoff run --release`
+on the grade's configuration passed with nothing open, and `make handoff
+RELEASE=1.2` built the grade's views with their checks. The tables give
+the figures of the grade's sign-off (runs 014 and 015, identical layout)
+and of release 1.1's (run 012). Later commits change only documents and
+records. Figures that rest on the macros' typical-only timing and power
+models are estimates. Throughput comes from the testbench's workload run
+in the same sign-off.
 
 ### 1.25 GHz grade
 
@@ -69,7 +75,7 @@ the testbench's workload run in the same sign-off.
 | `dout_ready` load and pop | met at 800 ps, unregistered | +15.1 ps at SS, by implementation, no RTL change |
 | Ring clock | 4.0 ns, asynchronous | met in `func` at every corner |
 | Scan shift | 10 ns | met, setup +149.1 ps (SS), hold +12.2 ps (FF) |
-| Port budgets | din 445 ps, dout 355 ps, ring 1.8 ns, absolute | met; `din` +40.3 ps, port-register skew 15.4 ps |
+| Port budgets | din 445 ps, dout 355 ps, ring 1.8 ns, absolute | met; `din` +40.3 ps, port-register skew 15.4 ps (limit 40 ps) |
 | Clock arrival | mean `clk` arrival within 10 ps of 1.0's | sign-off mean 338.3 ps SS, 186.7 ps FF against 339.3 and 184.1; port registers +2.1 ps (SS), +5.0 ps (FF) from 1.0's |
 | Slot | outline, pins, pin order, macros and grid of 1.0; LEF identical | met (frozen against 1.0, floorplan check); LEF identical to 1.0's |
 | Throughput | at most 2,460 lane cycles per compression | 2,420 (605 cycles at LANES = 4) |
@@ -111,17 +117,21 @@ the testbench's workload run in the same sign-off.
 
 ## Status
 
-The 1.25 GHz grade (`corregidor_mhe_1250`) is signed off: run 014 gave
-SIGNOFF PASS with every check of the grade's limits. Release 1.0 (commit
-377cb1c, run 010) is signed off, and `make signoff` still rebuilds its
-database and gives SIGNOFF PASS for it. Release 1.1 meets every check of
-the specification's limits, but its ECO misses the target of rerouting
-only the nets that the change touched, so its configuration gives SIGNOFF
-OPEN on one row of `signoff/pending`
+The 1.25 GHz grade (`corregidor_mhe_1250`) is signed off: runs 014 and
+015 gave SIGNOFF PASS with every check of the grade's limits, and its
+release run passed with nothing open. Release 1.0 (commit 377cb1c, run
+010) is signed off, and `make signoff` still rebuilds its database and
+gives SIGNOFF PASS for it. Release 1.1 meets every check of the
+specification's limits, but its ECO misses the target of rerouting only
+the nets that the change touched, so its configuration gives SIGNOFF OPEN
+on one row of `signoff/pending`
 (`corregidor_mhe-broadcast:goals:nets_rerouted`, 47 against 45). Runs
 011b and 012 gave SIGNOFF PASS on the same layout while the goal still
 allowed 47. RTL freeze stands at commit 0540ecd; the 1.1 change lives only
 in `eco/broadcast/`, and the 1.25 GHz grade has no RTL change of its own.
+The team's equivalence tool proved the grade's recovered netlist and the
+1.1 ECO's netlist equal to release 1.1's RTL, beside the sign-off's own
+equivalence check (`tools/README.rst`).
 
 Still open or not covered:
 
