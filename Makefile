@@ -62,14 +62,15 @@ else
   BUILD       := build/flow
   FLOW_CONFIG := flow/config.mk
   SYNTH_RTL   := $(RTL)
+  unexport CLK_PERIOD_PS TIMER_TCL
 endif
 
-# The grade's floorplan takes its pins from 1.0's recovered layout. That
-# build must not see the grade's exported settings, or it is made at the
-# grade's period.
+# The grade's floorplan takes its pins from 1.0's recovered layout. The
+# 1.125 GHz grade's make passes none of the grade's settings on, or a
+# 1.0 build called from here would be made at the grade's period.
 ifeq ($(RELEASE),1.2)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
-	env -u CLK_PERIOD_PS -u TIMER_TCL $(MAKE) --no-print-directory RELEASE=1.0 $@
+	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
 
 SYNTH_DIR := $(BUILD)/synth
