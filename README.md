@@ -61,8 +61,10 @@ tolerance for two searches of one endpoint was set to 0.01 ps (commit
 on the grade's configuration passed with nothing open, and `make handoff
 RELEASE=1.2` built the grade's views with their checks. The tables give
 the figures of the grade's sign-off (runs 014 and 015, identical layout)
-and of release 1.1's (run 012). Later commits change only documents and
-records. Figures that rest on the macros' typical-only timing and power
+and of release 1.1's (run 012). Later commits change documents and
+records, and commit da4322c moves the guard that keeps the grade's period
+out of 1.0's build from the one sub-make into the 1.125 GHz releases' own
+settings (own checks of 1.0 and 1.2 passing, DEFs unchanged). Figures that rest on the macros' typical-only timing and power
 models are estimates. Throughput comes from the testbench's workload run
 in the same sign-off.
 
