@@ -12,6 +12,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 SYNTH_TOOL = gatesyn --run-record $(SYNTH_DIR)/run.json $(CURDIR)/tools/synth.tcl
 
+# A change's logic mapped onto the masters of the spare islands
+SPARE_SYNTH = gatesyn $(CURDIR)/tools/spare_synth.tcl
+
 # ======================================================================
 # Layout
 # ======================================================================
