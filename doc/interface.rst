@@ -79,7 +79,9 @@ An element at or above p sets STATUS.RANGE_ERROR and is reduced to e − p,
 which is then used. Pad bits that are not zero set STATUS.PAD_ERROR and are
 ignored. A word can set both. The word is hashed either way. An error is
 recorded in STATUS within 8 ring_clk cycles of the transfer that carried the
-word.
+word, so a read that the node registers at the 8th ring_clk edge after the
+transfer or later shows it. The Corregidor-MHE Hash Engine Specification,
+section 7.6, derives this bound.
 
 2.4 Input acceptance
 --------------------
@@ -161,7 +163,7 @@ Reg   Name        Bits      Field             Access   Reset (ring)
 2     STATUS      [17]      RANGE_ERROR       W1C      0
 2     STATUS      [16]      CONFIG_ERROR      W1C      0
 2     STATUS      [15:0]    SUBTREES          RO       0
-3     INFO        [31:16]   VERSION           RO       0x0101
+3     INFO        [31:16]   VERSION           RO       0x0102
 3     INFO        [3:0]     LANES             RO       4
 ====  ==========  ========  ================  =======  ===========================================
 
@@ -173,7 +175,9 @@ current value changes no bit of CONFIG and leaves CONFIG_ERROR as it was.
 Every other write is rejected. CONFIG then keeps its value and
 STATUS.CONFIG_ERROR is set. In both cases the word returns CONFIG as it is
 after the write. The three error bits are sticky and are cleared by writing
-1 to them. Writing 0 leaves them as they are.
+1 to them. Writing 0 leaves them as they are. A write to CONTROL sets RUN to
+bit 0 and returns CONTROL as it is after the write. A write that raises RUN
+also clears RANGE_ERROR and PAD_ERROR, as section 3.6 describes.
 
 CONFIG never changes while RUN is 1. The core samples it through a
 synchronizer (section 3.4), which relies on that.
@@ -206,6 +210,37 @@ the core held. A read returns a count no greater than the roots taken so far
 and no smaller than the roots taken 4 ring_clk cycles before the read
 executes. SUBTREES is cleared only by the ring reset, and a core reset does
 not change it.
+
+3.6 Job start
+-------------
+
+A CONTROL write raises RUN when bit 0 is 1 while RUN is 0. The raise clears
+RANGE_ERROR and PAD_ERROR as they stand in the ring cycle in which it
+executes, so the ring controller needs no STATUS write before it starts an
+idle instance. An error detected in that same cycle still sets its bit, as
+it does against a write of 1 to STATUS. CONFIG_ERROR is not cleared, so that
+a CONFIG write rejected just before the raise stays visible. A CONTROL write
+of 1 while RUN is 1, and every write of 0, clear nothing.
+
+Since an error reaches STATUS some ring cycles after its word (section 2.3),
+a raise can meet the error of a word transferred shortly before it. The
+table below gives the outcome by the number of ring_clk edges after the
+transfer, up to and including the edge at which the node registers the
+raise.
+
+=============  ==========================================
+Edges          Error of that word after the raise
+=============  ==========================================
+2 or fewer     kept
+3 to 7         kept or cleared, the order is free
+8 or more      cleared
+=============  ==========================================
+
+RUN is 0 after a ring reset, so the first CONTROL write of 1 after it is a
+raise. A core reset alone keeps RUN, so an instance restarted after it
+sees no raise, nor does one that keeps RUN at 1 from one job to the next.
+Such an instance needs a write of 1 to STATUS bits [18:17] before its next
+job.
 
 4 Resets
 ========
@@ -301,6 +336,16 @@ or resource, or states that the order is free.
        drop ``din_ready`` for a cycle. No leaf is lost.
    * - Error event in the same ring cycle as a write of 1 to clear it
      - The event wins and the bit stays set. The returned word shows it set.
+   * - Error event in the same ring cycle as a raise of RUN
+     - The event wins and the bit stays set. For the error of a word
+       transferred 3 to 7 ring_clk edges before the raise, the order is
+       free (section 3.6).
+   * - Write of 1 to STATUS bits [18:17] and a raise of RUN, in either order
+     - Both bits are clear after the second write. The outcome does not
+       depend on the order.
+   * - CONFIG write rejected, then a raise of RUN
+     - CONFIG_ERROR stays set, RANGE_ERROR and PAD_ERROR are cleared. The
+       same holds when the two words execute in consecutive ring cycles.
    * - Word with an error transferred in the last 3 clk cycles before a
        core reset drops ``din_ready``
      - Order is free. The error may or may not be recorded.
@@ -360,12 +405,27 @@ applied while its neighbours run. Words passing through an instance in ring
 reset are lost as well, whatever their target. The hand-off views are the
 GDS, the LEF, SS and FF Liberty models, the netlist and the Vt report.
 
+The ring controller reads the STATUS of a job at least 8 ring_clk cycles
+after the last leaf of that job was transferred, so that every error of the
+job is in it, and only then raises RUN for the next job. A raise in the
+middle of a subtree (section 3.4) also clears the errors of the leaves of
+that subtree that are already in, so the controller reads STATUS between
+the write of 0 and the raise, and the error of a leaf transferred within
+the 8 ring_clk cycles before the raise may then be lost. It tells the parts
+apart by INFO.VERSION, which it reads once after a ring reset. A part with
+VERSION 0x0102 clears RANGE_ERROR and PAD_ERROR on a raise. Parts with
+0x0100 or 0x0101 do not, so before each job the controller writes 1 to
+STATUS bits [18:17] of every such instance, as it does for an instance that
+sees no raise (section 3.6).
+
 8 Revisions
 ===========
 
 The revisions of the block are listed below. Release 1.1 was made as an ECO
 on the layout of release 1.0, so its ports, pins, outline, clocks and
-throughput are those of 1.0.
+throughput are those of 1.0. Release 1.2 has the function of 1.1 at a
+faster core clock and keeps its VERSION. Release 1.3 was made as a
+metal-only ECO on a 1.2 layout with spare cells.
 
 =======  =======  ==========================================================
 Release  VERSION  Change
@@ -373,4 +433,8 @@ Release  VERSION  Change
 1.0      0x0100   First release.
 1.1      0x0101   A CONFIG write while RUN is 1 whose bits [3:0] equal
                   LOG2_LEAVES is accepted and no longer sets CONFIG_ERROR.
+1.2      0x0101   ``clk`` at 800 ps (1.25 GHz grade). No change at the ports
+                  or registers.
+1.3      0x0102   A CONTROL write that raises RUN clears RANGE_ERROR and
+                  PAD_ERROR (section 3.6).
 =======  =======  ==========================================================

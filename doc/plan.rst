@@ -593,6 +593,49 @@ clock pins, behind the leaf buffer of ``u_ctx_result``. The constraints set
 no limit on clock slew, and the sign-off holds the register clock pins to
 60 ps at TT.
 
+7.6 Job start
+-------------
+
+From release 1.3 a CONTROL write that raises RUN (bit 0 is 1 while RUN is 0,
+``run_raise`` in ``mhe_ring_node``) clears RANGE_ERROR and PAD_ERROR. It
+masks the hold term of both flags in the ring cycle in which it executes,
+and the detected error edge is ORed in after the mask, so an edge in the
+same cycle still sets its bit. CONFIG_ERROR has no such term. The
+behaviour at the ring is specified in the Interface Specification,
+section 3.6, which needs the latency of an element error from the transfer
+of its word to STATUS. At 800 ps it is counted from the clk edge E0 that
+transfers the word, as listed below.
+
+===============================================  ==============  ============
+Stage                                            clk cycles      ns
+===============================================  ==============  ============
+input register to the error register of mhe_din  1 + w           0.8 + 0.8w
+toggle holdoff, then the toggle register         1 to 16         0.8 to 12.8
+toggle after E0, at most                         17 + w          13.6 + 0.8w
+===============================================  ==============  ============
+
+Here w is the number of cycles for which the word waits in the input
+register. It is 0 unless the skid buffer is full because leaf writes wait
+behind hash reads of the same leaf bank. Those reads come in runs of at
+most three cycles in the RTL (the two rereads of the Jive sum and a child
+read), so w is at most 3. The holdoff is longest when the toggle changed one
+cycle before the error arrives.
+
+With w = 0 the toggle changes within 13.6 ns of E0, and at most four
+ring_clk edges fall into that time. The first synchronizer flop therefore
+takes the new value at the 5th edge after E0 at the latest, because only an
+edge that follows the toggle within the flop's aperture can miss it. The
+second flop presents the value one edge later, and the edge detector sets
+the flag at the next edge. A read or a raise that the node registers at the
+6th edge thus sees the error, the flag is set from the 7th edge, and a
+raise registered there or later clears it. A wait in the input register
+moves these edges later once 13.6 + 0.8w ns reaches 16 ns. The interface
+gives the bound as 8 edges, which holds for toggles up to 20 ns after E0,
+so up to w = 7. At the other end the toggle changes 1.6 ns after E0 at the
+earliest, and the second flop cannot present it before the 2nd edge, so a
+raise registered at the 2nd edge or earlier keeps the error. At 889 ps the
+toggle changes within 15.1 ns of E0 and the same bounds hold for w up to 5.
+
 8 Floorplan
 ===========
 
