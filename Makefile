@@ -17,11 +17,15 @@ FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
 # The stages, checks and views take the database of one release. 1.1 is
 # the CONFIG broadcast ECO on 1.0's recovered database. 1.2 adds the
 # 1.25 GHz grade: 1.1's RTL laid out again at 800 ps in a build of its
-# own, with 1.0's outline, pins and grid.
+# own, with 1.0's outline, pins and grid. 1.3 is the job-start change,
+# made in metal on the spares of a 1.2 base; LAYOUT=8_recover takes
+# that base.
 RELEASE ?= 1.1
 
 BROADCAST     := build/broadcast
 BROADCAST_SRC := $(BROADCAST)/src
+JOBSTART      := build/jobstart
+JOBSTART_SRC  := $(JOBSTART)/src
 
 ifeq ($(RELEASE),1.0)
   LAYOUT         := 8_recover
@@ -41,26 +45,43 @@ else ifeq ($(RELEASE),1.2)
   SOURCES        := $(BROADCAST_SRC)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test
+else ifeq ($(RELEASE),1.3)
+  LAYOUT         := 9_jobstart
+  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test
+  ifeq ($(LAYOUT),8_recover)
+    SIGNOFF_NAME := $(DESIGN)_1250-spares
+    SOURCES      := $(BROADCAST_SRC)
+    VT_REPORTS   := vt_closed vt_recovered
+  else
+    SIGNOFF_NAME := $(DESIGN)_1250-jobstart
+    SOURCES      := $(JOBSTART_SRC)
+    VT_REPORTS   := vt_recovered vt_jobstart
+    RELEASE_CHECKS += jobstart-changes-test jobstart-route-test jobstart-mutants jobstart-mutants-test
+  endif
 else
-  $(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
-# The 1.125 GHz grade's layout (releases 1.0 and 1.1) and the 1.25 GHz
-# grade's are built apart. The constraints take the grade's period.
-ifeq ($(RELEASE),1.2)
+# The 1.125 GHz grade's layout (releases 1.0 and 1.1), the 1.25 GHz
+# grade's (1.2) and its spare-cell base (1.3) are built apart, the last
+# two from one synthesis. The constraints take the grade's period.
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
   CLK_PERIOD  := 800
-  BUILD       := build/grade1250
-  FLOW_CONFIG := flow/config_1250.mk
+  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,grade1250)
+  FLOW_CONFIG := flow/config_1250$(if $(filter 1.3,$(RELEASE)),_spares).mk
+  SYNTH_DIR   := build/grade1250/synth
   SYNTH_RTL   := $(addprefix $(BROADCAST_SRC)/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
   SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def
   CTS_INPUTS  := flow/cts_1250.tcl
+  PLACE_INPUTS := $(if $(filter 1.3,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
   CLK_PERIOD  := 889
   BUILD       := build/flow
   FLOW_CONFIG := flow/config.mk
+  SYNTH_DIR   := $(BUILD)/synth
   SYNTH_RTL   := $(RTL)
   unexport CLK_PERIOD_PS TIMER_TCL
 endif
@@ -68,12 +89,11 @@ endif
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
 
-SYNTH_DIR := $(BUILD)/synth
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 RESULTS   := $(BUILD)/results/asap7/$(DESIGN)/base
 LOGS      := $(BUILD)/logs/asap7/$(DESIGN)/base
@@ -128,7 +148,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) flow/config.mk
                             flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SLOT_INPUTS)
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl flow/anchors_release.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/anchors.tcl flow/scan_stitch.tcl flow/anchors_release.tcl \
+                             $(PLACE_INPUTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
@@ -150,7 +171,7 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 # The ECO reads the grade's sign-off parasitics where they are newer
 # than the routed database
-SIGNOFF_OUT := build/signoff/$(if $(filter 1.2,$(RELEASE)),$(DESIGN)_1250,$(DESIGN))
+SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
                  SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
@@ -222,8 +243,10 @@ $(REPORTS)/vt_closed.txt: $(RESULTS)/7_eco.odb scripts/vt_report.tcl flow/corner
 
 $(REPORTS)/vt_recovered.txt: $(RESULTS)/8_recover.odb
 $(REPORTS)/vt_broadcast.txt: $(RESULTS)/9_broadcast.odb
+$(REPORTS)/vt_jobstart.txt: $(RESULTS)/9_jobstart.odb
 
-$(REPORTS)/vt_recovered.txt $(REPORTS)/vt_broadcast.txt: scripts/vt_report.tcl flow/corner_libraries.tcl
+$(REPORTS)/vt_recovered.txt $(REPORTS)/vt_broadcast.txt $(REPORTS)/vt_jobstart.txt: scripts/vt_report.tcl \
+                                                                                 flow/corner_libraries.tcl
 	ODB_FILE=$(filter %.odb,$^) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) VT_HOLD=1 \
 	  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) $(VT_LOG) || (cat $@.new; exit 1)
 	mv $@.new $@
@@ -771,5 +794,214 @@ broadcast-picture: $(RESULTS)/8_recover.def $(RESULTS)/9_broadcast.def scripts/e
 	head -1 $(BROADCAST)/rerouted.txt
 	convert $(BROADCAST)/cells.svg -resize 700x png8:runs/011_broadcast_cells.png
 
+# ======================================================================
+# Release 1.3: job-start change on the spare-cell base
+# ======================================================================
+
+# The change's RTL and test patches apply to a copy of the sources after
+# those of release 1.1
+JOBSTART_PATCHES  := $(BROADCAST_PATCHES) $(sort $(wildcard eco/job_start/*.patch))
+JOBSTART_RTL      := $(addprefix $(JOBSTART_SRC)/,$(RTL))
+
+.PHONY: jobstart-sources
+
+jobstart-sources: $(JOBSTART)/design.json
+
+$(JOBSTART_SRC)/applied: $(JOBSTART_PATCHES) $(BROADCAST_SOURCES)
+	rm -rf $(JOBSTART_SRC)
+	mkdir -p $(JOBSTART_SRC)
+	cp -r --parents rtl tb sim tests/unit $(JOBSTART_SRC)
+	for patch in $(JOBSTART_PATCHES); do patch -p1 -s -d $(JOBSTART_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(JOBSTART_RTL): $(JOBSTART_SRC)/applied ;
+
+# The design description of the patched copy. The sign-off takes twelve
+# runs at most, so the change's own run, which resets the ring twice,
+# takes the place of the second ring reset run.
+$(JOBSTART)/design.json: design.json $(JOBSTART_SRC)/applied
+	sed -e 's|"rtl/|"$(JOBSTART_SRC)/rtl/|' -e 's|"tb/|"$(JOBSTART_SRC)/tb/|' \
+	  -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|' $< > $@.new
+	! grep -q '"\(rtl\|tb\)/' $@.new
+	grep -q '"+test=job_start"' $@.new
+	mv $@.new $@
+
+# Synthesis of the patched RTL with the grade's script and constraints at
+# 800 ps. It gives the logic of the change and the netlist for
+# equivalence.
+JOBSTART_NETLIST := $(JOBSTART)/synth/$(DESIGN).v
+
+.PHONY: jobstart-synth jobstart-changes
+
+jobstart-synth: $(JOBSTART_NETLIST)
+
+$(JOBSTART_NETLIST): SYNTH_DIR := $(JOBSTART)/synth
+$(JOBSTART_NETLIST): $(JOBSTART_RTL) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	CLK_PERIOD_PS=800 DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(JOBSTART_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
+	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# The cell changes as in release 1.1, from the base's recovered netlist,
+# whose spare flip-flops the synthesis does not have
+SPARES_RESULTS := build/spares1250/results/asap7/$(DESIGN)/base
+
+jobstart-changes: $(JOBSTART)/changes.json
+
+$(JOBSTART)/changes.json: $(SPARES_RESULTS)/8_recover.odb $(JOBSTART_NETLIST) scripts/functional_eco.py
+	python3 scripts/functional_eco.py --routed $(SPARES_RESULTS)/8_recover.v --liberty $(EQ_LIBS) \
+	  --scope u_ring_node. --ignore spare_ --synthesis $(JOBSTART_NETLIST) --prefix jobstart \
+	  --changes $(JOBSTART)/changes.tcl --json $@.new > $(JOBSTART)/changes.txt || (cat $(JOBSTART)/changes.txt; exit 1)
+	cat $(JOBSTART)/changes.txt
+	mv $@.new $@
+
+# The derived cells mapped onto the masters that the islands carry, and
+# each mapped cell onto the nearest free spare of its master
+.PHONY: jobstart-map
+
+jobstart-map: $(JOBSTART)/spares.tcl
+
+$(JOBSTART)/spares.tcl: $(JOBSTART)/changes.json $(SPARES_RESULTS)/8_recover.def scripts/spare_map.py \
+                        tools/spare_synth.tcl flow/config_1250_spares.mk
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_map.py --changes $< --routed $(SPARES_RESULTS)/8_recover.v \
+	  --def $(SPARES_RESULTS)/8_recover.def --liberty $(EQ_LIBS) --config flow/config_1250_spares.mk \
+	  --synthesis "$(SPARE_SYNTH)" --work $(JOBSTART)/mapping --out $@.new > $(JOBSTART)/spares.txt \
+	  || (cat $(JOBSTART)/spares.txt; exit 1)
+	cat $(JOBSTART)/spares.txt
+	mv $@.new $@
+
+ifeq ($(RELEASE),1.3)
+
+# The spares wired in on the base's recovered database. The touched nets
+# lose their wires here.
+$(RESULTS)/9_1_jobstart.def: flow/jobstart.tcl $(RESULTS)/8_recover.odb $(JOBSTART)/spares.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_1_jobstart \
+	  JOBSTART_CHANGES=$(CURDIR)/$(JOBSTART)/spares.tcl > /dev/null \
+	  || (tail -30 $(LOGS)/9_1_jobstart.log; exit 1)
+	grep "^Job start" $(LOGS)/9_1_jobstart.log
+
+$(RESULTS)/9_1_jobstart_nets.txt: $(RESULTS)/9_1_jobstart.def ;
+
+# Only the touched nets are routed, every other net's wires held as they
+# are, in a session of the DEF
+$(RESULTS)/9_2_jobstart_routed.def: flow/eco_route.tcl flow/reserve_m7.tcl $(RESULTS)/9_1_jobstart.def
+	mkdir -p $(REPORTS)/9_jobstart
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DEF=$(RESULTS)/9_1_jobstart.def ECO_NETS=$(RESULTS)/9_1_jobstart_nets.txt \
+	  ECO_ROUTED_DEF=$@ ECO_REPORTS=$(REPORTS)/9_jobstart MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=M4 $(PNR_SCRIPT) flow/eco_route.tcl > $(LOGS)/9_2_jobstart_route.log 2>&1 \
+	  || (tail -20 $(LOGS)/9_2_jobstart_route.log; exit 1)
+	grep "^ECO route" $(LOGS)/9_2_jobstart_route.log
+
+# The routed nets spliced into the patched DEF, held to the base's DEF
+# outside them and to the reserved M7 tracks
+$(RESULTS)/9_jobstart.def: $(RESULTS)/9_2_jobstart_routed.def scripts/splice_def.py scripts/check_reserved_tracks.py
+	python3 scripts/splice_def.py --patched $(RESULTS)/9_1_jobstart.def --routed $< \
+	  --nets $(RESULTS)/9_1_jobstart_nets.txt --output $@.new --start $(RESULTS)/8_recover.def
+	python3 scripts/check_reserved_tracks.py $@.new --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	mv $@.new $@
+
+$(RESULTS)/9_jobstart.odb: flow/jobstart_final.tcl $(RESULTS)/9_jobstart.def
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_jobstart \
+	  JOBSTART_CHANGES=$(CURDIR)/$(JOBSTART)/spares.tcl RESERVE_M7_TCL=$(CURDIR)/flow/reserve_m7.tcl \
+	  SPARE_FLOP=DFFHQNx1_ASAP7_75t_R > /dev/null || (tail -30 $(LOGS)/9_jobstart.log; exit 1)
+	grep "^Job start" $(LOGS)/9_jobstart.log
+
+.PHONY: jobstart
+
+jobstart: $(RESULTS)/9_jobstart.odb $(RESULTS)/9_jobstart.gds
+
+# The check of the reserved tracks must refuse an M7 wire moved onto
+# one, and the splice a held net whose via moved
+.PHONY: jobstart-route-test
+
+ROUTE_TEST := $(BUILD)/jobstart_route_test
+
+jobstart-route-test: $(RESULTS)/9_jobstart.def $(RESULTS)/9_2_jobstart_routed.def \
+                     tests/cases/reserved_track_taken.awk tests/cases/splice_held_via_moved.awk
+	rm -rf $(ROUTE_TEST)
+	mkdir -p $(ROUTE_TEST)
+	awk -f tests/cases/reserved_track_taken.awk $(RESULTS)/9_jobstart.def > $(ROUTE_TEST)/track_taken.def
+	! python3 scripts/check_reserved_tracks.py $(ROUTE_TEST)/track_taken.def \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $(ROUTE_TEST)/track_taken.txt
+	grep -q "^FAIL net .* within .* of the reserved track" $(ROUTE_TEST)/track_taken.txt
+	awk -f tests/cases/splice_held_via_moved.awk $(RESULTS)/9_2_jobstart_routed.def > $(ROUTE_TEST)/via_moved.def
+	! python3 scripts/splice_def.py --patched $(RESULTS)/9_1_jobstart.def --routed $(ROUTE_TEST)/via_moved.def \
+	  --nets $(RESULTS)/9_1_jobstart_nets.txt --output $(ROUTE_TEST)/via_moved_final.def > $(ROUTE_TEST)/via_moved.txt
+	grep -q "^FAIL net .* outside the list has other shapes" $(ROUTE_TEST)/via_moved.txt
+	@echo "jobstart-route-test: the checks refused an M7 wire on a reserved track and a held via that moved"
+
+# The spare islands: mix, share, spread, ties, dont_touch, clocks and
+# scan. On the ECO's database the spares that it uses are listed.
+SPARE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/check_spares.tcl
+SPARE_USED  = $(if $(filter 9_jobstart,$(LAYOUT)),SPARE_USED="$$(sed -n 's/^  {\(spare_[^ ]*\) .*/\1/p' $(JOBSTART)/spares.tcl)")
+SPARE_TEST := $(BUILD)/spare_check_test
+
+.PHONY: spare-check spare-check-test
+
+spare-check: $(RELEASE_REPORTS)/spares.txt
+	cat $<
+
+$(RELEASE_REPORTS)/spares.txt: $(RESULTS)/$(LAYOUT).odb scripts/check_spares.tcl flow/config_1250_spares.mk \
+                               flow/read_layout.tcl
+	mkdir -p $(dir $@)
+	ODB_FILE=$< REPORT_FILE=$@.new $(SPARE_USED) $(SPARE_CHECK) > $(LOGS)/$(LAYOUT)_spares.log 2>&1 \
+	  || (grep FAIL $(LOGS)/$(LAYOUT)_spares.log; exit 1)
+	mv $@.new $@
+
+# The check must refuse a spare moved 40 um, a gate input on another
+# island's tie net and a gate without dont_touch
+spare-check-test: $(RESULTS)/8_recover.odb scripts/check_spares.tcl tests/cases/spares_broken.tcl
+	rm -rf $(SPARE_TEST)
+	mkdir -p $(SPARE_TEST)
+	! SPARE_CHANGES=tests/cases/spares_broken.tcl ODB_FILE=$< REPORT_FILE=$(SPARE_TEST)/broken.txt \
+	  $(SPARE_CHECK) > $(SPARE_TEST)/broken.log 2>&1
+	grep -q "FAIL place: spare_r2c3_nand2x1_1 is [0-9.]* um from the centre of island r2c3" $(SPARE_TEST)/broken.txt
+	grep -q "FAIL tie: spare_r1c4_nor2x1_0/A is on spare_r3c1_tielo_net_0" $(SPARE_TEST)/broken.txt
+	grep -q "FAIL dont_touch: spare_seq_xor2x1_0 is not dont_touch" $(SPARE_TEST)/broken.txt
+	@echo "spare-check-test: the check refused a moved spare, an input tied in another island and a" \
+	  "gate without dont_touch"
+
+endif
+
+# The derivation must refuse a synthesis that changes no register, here
+# the base's own
+.PHONY: jobstart-changes-test
+
+jobstart-changes-test: $(SPARES_RESULTS)/8_recover.odb scripts/functional_eco.py
+	mkdir -p $(JOBSTART)/changes_test
+	! python3 scripts/functional_eco.py --routed $(SPARES_RESULTS)/8_recover.v --liberty $(EQ_LIBS) \
+	  --scope u_ring_node. --ignore spare_ --synthesis build/grade1250/synth/$(DESIGN).v \
+	  --changes $(JOBSTART)/changes_test/changes.tcl > $(JOBSTART)/changes_test/result.txt 2>&1
+	grep -q "FAIL the new synthesis changes no register" $(JOBSTART)/changes_test/result.txt
+	@echo "jobstart-changes-test: the derivation refused a synthesis without a change"
+
+# Mutants of the changed lines. The patched copy must pass the runs that
+# test the change, and each mutant of it must fail one of them.
+JOBSTART_MUTANTS := $(sort $(wildcard tests/cases/job_start_mutants/*.patch))
+JOBSTART_RUNS    := job_start errors ring_reset reset_sweep
+
+.PHONY: jobstart-mutants jobstart-mutants-test
+
+jobstart-mutants: $(JOBSTART_SRC)/applied
+	SOURCES=$(JOBSTART_SRC) $(SIMULATE_RANDOM) 1 $(JOBSTART_RUNS)
+	test -n "$(JOBSTART_MUTANTS)"
+	for patch in $(JOBSTART_MUTANTS); do \
+	  copy=$(JOBSTART)/mutants/$$(basename $$patch .patch); \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(JOBSTART_SRC)/rtl $(JOBSTART_SRC)/sim $(JOBSTART_SRC)/tb $$copy; \
+	  patch -p1 -s -d $$copy < $$patch || exit 1; \
+	  if SOURCES=$$copy $(SIMULATE_RANDOM) 1 $(JOBSTART_RUNS) > $$copy/result.txt; then \
+	    echo "FAIL mutant $$(basename $$patch .patch) survived"; cat $$copy/result.txt; exit 1; \
+	  fi; \
+	  echo "mutant $$(basename $$patch .patch): caught by $$(grep -c FAIL $$copy/result.txt) of $(words $(JOBSTART_RUNS)) runs"; \
+	done
+
+# The check must report a mutant that changes no logic as a survivor
+jobstart-mutants-test: $(JOBSTART_SRC)/applied
+	mkdir -p $(JOBSTART)/mutants_test
+	! $(MAKE) --no-print-directory jobstart-mutants \
+	  JOBSTART_MUTANTS=tests/cases/job_start_mutant_no_change.patch > $(JOBSTART)/mutants_test/result.txt 2>&1
+	grep -q "FAIL mutant job_start_mutant_no_change survived" $(JOBSTART)/mutants_test/result.txt
+	@echo "jobstart-mutants-test: the check reported a mutant that changes nothing"
+
 clean:
-	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST)
+	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART)

@@ -31,4 +31,30 @@ for {set level 0} {$level < $trunk_levels} {incr level} {
   set nets $next
 }
 
+# Buffers between the port and the trunk, where a tree comes out earlier
+# than the arrival that the top level is balanced to
+set index 0
+foreach master_name [env_var_or_empty CLK_ROOT_BUFFERS] {
+  set port_net [[$block findBTerm clk] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_root_delay_$index]
+  set net    [odb::dbNet_create $block clknet_root_delay_$index]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  puts "Clock root: [$buffer getName] $master_name"
+  incr index
+}
+
 source [file join [file dirname [info script]] cts_repair.tcl]
