@@ -6,6 +6,7 @@
 
 import argparse
 import gzip
+import json
 import random
 import re
 import subprocess
@@ -143,7 +144,7 @@ def register_key(name):
 # ======================================================================
 
 class Design:
-    def __init__(self, path, liberty, seed):
+    def __init__(self, path, liberty, seed, ignore=None):
         self.ports, assigns, self.instances = read_netlist(path)
         self.liberty = liberty
         self.seed = seed
@@ -165,7 +166,7 @@ class Design:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
-            if cell["sequential"] and "D" in pins:
+            if cell["sequential"] and "D" in pins and not (ignore and name.startswith(ignore)):
                 self.registers[register_key(name)] = name
         self.random = {}
 
@@ -486,10 +487,12 @@ def main():
     parser.add_argument("--changes", required=True, help="Tcl file of the changes")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--scope", default="", help="prefix of the registers that the change may touch")
+    parser.add_argument("--ignore", help="prefix of the routed netlist's spare flip-flops")
+    parser.add_argument("--json", help="the changes as JSON as well")
     args = parser.parse_args()
 
     liberty = read_liberty(args.liberty)
-    old = Design(args.routed, liberty, args.seed)
+    old = Design(args.routed, liberty, args.seed, args.ignore)
     new = Design(args.synthesis, liberty, args.seed)
     changed, unproved, order, reconnect, removed, register_counts, counts = derive(old, new, args.vt, args.prefix, args.scope)
     if not changed:
@@ -507,6 +510,16 @@ def main():
             stream.write(f"  {tcl_list([name, pin, net, old_net])}\n")
         stream.write("}\n")
         stream.write(f"set eco_removed {tcl_list(removed)}\n")
+    if args.json:
+        with open(args.json, "w") as stream:
+            json.dump({"registers": [old_name for _, old_name, _ in changed],
+                       "cells": [{"name": instance, "master": master, "pins": connections, "synthesis_net": net}
+                                 for instance, master, connections, net in order],
+                       "reconnect": [{"cell": name, "pin": pin, "net": net, "old_net": old_net}
+                                     for name, pin, net, old_net in reconnect],
+                       "removed": [{"cell": name, "master": old.instances[name][0],
+                                    "pins": old.instances[name][1]} for name in removed]},
+                      stream, indent=1, sort_keys=True)
 
     print(f"Registers compared: {sum(register_counts.values())}, {register_counts['proved']} proved equal or different, "
           f"{register_counts['sampled']} outside {args.scope or 'the scope'} by {PATTERNS} random patterns, "

@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG := signoff/corregidor_mhe.toml
 UNITS          := lane linear sequencer ring io
 
-.PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast function
+.PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast test-unit-ring-jobstart \
+        function
 
 # ======================================================================
 # All checks of CI
@@ -27,24 +28,32 @@ test-model:
 # Unit tests
 # ======================================================================
 
-test-units: $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast
+test-units: $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast test-unit-ring-jobstart
 
 $(addprefix test-unit-,$(UNITS)): test-unit-%:
 	$(MAKE) --no-print-directory -C tests/unit/$* test
 
-# The ring node of release 1.1, from the patched copy
+# The ring node of releases 1.1 and 1.3, from the patched copies
 test-unit-ring-broadcast: broadcast-sources
 	$(MAKE) --no-print-directory -C build/broadcast/src/tests/unit/ring test
+
+test-unit-ring-jobstart: jobstart-sources
+	$(MAKE) --no-print-directory -C build/jobstart/src/tests/unit/ring test BUILD=$(CURDIR)/build/infra/ring_jobstart
 
 # ======================================================================
 # Testbench, design rules and mutants at RTL
 # ======================================================================
 
-# The 1.25 GHz grade has release 1.1's design description, RTL and
-# bench, so its bench would repeat the run of the broadcast configuration
-function: broadcast-sources
+# The 1.25 GHz grade and its spare-cell base have release 1.1's design
+# description, RTL and bench, so their bench would repeat the run of the
+# broadcast configuration. The job-start change has a bench of its own.
+function: broadcast-sources jobstart-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_broadcast
 	grep -q '^design *= *"build/broadcast/design.json"' signoff/corregidor_mhe_1250.toml
 	signoff run signoff/corregidor_mhe_1250.toml -j 4 --only lock,design --out build/signoff/function_1250
+	grep -q '^design *= *"build/broadcast/design.json"' signoff/corregidor_mhe_1250_spares.toml
+	signoff run signoff/corregidor_mhe_1250_spares.toml -j 4 --only lock,design --out build/signoff/function_spares
+	signoff run signoff/corregidor_mhe_1250_jobstart.toml -j 4 --only lock,design,bench \
+	  --out build/signoff/function_jobstart
