@@ -478,23 +478,33 @@ include tests/tests.mk
 # ======================================================================
 
 # Each release's layout, its sign-off and the project's own checks: the
-# 1.125 GHz grade's recovered layout (1.0), the ECO on it (1.1) and the
-# 1.25 GHz grade's recovered layout (1.2). Each part runs even where an
-# earlier one fails, and the target fails if any did.
-SIGNOFF_RELEASES := 1.0:$(DESIGN) 1.1:$(DESIGN)_broadcast 1.2:$(DESIGN)_1250
+# 1.125 GHz grade's recovered layout (1.0), the ECO on it (1.1), the
+# 1.25 GHz grade's recovered layout (1.2), and its spare-cell base with
+# the metal-only ECO on it (1.3). Each entry gives the release, the
+# layout where it is not the release's own, and the configuration. Each
+# part runs even where an earlier one fails, and the target fails if any
+# did. RELEASE on the command line takes that release's parts alone, and
+# SIGNOFF_FLAGS (--release) goes to every sign-off run.
+SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
+                    1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart
+SIGNOFF_PARTS    := $(if $(filter command line,$(origin RELEASE)),$(filter $(RELEASE):%,$(SIGNOFF_RELEASES)),\
+                      $(SIGNOFF_RELEASES))
 SIGNOFF_FAILED   := build/signoff.failed
 
 .PHONY: release-layout
 
-release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json
+release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
+                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json)
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
-	for entry in $(SIGNOFF_RELEASES); do \
-	  release=$${entry%%:*}; config=$${entry#*:}; \
-	  $(MAKE) --no-print-directory release-layout RELEASE=$$release || { touch $(SIGNOFF_FAILED); continue; }; \
-	  signoff run signoff/$$config.toml -j $(THREADS) || touch $(SIGNOFF_FAILED); \
-	  $(MAKE) --no-print-directory -k own-checks RELEASE=$$release || touch $(SIGNOFF_FAILED); \
+	for entry in $(SIGNOFF_PARTS); do \
+	  release=$${entry%%:*}; rest=$${entry#*:}; layout=$${rest%%:*}; config=$${rest#*:}; \
+	  $(MAKE) --no-print-directory release-layout RELEASE=$$release $${layout:+LAYOUT=$$layout} \
+	    || { touch $(SIGNOFF_FAILED); continue; }; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED); \
+	  $(MAKE) --no-print-directory -k own-checks RELEASE=$$release $${layout:+LAYOUT=$$layout} \
+	    || touch $(SIGNOFF_FAILED); \
 	done
 	test ! -e $(SIGNOFF_FAILED)
 

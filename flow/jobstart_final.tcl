@@ -28,6 +28,13 @@ source $::env(JOBSTART_CHANGES)
 # The reserved M7 tracks, for the abstract and for later routing
 source $::env(RESERVE_M7_TCL)
 
+# The DEF gives fixed cells back as FIRM, and the spares were locked
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # Spares left free stay dont_touch, with the tie nets that they keep
 set used {}
 foreach cell $spare_cells {

@@ -638,7 +638,8 @@ foreach {name inst} $spares {
     }
   }
 
-  # No spare pin on a scan port, link or enable
+  # No spare pin on a scan port, link or enable. A spare in use may share
+  # a logic net with a chain's link.
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -649,7 +650,7 @@ foreach {name inst} $spares {
     if {[regexp {^(scan_in|scan_out|scan_en|scan_link_)} $connected]
         || [lsearch -regexp $port_names {^(scan_in|scan_out|scan_en)}] >= 0} {
       fail "scan: $name/[[$iterm getMTerm] getName] is on scan net $connected"
-    } elseif {[dict exists $scan_pins $connected]} {
+    } elseif {[dict exists $scan_pins $connected] && ![dict exists $used $name]} {
       fail "scan: $name/[[$iterm getMTerm] getName] is on $connected, which reaches [dict get $scan_pins $connected]"
     }
   }

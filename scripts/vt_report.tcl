@@ -21,6 +21,11 @@ foreach class [concat $classes macro physical] {
   set leakage($class) 0.0
 }
 
+foreach class $classes {
+  set spares($class) 0
+}
+set spare_leakage 0.0
+
 set corner [sta::cmd_corner]
 set block  [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -46,8 +51,15 @@ foreach inst [$block getInsts] {
     puts "ERROR: [$inst getName] ([$master getName]) has no timing model"
     exit 1
   }
+  set power [lindex [sta::instance_power $sta_inst $corner] 2]
   incr count($class)
-  set leakage($class) [expr {$leakage($class) + [lindex [sta::instance_power $sta_inst $corner] 2]}]
+  set leakage($class) [expr {$leakage($class) + $power}]
+
+  # Spare cells are counted in the mix and again apart
+  if {[string match spare_* [$inst getName]]} {
+    incr spares($class)
+    set spare_leakage [expr {$spare_leakage + $power}]
+  }
 }
 
 set cells 0
@@ -78,6 +90,16 @@ foreach class $classes {
 }
 lappend lines [format "%-8s %8d %8s %14.3f" Cells $cells "" [expr {1e6 * $cell_leakage}]]
 lappend lines [format "%-8s %8d %8s %14.3f" Macros $count(macro) "" [expr {1e6 * $leakage(macro)}]]
+set spare_count [expr {$spares(RVT) + $spares(LVT) + $spares(SLVT)}]
+if {$spare_count > 0} {
+  set logic [expr {$cells - $spare_count}]
+  lappend lines ""
+  lappend lines [format "Spare cells among them: %d (RVT %d, LVT %d, SLVT %d), %.3f uW" $spare_count \
+    $spares(RVT) $spares(LVT) $spares(SLVT) [expr {1e6 * $spare_leakage}]]
+  lappend lines [format "Without the spares: %d cells, SLVT %.1f%%, RVT %.1f%%, %.3f uW" $logic \
+    [expr {100.0 * ($count(SLVT) - $spares(SLVT)) / $logic}] [expr {100.0 * ($count(RVT) - $spares(RVT)) / $logic}] \
+    [expr {1e6 * ($cell_leakage - $spare_leakage)}]]
+}
 lappend lines ""
 lappend lines "Taps, fillers and decap cells left out: $count(physical)"
 lappend lines "Macro leakage comes from the macros' typical-only views and is an estimate."
