@@ -27,7 +27,7 @@ case "${1:-}" in
     bad_chain=$2
     ;;
   --self-test)
-    log=build/scan/${LAYOUT:-9_broadcast}/bad_length_3/sim.log
+    log=${SCAN_BUILD:-build/scan}/${LAYOUT:-9_broadcast}/bad_length_3/sim.log
     tools/scan_shift_sim.sh --bad-length 3
     status=$?
     if [ $status -ne 0 ] && grep -q "^SCAN FAIL" "$log" \
@@ -44,14 +44,15 @@ case "${1:-}" in
 esac
 
 # LAYOUT names the database (8_recover for release 1.0, 9_broadcast for
-# 1.1) and HANDOFF the folder of its views
+# 1.1) and HANDOFF the folder of its views. RESULTS_DIR and REPORTS_DIR
+# name a build of another grade, and SCAN_BUILD a folder for its runs.
 design=corregidor_mhe
 layout=${LAYOUT:-9_broadcast}
 handoff=${HANDOFF:-build/handoff/1.1}
-results=build/flow/results/asap7/$design/base
-report=build/flow/reports/asap7/$design/base/scan_chains.txt
+results=${RESULTS_DIR:-build/flow/results/asap7/$design/base}
+report=${REPORTS_DIR:-build/flow/reports/asap7/$design/base}/scan_chains.txt
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-build=build/scan
+build=${SCAN_BUILD:-build/scan}
 run=$build/$layout${bad_chain:+/bad_length_$bad_chain}
 run=${run%/}
 timeout_s=${SCAN_SIM_TIMEOUT:-1800}
