@@ -392,13 +392,16 @@ path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS) $(GROUP_PATHS) test
 	  "a missing breakdown and a path whose parts miss its slack"
 
 # Hooks for the scan shift simulation and the four-state simulation
+SCAN_SIM = LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+             SCAN_BUILD=build/scan/$(RELEASE) scripts/scan_shift_sim.sh
+
 scan-sim:
 	test -x scripts/scan_shift_sim.sh || (echo "scan-sim: scripts/scan_shift_sim.sh is missing"; exit 1)
-	LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) scripts/scan_shift_sim.sh
+	$(SCAN_SIM)
 
 # The scan check must refuse a wrong chain length
 scan-sim-test:
-	LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) scripts/scan_shift_sim.sh --self-test
+	$(SCAN_SIM) --self-test
 
 xcheck:
 	SOURCES=$(SOURCES) $(XCHECK)
@@ -512,7 +515,7 @@ signoff:
 # Hand-off views
 # ======================================================================
 
-HANDOFF   := build/handoff/$(RELEASE)
+HANDOFF   := build/handoff/$(RELEASE)$(if $(filter 1.3,$(RELEASE)),$(if $(filter 8_recover,$(LAYOUT)),-base))
 VIEWS     := $(BUILD)/views/$(RELEASE)
 VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
@@ -1012,6 +1015,32 @@ jobstart-mutants-test: $(JOBSTART_SRC)/applied
 	  JOBSTART_MUTANTS=tests/cases/job_start_mutant_no_change.patch > $(JOBSTART)/mutants_test/result.txt 2>&1
 	grep -q "FAIL mutant job_start_mutant_no_change survived" $(JOBSTART)/mutants_test/result.txt
 	@echo "jobstart-mutants-test: the check reported a mutant that changes nothing"
+
+# The spare islands of the 1.3 base, and the spares that the job-start
+# change uses with its rerouted wires, for the run records. The PNGs
+# carry no date, so a rebuild gives the same bytes.
+SPARE_PICTURES := build/pictures
+
+.PHONY: spare-picture jobstart-picture
+
+spare-picture: $(SPARES_RESULTS)/8_recover.def scripts/spare_picture.py scripts/eco_picture.py
+	mkdir -p $(SPARE_PICTURES)
+	python3 scripts/spare_picture.py --def $< --lef $(CELL_LEF) --svg $(SPARE_PICTURES)/islands.svg \
+	  > $(SPARE_PICTURES)/islands.txt
+	head -1 $(SPARE_PICTURES)/islands.txt
+	convert $(SPARE_PICTURES)/islands.svg -resize 900x -colors 64 -define png:exclude-chunks=date,time \
+	  png8:runs/016_spare_islands.png
+	test $$(stat -c %s runs/016_spare_islands.png) -lt 300000
+
+jobstart-picture: $(SPARES_RESULTS)/8_recover.def $(SPARES_RESULTS)/9_jobstart.def $(JOBSTART)/spares.tcl \
+                  scripts/eco_picture.py
+	mkdir -p $(SPARE_PICTURES)
+	python3 scripts/eco_picture.py --start $(SPARES_RESULTS)/8_recover.def --final $(SPARES_RESULTS)/9_jobstart.def \
+	  --lef $(CELL_LEF) --spare-map $(JOBSTART)/spares.tcl --scale 30 --svg $(SPARE_PICTURES)/jobstart_cells.svg \
+	  > $(SPARE_PICTURES)/jobstart_rerouted.txt
+	head -1 $(SPARE_PICTURES)/jobstart_rerouted.txt
+	convert $(SPARE_PICTURES)/jobstart_cells.svg -resize 900x -define png:exclude-chunks=date,time \
+	  png8:runs/017_jobstart_cells.png
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART)
