@@ -95,3 +95,53 @@ pending list, was rejected by a test of the lock and changed nothing.
    or hold in the slot.", medium, "The grade holds its mean arrival at the flip-flops and at the
    port registers within 10 ps of 1.0's at SS and FF (specification, section 10.5).", "``make
    clock-arrival RELEASE=1.2`` and its self-test, on the clock reports of runs 013 and 014"
+
+3 Spare Cells and Metal-Only ECO
+================================
+
+Section 11 of the Corregidor-MHE Hash Engine Specification and the
+job-start change of its section 7.6 were reviewed once before work, for
+failures at limits, errors and mode changes, with the requirements and the
+project as built. The specification was changed for each finding below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   E1, "A job with 16-leaf subtrees has an out-of-range leaf in its last subtree, and the
+   controller writes RUN = 0, CONFIG = 2, RUN = 1 inside that subtree, as the interface allows.
+   The raise clears the error before it was read. An error also reaches STATUS some ring cycles
+   after its leaf, so the error of a leaf taken just before the raise is cleared or kept at
+   random.", high, "The raise clears the bits as they stand in its ring cycle. The Interface
+   Specification, section 3.6, gives the window in ``ring_clk`` edges, the controller reads
+   STATUS at least 8 ``ring_clk`` cycles after a job's last leaf, and the testbench takes errors
+   inside the window as order-free.", "``job_start``, raises swept across the window with errors
+   before, inside and after it, and the ring node unit test"
+   E2, "An instance that keeps RUN at 1 across jobs (the broadcast of release 1.1) or restarts
+   after a core reset alone sees no raise, so it reports the earlier job's errors.", medium, "Only
+   an idle instance can start without a STATUS write. A job without a raise still needs a write
+   of 1 to STATUS bits [18:17]. CONFIG_ERROR is not cleared, so that a CONFIG write rejected before the
+   raise stays visible.", "``job_start``, writes of 1 to CONTROL while RUN is 1, a core reset
+   alone, and a rejected CONFIG write in the ring cycle before a raise"
+   E3, "The ring node's island had its spare flip-flops on ``clk``, while every ring node
+   register is on ``ring_clk``. A ring change that used one would make an unsynchronized
+   crossing that metal cannot repair.", medium, "Each spare flip-flop is a sink of an ungated
+   branch of the clock of the logic beside it, ``ring_clk`` in the ring node's island
+   (specification, section 11.4).", "``make spare-check RELEASE=1.3``, each spare flip-flop's
+   clock traced to its port"
+   E4, "The scan swap turns every flip-flop into a scan cell, and the scan check fails on a scan
+   cell outside a chain, so a spare of the design's flip-flop type fails the base and the
+   ECO.", medium, "Spare flip-flops are non-scan DFFHQNx1 cells with D tied low, outside the 16
+   chains. One brought into use is a non-scan register, and its record says so.", "``make
+   check-floorplan RELEASE=1.3`` (scan chains) and the scan section of ``make spare-check``"
+   E5, "The held-wire route works from a DEF, and the base's signed-off DEF has no M7
+   obstructions. A changed net that detours can take a reserved M7 track, which no check reads
+   for signal wires.", medium, "The ECO's route applies the M7 reservation again, and its result
+   is checked for signal shapes on or beside a reserved track.",
+   "``scripts/check_reserved_tracks.py`` in the ECO stage, and its self-test ``make
+   jobstart-route-test``"
+
+Smaller points went into the specification without a finding. The
+rerouted-net goal counts tie nets and the nets of freed cells, the ECO lifts
+dont_touch on the spares that it uses and on their tie nets, and a spare
+flip-flop that needs a reset takes a spare gate with the synchronized reset.

@@ -33,8 +33,10 @@ views into ``build/handoff/1.0/``.
 Release 1.2 adds the 1.25 GHz grade (section 11): release 1.1's function
 laid out again with ``clk`` at 800 ps in the same slot, with the same
 outline, pins and LEF abstract. ``make handoff RELEASE=1.2`` writes its
-views into ``build/handoff/1.2/``. Sections 2 to 10 give the 1.125 GHz
-grade unless they name the other.
+views into ``build/handoff/1.2/``. Release 1.3 (section 12) is that grade
+laid out again with spare cells, with the job-start change made in metal
+on them. Sections 2 to 10 give the 1.125 GHz grade unless they name the
+other.
 
 ============  ============================  =================================================
 View          File                          Contents
@@ -622,3 +624,87 @@ Release 1.2 (run 015) rebuilt the identical layout from clean clones, where
 the hand-off views came out the same but for the order of two arcs of
 ``ring_rst_n`` in the FF view. What section 10 lists as not run or
 resting on models holds for the grade too.
+
+12 Release 1.3: Spare Cells and Job Start
+=========================================
+
+12.1 Slot and views
+-------------------
+
+Release 1.3 is the 1.25 GHz grade laid out again with spare cells, so that
+later changes of its control logic can be made in metal. Its base
+(INFO.VERSION 0x0101) has release 1.1's function and the grade's
+synthesis, and the job-start change is made in metal on that base
+(INFO.VERSION 0x0102). The slot is that of section 11. The LEF abstract is
+identical to 1.0's, and the port budgets, clocks and set of views are those
+of release 1.2. ``make handoff RELEASE=1.3`` writes the views of the ECO's
+layout into ``build/handoff/1.3/``, and its Vt report holds the base's
+recovered database and the ECO's.
+
+12.2 Spare islands
+------------------
+
+The block contains 37 spare islands of 28 RVT cells, 1,036 cells or 1.72%
+of the placed standard cells. Of these, 35 stand on a 7 x 5 grid over the
+core, moved beside the SRAMs where a grid place falls on one, and two stand
+beside the ring node and the sequencer. No standard cell is farther than
+25 µm from an island. An island holds 23 gates (inverters, a buffer, NAND2,
+NOR2, AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2), three tie
+cells and two non-scan flip-flops with D tied low. The Hash Engine
+Specification, section 11, derives the places and the mix.
+
+The spare flip-flops are sinks of an ungated branch of ``ring_clk`` in the
+ring node's island and of ``clk`` in every other, and they are on none of
+the 16 scan chains of section 9. A buffer at the root of the ``clk`` tree
+keeps the mean arrival within 10 ps of 1.0's, as the table below gives in
+ps. The hand-off constraints carry the layout's own arrival at each corner.
+
+==============================  ========  ========  ========  ========
+Mean ``clk`` arrival            1.0 SS    1.3 SS    1.0 FF    1.3 FF
+==============================  ========  ========  ========  ========
+Flip-flops                      339.3     340.4     184.1     188.8
+Port registers                  341.9     333.2     186.9     188.0
+==============================  ========  ========  ========  ========
+
+12.3 Changes in metal
+---------------------
+
+A change made on the spares keeps every cell where it is. It rewires free
+spares near the logic that it joins and routes only the nets whose pins
+change, holding every other wire and the reserved M7 tracks. The base
+layers, ports, pins, pin order, outline and clock tree stay those of the
+base, so the top level receives the same LEF abstract in the same slot, new
+GDS, netlist, timing and parasitic views, and a new INFO.VERSION. A change
+must fit in the free spares near its logic. A spare flip-flop brought into
+use is on no scan chain, and one that needs a reset takes it through a
+spare gate. The job-start change took 25 gates in the ring node's island
+and its two nearest neighbours and routed 56 nets again, and the ring
+node's setup slack in the flow's timer did not change.
+
+12.4 Job start
+--------------
+
+A CONTROL write that raises RUN (bit 0 is 1 while RUN is 0) clears
+STATUS.RANGE_ERROR and PAD_ERROR as they stand in that ring cycle, so an
+idle instance needs no STATUS write before a job. CONFIG_ERROR is kept. An
+instance that keeps RUN at 1 from one job to the next, or restarts after a
+core reset alone, sees no raise and still needs a write of 1 to STATUS bits
+[18:17]. The error of a leaf transferred shortly before a raise may be kept
+or cleared, so the controller reads a job's STATUS at least 8 ``ring_clk``
+cycles after its last leaf. The Interface Specification, section 3.6, gives
+the full behaviour.
+
+12.5 Telling the parts apart
+----------------------------
+
+The controller reads INFO.VERSION of every instance once after a ring reset
+and treats each part as listed below. Instances of different versions can
+share one ring (Interface Specification, section 7).
+
+=======  ================================  ======================================
+VERSION  Parts                             Before each job
+=======  ================================  ======================================
+0x0100   release 1.0                       write 1 to STATUS bits [18:17]
+0x0101   releases 1.1 and 1.2, 1.3 base    write 1 to STATUS bits [18:17]
+0x0102   release 1.3                       none where the job starts with a raise
+=======  ================================  ======================================

@@ -425,7 +425,8 @@ The revisions of the block are listed below. Release 1.1 was made as an ECO
 on the layout of release 1.0, so its ports, pins, outline, clocks and
 throughput are those of 1.0. Release 1.2 has the function of 1.1 at a
 faster core clock and keeps its VERSION. Release 1.3 was made as a
-metal-only ECO on a 1.2 layout with spare cells.
+metal-only ECO on spare cells of the 1.25 GHz grade, laid out again with
+them.
 
 =======  =======  ==========================================================
 Release  VERSION  Change

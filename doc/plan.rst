@@ -930,3 +930,155 @@ grade's synthesis at 800 ps gives 50,117 cells and 13,711 µm² of cell area
 the held core. Timing is closed with whatever Vt it needs, and the
 recovery of section 9.5 then brings the netlist to at most 35% SLVT and at
 least 30% RVT.
+
+11 Spare Cells and Metal-Only Changes
+=====================================
+
+11.1 Release 1.3
+----------------
+
+Release 1.3 is the 1.25 GHz grade laid out again with spare cells, so that a
+change that arrives after the base layers are fixed can be made in metal.
+The base, ``corregidor_mhe_1250-spares``, keeps release 1.1's function
+(INFO.VERSION 0x0101) and the grade's synthesis at 800 ps as it is. The
+job-start change of section 7.6 is made on it as a metal-only ECO,
+``corregidor_mhe_1250-jobstart`` (INFO.VERSION 0x0102). ``make RELEASE=1.3``
+builds both in ``build/spares1250``, where ``LAYOUT=8_recover`` selects the
+base and the default layout ``9_jobstart`` the ECO, and releases 1.0 to 1.2
+are unchanged. The base runs release 1.2's flow up to global placement. A
+hook after global placement (``flow/spares.tcl``, settings in
+``flow/config_1250_spares.mk``) then inserts the spare islands, locked in
+place, before detailed placement and the clock tree.
+
+11.2 Island places
+------------------
+
+No standard cell may be farther than 25 µm from a complete island. The
+islands stand on a grid of 7 columns by 5 rows over the core, counted from
+the south-west corner (r0c0), at a pitch of 31.6 µm by 27.5 µm, so no
+point of a grid cell is more than 20.9 µm from its centre. One more island
+is placed at the centre of the ring node's cells and one at the centre of
+the sequencer's, where control changes land. A grid place that falls in a
+macro or its 2 µm halo moves to the nearest free side of it. Columns 0 and
+1 of rows 2 to 4 thus stand between ``u_leaf0`` and ``u_leaf1``, and
+columns 2 and 3 between ``u_level0`` and ``u_level1``, except r4c3, which
+is east of ``u_level1``. The base gives the figures below, against the
+limits of the spare-cell check.
+
+===============================================  ========  ==========
+Figure                                           Base      Limit
+===============================================  ========  ==========
+Spares in 60,252 placed standard cells           1.72%     1 to 2%
+Farthest standard cell from a complete island    23.14 µm  25 µm
+Farthest spare from its island's centre          2.27 µm   5 µm
+Ring island from the centre of 196 cells         0.98 µm   10 µm
+Sequencer island from the centre of 982 cells    1.34 µm   10 µm
+===============================================  ========  ==========
+
+11.3 Island contents
+--------------------
+
+The gate mix is derived from the two control changes made so far, each
+mapped onto the island masters by a synthesis restricted to them. Release
+1.1's CONFIG broadcast (10 cells in synthesis) needs 17 gates, and the job
+start (13 cells) needs 25. A change of that size must fit in the ring
+node's island and its two nearest neighbours, so an island carries at
+least a third of the larger need of each type, rounded up. NAND2, NOR2,
+OR2, AOI21, OAI21 and OAI22 get a second cell for general use, and one
+buffer, XOR2 and XNOR2 (for count and parity changes) complete the set.
+The table gives the derivation in gates, all RVT.
+
+=============  ========  ========  =============  ======
+Master         1.1 need  1.3 need  Third of the   Island
+                                   larger need
+=============  ========  ========  =============  ======
+INVx1          2         8         3              3
+BUFx2          0         0         0              1
+NAND2x1        0         0         0              2
+NOR2x1         1         0         1              2
+AND2x2         4         8         3              3
+OR2x2          0         1         1              2
+AOI21x1        1         3         1              2
+OAI21x1        3         1         1              2
+AOI22x1        4         1         2              2
+OAI22x1        2         3         1              2
+XOR2x1         0         0         0              1
+XNOR2x1        0         0         0              1
+Total          17        25                       23
+=============  ========  ========  =============  ======
+
+Each island also holds two TIELOx1 cells, one TIEHIx1 cell and two
+DFFHQNx1 flip-flops, 28 cells in all, and the 37 islands hold 1,036. The
+gate inputs are split in halves between the tie-low cells, and the second
+also drives the flip-flops' D pins. The tie-high output is left open for a
+change that needs a constant 1, as are the gate outputs. Gates, tie cells
+and tie nets are dont_touch, so that repair, the timing ECO and the
+leakage recovery leave them as placed.
+
+11.4 Spare flip-flops and clock arrival
+---------------------------------------
+
+The spare flip-flops are non-scan cells outside the 16 scan chains, since
+the scan check refuses a scan cell outside a chain, and one brought into
+use is a non-scan register that the change's record names. One that needs
+a reset takes a spare gate with the synchronized reset, as the design's
+flip-flops have no reset pin. Their clock pins are on the clock port's net
+before the tree is built, so each is a sink of an ungated branch of
+``ring_clk`` in the ring node's island (2 buffer levels) and of ``clk``
+elsewhere (7 levels), and using one makes no new crossing. They are not
+dont_touch, because the tree builder stops at a dont_touch sink.
+
+The tree with the spare flip-flops came out 18 ps early at the flip-flops
+and 28 ps early at the port registers at SS against 1.0's. A BUFx6f
+between the ``clk`` port and the trunk (``CLK_ROOT_BUFFERS``) delays every
+``clk`` sink alike. In its place BUFx12 and BUFx8 put the flip-flops 9.6
+and 11.0 ps late at SS, and BUFx24 13.5 ps late. The table gives the
+base's mean arrival in ps from the project's clock report on the flow's
+extraction, against the references of section 10.5 (tolerance 10 ps).
+
+=================  ============  =======  ============  =======
+Mean ``clk``       Reference SS  Base SS  Reference FF  Base FF
+=================  ============  =======  ============  =======
+Flip-flops         339.3         340.4    184.1         188.8
+Port registers     341.9         333.2    186.9         188.0
+=================  ============  =======  ============  =======
+
+11.5 Metal-only change
+----------------------
+
+A change is derived from the synthesis of the patched RTL as in release 1.1
+(``scripts/functional_eco.py``), mapped onto the spare masters and placed on
+the nearest free spares. The ECO stage (``flow/jobstart.tcl``) lifts
+dont_touch on the spares used and on the tie nets that lose inputs, rewires
+the base's database and writes a DEF. ``flow/eco_route.tcl`` routes only the
+touched nets, in a session of that DEF in which every other net is made
+special with its shapes as special wires, because the router moves regular
+wires in its way (two neighbouring nets in release 1.1). The DEF carries no
+obstructions, so the M7 reservation is applied again before routing.
+``scripts/splice_def.py`` splices the new wiring into the base's DEF and
+checks every other line byte-identical, and
+``scripts/check_reserved_tracks.py`` checks that no M7 signal shape lies on
+or beside a reserved track. ``flow/jobstart_final.tcl`` reads the result
+into the database and applies the M7 reservation and the dont_touch of the
+unused spares again. No cell is added, removed, moved or resized, and the
+sign-off holds the base layers, ports, pins, pin order, outline and clock
+tree to the base's DEF and the nets routed again to the mapping's count.
+
+The job start changes four ring node registers (``range_error_flag``,
+``pad_error_flag``, ``ring_out_data[16]`` and ``ring_out_data[17]``). Its
+13 cells take 25 spare gates (AND2 8, INV 8, AOI21 3, OAI22 3, AOI22 1,
+OAI21 1, OR2 1), 13 in the ring node's island, 8 in r1c0 and 4 in the
+sequencer's, up to about 31 µm from the logic that they join. The 7 freed
+cells stay in place, and their 4 old next-state nets keep only their
+drivers. The 56 nets routed again are 22 existing nets that gain spare
+inputs, 25 new nets (21 between spares and 4 into the changed registers),
+5 tie nets that lose spare inputs and the 4 old next-state nets. The
+router reports no violation, and the frozen check and the goals pass. In
+the flow's timer the ring node keeps 278.2 ps of setup slack, and its hold
+slack goes from 16.0 to 16.1 ps.
+
+The sign-off allows 12 bench runs, so ``job_start`` takes the place of the
+second ``ring_reset`` run (``+seed=2``). Each of the 8 mutants of the
+changed lines is caught by the runs ``job_start``, ``errors``,
+``ring_reset`` and ``reset_sweep`` (``make jobstart-mutants``), and the
+ring node's unit test has the same cases.
