@@ -56,3 +56,22 @@ corregidor_mhe_1250,setup_slack_ns,0.013081
 corregidor_mhe_1250,synth_cells,50111
 corregidor_mhe_1250,timed_endpoints,48775
 corregidor_mhe_1250,wire_length_um,378886
+corregidor_mhe_1250-spares,bench_cycles_per_compression,605
+corregidor_mhe_1250-spares,bench_cycles_per_compression_2,537
+corregidor_mhe_1250-spares,bench_cycles_per_compression_32,620
+corregidor_mhe_1250-spares,bench_lanes,4
+corregidor_mhe_1250-spares,cell_area_um2,9515.01
+corregidor_mhe_1250-spares,core_area_um2,30389.9
+corregidor_mhe_1250-spares,die_area_um2,31174.4
+corregidor_mhe_1250-spares,die_aspect,1.59989
+corregidor_mhe_1250-spares,excepted_endpoints,1024
+corregidor_mhe_1250-spares,exceptions,32
+corregidor_mhe_1250-spares,hold_slack_ns,0.012481
+corregidor_mhe_1250-spares,lane_cycles_per_compression,2420
+corregidor_mhe_1250-spares,max_delays_ns,0.8
+corregidor_mhe_1250-spares,period_ns,0.8
+corregidor_mhe_1250-spares,power_mw,69.2084
+corregidor_mhe_1250-spares,setup_slack_ns,0.010651
+corregidor_mhe_1250-spares,synth_cells,50111
+corregidor_mhe_1250-spares,timed_endpoints,48775
+corregidor_mhe_1250-spares,wire_length_um,378858
