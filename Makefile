@@ -1042,5 +1042,17 @@ jobstart-picture: $(SPARES_RESULTS)/8_recover.def $(SPARES_RESULTS)/9_jobstart.d
 	convert $(SPARE_PICTURES)/jobstart_cells.svg -resize 900x -define png:exclude-chunks=date,time \
 	  png8:runs/017_jobstart_cells.png
 
+# ======================================================================
+# Checkout
+# ======================================================================
+
+# A build folder kept from an earlier checkout is reused once each file
+# takes the date of its last commit, so that only stages whose inputs
+# changed since are built again
+.PHONY: checkout-dates
+
+checkout-dates:
+	scripts/checkout_dates.sh
+
 clean:
 	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART)
