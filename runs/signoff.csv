@@ -56,6 +56,25 @@ corregidor_mhe_1250,setup_slack_ns,0.013081
 corregidor_mhe_1250,synth_cells,50111
 corregidor_mhe_1250,timed_endpoints,48775
 corregidor_mhe_1250,wire_length_um,378886
+corregidor_mhe_1250-jobstart,bench_cycles_per_compression,605
+corregidor_mhe_1250-jobstart,bench_cycles_per_compression_2,537
+corregidor_mhe_1250-jobstart,bench_cycles_per_compression_32,620
+corregidor_mhe_1250-jobstart,bench_lanes,4
+corregidor_mhe_1250-jobstart,cell_area_um2,9515.01
+corregidor_mhe_1250-jobstart,core_area_um2,30389.9
+corregidor_mhe_1250-jobstart,die_area_um2,31174.4
+corregidor_mhe_1250-jobstart,die_aspect,1.59989
+corregidor_mhe_1250-jobstart,excepted_endpoints,1028
+corregidor_mhe_1250-jobstart,exceptions,32
+corregidor_mhe_1250-jobstart,hold_slack_ns,0.012496
+corregidor_mhe_1250-jobstart,lane_cycles_per_compression,2420
+corregidor_mhe_1250-jobstart,max_delays_ns,0.8
+corregidor_mhe_1250-jobstart,period_ns,0.8
+corregidor_mhe_1250-jobstart,power_mw,69.2101
+corregidor_mhe_1250-jobstart,setup_slack_ns,0.01026
+corregidor_mhe_1250-jobstart,synth_cells,50080
+corregidor_mhe_1250-jobstart,timed_endpoints,48777
+corregidor_mhe_1250-jobstart,wire_length_um,379456
 corregidor_mhe_1250-spares,bench_cycles_per_compression,605
 corregidor_mhe_1250-spares,bench_cycles_per_compression_2,537
 corregidor_mhe_1250-spares,bench_cycles_per_compression_32,620
