@@ -2,7 +2,9 @@
 
 Corregidor-MHE is a Merkle-tree hash engine for the polynomial commitment of a
 SNARK prover accelerator, hardened as one flat ASAP7 block (`corregidor_mhe`)
-at 1.125 GHz, and in a second grade at 1.25 GHz in the same slot. It takes leaves as 128-bit digests on a valid/ready stream at
+at 1.125 GHz, and in a second grade at 1.25 GHz in the same slot, whose
+production base carries spare cells for changes made in metal. It takes
+leaves as 128-bit digests on a valid/ready stream at
 the west edge, builds subtrees of 2 to 256 leaves with an Anemoi-style
 compression over the field p = 15·2^27 + 1, and sends each root out at the
 east edge. Four Montgomery multiplier lanes run the open Flystel in 8-cycle
@@ -19,9 +21,13 @@ A register ring on its own 250 MHz clock starts, sizes and watches the block.
 | 1.0 | 1.125 GHz | the block as first signed off (commit 377cb1c, run 010) | `signoff/corregidor_mhe.toml` |
 | 1.1 | 1.125 GHz | the CONFIG broadcast ECO on 1.0's recovered database (commit 5186f40, runs 011 and 012) | `signoff/corregidor_mhe_broadcast.toml` |
 | 1.2 | 1.25 GHz | release 1.1's function laid out again at 800 ps in the same slot (commit 00a663b, runs 013 to 015) | `signoff/corregidor_mhe_1250.toml` |
+| 1.3 | 1.25 GHz | the grade's base with 1,036 spare cells (release 1.1's function, VERSION 0x0101), and on it the job-start change made in metal (VERSION 0x0102) (runs 016 to 018) | `signoff/corregidor_mhe_1250_spares.toml`, `signoff/corregidor_mhe_1250_jobstart.toml` |
 
 Release 1.2 holds both grades: the 1.125 GHz grade is release 1.1 as it
-was, and the 1.25 GHz grade is new.
+was, and the 1.25 GHz grade is new. Release 1.3 replaces the 1.25 GHz
+grade's database with the spare-cell base and the job-start ECO on it,
+and leaves releases 1.0 to 1.2 as they were (their DEFs rebuild byte for
+byte).
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]
 equal the size that CONFIG holds, so the accelerator's ring controller can
@@ -47,6 +53,21 @@ closed at 800 ps by synthesis, sizing and Vt, with 1.4% SLVT after the
 leakage recovery and no RTL change (`runs/014_grade_closed.rst`).
 
 ![Layout of the 1.25 GHz grade](doc/layout_1250.png)
+
+Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
+RVT cells (inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2, tie cells and two non-scan flip-flops on the
+ungated clock of the logic beside them), inserted after global placement
+on a 7 x 5 grid and beside the ring node and the sequencer, so that no
+cell is farther than 25 µm from a complete island (specification, section
+11; `runs/016_spare_base.rst`). On that base the job-start change makes a
+CONTROL write that raises RUN clear STATUS.RANGE_ERROR and PAD_ERROR
+(Interface Specification, section 3.6), derived from the patched RTL's
+synthesis as in release 1.1 and made in metal on 25 spares: no cell is
+added, moved or resized, and only the 56 nets whose pins change are
+routed, with every other wire held (`runs/017_jobstart_eco.rst`).
+
+![Spare islands of the 1.3 base](runs/016_spare_islands.png)
 
 ## Targets and results
 
