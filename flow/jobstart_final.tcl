@@ -22,6 +22,41 @@ set block [ord::get_db_block]
 source $::env(JOBSTART_CHANGES)
 
 # ======================================================================
+# Supply ports
+# ======================================================================
+
+# The DEF lists the supply ports first, and the abstract would then list
+# them first too. They are made again after the signal ports, in the
+# base's order, so that the LEF equals the base's and 1.0's.
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  set io    [$bterm getIoType]
+  set sig   [$bterm getSigType]
+  set pins  {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $sig
+  $bterm setSpecial
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
+# ======================================================================
 # State that the DEF does not carry
 # ======================================================================
 
