@@ -1,6 +1,6 @@
-===========================================
+==============================================
 Run 016: Spare-Cell Base of the 1.25 GHz Grade
-===========================================
+==============================================
 
 1 Spare Plan
 ============

@@ -131,3 +131,53 @@ patched design description, in which the ``job_start`` run takes the
 place of the second ``ring_reset`` run, since the sign-off takes twelve at
 most. Its mutant draw left the three survivors of every release (2, 99 and
 103).
+
+4 Ring Domain, Vt and Own Checks
+================================
+
+The ring node's path groups (``make path-groups RELEASE=1.3``, in the
+sign-off's timer with its extraction) before and after the change are
+given below in ps. The crossings group lost 34 ps at ``u_run_sync``,
+because RUN's net (``_011489_``) took an input of a spare in the
+sequencer's island, about 20 µm away. Every other group moved by at most
+0.2 ps.
+
+============  ========  ==============  =============
+Group         Check     Base (run 016)  ECO (run 017)
+============  ========  ==============  =============
+ring in       setup SS  +2037.7         +2037.7
+ring in       hold FF   +12.5           +12.5
+ring out      setup SS  +1996.6         +1996.7
+ring out      hold FF   +54.1           +54.2
+crossings     setup SS  +596.1          +562.1
+ring node     setup SS  +14.9           +14.7
+ring node     hold FF   +29.1           +29.3
+============  ========  ==============  =============
+
+The Vt mix and leakage at TT, 25 C are those of the base, since the spares
+used were RVT already: SLVT 1.4%, LVT 3.6%, RVT 95.0% of 60,252 cells,
+16.077 µW, of which the 1,036 spare cells take 0.111 µW.
+
+The project's own checks passed on the ECO's database (``make own-checks
+RELEASE=1.3``): floorplan and scan targets against 1.0's slot, Vt mix,
+clock report and clock arrival (the tree is the base's), path groups
+against the sign-off, the scan shift of all 16 chains, the four-state run
+of the patched RTL, the spare-cell check with the 25 spares in use
+(every other spare free, tied and dont_touch), the self-tests of each, the
+derivation's self-test, the route's self-tests, and the eight mutants of
+the changed lines, each caught by the ``job_start`` run (three of them by
+``errors`` as well, and the VERSION mutant by all four runs), with the
+no-change case reported as a survivor.
+
+5 Not Run
+=========
+
+- The ECO used no spare flip-flop, so the spare flip-flops' use is checked
+  only by their clocks and by the scan check.
+- The held-wire route was tried on this change and a trial of five moved
+  pins on release 1.2's layout. Pins that held wires crowd were not tried;
+  the stage stops where a pin can't be reached rather than move a
+  neighbour.
+- The team's own equivalence tool was not run on the ECO netlist. The
+  sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
+  (against the patched RTL) checks passed.

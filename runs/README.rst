@@ -36,6 +36,8 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 013    8_recover    sign-off, FAIL      +0.0119     0         +0.0135     177       0 / 0         9,459 / 31,174
 014    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
 015    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
+016    8_recover    sign-off, PASS      +0.0107     0         +0.0125     200       0 / 0         9,515 / 31,174
+017    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -57,7 +59,10 @@ workload's period and ``record``, which had no rows of the grade yet, and
 run 014 ran with ``--record``.
 Run 015 is release 1.2: ``make signoff`` from a clean clone, which
 signed off the three databases (the row gives the grade's), and the
-grade's release run.
+grade's release run. Runs 016 and 017 are release 1.3 (``make
+RELEASE=1.3``): the grade laid out again with spare cells, and the
+job-start change made in metal on it, whose held-wire route gives no
+global-route overflow figure.
 
 2 Records
 =========
@@ -96,6 +101,12 @@ The records are these:
 - ``015_release.rst``: release 1.2, built from clean clones, with the
   three sign-offs, the grade's release run and hand-off views, and a fault
   of the grade's make rules that the release run found.
+- ``016_spare_base.rst``: the spare-cell base of release 1.3, the island
+  mix, the root buffer that holds the clock arrival, and its sign-off, with
+  a picture of the islands (``016_spare_islands.png``).
+- ``017_jobstart_eco.rst``: the job-start change made in metal on the
+  base's spares, its derivation, mapping, held-wire route, frozen figures
+  and sign-off, with a picture of the spares used (``017_jobstart_cells.png``).
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of the grade's release run in run

@@ -89,7 +89,31 @@ settings (own checks of 1.0 and 1.2 passing, DEFs unchanged). Figures that rest 
 models are estimates. Throughput comes from the testbench's workload run
 in the same sign-off.
 
-### 1.25 GHz grade
+### 1.25 GHz grade, release 1.3 (job-start ECO on the spare-cell base)
+
+| Target | Specification | Result (1.3) |
+|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C) | 800 ps, 27 ps uncertainty, 5% OCV | met, +10.3 ps (`func`, `dout_ready` load and pop); linear layer +11.6 ps |
+| Core clock, hold at SS and FF | 8 ps uncertainty | met, +12.5 ps (FF, ring inputs), +39.7 ps (SS) |
+| Ring clock | 4.0 ns, asynchronous | met in `func` at every corner; ring node's `ring_clk` paths unchanged by the ECO (ring in +2037.7 ps, ring out +1996.7 ps setup at SS; ring in hold +12.5 ps at FF) |
+| Scan shift | 10 ns | met, setup +136.0 ps (SS), hold +12.5 ps (FF) |
+| Port budgets | din 445 ps, dout 355 ps, ring 1.8 ns, absolute | met; `din` +57.8 ps, port-register skew 16.9 ps |
+| Clock arrival | mean `clk` arrival at the port registers within 10 ps of 1.0's | 333.2 ps SS, 188.0 ps FF against 341.9 and 186.9 (project's clock report); sign-off mean over the flip-flops 341.3 ps SS, 190.0 ps FF |
+| Slot | outline, pins, pin order, macros and grid of 1.0; LEF identical | met (the base frozen against 1.0, the ECO against the base) |
+| Spare cells | RVT, 1 to 2% of the placed cells, no cell farther than 25 µm from a complete island | 1,036 in 37 islands, 1.72%, farthest cell 23.14 µm; ties, dont_touch, flip-flop clocks and scan as specified |
+| Metal-only ECO | no cell added, removed, moved or resized; nets rerouted as the mapping gives | 0, 0, 0, 0; 56 nets rerouted, as the mapping gives; base layers, clock tree, ports, pins and outline unchanged |
+| M7 reservation | no signal shape on a reserved track | 9,773 M7 signal shapes checked, none on or beside a reserved track |
+| Throughput | at most 2,460 lane cycles per compression | 2,420 (605 cycles at LANES = 4) |
+| Size | about 50,000 cells | 50,080 in the patched synthesis, 60,252 placed with the spares; 51.7% final |
+| Global routing | no overflow | not met: 200 gcell edges one track over the adjusted capacity in the base, each with free tracks; detailed route clean |
+| Static IR drop | at most 3% per rail, macros at 2.22 and 1.11 mW | 1.42% (estimate) |
+| Vt mix, final netlist | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 3.6%, RVT 95.0% (without the spares 1.4% and 94.9%) |
+| Leakage at TT, 25 C (cells) | recorded for each database, spares apart | base 30.7 µW closed, 16.1 µW recovered, ECO 16.1 µW, of which spares 0.11 µW; macros 773 µW (estimate) |
+| Power, workload at TT | recorded | 69.2 mW, 38.8 mW of it in the macros (estimate) |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
+| Function | release 1.1's with the job start; bench, coverage, mutants, gate-level simulation, equivalence | all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20; 8 of 8 own mutants of the changed lines caught |
+
+### 1.25 GHz grade, release 1.2
 
 | Target | Specification | Result (1.2, 1.25 GHz) |
 |---|---|---|
@@ -140,7 +164,14 @@ in the same sign-off.
 
 ## Status
 
-The 1.25 GHz grade (`corregidor_mhe_1250`) is signed off: runs 014 and
+Release 1.3 is signed off: the spare-cell base (`corregidor_mhe_1250-spares`,
+run 016) and the job-start ECO on it (`corregidor_mhe_1250-jobstart`, run
+017) each gave SIGNOFF PASS with every check of the grade's limits, the
+ECO's frozen table holding it to a metal-only change of the base, and the
+project's own checks passed on both. The job-start change lives only in
+`eco/job_start/`, applied after `eco/broadcast/`.
+
+The 1.25 GHz grade of release 1.2 (`corregidor_mhe_1250`) is signed off: runs 014 and
 015 gave SIGNOFF PASS with every check of the grade's limits, and its
 release run passed with nothing open. Release 1.0 (commit 377cb1c, run
 010) is signed off, and `make signoff` still rebuilds its database and
@@ -157,6 +188,19 @@ The team's equivalence tool proved the grade's recovered netlist and the
 equivalence check (`tools/README.rst`).
 
 Still open or not covered:
+
+- The spare mix is derived from the two control changes made so far. The
+  job-start change used every AND2 and inverter of the ring node's island
+  and of r1c0 and took four gates from the sequencer's island, 20 to 31 µm
+  from the logic that they join. A larger change takes spares from
+  farther islands.
+- The 1.3 bench runs `job_start` in place of the second `ring_reset` run
+  (`+seed=2`), since the sign-off takes twelve runs at most, and the
+  simulator's own runs of the change (mutants) use the bench's first seed.
+- An error of a leaf transferred 3 to 7 `ring_clk` edges before a raise of
+  RUN may be kept or cleared (Interface Specification, section 3.6), and a
+  raise inside a subtree also clears that subtree's earlier errors, so the
+  ring controller reads STATUS before it raises RUN.
 
 - Global routing ends with gcell edges one track over the capacity that
   the platform's layer adjustment leaves, against a target of none: 257
@@ -201,16 +245,21 @@ own synthesis, layout, simulation and equivalence tools are named only in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command of CI): model tests, unit tests (the ring node's also on the 1.1 patch), testbench, design rules and mutants at RTL, the 1.1 configuration's design and bench checks, the 1.25 GHz grade's lock and design checks, four-state check, synthesis to global placement with its checks, equivalence of the placed netlist, early sign-off |
+| `make ci` | the checks of every landing (the test command of CI): model tests, unit tests (the ring node's also on the 1.1 and 1.3 patches), testbench, design rules and mutants at RTL, the 1.1 and 1.3 ECOs' design and bench checks, the lock and design checks of the 1.25 GHz grade and its spare-cell base, four-state check, synthesis to global placement with its checks, equivalence of the placed netlist, early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | one stage of the layout, each from the database of the stage before; with `RELEASE=1.2`, of the 1.25 GHz grade in `build/grade1250` |
 | `make eco`, `make recover` | the timing ECO stage on the routed database, then the leakage recovery: the 1.0 database, or with `RELEASE=1.2` the grade's |
 | `make broadcast` | release 1.1: the patches of `eco/broadcast/` applied to a copy, its synthesis, the derived cell changes and the CONFIG broadcast ECO on the recovered 1.0 database |
-| `make signoff` | every stage from a clean checkout to the three databases (1.0, the 1.1 ECO, the 1.25 GHz grade), then for each the whole sign-off and the project's own checks |
+| `make signoff` | every stage from a clean checkout to the five databases (1.0, the 1.1 ECO, the 1.25 GHz grade, its spare-cell base and the job-start ECO), then for each the whole sign-off and the project's own checks |
 | `make handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC and the Vt report of 1.1 into `build/handoff/1.1/`, with the views' checks and their timing against the sign-off; `RELEASE=1.0` or `RELEASE=1.2` for the other releases |
 | `make own-checks`, `clock-report`, `path-groups` | the project's own checks, clock tree figures and timing margins by path group of 1.1, or of the release that `RELEASE` names |
 | `make clock-arrival RELEASE=1.2` | the grade's mean `clk` arrival against 1.0's (part of its own checks) |
 | `make layout-image` | the README's picture of 1.1, or with `RELEASE=1.2` of the 1.25 GHz grade |
 | `make broadcast-mutants`, `broadcast-picture` | the mutants of the lines that 1.1 changed, and the picture of the ECO's cells |
+| `make recover RELEASE=1.3`, `make jobstart RELEASE=1.3` | release 1.3: the spare-cell base in `build/spares1250`, then the job-start change derived, mapped onto its spares, routed with every other wire held and spliced into the base's DEF |
+| `make own-checks RELEASE=1.3` (`LAYOUT=8_recover` for the base) | the own checks of the ECO's database or the base's, with the spare-cell check, the route and derivation self-tests and the mutants of the changed lines |
+| `make signoff RELEASE=1.3 [SIGNOFF_FLAGS=--release]` | release 1.3 alone: the slot DEF of 1.0, the base and the ECO, both configurations and their own checks |
+| `make spare-picture`, `jobstart-picture` | the pictures of the islands and of the spares that the job start uses |
+| `make checkout-dates` | dates each file by its last commit, so that a build folder kept from an earlier checkout is reused where its inputs did not change |
 
 The 1.0 database is rebuilt by `make recover` (its DEF identical to run
 010's), and `signoff run signoff/corregidor_mhe.toml` signs it off. The
@@ -218,9 +267,14 @@ ECO's configuration is `signoff/corregidor_mhe_broadcast.toml`, and `make
 broadcast` rebuilds its DEF identical to run 011's. `make recover
 RELEASE=1.2` builds the grade, which `signoff/corregidor_mhe_1250.toml`
 signs off. The constraints take `clk`'s period from `CLK_PERIOD_PS`, which
-the grade's flow and sign-off set to 800 ps. CI runs the grade's lock and
-design checks but not its bench, because the grade has release 1.1's
-design description, RTL and testbench, whose bench CI already runs.
+the grade's flow and sign-off set to 800 ps. `make jobstart RELEASE=1.3`
+builds the spare-cell base and the ECO on it, which
+`signoff/corregidor_mhe_1250_spares.toml` and
+`signoff/corregidor_mhe_1250_jobstart.toml` sign off. CI runs the lock and
+design checks of the grade and of its base but not their bench, because
+they have release 1.1's design description, RTL and testbench, whose bench
+CI already runs, and it runs the job-start ECO's bench, whose function is
+new.
 `build/` holds every generated file. CI runs `.ci/run`, which installs the
 packages it uses and then calls `make ci`.
 
@@ -233,5 +287,6 @@ packages it uses and then calls `make ci`.
 | `doc/design_review.rst` | the review of the plan and the test or run that covers each finding |
 | `doc/integration.rst` | integration notes for the top level: views, pins, power, clocks, resets, budgets, ring, scan and the 1.25 GHz grade |
 | `eco/broadcast/` | the RTL, testbench and unit-test changes of release 1.1, as patches |
+| `eco/job_start/` | the RTL, testbench and unit-test changes of release 1.3, as patches applied after those of 1.1 |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `model/` | the reference model, the round-constant generator and the vector writer |
