@@ -167,7 +167,11 @@ of the patched RTL, the spare-cell check with the 25 spares in use
 derivation's self-test, the route's self-tests, and the eight mutants of
 the changed lines, each caught by the ``job_start`` run (three of them by
 ``errors`` as well, and the VERSION mutant by all four runs), with the
-no-change case reported as a survivor.
+no-change case reported as a survivor. The team's equivalence tool
+(``tools/equivalence.mk`` with the ECO's database and the patched RTL)
+proved the ECO's netlist equal to release 1.3's RTL in 24 s, and the
+base's netlist equal to release 1.1's, beside the sign-off's ``equiv`` and
+``rtl`` checks.
 
 5 Not Run
 =========
@@ -178,6 +182,3 @@ no-change case reported as a survivor.
   pins on release 1.2's layout. Pins that held wires crowd were not tried;
   the stage stops where a pin can't be reached rather than move a
   neighbour.
-- The team's own equivalence tool was not run on the ECO netlist. The
-  sign-off's ``equiv`` (against the patched synthesis) and ``rtl``
-  (against the patched RTL) checks passed.

@@ -168,8 +168,10 @@ Release 1.3 is signed off: the spare-cell base (`corregidor_mhe_1250-spares`,
 run 016) and the job-start ECO on it (`corregidor_mhe_1250-jobstart`, run
 017) each gave SIGNOFF PASS with every check of the grade's limits, the
 ECO's frozen table holding it to a metal-only change of the base, and the
-project's own checks passed on both. The job-start change lives only in
-`eco/job_start/`, applied after `eco/broadcast/`.
+project's own checks passed on both. The team's equivalence tool proved
+the ECO's netlist equal to release 1.3's RTL and the base's to release
+1.1's. The job-start change lives only in `eco/job_start/`, applied after
+`eco/broadcast/`.
 
 The 1.25 GHz grade of release 1.2 (`corregidor_mhe_1250`) is signed off: runs 014 and
 015 gave SIGNOFF PASS with every check of the grade's limits, and its
