@@ -9,7 +9,10 @@ Release 1.3's base is the 1.25 GHz grade laid out again (``make
 RELEASE=1.3 LAYOUT=8_recover``, build ``build/spares1250``) with release
 1.2's synthesis and flow, and spare islands inserted after global
 placement by ``flow/spares.tcl``. The islands, their mix and their clocks
-are derived in the specification, section 11. The picture shows the 37
+are derived in the specification, section 11. Up to the islands the
+base is release 1.2's: the 56,770 components of its global placement
+stand where release 1.2's DEF after global placement has them, and the
+1,036 spares are the only others. The picture shows the 37
 islands and the 25 µm reach of each (``make spare-picture``).
 
 .. image:: 016_spare_islands.png
