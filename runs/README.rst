@@ -38,6 +38,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 015    8_recover    sign-off, PASS      +0.0131     0         +0.0122     207       0 / 0         9,441 / 31,174
 016    8_recover    sign-off, PASS      +0.0107     0         +0.0125     200       0 / 0         9,515 / 31,174
 017    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
+018    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -62,7 +63,9 @@ signed off the three databases (the row gives the grade's), and the
 grade's release run. Runs 016 and 017 are release 1.3 (``make
 RELEASE=1.3``): the grade laid out again with spare cells, and the
 job-start change made in metal on it, whose held-wire route gives no
-global-route overflow figure.
+global-route overflow figure. Run 018 is release 1.3: ``make signoff
+RELEASE=1.3 SIGNOFF_FLAGS=--release`` from a clean clone, which signed
+off both databases (the row gives the ECO's).
 
 2 Records
 =========
@@ -107,11 +110,16 @@ The records are these:
 - ``017_jobstart_eco.rst``: the job-start change made in metal on the
   base's spares, its derivation, mapping, held-wire route, frozen figures
   and sign-off, with a picture of the spares used (``017_jobstart_cells.png``).
+- ``018_release.rst``: release 1.3, built from a clean clone, with both
+  release runs, the own checks and the hand-off views, the rebuild of
+  releases 1.0 to 1.2 and CI.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of the grade's release run in run
-  015, and the verdicts of its ``make signoff``.
+- ``signoff_excerpt.txt``: report lines of release 1.3's two release runs
+  in run 018, then those of the grade's release run in run 015 and the
+  verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
-configuration, run 011b for the ECO's and run 014 for the grade's, against
+configuration, run 011b for the ECO's, run 014 for the grade's and runs
+016 and 017 for release 1.3's two, against
 which each later run is compared.

@@ -21,7 +21,7 @@ A register ring on its own 250 MHz clock starts, sizes and watches the block.
 | 1.0 | 1.125 GHz | the block as first signed off (commit 377cb1c, run 010) | `signoff/corregidor_mhe.toml` |
 | 1.1 | 1.125 GHz | the CONFIG broadcast ECO on 1.0's recovered database (commit 5186f40, runs 011 and 012) | `signoff/corregidor_mhe_broadcast.toml` |
 | 1.2 | 1.25 GHz | release 1.1's function laid out again at 800 ps in the same slot (commit 00a663b, runs 013 to 015) | `signoff/corregidor_mhe_1250.toml` |
-| 1.3 | 1.25 GHz | the grade's base with 1,036 spare cells (release 1.1's function, VERSION 0x0101), and on it the job-start change made in metal (VERSION 0x0102) (runs 016 to 018) | `signoff/corregidor_mhe_1250_spares.toml`, `signoff/corregidor_mhe_1250_jobstart.toml` |
+| 1.3 | 1.25 GHz | the grade's base with 1,036 spare cells (release 1.1's function, VERSION 0x0101), and on it the job-start change made in metal (VERSION 0x0102) (commit 41356cc, runs 016 to 018) | `signoff/corregidor_mhe_1250_spares.toml`, `signoff/corregidor_mhe_1250_jobstart.toml` |
 
 Release 1.2 holds both grades: the 1.125 GHz grade is release 1.1 as it
 was, and the 1.25 GHz grade is new. Release 1.3 replaces the 1.25 GHz
@@ -71,23 +71,24 @@ routed, with every other wire held (`runs/017_jobstart_eco.rst`).
 
 ## Targets and results
 
-This is release 1.2 of the block, at commit 00a663b. Run 015
-(`runs/015_release.rst`) built it from clean clones: `make signoff`
-rebuilt the 1.0 database, the 1.1 ECO and the 1.25 GHz grade to the DEFs
-of runs 010, 011 and 014, and gave SIGNOFF PASS for 1.0 and the grade and
-SIGNOFF OPEN for the ECO on its one pending row. The project's own checks
-passed on 1.0 and the ECO, and on the grade after the path groups'
-tolerance for two searches of one endpoint was set to 0.01 ps (commit
-00a663b; one session had disagreed by 0.008 ps). `signoff run --release`
-on the grade's configuration passed with nothing open, and `make handoff
-RELEASE=1.2` built the grade's views with their checks. The tables give
-the figures of the grade's sign-off (runs 014 and 015, identical layout)
-and of release 1.1's (run 012). Later commits change documents and
-records, and commit da4322c moves the guard that keeps the grade's period
-out of 1.0's build from the one sub-make into the 1.125 GHz releases' own
-settings (own checks of 1.0 and 1.2 passing, DEFs unchanged). Figures that rest on the macros' typical-only timing and power
-models are estimates. Throughput comes from the testbench's workload run
-in the same sign-off.
+This is release 1.3 of the block, at commit 41356cc. Run 018
+(`runs/018_release.rst`) built it from a clean clone: `make signoff
+RELEASE=1.3 SIGNOFF_FLAGS=--release` rebuilt 1.0's layout for the slot,
+the spare-cell base and the job-start ECO to the DEFs of runs 010, 016 and
+017, gave SIGNOFF PASS with nothing open for both configurations, and the
+project's own checks passed on both databases; `make handoff RELEASE=1.3`
+then built the ECO's views with their checks, with a LEF identical to
+1.0's. A second clean clone rebuilt releases 1.0, 1.1 and 1.2 to the DEFs
+of runs 010, 011 and 014. The whole `make signoff` over all five
+databases was not run for this release; releases 1.0 to 1.2 were signed
+off on those same DEFs in run 015 (release 1.2, commit 00a663b). The
+first table gives the figures of the ECO's sign-off (runs 017 and 018,
+identical layout) with the base's where the ECO keeps them (run 016), the
+second those of release 1.2's grade (runs 014 and 015) and the third
+those of release 1.1 (run 012). Later commits change documents and
+records only. Figures that rest on the macros' typical-only timing and
+power models are estimates. Throughput comes from the testbench's
+workload run in the same sign-off.
 
 ### 1.25 GHz grade, release 1.3 (job-start ECO on the spare-cell base)
 
@@ -112,6 +113,7 @@ in the same sign-off.
 | Power, workload at TT | recorded | 69.2 mW, 38.8 mW of it in the macros (estimate) |
 | DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
 | Function | release 1.1's with the job start; bench, coverage, mutants, gate-level simulation, equivalence | all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20; 8 of 8 own mutants of the changed lines caught |
+| Hand-off views | stand alone; LEF identical to 1.0's | every worst slack within 0.05 ps of the sign-off's; LEF identical to 1.0's (run 018) |
 
 ### 1.25 GHz grade, release 1.2
 
@@ -166,7 +168,8 @@ in the same sign-off.
 
 Release 1.3 is signed off: the spare-cell base (`corregidor_mhe_1250-spares`,
 run 016) and the job-start ECO on it (`corregidor_mhe_1250-jobstart`, run
-017) each gave SIGNOFF PASS with every check of the grade's limits, the
+017, and again with `--release` from a clean clone in run 018) each gave
+SIGNOFF PASS with every check of the grade's limits, the
 ECO's frozen table holding it to a metal-only change of the base, and the
 project's own checks passed on both. The team's equivalence tool proved
 the ECO's netlist equal to release 1.3's RTL and the base's to release
@@ -196,6 +199,9 @@ Still open or not covered:
   and of r1c0 and took four gates from the sequencer's island, 20 to 31 µm
   from the logic that they join. A larger change takes spares from
   farther islands.
+- CI took 23 minutes 54 seconds from a clean clone on a machine loaded
+  by two sign-offs (run 018), over the 20-minute aim; an unloaded run was
+  not timed.
 - The 1.3 bench runs `job_start` in place of the second `ring_reset` run
   (`+seed=2`), since the sign-off takes twelve runs at most, and the
   simulator's own runs of the change (mutants) use the bench's first seed.
