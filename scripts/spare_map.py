@@ -137,19 +137,14 @@ def assign_spares(mapped, port_nets, changes, places, liberty):
         if spare_name(name):
             free[master].append(name)
 
-    # Drivers and loads of the routed netlist's nets, by position
-    routed_ports, routed_assigns, routed = read_netlist(changes["routed"])
+    # Drivers of the routed netlist's nets
+    _, _, routed = read_netlist(changes["routed"])
     drivers = {}
     for name, (master, pins) in routed.items():
         for pin, net in pins.items():
             if liberty[master]["pins"].get(pin, ("input",))[0] == "output":
                 drivers[net_name(net)] = name
     register_of = {change["net"]: change["cell"] for change in changes["reconnect"]}
-
-    net_of = {}
-    for name, (master, pins) in instances.items():
-        for pin, net in pins.items():
-            net_of[(name, pin)] = net_name(net)
 
     def fixed_points(net):
         """Places that a mapped net already has, outside the mapped cells."""
