@@ -86,7 +86,8 @@ first table gives the figures of the ECO's sign-off (runs 017 and 018,
 identical layout) with the base's where the ECO keeps them (run 016), the
 second those of release 1.2's grade (runs 014 and 015) and the third
 those of release 1.1 (run 012). Later commits change documents and
-records only. Figures that rest on the macros' typical-only timing and
+records, and drop two unread names from `scripts/spare_map.py`, whose
+output stays the same. Figures that rest on the macros' typical-only timing and
 power models are estimates. Throughput comes from the testbench's
 workload run in the same sign-off.
 
