@@ -897,9 +897,10 @@ $(RESULTS)/9_1_jobstart_nets.txt: $(RESULTS)/9_1_jobstart.def ;
 
 # Only the touched nets are routed, every other net's wires held as they
 # are, in a session of the DEF
-$(RESULTS)/9_2_jobstart_routed.def: flow/eco_route.tcl flow/reserve_m7.tcl $(RESULTS)/9_1_jobstart.def
+$(RESULTS)/9_2_jobstart_routed.def: flow/eco_route.tcl flow/read_layout.tcl flow/reserve_m7.tcl \
+                                    $(RESULTS)/9_1_jobstart.def
 	mkdir -p $(REPORTS)/9_jobstart
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_DEF=$(RESULTS)/9_1_jobstart.def ECO_NETS=$(RESULTS)/9_1_jobstart_nets.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(RESULTS)/9_1_jobstart.def ECO_NETS=$(RESULTS)/9_1_jobstart_nets.txt \
 	  ECO_ROUTED_DEF=$@ ECO_REPORTS=$(REPORTS)/9_jobstart MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  MIN_CLK_ROUTING_LAYER=M4 $(PNR_SCRIPT) flow/eco_route.tcl > $(LOGS)/9_2_jobstart_route.log 2>&1 \
 	  || (tail -20 $(LOGS)/9_2_jobstart_route.log; exit 1)

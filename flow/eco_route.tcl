@@ -6,17 +6,9 @@
 # Technology, cells and the patched layout
 # ======================================================================
 
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeregfile_64x64.lef
-
 # Held wires crash the router in a session that starts from the
 # database, so this one starts from the DEF
-read_def $::env(ECO_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 
