@@ -759,7 +759,7 @@ broadcast-changes-test: $(RESULTS)/8_recover.odb $(NETLIST) scripts/functional_e
 # The ECO stage on the recovered database
 broadcast: $(RESULTS)/9_broadcast.odb $(RESULTS)/9_broadcast.gds
 
-$(RESULTS)/9_broadcast.odb: flow/broadcast.tcl $(RESULTS)/8_recover.odb $(BROADCAST)/changes.tcl
+$(RESULTS)/9_broadcast.odb: flow/broadcast.tcl flow/eco_common.tcl $(RESULTS)/8_recover.odb $(BROADCAST)/changes.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_broadcast \
 	  BROADCAST_CHANGES=$(CURDIR)/$(BROADCAST)/changes.tcl > /dev/null \
 	  || (tail -30 $(LOGS)/9_broadcast.log; exit 1)
@@ -887,7 +887,7 @@ ifeq ($(RELEASE),1.3)
 
 # The spares wired in on the base's recovered database. The touched nets
 # lose their wires here.
-$(RESULTS)/9_1_jobstart.def: flow/jobstart.tcl $(RESULTS)/8_recover.odb $(JOBSTART)/spares.tcl
+$(RESULTS)/9_1_jobstart.def: flow/jobstart.tcl flow/eco_common.tcl $(RESULTS)/8_recover.odb $(JOBSTART)/spares.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_1_jobstart \
 	  JOBSTART_CHANGES=$(CURDIR)/$(JOBSTART)/spares.tcl > /dev/null \
 	  || (tail -30 $(LOGS)/9_1_jobstart.log; exit 1)
@@ -914,7 +914,7 @@ $(RESULTS)/9_jobstart.def: $(RESULTS)/9_2_jobstart_routed.def scripts/splice_def
 	python3 scripts/check_reserved_tracks.py $@.new --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 	mv $@.new $@
 
-$(RESULTS)/9_jobstart.odb: flow/jobstart_final.tcl $(RESULTS)/9_jobstart.def
+$(RESULTS)/9_jobstart.odb: flow/jobstart_final.tcl flow/eco_common.tcl $(RESULTS)/9_jobstart.def
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=9_jobstart \
 	  JOBSTART_CHANGES=$(CURDIR)/$(JOBSTART)/spares.tcl RESERVE_M7_TCL=$(CURDIR)/flow/reserve_m7.tcl \
 	  SPARE_FLOP=DFFHQNx1_ASAP7_75t_R > /dev/null || (tail -30 $(LOGS)/9_jobstart.log; exit 1)

@@ -10,50 +10,24 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 
 source $::env(BROADCAST_CHANGES)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # ======================================================================
 # Timing before
 # ======================================================================
 
-proc read_parasitics {file} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
-}
-
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $results/8_recover.spef
-
-# The ring node's own paths and the whole block
-proc report_slack {stage} {
-  set ring [get_pins -of_objects [get_cells -quiet u_ring_node.*]]
-  puts [format "Broadcast %s: setup %.1f ps, hold %.1f ps, ring node setup %.1f ps, hold %.1f ps" $stage \
-    [worst_slack -max] [worst_slack -min] \
-    [get_property [lindex [find_timing_paths -through $ring -path_delay max] 0] slack] \
-    [get_property [lindex [find_timing_paths -through $ring -path_delay min] 0] slack]]
-}
-
-report_slack before
+report_ring_slack Broadcast before
 
 # ======================================================================
 # Query of the ring node
 # ======================================================================
 
-# Each register that changes must hold the net that the routed netlist
-# gave the change script, and each removed cell must be there
-foreach change $eco_reconnect {
-  lassign $change name pin net old_net
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 920 "broadcast: register $name is not in the database"
-  }
-  set current [[$inst findITerm $pin] getNet]
-  if {$current eq "NULL" || [$current getName] ne $old_net} {
-    utl::error FLW 921 "broadcast: $name/$pin is not on net $old_net"
-  }
-}
+# Each removed cell must be there as well
+check_reconnect broadcast $eco_reconnect
 foreach name $eco_removed {
   if {[$block findInst $name] eq "NULL"} {
     utl::error FLW 922 "broadcast: cell $name is not in the database"
@@ -68,16 +42,6 @@ global_route -start_incremental
 # ======================================================================
 
 set touched {}
-
-proc find_or_create_net {name} {
-  global block touched
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  dict set touched $name 1
-  return $net
-}
 
 # New cells
 set new_cells {}
@@ -303,4 +267,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/9_broadcast.spef
 read_parasitics $results/9_broadcast.spef
-report_slack after
+report_ring_slack Broadcast after

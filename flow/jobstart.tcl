@@ -9,47 +9,23 @@ set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 
 source $::env(JOBSTART_CHANGES)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # ======================================================================
 # Timing before
 # ======================================================================
 
-proc read_parasitics {file} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
-}
-
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $results/8_recover.spef
-
-proc report_ring_slack {stage} {
-  set ring [get_pins -of_objects [get_cells -quiet u_ring_node.*]]
-  puts [format "Job start %s: setup %.1f ps, hold %.1f ps, ring node setup %.1f ps, hold %.1f ps" $stage \
-    [worst_slack -max] [worst_slack -min] \
-    [get_property [lindex [find_timing_paths -through $ring -path_delay max] 0] slack] \
-    [get_property [lindex [find_timing_paths -through $ring -path_delay min] 0] slack]]
-}
-
-report_ring_slack before
+report_ring_slack "Job start" before
 
 # ======================================================================
 # The base as the mapping found it
 # ======================================================================
 
-foreach change $spare_reconnect {
-  lassign $change name pin net old_net
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 960 "job start: register $name is not in the database"
-  }
-  set current [[$inst findITerm $pin] getNet]
-  if {$current eq "NULL" || [$current getName] ne $old_net} {
-    utl::error FLW 961 "job start: $name/$pin is not on net $old_net"
-  }
-}
+check_reconnect "job start" $spare_reconnect
 
 # Each spare taken must be free: dont_touch, inputs on its island's ties
 # and output open
@@ -86,16 +62,6 @@ foreach name $spare_freed {
 # ======================================================================
 
 set touched [dict create]
-
-proc find_or_create_net {name} {
-  global block touched
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  dict set touched $name 1
-  return $net
-}
 
 # A constant input takes a tie cell of the spare's own island
 proc tie_net {spare level} {

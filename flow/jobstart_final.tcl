@@ -20,6 +20,7 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 source $::env(JOBSTART_CHANGES)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # ======================================================================
 # Supply ports
@@ -103,17 +104,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/9_jobstart.spef
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/9_jobstart.spef
-}
+read_parasitics $results/9_jobstart.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/9_jobstart.spef
-}
-set ring [get_pins -of_objects [get_cells -quiet u_ring_node.*]]
-puts [format "Job start after: setup %.1f ps, hold %.1f ps, ring node setup %.1f ps, hold %.1f ps" \
-  [worst_slack -max] [worst_slack -min] \
-  [get_property [lindex [find_timing_paths -through $ring -path_delay max] 0] slack] \
-  [get_property [lindex [find_timing_paths -through $ring -path_delay min] 0] slack]]
+read_parasitics $results/9_jobstart.spef
+report_ring_slack "Job start" after
