@@ -774,18 +774,24 @@ MUTANT_RUNS       := errors ring_reset reset_sweep
 
 .PHONY: broadcast-mutants
 
-broadcast-mutants: $(BROADCAST_SRC)/applied
-	SOURCES=$(BROADCAST_SRC) $(SIMULATE_RANDOM) 1 $(MUTANT_RUNS)
-	test -n "$(BROADCAST_MUTANTS)"
-	for patch in $(BROADCAST_MUTANTS); do \
-	  copy=$(BROADCAST)/mutants/$$(basename $$patch .patch); \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r $(BROADCAST_SRC)/rtl $(BROADCAST_SRC)/sim $(BROADCAST_SRC)/tb $$copy; \
+# $(1) is the patched copy, $(2) its mutants, $(3) the runs and $(4) the
+# folder of the mutated copies
+define check_mutants
+	SOURCES=$(1) $(SIMULATE_RANDOM) 1 $(3)
+	test -n "$(2)"
+	for patch in $(2); do \
+	  copy=$(4)/$$(basename $$patch .patch); \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(1)/rtl $(1)/sim $(1)/tb $$copy; \
 	  patch -p1 -s -d $$copy < $$patch || exit 1; \
-	  if SOURCES=$$copy $(SIMULATE_RANDOM) 1 $(MUTANT_RUNS) > $$copy/result.txt; then \
+	  if SOURCES=$$copy $(SIMULATE_RANDOM) 1 $(3) > $$copy/result.txt; then \
 	    echo "FAIL mutant $$(basename $$patch .patch) survived"; cat $$copy/result.txt; exit 1; \
 	  fi; \
-	  echo "mutant $$(basename $$patch .patch): caught by $$(grep -c FAIL $$copy/result.txt) of $(words $(MUTANT_RUNS)) runs"; \
+	  echo "mutant $$(basename $$patch .patch): caught by $$(grep -c FAIL $$copy/result.txt) of $(words $(3)) runs"; \
 	done
+endef
+
+broadcast-mutants: $(BROADCAST_SRC)/applied
+	$(call check_mutants,$(BROADCAST_SRC),$(BROADCAST_MUTANTS),$(MUTANT_RUNS),$(BROADCAST)/mutants)
 
 # The check must report a mutant that changes no logic as a survivor
 .PHONY: broadcast-mutants-test
@@ -997,17 +1003,7 @@ JOBSTART_RUNS    := job_start errors ring_reset reset_sweep
 .PHONY: jobstart-mutants jobstart-mutants-test
 
 jobstart-mutants: $(JOBSTART_SRC)/applied
-	SOURCES=$(JOBSTART_SRC) $(SIMULATE_RANDOM) 1 $(JOBSTART_RUNS)
-	test -n "$(JOBSTART_MUTANTS)"
-	for patch in $(JOBSTART_MUTANTS); do \
-	  copy=$(JOBSTART)/mutants/$$(basename $$patch .patch); \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r $(JOBSTART_SRC)/rtl $(JOBSTART_SRC)/sim $(JOBSTART_SRC)/tb $$copy; \
-	  patch -p1 -s -d $$copy < $$patch || exit 1; \
-	  if SOURCES=$$copy $(SIMULATE_RANDOM) 1 $(JOBSTART_RUNS) > $$copy/result.txt; then \
-	    echo "FAIL mutant $$(basename $$patch .patch) survived"; cat $$copy/result.txt; exit 1; \
-	  fi; \
-	  echo "mutant $$(basename $$patch .patch): caught by $$(grep -c FAIL $$copy/result.txt) of $(words $(JOBSTART_RUNS)) runs"; \
-	done
+	$(call check_mutants,$(JOBSTART_SRC),$(JOBSTART_MUTANTS),$(JOBSTART_RUNS),$(JOBSTART)/mutants)
 
 # The check must report a mutant that changes no logic as a survivor
 jobstart-mutants-test: $(JOBSTART_SRC)/applied
