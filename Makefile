@@ -131,11 +131,17 @@ final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 eco: $(RESULTS)/7_eco.odb
 recover: $(RESULTS)/8_recover.odb $(RESULTS)/8_recover.gds
 
-$(NETLIST): $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
+# Synthesis of a rule's RTL prerequisites, in order, into its SYNTH_DIR,
+# with SYNTH_ENV before it
+define synthesize
 	mkdir -p $(SYNTH_DIR)
-	DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
+	$(SYNTH_ENV) DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(filter %.sv,$^))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
 	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+endef
+
+$(NETLIST): $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
+	$(synthesize)
 
 # The netlist takes the place of the flow's own synthesis
 $(RESULTS)/1_synth.odb: $(NETLIST)
@@ -728,10 +734,7 @@ broadcast-synth: $(BROADCAST_NETLIST)
 
 $(BROADCAST_NETLIST): SYNTH_DIR := $(BROADCAST)/synth
 $(BROADCAST_NETLIST): $(BROADCAST_RTL) $(FLOW_SDC) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(BROADCAST_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
-	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(synthesize)
 
 # The cell changes: the cones of the registers whose next state the
 # patch changes, taken from its synthesis, less the nets that the
@@ -855,11 +858,9 @@ JOBSTART_NETLIST := $(JOBSTART)/synth/$(DESIGN).v
 jobstart-synth: $(JOBSTART_NETLIST)
 
 $(JOBSTART_NETLIST): SYNTH_DIR := $(JOBSTART)/synth
+$(JOBSTART_NETLIST): SYNTH_ENV := CLK_PERIOD_PS=800
 $(JOBSTART_NETLIST): $(JOBSTART_RTL) $(FLOW_SDC) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	CLK_PERIOD_PS=800 DESIGN_TOP=$(DESIGN) RTL_FILES="$(abspath $(JOBSTART_RTL))" SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
-	  SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  $(SYNTH_TOOL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(synthesize)
 
 # The cell changes as in release 1.1, from the base's recovered netlist,
 # whose spare flip-flops the synthesis does not have
