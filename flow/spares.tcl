@@ -211,7 +211,7 @@ foreach island $islands {
   }
   set first [expr {min($first, [llength $row_ys] - $island_rows)}]
   set start [expr {$centre_x - $island_span / 2}]
-  set start [expr {[lindex [$core xMin]] + (($start - [$core xMin]) / $site_width) * $site_width}]
+  set start [expr {[$core xMin] + (($start - [$core xMin]) / $site_width) * $site_width}]
 
   set row_index $first
   set x $start
