@@ -86,14 +86,19 @@ first table gives the figures of the ECO's sign-off (runs 017 and 018,
 identical layout) with the base's where the ECO keeps them (run 016), the
 second those of release 1.2's grade (runs 014 and 015) and the third
 those of release 1.1 (run 012). Later commits change documents and
-records, and drop two unread names from `scripts/spare_map.py`, whose
-output stays the same. Figures that rest on the macros' typical-only timing and
+records, and tidy the code without changing what it builds: the ECO
+route reads its layout through `flow/read_layout.tcl`, both ECO stages
+share `flow/eco_common.tcl`, the mutant checks and the three syntheses
+each run from one make recipe, and `scripts/spare_map.py` and
+`flow/spares.tcl` lose unread names. The 1.1 and 1.3 DEFs and the 1.3
+netlist were rebuilt identical after them, and the checks that they touch
+passed. Figures that rest on the macros' typical-only timing and
 power models are estimates. Throughput comes from the testbench's
 workload run in the same sign-off.
 
 ### 1.25 GHz grade, release 1.3 (job-start ECO on the spare-cell base)
 
-| Target | Specification | Result (1.3) |
+| Target | Specification | Result (1.3, runs 016 to 018, commit 41356cc) |
 |---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C) | 800 ps, 27 ps uncertainty, 5% OCV | met, +10.3 ps (`func`, `dout_ready` load and pop); linear layer +11.6 ps |
 | Core clock, hold at SS and FF | 8 ps uncertainty | met, +12.5 ps (FF, ring inputs), +39.7 ps (SS) |
