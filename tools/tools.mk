@@ -33,6 +33,9 @@ FLOW_TIMER_TCL := $(CURDIR)/tools/flow_timer.tcl
 # pictures go through DEF into openroad
 IMAGE_SCRIPT    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# Worst slack of a final layout with laypnr's joint-input delay on or off
+JOINT_SLACK = $(PNR_SCRIPT) tools/joint_inputs_slack.tcl
+
 # ======================================================================
 # Equivalence
 # ======================================================================
