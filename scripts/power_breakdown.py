@@ -356,7 +356,7 @@ def main():
         out["free_flops"][f"{unit}/{root}"] = {"flops": row[0], "mw": row[2], "change": row[1] / row[0]}
 
     # Registers by name, with the gate that serves them
-    registers = defaultdict(lambda: [0, 0.0, 0.0, None, None])
+    registers = defaultdict(lambda: [0, 0.0, 0.0, None, 0.0])
     for name, (root, gates) in flops.items():
         cell = cells[name][0]
         if not cell.startswith("SDF"):
@@ -371,12 +371,12 @@ def main():
         if gates:
             gate_rate = activity.get(f"{gates[0]}.GCLK", (0.0, 0.0))[0]
             row[3] = re.sub(r"\[\d+\]", "[*]", gates[0].replace(".u_icg", ""))
-            row[4] = gate_rate / (2 * CLK_HZ[root])
+            row[4] += gate_rate / (2 * CLK_HZ[root])
     print(f"\n6 Registers by name, largest power first (clock open and D differs from Q: share of clock cycles)")
     print(f"  {'register':58s} {'flops':>6s} {'mW':>7s} {'change':>7s} {'open':>6s}  gate")
     for group, row in sorted(registers.items(), key=lambda item: -item[1][2])[:args.registers]:
         gate = row[3] or "none"
-        opened = f"{100 * row[4]:5.1f}%" if row[3] else "  100%"
+        opened = f"{100 * row[4] / row[0]:5.1f}%" if row[3] else "  100%"
         print(f"  {group:58s} {row[0]:6d} {row[2]:7.3f} {100 * row[1] / row[0]:6.1f}% {opened}  {gate}")
 
     if args.json:
