@@ -52,3 +52,12 @@ XCHECK = tools/sim_poppy.sh four-state
 
 # Testbench runs from a random start, given a seed and the runs
 SIMULATE_RANDOM = tools/sim_poppy.sh random
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# Idle window of a final netlist in the simulator, and the OpenSTA
+# session that reads its dump
+IDLE_SIM   = tools/idle_sim.sh
+IDLE_POWER = sta -no_init -no_splash -exit -threads 4
