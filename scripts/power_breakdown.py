@@ -201,40 +201,13 @@ def clock_tree(cells, drivers):
 # Report
 # ======================================================================
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="the sign-off's output folder")
-    parser.add_argument("--netlist", required=True, help="the final netlist")
-    parser.add_argument("--json", help="figures for later comparison")
-    parser.add_argument("--registers", type=int, default=60, help="register groups listed")
-    args = parser.parse_args()
-    signoff = Path(args.signoff)
-
-    report = json.load(open(signoff / "report.json"))
-    figures = report.get("figures", {})
-    names = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-             "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"]
-    missing = [name for name in names if name not in figures]
-    if missing:
-        fail(f"{signoff}/report.json lacks {missing}")
-    power = read_instances(signoff / "power" / "instances.tsv")
-    activity = read_activity(signoff / "activity" / "activity.tcl")
-    cells, drivers, loads, ports = read_netlist(args.netlist)
-
+def check_names(power, cells):
     lost = [name for name in power if name not in cells and not name.startswith(("FILLER", "TAP", "PHY"))]
     if lost:
         fail(f"{len(lost)} instances of the power table not in the netlist, such as {lost[0]}")
 
-    # Sign-off figures
-    out = {"figures": {name: figures[name] for name in names}}
-    logic = figures["power_mw"] - figures["macro_power_mw"]
-    out["figures"]["logic_power_mw"] = logic
-    print("1 Sign-off figures (mW)")
-    for name in names + ["logic_power_mw"]:
-        print(f"  {name:26s} {out['figures'][name]:9.3f}")
 
-    # Units
-    shares = attribute(cells, loads, ports)
+def unit_table(power, shares, title):
     by_unit = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0])
     macro_mw = 0.0
     for name, (cell, internal, switching, leakage, total) in power.items():
@@ -251,7 +224,7 @@ def main():
             row[3] += total * share * 1e3
             row[4] += share
     table_mw = sum(row[3] for row in by_unit.values())
-    print(f"\n2 Logic power by unit (instance table, mW; macros {macro_mw:.3f} mW in the table apart)")
+    print(f"{title} (instance table, mW; macros {macro_mw:.3f} mW in the table apart)")
     print(f"  {'unit':22s} {'cells':>8s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s} {'share':>6s}")
     for unit in UNITS:
         row = by_unit.get(unit)
@@ -259,23 +232,10 @@ def main():
             print(f"  {unit:22s} {row[4]:8.0f} {row[0]:9.3f} {row[1]:9.3f} {row[2]:9.3f} {row[3]:9.3f} "
                   f"{100 * row[3] / table_mw:5.1f}%")
     print(f"  {'sum':22s} {'':8s} {'':9s} {'':9s} {'':9s} {table_mw:9.3f}")
-    out["units_mw"] = {unit: row[3] for unit, row in by_unit.items()}
+    return by_unit
 
-    # Clock tree and gates
-    flops = clock_tree(cells, drivers)
-    buffers_above = buffers_below = 0
-    buffer_mw = [0.0, 0.0]
-    gate_sinks = defaultdict(int)
-    for name, (root, gates) in flops.items():
-        if root is None:
-            fail(f"clock of {name} not traced to a clock port")
-        if gates:
-            gate_sinks[gates[0]] += 1
-    gated_nets = set()
-    for name, (cell, connections) in cells.items():
-        if cell.startswith("ICG"):
-            gated_nets.add(connections["GCLK"])
 
+def tree_table(power, cells, drivers):
     def below_gate(name):
         net = cells[name][1]["A"]
         for _ in range(200):
@@ -290,23 +250,79 @@ def main():
             net = connections.get("A")
         fail(f"clock path above {name} does not end")
 
+    counts = [0, 0]
+    buffer_mw = [0.0, 0.0]
     for name, (cell, connections) in cells.items():
         if name.startswith("clkbuf_") or (cell.startswith(("BUF", "INV")) and connections.get("Y", "").startswith("clknet")):
             below = below_gate(name)
-            total = power.get(name, (cell, 0, 0, 0, 0.0))[4] * 1e3
-            buffer_mw[below] += total
-            if below:
-                buffers_below += 1
-            else:
-                buffers_above += 1
-    gates_mw = sum(power[name][4] for name, (cell, _) in cells.items() if cell.startswith("ICG")) * 1e3
+            buffer_mw[below] += power.get(name, (cell, 0, 0, 0, 0.0))[4] * 1e3
+            counts[below] += 1
+    gates = [name for name, (cell, _) in cells.items() if cell.startswith("ICG")]
+    gates_mw = sum(power[name][4] for name in gates if name in power) * 1e3
     print("\n3 Clock tree")
-    print(f"  buffers above the gates   {buffers_above:6d} {buffer_mw[0]:8.3f} mW")
-    print(f"  buffers below the gates   {buffers_below:6d} {buffer_mw[1]:8.3f} mW")
-    print(f"  clock gates               {len(gated_nets):6d} {gates_mw:8.3f} mW")
-    out["clock_tree"] = {"buffers_above": buffers_above, "buffers_above_mw": buffer_mw[0],
-                         "buffers_below": buffers_below, "buffers_below_mw": buffer_mw[1],
-                         "gates": len(gated_nets), "gates_mw": gates_mw}
+    print(f"  buffers above the gates   {counts[0]:6d} {buffer_mw[0]:8.3f} mW")
+    print(f"  buffers below the gates   {counts[1]:6d} {buffer_mw[1]:8.3f} mW")
+    print(f"  clock gates               {len(gates):6d} {gates_mw:8.3f} mW")
+    return {"buffers_above": counts[0], "buffers_above_mw": buffer_mw[0], "buffers_below": counts[1],
+            "buffers_below_mw": buffer_mw[1], "gates": len(gates), "gates_mw": gates_mw}
+
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--signoff", help="the sign-off's output folder")
+    parser.add_argument("--idle", help="an idle window's instance table, in place of the sign-off's")
+    parser.add_argument("--netlist", required=True, help="the final netlist")
+    parser.add_argument("--json", help="figures for later comparison")
+    parser.add_argument("--registers", type=int, default=60, help="register groups listed")
+    args = parser.parse_args()
+    if bool(args.signoff) == bool(args.idle):
+        fail("give --signoff or --idle")
+    if args.idle:
+        power = read_instances(args.idle)
+        cells, drivers, loads, ports = read_netlist(args.netlist)
+        check_names(power, cells)
+        by_unit = unit_table(power, attribute(cells, loads, ports), "2 Logic power by unit, idle window")
+        tree = tree_table(power, cells, drivers)
+        if args.json:
+            json.dump({"units_mw": {unit: row[3] for unit, row in by_unit.items()}, "clock_tree": tree},
+                      open(args.json, "w"), indent=1)
+        return
+    signoff = Path(args.signoff)
+
+    report = json.load(open(signoff / "report.json"))
+    figures = report.get("figures", {})
+    names = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
+             "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"]
+    missing = [name for name in names if name not in figures]
+    if missing:
+        fail(f"{signoff}/report.json lacks {missing}")
+    power = read_instances(signoff / "power" / "instances.tsv")
+    activity = read_activity(signoff / "activity" / "activity.tcl")
+    cells, drivers, loads, ports = read_netlist(args.netlist)
+
+    check_names(power, cells)
+
+    # Sign-off figures
+    out = {"figures": {name: figures[name] for name in names}}
+    logic = figures["power_mw"] - figures["macro_power_mw"]
+    out["figures"]["logic_power_mw"] = logic
+    print("1 Sign-off figures (mW)")
+    for name in names + ["logic_power_mw"]:
+        print(f"  {name:26s} {out['figures'][name]:9.3f}")
+
+    # Units and clock tree
+    shares = attribute(cells, loads, ports)
+    by_unit = unit_table(power, shares, "\n2 Logic power by unit")
+    out["units_mw"] = {unit: row[3] for unit, row in by_unit.items()}
+    flops = clock_tree(cells, drivers)
+    gate_sinks = defaultdict(int)
+    for name, (root, gates) in flops.items():
+        if root is None:
+            fail(f"clock of {name} not traced to a clock port")
+        if gates:
+            gate_sinks[gates[0]] += 1
+    out["clock_tree"] = tree_table(power, cells, drivers)
 
     # Gates: share of cycles open
     by_group = defaultdict(list)
