@@ -19,13 +19,16 @@ FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
 # 1.25 GHz grade: 1.1's RTL laid out again at 800 ps in a build of its
 # own, with 1.0's outline, pins and grid. 1.3 is the job-start change,
 # made in metal on the spares of a 1.2 base; LAYOUT=8_recover takes
-# that base.
+# that base. 1.4 is a new base of the grade with 1.3's function and
+# clock gates added for power, laid out with 1.3's spare plan.
 RELEASE ?= 1.1
 
 BROADCAST     := build/broadcast
 BROADCAST_SRC := $(BROADCAST)/src
 JOBSTART      := build/jobstart
 JOBSTART_SRC  := $(JOBSTART)/src
+POWER         := build/power
+POWER_SRC     := $(POWER)/src
 
 ifeq ($(RELEASE),1.0)
   LAYOUT         := 8_recover
@@ -58,25 +61,32 @@ else ifeq ($(RELEASE),1.3)
     VT_REPORTS   := vt_recovered vt_jobstart
     RELEASE_CHECKS += jobstart-changes-test jobstart-route-test jobstart-mutants jobstart-mutants-test
   endif
+else ifeq ($(RELEASE),1.4)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)_1250-power
+  SOURCES        := $(POWER_SRC)
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
+                    power-mutants power-mutants-test
 else
-  $(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 
 # The 1.125 GHz grade's layout (releases 1.0 and 1.1), the 1.25 GHz
 # grade's (1.2) and its spare-cell base (1.3) are built apart, the last
 # two from one synthesis. The constraints take the grade's period.
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
   CLK_PERIOD  := 800
-  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,grade1250)
-  FLOW_CONFIG := flow/config_1250$(if $(filter 1.3,$(RELEASE)),_spares).mk
-  SYNTH_DIR   := build/grade1250/synth
-  SYNTH_RTL   := $(addprefix $(BROADCAST_SRC)/,$(RTL))
+  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,$(if $(filter 1.4,$(RELEASE)),power1250,grade1250))
+  FLOW_CONFIG := flow/config_1250$(if $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk
+  SYNTH_DIR   := $(if $(filter 1.4,$(RELEASE)),build/power1250/synth,build/grade1250/synth)
+  SYNTH_RTL   := $(addprefix $(if $(filter 1.4,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
   SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def
   CTS_INPUTS  := flow/cts_1250.tcl
-  PLACE_INPUTS := $(if $(filter 1.3,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
+  PLACE_INPUTS := $(if $(filter 1.3 1.4,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
   CLK_PERIOD  := 889
   BUILD       := build/flow
@@ -89,7 +99,7 @@ endif
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
@@ -177,7 +187,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 # The ECO reads the grade's sign-off parasitics where they are newer
 # than the routed database
-SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)
+SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)$(if \
+                 $(filter 1.4,$(RELEASE)),_1250-power)
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
                  SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
@@ -397,6 +408,26 @@ path-groups-test: $(RESULTS)/$(LAYOUT).odb $(GROUP_SESSIONS) $(GROUP_PATHS) test
 	@echo "path-groups-test: the check refused an empty group, unclaimed endpoints, other timing," \
 	  "a missing breakdown and a path whose parts miss its slack"
 
+# Worst slack of the final layout with the layout tool's delay for
+# inputs that switch together on and off, each corner, mode and setting
+# in a session of its own, on the sign-off's parasitics
+.PHONY: joint-inputs
+
+JOINT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach joint,0 1,\
+                   $(RELEASE_REPORTS)/joint_inputs/$(mode)_$(corner)_$(joint).txt)))
+
+joint-inputs: $(JOINT_REPORTS)
+	cat $^
+
+$(RELEASE_REPORTS)/joint_inputs/%.txt: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/report.json tools/joint_inputs_slack.tcl \
+                                       flow/corner_libraries.tcl flow/read_layout.tcl
+	mkdir -p $(dir $@)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) JOINT_INPUTS=$(word 3,$(subst _, ,$*)) \
+	  DEF_FILE=$< SPEF_FILE=$(RELEASE_OUT)/parasitics/$(word 2,$(subst _, ,$*)).spef SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) \
+	  REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) $(JOINT_SLACK) > $(LOGS)/$(LAYOUT)_joint_inputs_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/$(LAYOUT)_joint_inputs_$*.log; exit 1)
+	mv $@.new $@
+
 # Hooks for the scan shift simulation and the four-state simulation
 SCAN_SIM = LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
              SCAN_BUILD=build/scan/$(RELEASE) scripts/scan_shift_sim.sh
@@ -479,8 +510,17 @@ endif
 early: $(RESULTS)/3_3_place_gp.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
+# Idle power of the release's final netlist in both idle states. Release
+# 1.4 is held to half of release 1.3's logic power in each (run 019).
+IDLE_NAME      := $(RELEASE)
+IDLE_NETLIST   := $(RESULTS)/$(LAYOUT).v
+IDLE_SPEF      := $(RELEASE_OUT)/parasitics/TT.spef
+IDLE_BENCH_SRC := $(SOURCES)
+IDLE_LIMITS    := $(if $(filter 1.4,$(RELEASE)),run1=4.1224 run0=3.9224)
+
 include tools/equivalence.mk
 include tests/tests.mk
+include tests/idle/idle.mk
 
 # ======================================================================
 # Sign-off
@@ -495,7 +535,8 @@ include tests/tests.mk
 # did. RELEASE on the command line takes that release's parts alone, and
 # SIGNOFF_FLAGS (--release) goes to every sign-off run.
 SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
-                    1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart
+                    1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart \
+                    1.4::$(DESIGN)_1250_power
 SIGNOFF_PARTS    := $(if $(filter command line,$(origin RELEASE)),$(filter $(RELEASE):%,$(SIGNOFF_RELEASES)),\
                       $(SIGNOFF_RELEASES))
 SIGNOFF_FAILED   := build/signoff.failed
@@ -503,7 +544,7 @@ SIGNOFF_FAILED   := build/signoff.failed
 .PHONY: release-layout
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
-                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json)
+                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4,$(RELEASE)),$(POWER)/design.json)
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
@@ -951,6 +992,10 @@ jobstart-route-test: $(RESULTS)/9_jobstart.def $(RESULTS)/9_2_jobstart_routed.de
 	grep -q "^FAIL net .* outside the list has other shapes" $(ROUTE_TEST)/via_moved.txt
 	@echo "jobstart-route-test: the checks refused an M7 wire on a reserved track and a held via that moved"
 
+endif
+
+ifneq ($(filter 1.3 1.4,$(RELEASE)),)
+
 # The spare islands: mix, share, spread, ties, dont_touch, clocks and
 # scan. On the ECO's database the spares that it uses are listed.
 SPARE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_SCRIPT) scripts/check_spares.tcl
@@ -1041,6 +1086,90 @@ jobstart-picture: $(SPARES_RESULTS)/8_recover.def $(SPARES_RESULTS)/9_jobstart.d
 	  png8:runs/017_jobstart_cells.png
 
 # ======================================================================
+# Release 1.4: power recovery of the grade
+# ======================================================================
+
+# The clock gates of release 1.4 are patches applied after those of
+# release 1.3, and the release is laid out anew from their synthesis
+POWER_PATCHES := $(JOBSTART_PATCHES) $(sort $(wildcard eco/power/*.patch))
+POWER_RTL     := $(addprefix $(POWER_SRC)/,$(RTL))
+
+.PHONY: power-sources power-measure
+
+power-sources: $(POWER)/design.json
+
+$(POWER_SRC)/applied: $(POWER_PATCHES) $(BROADCAST_SOURCES)
+	rm -rf $(POWER_SRC)
+	mkdir -p $(POWER_SRC)
+	cp -r --parents rtl tb sim tests/unit $(POWER_SRC)
+	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(POWER_RTL): $(POWER_SRC)/applied ;
+
+# The bench of release 1.3, with the same twelve runs
+$(POWER)/design.json: design.json $(POWER_SRC)/applied
+	sed -e 's|"rtl/|"$(POWER_SRC)/rtl/|' -e 's|"tb/|"$(POWER_SRC)/tb/|' \
+	  -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|' $< > $@.new
+	! grep -q '"\(rtl\|tb\)/' $@.new
+	grep -q '"+test=job_start"' $@.new
+	mv $@.new $@
+
+# Every clock gate's enable held open, each a mutant that the idle-gate
+# check must catch in the runs' idle states. The patches are written
+# from the patched copy, one for each gate's enable line.
+POWER_RUNS := backpressure status_poll
+
+.PHONY: power-mutants power-mutants-test
+
+power-mutants: $(POWER_SRC)/applied scripts/enable_mutants.py
+	python3 scripts/enable_mutants.py --sources $(POWER_SRC) --out $(POWER)/mutants/patches
+	$(call check_mutants,$(POWER_SRC),$(or $(POWER_MUTANTS),$(sort $(wildcard $(POWER)/mutants/patches/*.patch))),\
+	  $(POWER_RUNS),$(POWER)/mutants)
+
+# The check must report a mutant that changes no logic as a survivor
+power-mutants-test: $(POWER_SRC)/applied
+	mkdir -p $(POWER)/mutants_test
+	! $(MAKE) --no-print-directory power-mutants RELEASE=1.4 \
+	  POWER_MUTANTS=tests/cases/power_mutant_no_change.patch > $(POWER)/mutants_test/result.txt 2>&1
+	grep -q "FAIL mutant power_mutant_no_change survived" $(POWER)/mutants_test/result.txt
+	@echo "power-mutants-test: the check reported a mutant that changes nothing"
+
+# Power of the sign-off's workload by unit, clock tree, gate and flop,
+# from a sign-off's instance table and activity and the final netlist
+MEASURE_DIR := build/power_measure
+
+power-measure: $(RELEASE_OUT)/report.json $(HANDOFF)/$(DESIGN).v scripts/power_breakdown.py
+	mkdir -p $(MEASURE_DIR)
+	python3 scripts/power_breakdown.py --signoff $(RELEASE_OUT) --netlist $(HANDOFF)/$(DESIGN).v \
+	  --json $(MEASURE_DIR)/$(SIGNOFF_NAME).json > $(MEASURE_DIR)/$(SIGNOFF_NAME).txt
+	cat $(MEASURE_DIR)/$(SIGNOFF_NAME).txt
+
+# The breakdown must refuse a sign-off folder whose instance table lost
+# a column and one whose activity lacks a gate's output
+MEASURE_TEST := $(MEASURE_DIR)/test
+
+.PHONY: power-measure-test
+
+power-measure-test: $(RELEASE_OUT)/report.json $(HANDOFF)/$(DESIGN).v scripts/power_breakdown.py
+	rm -rf $(MEASURE_TEST)
+	mkdir -p $(MEASURE_TEST)/cut/power $(MEASURE_TEST)/cut/activity $(MEASURE_TEST)/gate/power $(MEASURE_TEST)/gate/activity
+	for case in cut gate; do cp $(RELEASE_OUT)/report.json $(MEASURE_TEST)/$$case; done
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR == 2 {NF = 5} {print}' $(RELEASE_OUT)/power/instances.tsv \
+	  > $(MEASURE_TEST)/cut/power/instances.tsv
+	ln -s $(CURDIR)/$(RELEASE_OUT)/activity/activity.tcl $(MEASURE_TEST)/cut/activity/activity.tcl
+	ln -s $(CURDIR)/$(RELEASE_OUT)/power/instances.tsv $(MEASURE_TEST)/gate/power/instances.tsv
+	grep -v 'g_lane\\\[0\\\]\.u_lane\.u_lane_gate\.u_icg\.GCLK' $(RELEASE_OUT)/activity/activity.tcl \
+	  > $(MEASURE_TEST)/gate/activity/activity.tcl
+	! python3 scripts/power_breakdown.py --signoff $(MEASURE_TEST)/cut --netlist $(HANDOFF)/$(DESIGN).v \
+	  > $(MEASURE_TEST)/cut.txt 2>&1
+	grep -q "instances.tsv:2: unexpected line" $(MEASURE_TEST)/cut.txt
+	! python3 scripts/power_breakdown.py --signoff $(MEASURE_TEST)/gate --netlist $(HANDOFF)/$(DESIGN).v \
+	  > $(MEASURE_TEST)/gate.txt 2>&1
+	grep -q "no activity for g_lane\[0\].u_lane.u_lane_gate.u_icg.GCLK" $(MEASURE_TEST)/gate.txt
+	@echo "power-measure-test: the breakdown refused a cut instance table and a gate without activity"
+
+# ======================================================================
 # Checkout
 # ======================================================================
 
@@ -1053,4 +1182,4 @@ checkout-dates:
 	scripts/checkout_dates.sh
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART)
+	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART) $(POWER)

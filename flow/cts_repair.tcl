@@ -59,6 +59,7 @@ foreach inst [$block getInsts] {
 set db          [ord::get_db]
 set leaf_master [$db findMaster BUFx12_ASAP7_75t_R]
 set memory_pins {}
+set memory_feeds {}
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin port
   dict lappend memory_pins $inst_name [list $pin $port]
@@ -107,8 +108,26 @@ dict for {inst_name pins} $memory_pins {
     [$macro findITerm [lindex $entry 0]] connect $net
   }
   puts "Clock tree: $inst_name on [$net getName], from [[$best getNet] getName]"
+  lappend memory_feeds [$best getNet]
 }
 global_connect
+
+# The net that feeds a macro's buffer was sized by the tree builder
+# without it. Where CLK_MEMORY_FEED_BUFFER is set, a weaker driver of
+# such a net takes that cell, since the grade's power base had a BUFx4
+# that then drove 97 um and put 55 digest input registers 48 ps late.
+set feed_name [env_var_or_empty CLK_MEMORY_FEED_BUFFER]
+if {$feed_name ne ""} {
+  set feed_master [$db findMaster $feed_name]
+  foreach net [lsort -unique $memory_feeds] {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match BUFx* $master] && ![regexp {^BUFx(16|24)} $master]} {
+      puts "Clock tree: [$driver getName] $master -> $feed_name, it feeds a macro's buffer"
+      $driver swapMaster $feed_master
+    }
+  }
+}
 
 # ======================================================================
 # Constraints and repair
