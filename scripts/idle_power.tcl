@@ -156,13 +156,23 @@ if {$summary_line eq "" || $listed < 0} {
 
 # The timer takes the pins of a net driven by a macro output as unknown,
 # with no activity, whatever the dump holds for them. That is exact only
-# while the dump holds those nets still, which the scan below checks.
+# while the dump holds those nets still, which the scan below checks. It
+# does the same to a net whose driver sees only such nets, such as an
+# inverter on a macro output, and that is exact where the dump holds the
+# net unknown and still through the window.
+set channel [open $unknown_list]
+set unknown [dict create]
+foreach name [split [read $channel] "\n"] {
+  dict set unknown $name ""
+}
+close $channel
 set pins [concat [get_ports *] [get_pins -filter "direction != internal" *]]
 set held [dict create]
 set held_pins 0
 set unannotated {}
 foreach pin $pins {
-  if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+  set activity [get_property $pin activity]
+  if {[lindex $activity 2] eq "vcd"} {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
@@ -172,6 +182,8 @@ foreach pin $pins {
   }
   if {[llength $driver] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_memory]} {
     dict set held [get_full_name $net] ""
+    incr held_pins
+  } elseif {$net ni {"" NULL} && [dict exists $unknown [get_full_name $net]] && [lindex $activity 0] == 0.0} {
     incr held_pins
   } else {
     lappend unannotated [get_full_name $pin]
@@ -301,12 +313,6 @@ while {[llength $front] > 0} {
 
 # A clock gate whose enable stays unknown would stop its branch in the
 # dump, so every net into the clock network must hold a known value
-set channel [open $unknown_list]
-set unknown [dict create]
-foreach name [split [read $channel] "\n"] {
-  dict set unknown $name ""
-}
-close $channel
 set unknown_inputs {}
 dict for {name instance} $clock_network {
   foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
@@ -400,7 +406,7 @@ foreach channel [list stdout $summary] {
   puts $channel "Idle power of $netlist, $state, TT"
   puts $channel "window    clk cycles $start_cycle to $end_cycle, $start_ns to $end_ns ns"
   puts $channel [format "clocks    clk %.2f periods, ring_clk %.2f periods" $clk_periods $ring_periods]
-  puts $channel [format "pins      %d from the dump, %d of them on %d macro output nets held still" \
+  puts $channel [format "pins      %d from the dump, %d of them held still on %d macro output nets or unknown" \
                    [llength $pins] $held_pins [dict size $held]]
   puts $channel [format "registers %d, %d of them clocked in the window" $registers $clocked]
   puts $channel ""
