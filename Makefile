@@ -237,7 +237,7 @@ image: $(BUILD)/3_3_place_gp.png
 
 # The pictures of the README, from each grade's signed-off layout, in 64
 # colours to stay under 300 kB
-LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250).png
+LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.4,$(RELEASE)),_power).png
 
 layout-image: $(BUILD)/$(LAYOUT).png
 	convert $< -resize 900x -colors 64 png8:$(LAYOUT_PICTURE)
@@ -1113,6 +1113,24 @@ $(POWER)/design.json: design.json $(POWER_SRC)/applied
 	  -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|' $< > $@.new
 	! grep -q '"\(rtl\|tb\)/' $@.new
 	grep -q '"+test=job_start"' $@.new
+	mv $@.new $@
+
+# Power of scan shift at the test clock, a vectorless estimate on the
+# final netlist with the sign-off's TT parasitics
+SHIFT_PERIOD_PS := 10000
+
+.PHONY: shift-power
+
+shift-power: $(RELEASE_REPORTS)/shift_power.txt
+	cat $<
+
+$(RELEASE_REPORTS)/shift_power.txt: $(RESULTS)/$(LAYOUT).v $(RELEASE_OUT)/parasitics/TT.spef scripts/shift_power.tcl \
+                                    flow/corner_libraries.tcl
+	mkdir -p $(dir $@)
+	SHIFT_NETLIST=$(RESULTS)/$(LAYOUT).v SHIFT_SPEF=$(RELEASE_OUT)/parasitics/TT.spef SHIFT_PERIOD_PS=$(SHIFT_PERIOD_PS) \
+	  SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(HANDOFF_STA) scripts/shift_power.tcl > $(LOGS)/$(LAYOUT)_shift_power.log 2>&1 \
+	  || (tail -5 $(LOGS)/$(LAYOUT)_shift_power.log; exit 1)
 	mv $@.new $@
 
 # Every clock gate's enable held open, each a mutant that the idle-gate

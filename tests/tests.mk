@@ -46,8 +46,9 @@ test-unit-ring-jobstart: jobstart-sources
 
 # The 1.25 GHz grade and its spare-cell base have release 1.1's design
 # description, RTL and bench, so their bench would repeat the run of the
-# broadcast configuration. The job-start change has a bench of its own.
-function: broadcast-sources jobstart-sources
+# broadcast configuration. The job-start change and the power base have
+# benches of their own.
+function: broadcast-sources jobstart-sources power-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_broadcast
@@ -57,3 +58,5 @@ function: broadcast-sources jobstart-sources
 	signoff run signoff/corregidor_mhe_1250_spares.toml -j 4 --only lock,design --out build/signoff/function_spares
 	signoff run signoff/corregidor_mhe_1250_jobstart.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_jobstart
+	signoff run signoff/corregidor_mhe_1250_power.toml -j 4 --only lock,design,bench \
+	  --out build/signoff/function_power
