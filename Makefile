@@ -67,7 +67,7 @@ else ifeq ($(RELEASE),1.4)
   SOURCES        := $(POWER_SRC)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
-                    power-mutants power-mutants-test
+                    power-mutants power-mutants-test power-lockstep power-lockstep-test
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
@@ -521,6 +521,7 @@ IDLE_LIMITS    := $(if $(filter 1.4,$(RELEASE)),run1=4.1224 run0=3.9224)
 include tools/equivalence.mk
 include tests/tests.mk
 include tests/idle/idle.mk
+include tests/lockstep/lockstep.mk
 
 # ======================================================================
 # Sign-off

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# lockstep.mk    Release 1.4 RTL against release 1.3 in lockstep
+# ----------------------------------------------------------------------
+
+# Release 1.3's patched RTL is the reference and release 1.4's the
+# candidate, both in release 1.4's bench with every run of its design
+# description. Verilator builds the bench with 4 jobs and runs 4 at once.
+LOCKSTEP_ENV = LOCKSTEP_REFERENCE=$(JOBSTART_SRC) LOCKSTEP_CANDIDATE=$(POWER_SRC) \
+               LOCKSTEP_DESIGN=$(POWER)/design.json LOCKSTEP_BUILD=$(POWER)/lockstep LOCKSTEP_THREADS=4
+
+.PHONY: power-lockstep power-lockstep-test
+
+power-lockstep: $(JOBSTART_SRC)/applied $(POWER_SRC)/applied $(POWER)/design.json
+	$(LOCKSTEP_ENV) tests/lockstep/lockstep.sh
+
+# A Jive gate that closes a cycle early and too few common signals must
+# each be refused
+power-lockstep-test: $(JOBSTART_SRC)/applied $(POWER_SRC)/applied $(POWER)/design.json \
+                     tests/cases/power_lockstep_tail_short.patch
+	$(LOCKSTEP_ENV) tests/lockstep/lockstep.sh --self-test
