@@ -75,6 +75,27 @@ corregidor_mhe_1250-jobstart,setup_slack_ns,0.01026
 corregidor_mhe_1250-jobstart,synth_cells,50080
 corregidor_mhe_1250-jobstart,timed_endpoints,48777
 corregidor_mhe_1250-jobstart,wire_length_um,379456
+corregidor_mhe_1250-power,bench_cycles_per_compression,605
+corregidor_mhe_1250-power,bench_cycles_per_compression_2,537
+corregidor_mhe_1250-power,bench_cycles_per_compression_32,620
+corregidor_mhe_1250-power,bench_lanes,4
+corregidor_mhe_1250-power,cell_area_um2,9668.87
+corregidor_mhe_1250-power,core_area_um2,30389.9
+corregidor_mhe_1250-power,die_area_um2,31174.4
+corregidor_mhe_1250-power,die_aspect,1.59989
+corregidor_mhe_1250-power,excepted_endpoints,1026
+corregidor_mhe_1250-power,exceptions,32
+corregidor_mhe_1250-power,hold_slack_ns,0.013484
+corregidor_mhe_1250-power,lane_cycles_per_compression,2420
+corregidor_mhe_1250-power,logic_power_mw,25.4296
+corregidor_mhe_1250-power,max_delays_ns,0.8
+corregidor_mhe_1250-power,period_ns,0.8
+corregidor_mhe_1250-power,power_mw,64.239
+corregidor_mhe_1250-power,release_lane_cycles_per_compression,2420
+corregidor_mhe_1250-power,setup_slack_ns,0.010989
+corregidor_mhe_1250-power,synth_cells,50486
+corregidor_mhe_1250-power,timed_endpoints,48907
+corregidor_mhe_1250-power,wire_length_um,404125
 corregidor_mhe_1250-spares,bench_cycles_per_compression,605
 corregidor_mhe_1250-spares,bench_cycles_per_compression_2,537
 corregidor_mhe_1250-spares,bench_cycles_per_compression_32,620
