@@ -145,3 +145,48 @@ Smaller points went into the specification without a finding. The
 rerouted-net goal counts tie nets and the nets of freed cells, the ECO lifts
 dont_touch on the spares that it uses and on their tie nets, and a spare
 flip-flop that needs a reset takes a spare gate with the synchronized reset.
+
+4 Power Recovery
+================
+
+Section 12 of the Corregidor-MHE Hash Engine Specification was reviewed
+once before work, with release 1.3's power breakdown (run 019), for
+failures of timing, function, verification and measurement. The
+specification was changed for each finding below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   P1, "Every gate rises toward the root as its enable timing allows. The lane loop's slot
+   select reads registers under the slot gates into operand registers under the lane gate. With
+   5% OCV, moving their clock split from about 220 ps to 85 ps costs about 14 ps of common-path
+   credit at SS and 7 ps at FF, more than the grade's setup and hold margins.", high, "Only the
+   coarse gates rise. Registers that exchange data in every cycle keep their split no higher
+   than in release 1.3: the slot gates hang below their lane gate, the linear layer's gates share
+   one branch, and the digest input register stays on the branch of the stage behind it. Hold
+   repair is budgeted at each coarse gate's boundary.", "``make path-groups RELEASE=1.4``
+   against release 1.3's (run 022), and the flow's slack after the clock tree"
+   P2, "A mutant that forces a gate enable to 1 changes no function, so it survives the bench,
+   and the netlist's idle figure cannot run for each mutant.", high, "The RTL asserts that every
+   gate is closed once the core has idled for 32 cycles with RUN at 1 or 0, and the release's
+   bench ends every run in both states. The specification lists the gates open by design in each
+   state (none).", "``make power-mutants``: each of the 32 enable lines held open fails both
+   runs, and ``power-mutants-test`` reports a change without logic as a survivor"
+   P3, "The idle window began after the last gate closed. With RUN at 1 some gates stay open by
+   design, so the window never starts in the usual idle state, and the start depended on the
+   design under test.", medium, "Each window starts 1,000 clk cycles after the last root leaves
+   at ``dout`` and lasts 2,000 cycles, the same for releases 1.3 and 1.4.", "``make idle-power``
+   on both databases (runs 019 and 022), and ``make idle-power-test``"
+   P4, "Throughput was held at 2,420 lane cycles a compression in words only, while the locked
+   goal allows 2,460. A build that runs 1.65% slower reads up to 1.6% lower power for the same
+   work.", medium, "Release 1.4's configuration carries its own goal of at most 2,420.",
+   "the goal ``release_lane_cycles_per_compression`` in
+   ``signoff/corregidor_mhe_1250_power.toml``"
+
+Smaller points went into the specification without a finding. The clock
+arrival is held at SS and at FF and the port-register spread is reported,
+the workload target rests on release 1.3's breakdown, the spare
+flip-flops' ungated tree is counted in the idle figure, a spare flip-flop
+used beside gated logic times across a split near the root, and glitch
+power is not counted by the sign-off.

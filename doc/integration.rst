@@ -706,5 +706,98 @@ VERSION  Parts                             Before each job
 =======  ================================  ======================================
 0x0100   release 1.0                       write 1 to STATUS bits [18:17]
 0x0101   releases 1.1 and 1.2, 1.3 base    write 1 to STATUS bits [18:17]
-0x0102   release 1.3                       none where the job starts with a raise
+0x0102   releases 1.3 and 1.4              none where the job starts with a raise
 =======  ================================  ======================================
+
+13 Release 1.4: Power Recovery
+==============================
+
+13.1 Slot and views
+-------------------
+
+Release 1.4 is a new base of the 1.25 GHz grade with release 1.3's
+function (INFO.VERSION 0x0102) and clock gates added for power, laid out
+with release 1.3's spare plan. The slot, the LEF abstract, the port
+budgets, the clocks and the set of views are those of release 1.3, and the
+controller treats it as release 1.3. ``make handoff RELEASE=1.4`` writes
+its views into ``build/handoff/1.4/``. The mean ``clk`` arrival is held
+within 10 ps of 1.0's as the following table gives in ps (project's clock
+report, flow extraction), and the hand-off constraints carry the layout's
+own arrival at each corner.
+
+====================  ======  ======  ======  ======
+Mean ``clk`` arrival  1.0 SS  1.4 SS  1.0 FF  1.4 FF
+====================  ======  ======  ======  ======
+Flip-flops            339.3   342.3   184.1   192.8
+Port registers        341.9   339.1   186.9   194.0
+====================  ======  ======  ======  ======
+
+13.2 Power by state
+-------------------
+
+The following table gives the power of one instance and of the
+accelerator's 24 at TT, logic and macros apart, in mW. The workload is the
+testbench's sustained workload at 800 ps (sign-off, run 022). The idle
+states are the project's own figures in a window that starts 1,000
+``clk`` cycles after the last root (section 13.3). Scan shift is a
+vectorless estimate at 100 MHz with every gate open. The macros' figures
+rest on typical-only models that charge the clock pins at every edge,
+whatever the chip enable, and on the specification's assumption at the
+workload, so they are estimates and far above what an idle SRAM draws.
+
+===================  ==========  =========  ===========  ============
+State                Logic, one  Logic, 24  Macros, one  Release 1.3,
+                                            (estimate)   logic, one
+===================  ==========  =========  ===========  ============
+Workload             25.43       610.3      38.81        30.40
+Idle, RUN at 1       1.94        46.5       27.67        8.25
+Idle, RUN at 0       1.50        36.1       27.67        7.85
+Scan shift, 100 MHz  6.32        151.7      2.97         6.08
+===================  ==========  =========  ===========  ============
+
+Glitch power is not counted in any of these figures.
+
+13.3 Idle states and wake
+-------------------------
+
+An instance is idle once its last root has left at ``dout``, with RUN
+kept at 1 (waiting for leaves) or cleared over the ring. Within the 32
+cycles after which the RTL checks them, every clock gate closes: the coarse gates of the sequencer, the
+linear layer, the digest output and the stage behind the digest input
+register, and every fine gate below them and in the lanes. What stays
+clocked is the digest input register and ``din_ready``, the reset
+synchronizers, the ring node, the sequencer's lane frame counter and the
+spare flip-flops, 433 registers in all, and the clock trunk above the
+gates.
+
+No wake sequence is needed, and the controller brings an idle instance
+back as it starts any job. With RUN at 1 the instance keeps
+``din_ready`` high and takes a leaf in any cycle: the leaf enters the
+input register on the free clock, and its valid opens the stage gate and,
+through the sequencer's events, the other gates for the next edge.
+With RUN at 0 the controller raises RUN over the ring as in release 1.3
+(section 12.4). Throughput is unchanged at 605 cycles a compression.
+
+13.4 Gate activity for a power model
+------------------------------------
+
+A top-level power model can take an instance's logic power as the sum of
+an idle floor and the gated units' share while they work. The floor is
+the idle figure of section 13.2, and the following table gives each coarse
+gate's share of open cycles in the workload, with the sequencer's and the
+linear layer's gates open while any subtree is in flight.
+
+================================  ==========  ======================================
+Gate                              Open        Opens on
+================================  ==========  ======================================
+``u_sequencer.u_gate_unit``       99.8%       a leaf, a RUN change, a busy slot or a
+                                              pending op, for 3 cycles after
+``u_linear.u_gate_unit``          25.1%       an op, a valid entry or stage, for 2
+                                              cycles after; 9 after a reset
+``g_lane[k].u_lane.u_lane_gate``  89.4%       a lane start or a busy lane
+``u_dout.u_gate_unit``            under 0.1%  a root in flight or held at ``dout``
+``u_din.u_gate_stage``            0.2%        a word taken at ``din``
+================================  ==========  ======================================
+
+Every gate takes ``scan_en``, so in scan shift every register is clocked.
+A reset of either domain opens every gate of the core for its length.

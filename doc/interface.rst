@@ -426,7 +426,8 @@ on the layout of release 1.0, so its ports, pins, outline, clocks and
 throughput are those of 1.0. Release 1.2 has the function of 1.1 at a
 faster core clock and keeps its VERSION. Release 1.3 was made as a
 metal-only ECO on spare cells of the 1.25 GHz grade, laid out again with
-them.
+them. Release 1.4 has the function of 1.3 with clock gates added for power,
+and keeps its VERSION.
 
 =======  =======  ==========================================================
 Release  VERSION  Change
@@ -438,4 +439,6 @@ Release  VERSION  Change
                   or registers.
 1.3      0x0102   A CONTROL write that raises RUN clears RANGE_ERROR and
                   PAD_ERROR (section 3.6).
+1.4      0x0102   Clock gates for power. No change at the ports or
+                  registers.
 =======  =======  ==========================================================

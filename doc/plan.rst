@@ -1082,3 +1082,190 @@ second ``ring_reset`` run (``+seed=2``). Each of the 8 mutants of the
 changed lines is caught by the runs ``job_start``, ``errors``,
 ``ring_reset`` and ``reset_sweep`` (``make jobstart-mutants``), and the
 ring node's unit test has the same cases.
+
+12 Power Recovery of the 1.25 GHz Grade
+=======================================
+
+12.1 Release 1.4
+----------------
+
+Release 1.4 is a new production base of the 1.25 GHz grade with release
+1.3's function (both patches, INFO.VERSION 0x0102), the same limits, slot
+and spare plan, and clock gates added for power. Its RTL is release 1.3's
+with ``eco/power/`` applied after ``eco/job_start/``, and ``make
+RELEASE=1.4`` synthesizes and lays it out in ``build/power1250`` with the
+spare base's settings (``flow/config_1250_power.mk``). The sign-off
+configuration is ``signoff/corregidor_mhe_1250_power.toml``
+(``corregidor_mhe_1250-power``). The targets are measured against release
+1.3's job-start database (run 019) and are given in the following table.
+
+=============================  ========================================
+Item                           Target
+=============================  ========================================
+Logic power at the workload    at most 90% of 30.40 mW, so 27.36 mW
+Logic power at idle, RUN at 1  at most 50% of 8.245 mW, so 4.122 mW
+Logic power at idle, RUN at 0  at most 50% of 7.845 mW, so 3.922 mW
+Throughput                     at most 2,420 lane cycles a compression
+Function                       release 1.3's at every port and register
+=============================  ========================================
+
+Logic power is the sign-off's power less its macro power, since the
+macros' figure is an estimate. Glitch power is not counted by the
+sign-off's power check, so neither figure holds it. Idle power is the
+project's own figure on the same final netlist (``make idle-power``): the
+clocks run, and a window of 2,000 ``clk`` cycles starts 1,000 cycles
+after the last root has left at ``dout``, with RUN kept at 1 or cleared
+over the ring.
+
+12.2 Gating plan
+----------------
+
+Run 019 showed that the lanes work in every cycle and that most of the
+rest of the logic power went to flip-flops that hold and are clocked
+anyway, and to the tree above the gates. Each unit that has nothing to
+do in an idle state therefore gets a coarse gate near the root, and the
+registers below it that hold in most cycles get fine gates. Every gate is
+an ``mhe_clock_gate``, takes ``scan_en`` at its test enable, and ORs its
+enable with the reset copy of its unit (``rst_sequencer``,
+``rst_linear``, ``rst_dout``, ``rst_din``, ``rst_lane[k]``), so every
+register sees the clock while reset lasts. The digest output's gate also
+takes ``port_rst``, on which ``dout_valid`` clears a cycle ahead of the
+unit's own reset. A gate's enable is the load condition of its registers
+or a superset of it, so every register takes release 1.3's value in
+every cycle. The coarse gates are listed in the following table, with
+the flip-flops clocked directly by each.
+
+================================  =====  ==================================================
+Gate                              Flops  Enable
+================================  =====  ==================================================
+``u_sequencer.u_gate_unit``       99     a leaf held at the port, a change of RUN, a done
+                                         or root return, a busy slot or pending op, an
+                                         issue state other than pick, a ready candidate
+                                         or root, a fill that closes or stops, and three
+                                         cycles after the last of these
+``u_linear.u_gate_unit``          106    an op offered or held, a valid entry or pipeline
+                                         stage, the six cycles behind the last row, a port
+                                         or return strobe, and two cycles after these;
+                                         nine cycles after a reset
+``u_dout.u_gate_unit``            649    a root at the input, in either stage, the queue or
+                                         the output register, a ``root_taken`` pulse,
+                                         ``port_rst``, and three cycles after a reset
+``u_din.u_gate_stage``            261    a word in the input register or the skid
+                                         entries, or a pop in the cycle before
+``g_lane[k].u_lane.u_lane_gate``  710    release 1.3's (start or busy); the slot gates
+                                         hang below it
+================================  =====  ==================================================
+
+The fine gates are listed in the following table. Each takes the gated
+clock of its unit.
+
+=============================================  =====  =========================================
+Gate                                           Flops  Enable
+=============================================  =====  =========================================
+``u_sequencer.g_fill[f].u_fill.u_gate_state``  241    a fill's own load events
+``u_sequencer.u_gate_slot``                    317    a done return, the build state, a slot
+                                                      start or a slot whose results are ready
+``u_sequencer.u_gate_issue``                   69     issue state other than pick, or a request
+``u_linear.u_gate_claims``                     61     an op held or a valid entry
+``u_linear.u_gate_wait``                       39     a held ROOT op or a waiting entry
+``u_linear.u_gate_command``                    39     a phase busy or a valid command stage
+``u_linear.u_gate_element``                    72     the last command stage or the element
+                                                      stage valid
+``u_linear.u_gate_input``                      139    the element or an input stage valid
+``u_linear.u_gate_rows``                       250    a transfer, the row count running or a
+                                                      valid rows stage
+``u_linear.u_gate_mix``                        93     the last rows stage valid now or in the
+                                                      two cycles before
+``u_linear.u_gate_jive``                       196    the last rows stage valid now or in the
+                                                      six cycles before
+``g_lane[k].u_lane.u_offset_gate``             37     a quadratic or subtract step now or at
+                                                      the last lane edge, with the lane's own
+                                                      enable
+``g_lane[k].u_lane.u_control.u_stage_gate``    48     a flag pipe that would shift, with the
+                                                      lane's own enable
+=============================================  =====  =========================================
+
+The data registers of the linear layer and of the digest output load in
+every cycle whatever their stage holds, so their enables are windows over
+the valid bits of the stages that feed them, as long as the longest chain
+of such registers, and never the stage's own valid. These lengths (three
+cycles in the sequencer, two and nine in the linear layer, three in the
+digest output) follow the register chains of the RTL and must be derived
+again when a chain changes.
+
+The registers in the following table stay on the ungated clock, so that
+the core wakes and takes a transfer in any cycle.
+
+==============================================  =====  ===================================
+Registers                                       Flops  Reason
+==============================================  =====  ===================================
+Reset synchronizers, per-unit reset copies      14     they run while every gate is closed
+``u_din.in_data``, ``in_valid``, ``din_ready``  130    a transfer may arrive in any cycle
+Ring node, ``clk`` side                         64     RUN synchronizer and edge detect,
+                                                       size and busy crossings
+Ring node, ``ring_clk`` side                    132    clock of its own
+Sequencer frame count and lane group            17     the lane frame runs in every cycle
+Leaf and level buffer read banks                2      load in every cycle
+Spare flip-flops                                74     spare plan of release 1.3
+==============================================  =====  ===================================
+
+12.3 Idle states and the gate check
+-----------------------------------
+
+An idle state is defined from the design's own status and never from a
+gate enable: no reset, no word in the digest input, the sequencer not
+busy, no op offered to the linear layer, no lane started or busy and no
+root held at the output, for at least 32 ``clk`` cycles, with RUN
+synchronized high or low. No gate is open by design in either state, so
+every one of the 182 gates is listed as closed in both. The top level
+asserts this in the RTL: an enable that is high in an idle state fails
+an assertion. The bench may not reach inside the design, so the check
+stands in the RTL, and the bench of release 1.4 (``eco/power/tb.patch``)
+ends every run with 200 quiet cycles in each state. A gate's enable held
+at 1 is therefore caught by any run, and ``make power-mutants`` shows
+this for each of the 32 enable lines. The sign-off's own mutant check
+reads the RTL without its assertions, and it replaces a mutant that
+changes no output.
+
+A register that must change in the first cycle after a wake, a reset or
+a transfer is clocked in that cycle: each enable is valid in the cycle
+whose closing edge loads its registers, from registers that exist in
+that cycle. A word taken at ``din`` enters the input register on the
+free clock, and its valid opens the stage gate for the next edge.
+
+12.4 Clock tree
+---------------
+
+The coarse gates put a second gate between the root and most flip-flops
+of the sequencer and the linear layer, and the first tree, built with
+release 1.3's settings, arrived 40 ps later than 1.0's at SS (mean over
+the flip-flops 379.2 ps). The root therefore takes no delay buffer, and
+the tree builder may use BUFx16f, which brought the mean back to 341 ps.
+A BUFx4 that the builder had sized for its own branch then fed the clock
+buffer of two macros and drove 97 µm, so that 55 of the digest input
+registers arrived 48 ps after the rest and the port registers spread 54
+ps at SS. The driver of each net that feeds a macro's clock buffer now
+takes BUFx16f (``CLK_MEMORY_FEED_BUFFER``, applied in
+``flow/cts_repair.tcl`` after the macros join the tree). The trees of
+releases 1.3 and 1.4 compare as the following table gives (project's
+clock report, flow extraction).
+
+============================  ========  ========  ========  ========
+Figure (ps)                   1.3 SS    1.4 SS    1.3 FF    1.4 FF
+============================  ========  ========  ========  ========
+Mean arrival, flip-flops      340.4     342.3     188.8     192.8
+Mean arrival, port registers  333.2     339.1     188.0     194.0
+Port registers, spread        26.0      16.7      10.1      12.7
+Global skew                   43.4      49.9      26.8      29.6
+Clock gates, earliest         168.0     95.0      99.2      57.4
+Buffers and gates             572, 158  847, 182  572, 158  847, 182
+============================  ========  ========  ========  ========
+
+The earliest gates are the coarse gates of the linear layer and the
+digest output. Registers that exchange data in every cycle keep their
+split no higher than in release 1.3: the lane slot gates hang directly
+below their lane gate, the linear layer's gates share its coarse gate,
+and the digest input register stays on the branch above the stage
+behind it. A spare flip-flop stays on the ungated clock, so one used
+later beside gated logic times across a split near the root, and its
+path takes the common-path credit of that split only.

@@ -39,6 +39,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 016    8_recover    sign-off, PASS      +0.0107     0         +0.0125     200       0 / 0         9,515 / 31,174
 017    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 018    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
+022    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -65,7 +66,10 @@ RELEASE=1.3``): the grade laid out again with spare cells, and the
 job-start change made in metal on it, whose held-wire route gives no
 global-route overflow figure. Run 018 is release 1.3: ``make signoff
 RELEASE=1.3 SIGNOFF_FLAGS=--release`` from a clean clone, which signed
-off both databases (the row gives the ECO's).
+off both databases (the row gives the ECO's). Run 019 measured release
+1.3's power and changed no layout. Run 022 is release 1.4's power base
+(``make RELEASE=1.4``), signed off on its first layout after seven
+layouts that set its clock tree.
 
 2 Records
 =========
@@ -113,6 +117,11 @@ The records are these:
 - ``018_release.rst``: release 1.3, built from a clean clone, with both
   release runs, the own checks and the hand-off views, the rebuild of
   releases 1.0 to 1.2 and CI.
+- ``019_power_breakdown.rst``: release 1.3's power at the workload by unit,
+  clock tree, gate and flip-flop, its idle power, and the arithmetic of
+  release 1.4's targets.
+- ``022_power_base.rst``: release 1.4's power base, its clock tree, sign-off
+  and power against release 1.3's.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of release 1.3's two release runs
@@ -121,5 +130,5 @@ The records are these:
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs
-016 and 017 for release 1.3's two, against
+016 and 017 for release 1.3's two and run 022 for release 1.4's, against
 which each later run is compared.

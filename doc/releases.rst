@@ -1,0 +1,163 @@
+=============================
+Corregidor-MHE Releases
+=============================
+
+1 Design
+========
+
+Corregidor-MHE (``corregidor_mhe``) is one flat ASAP7 block with six SRAM
+macros that builds Merkle subtrees with an Anemoi-style compression. It is
+released in two speed grades that take the same slot in the accelerator:
+1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 onwards). Each
+release below is rebuilt byte for byte by ``make`` from its commit, and
+``make signoff`` signs every one of them off again. The README gives the
+figures of release 1.4, the newest. Figures that rest on the macros' typical-only
+timing and power models are estimates, and throughput comes from the
+testbench's workload run in the same sign-off.
+
+The releases are listed in the following table.
+
+=======  =========  ===========  ===================================================================  ==========================================================================================
+Release  Grade      Commit       Function and database                                                Sign-off configuration
+=======  =========  ===========  ===================================================================  ==========================================================================================
+1.0      1.125 GHz  377cb1c      the block as first signed off (run 010), VERSION 0x0100              ``signoff/corregidor_mhe.toml``
+1.1      1.125 GHz  5186f40      CONFIG broadcast, an ECO on 1.0's database (runs 011, 012), 0x0101   ``signoff/corregidor_mhe_broadcast.toml``
+1.2      1.25 GHz   00a663b      release 1.1's function laid out at 800 ps (runs 013 to 015)          ``signoff/corregidor_mhe_1250.toml``
+1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
+1.4      1.25 GHz   (README)     release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
+=======  =========  ===========  ===================================================================  ==========================================================================================
+
+2 Release 1.3
+=============
+
+Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
+RVT cells (inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2, tie cells and two non-scan flip-flops on the
+ungated clock of the logic beside them), inserted after global placement
+on a 7 x 5 grid and beside the ring node and the sequencer, so that no
+cell is farther than 25 µm from a complete island (specification, section
+11; run 016). On that base the job-start change makes a CONTROL write
+that raises RUN clear STATUS.RANGE_ERROR and PAD_ERROR (Interface
+Specification, section 3.6), derived from the patched RTL's synthesis and
+made in metal on 25 spares. No cell is added, moved or resized, and only
+the 56 nets whose pins change are routed, with every other wire held
+(run 017).
+
+Run 018 built the release from a clean clone at commit 41356cc: ``make
+signoff RELEASE=1.3 SIGNOFF_FLAGS=--release`` rebuilt 1.0's layout for the
+slot, the spare-cell base and the job-start ECO to the DEFs of runs 010,
+016 and 017, gave SIGNOFF PASS with nothing open for both configurations,
+and the project's own checks passed on both databases. ``make handoff
+RELEASE=1.3`` then built the ECO's views with their checks, with a LEF
+identical to 1.0's. The figures of the ECO's sign-off (runs 017 and 018)
+are given in the following table, with the base's where the ECO keeps
+them (run 016).
+
+=======================================  ==============================================================================================  =======================================================================================================================================================================
+Target                                   Specification                                                                                   Result (1.3, runs 016 to 018, commit 41356cc)
+=======================================  ==============================================================================================  =======================================================================================================================================================================
+Core clock, setup at SS (0.63 V, 100 C)  800 ps, 27 ps uncertainty, 5% OCV                                                               met, +10.3 ps (``func``, ``dout_ready`` load and pop); linear layer +11.6 ps
+Core clock, hold at SS and FF            8 ps uncertainty                                                                                met, +12.5 ps (FF, ring inputs), +39.7 ps (SS)
+Ring clock                               4.0 ns, asynchronous                                                                            met in ``func`` at every corner; ring node's ``ring_clk`` paths unchanged by the ECO (ring in +2037.7 ps, ring out +1996.7 ps setup at SS; ring in hold +12.5 ps at FF)
+Scan shift                               10 ns                                                                                           met, setup +136.0 ps (SS), hold +12.5 ps (FF)
+Port budgets                             din 445 ps, dout 355 ps, ring 1.8 ns, absolute                                                  met; ``din`` +57.8 ps, port-register skew 16.9 ps
+Clock arrival                            mean ``clk`` arrival at the port registers within 10 ps of 1.0's                                333.2 ps SS, 188.0 ps FF against 341.9 and 186.9 (project's clock report); sign-off mean over the flip-flops 341.3 ps SS, 190.0 ps FF
+Slot                                     outline, pins, pin order, macros and grid of 1.0; LEF identical                                 met (the base frozen against 1.0, the ECO against the base)
+Spare cells                              RVT, 1 to 2% of the placed cells, no cell farther than 25 µm from a complete island             1,036 in 37 islands, 1.72%, farthest cell 23.14 µm; ties, dont_touch, flip-flop clocks and scan as specified
+Metal-only ECO                           no cell added, removed, moved or resized; nets rerouted as the mapping gives                    0, 0, 0, 0; 56 nets rerouted, as the mapping gives; base layers, clock tree, ports, pins and outline unchanged
+M7 reservation                           no signal shape on a reserved track                                                             9,773 M7 signal shapes checked, none on or beside a reserved track
+Throughput                               at most 2,460 lane cycles per compression                                                       2,420 (605 cycles at LANES = 4)
+Size                                     about 50,000 cells                                                                              50,080 in the patched synthesis, 60,252 placed with the spares; 51.7% final
+Global routing                           no overflow                                                                                     not met: 200 gcell edges one track over the adjusted capacity in the base, each with free tracks; detailed route clean
+Static IR drop                           at most 3% per rail, macros at 2.22 and 1.11 mW                                                 1.42% (estimate)
+Vt mix, final netlist                    SLVT at most 35%, RVT at least 30%                                                              SLVT 1.4%, LVT 3.6%, RVT 95.0% (without the spares 1.4% and 94.9%)
+Leakage at TT, 25 C (cells)              recorded for each database, spares apart                                                        base 30.7 µW closed, 16.1 µW recovered, ECO 16.1 µW, of which spares 0.11 µW; macros 773 µW (estimate)
+Power, workload at TT                    recorded                                                                                        69.2 mW, 38.8 mW of it in the macros (estimate)
+DRC, LVS                                 clean                                                                                           0 markers beyond the stock classes; LVS pass
+Function                                 release 1.1's with the job start; bench, coverage, mutants, gate-level simulation, equivalence  all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20; 8 of 8 own mutants of the changed lines caught
+Hand-off views                           stand alone; LEF identical to 1.0's                                                             every worst slack within 0.05 ps of the sign-off's; LEF identical to 1.0's (run 018)
+=======================================  ==============================================================================================  =======================================================================================================================================================================
+
+.. image:: ../runs/016_spare_islands.png
+
+3 Release 1.2
+=============
+
+The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
+``clk`` at 800 ps and laid out in a build of its own (``make
+RELEASE=1.2``). It keeps 1.0's outline, macro placement, grid and M7
+reservation, copies each pin from 1.0's recovered layout, and holds the
+mean ``clk`` arrival within 10 ps of 1.0's, so either grade drops into
+each of the accelerator's 24 slots. Its flow times cells as the sign-off
+does (run 013), and every path group closed at 800 ps by synthesis,
+sizing and Vt, with 1.4% SLVT after the leakage recovery and no RTL change
+(run 014). Runs 014 and 015 give the figures in the following table.
+
+=======================================  ===========================================================================  ====================================================================================================================
+Target                                   Specification                                                                Result (1.2, 1.25 GHz)
+=======================================  ===========================================================================  ====================================================================================================================
+Core clock, setup at SS (0.63 V, 100 C)  800 ps, 27 ps uncertainty, 5% OCV                                            met, +13.1 ps (``func``, linear layer); every path group +13.1 ps or more
+Core clock, hold at SS and FF            8 ps uncertainty                                                             met, +12.2 ps (FF, ring inputs), +38.1 ps (SS)
+``dout_ready`` load and pop              met at 800 ps, unregistered                                                  +15.1 ps at SS, by implementation, no RTL change
+Ring clock                               4.0 ns, asynchronous                                                         met in ``func`` at every corner
+Scan shift                               10 ns                                                                        met, setup +149.1 ps (SS), hold +12.2 ps (FF)
+Port budgets                             din 445 ps, dout 355 ps, ring 1.8 ns, absolute                               met; ``din`` +40.3 ps, port-register skew 15.4 ps (limit 40 ps)
+Clock arrival                            mean ``clk`` arrival within 10 ps of 1.0's                                   sign-off mean 338.3 ps SS, 186.7 ps FF against 339.3 and 184.1; port registers +2.1 ps (SS), +5.0 ps (FF) from 1.0's
+Slot                                     outline, pins, pin order, macros and grid of 1.0; LEF identical              met (frozen against 1.0, floorplan check); LEF identical to 1.0's
+Throughput                               at most 2,460 lane cycles per compression                                    2,420 (605 cycles at LANES = 4)
+Size                                     about 50,000 cells                                                           50,111 synthesized, 59,493 placed; 48.36% at the floorplan, 51.4% final
+Global routing                           no overflow                                                                  not met: 207 gcell edges one track over the adjusted capacity, each with free tracks; detailed route clean
+Static IR drop                           at most 3% per rail, macros at 2.22 and 1.11 mW                              1.42% (estimate)
+Vt mix, final netlist                    SLVT at most 35%, RVT at least 30%                                           SLVT 1.4%, LVT 3.8%, RVT 94.8%
+Leakage at TT, 25 C (cells)              recorded for each database                                                   32.4 µW closed, 15.9 µW recovered; macros 773 µW (estimate)
+Power, workload at TT                    recorded                                                                     69.4 mW, 38.8 mW of it in the macros (estimate)
+DRC, LVS                                 clean                                                                        0 markers beyond the stock classes; LVS pass
+Function                                 release 1.1's; bench, coverage, mutants, gate-level simulation, equivalence  all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20
+Hand-off views                           stand alone                                                                  every worst slack within 0.65 ps of the sign-off's; every port arc within its budget
+=======================================  ===========================================================================  ====================================================================================================================
+
+.. image:: layout_1250.png
+
+4 Releases 1.0 and 1.1
+======================
+
+Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]
+equal the size that CONFIG holds, so the ring controller can broadcast a
+job's CONFIG to all 24 instances before it raises RUN on the idle ones.
+Every other write under RUN, and every value outside 1 to 8, is still
+rejected. The change was made as an ECO on the signed-off 1.0 database:
+the RTL and test changes stand as patches in ``eco/broadcast/``, and
+``flow/broadcast.tcl`` adds 10 RVT cells and removes 4 in the ring node,
+with no cell moved and only the nets whose pins changed routed again, save
+two neighbours (run 011). Its configuration gives SIGNOFF OPEN on that one
+goal, listed in ``signoff/pending`` (47 nets rerouted against 45). Release
+1.1's figures, with 1.0's where the ECO keeps them, are given in the
+following table.
+
+=======================================  ====================================================================  =================================================================================================================================================
+Target                                   Specification                                                         Result (1.1)
+=======================================  ====================================================================  =================================================================================================================================================
+Core clock, setup at SS (0.63 V, 100 C)  889 ps, 27 ps uncertainty, 5% OCV                                     met, +9.6 ps (``func``, linear layer); lane loop stages +12.9 ps and more
+Core clock, hold at SS and FF            8 ps uncertainty                                                      met, +11.9 ps (FF), +39.9 ps (SS)
+Ring clock                               4.0 ns, asynchronous                                                  met in ``func`` at every corner; ring node +51.0 ps setup (SS), +24.6 ps hold (FF)
+Scan shift                               10 ns                                                                 met, setup +189.9 ps (SS), hold +11.9 ps (FF)
+Port budgets                             din 445 ps, dout 355 ps, ring 1.8 ns                                  met; port-register skew 8.4 ps (limit 44 ps)
+Throughput                               at most 2,460 lane cycles per compression                             2,420 (605 cycles at LANES = 4)
+Size                                     about 50,000 cells                                                    49,963 cells in the patched synthesis, 58,452 placed (fill and taps aside)
+Outline                                  fixed at 31,175 µm² at most, aspect 1.59 to 1.61                      die 223.328 x 139.590 µm (31,174 µm², 1.600), 51.2% final
+Pins                                     din and ring west, dout east                                          met (floorplan and hand-off checks); LEF identical to 1.0's
+Layers                                   signals M1 to M7, power M8 and M9, one M7 track in three reserved     met (routing, floorplan and hand-off checks)
+ECO                                      no cell moved, cells as the change needs, only changed nets rerouted  0 moved, 0 resized, 10 added, 4 removed; not met: 47 nets rerouted against 45 (41 changed, 4 removed, 2 neighbours), pending
+Frozen against 1.0                       ports, pins, pin order, outline, clock tree                           unchanged
+Global routing                           no overflow                                                           not met in 1.0: 257 gcell edges one track over the adjusted capacity, each with free tracks (run 008); detailed route clean
+Static IR drop                           at most 3% per rail                                                   VDD 1.15%, VSS 1.28% (estimate)
+Vt mix, final netlist                    SLVT at most 35%, RVT at least 30%                                    SLVT 0.9%, LVT 2.0%, RVT 97.1%
+Leakage at TT, 25 C (cells)              recorded for each database                                            33.1 µW closed, 12.1 µW recovered, 12.1 µW after the ECO; macros 773 µW (estimate)
+Power, workload at TT                    recorded                                                              62.5 mW, 35.0 mW of it in the macros (estimate)
+DRC, LVS                                 clean                                                                 0 markers beyond the stock classes; LVS pass
+Scan                                     full scan, 16 chains                                                  15 chains of 779 or 780 flops on clk, 1 of 134 on ring_clk, each shifted through the routed netlist
+Function                                 bench, coverage, mutants, gate-level simulation, equivalence          all pass; lines 99.8%, branches 99.8%, mutants 29 of 30 and 18 of 20, the changed line among them; 7 of 7 own mutants of the changed lines caught
+Hand-off views                           stand alone                                                           the views' own timing matches the sign-off's worst slack within 1.5 ps; every port arc within its budget
+=======================================  ====================================================================  =================================================================================================================================================
+
+.. image:: layout.png
