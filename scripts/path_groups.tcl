@@ -57,6 +57,11 @@ group "lane 8 select, writeback" to pins {g_lane[*].u_lane.g_slot[*].x[*]*/D g_l
                                           g_lane[*].u_lane.ctx_wr_data[*]*/D}
 group "lane control"             to pins {g_lane[*].u_lane.u_control.*/D}
 
+# Release 1.4 keeps the offset gate's lane flag beside the lane control
+if {[llength [get_cells -quiet {g_lane[*].u_lane.offset_used*}]] > 0} {
+  group "lane offset flag"       to pins {g_lane[*].u_lane.offset_used*/D}
+}
+
 # Other units
 group "linear layer"             to pins {u_linear.*/D}
 group "sequencer, tree walk"     to pins {u_sequencer.*/D}
