@@ -150,8 +150,35 @@ is estimated at 6.32 mW of logic against 6.08 mW for release 1.3.
 5 Timing Margins and Joint Inputs
 =================================
 
-The path groups of release 1.4 against release 1.3's at the sign-off's
-extraction are given in section 6 (``make path-groups``). With the layout
+The worst slack by path group at the sign-off's extraction (``make
+path-groups``) is compared with release 1.3's job-start database in the
+following table, in ps, for the groups of registers that exchange data in
+every cycle, the gate enables and the ports.
+
+==========================  ========  ========  ========  ========
+Group                       1.3 SS    1.4 SS    1.3 FF    1.4 FF
+                            setup     setup     hold      hold
+==========================  ========  ========  ========  ========
+lane 1 operand select       22.3      25.2      36.5      44.2
+lane 2 partial products     16.1      15.2      55.8      61.9
+lane 3 product              13.7      13.0      39.3      40.1
+lane 5 reduced u, base      13.9      14.6      35.4      37.6
+lane 8 select, writeback    15.7      19.0      22.4      44.0
+linear layer                11.6      11.0      21.2      20.3
+sequencer, tree walk        15.1      12.6      19.2      22.9
+input unit                  15.6      17.8      33.5      32.2
+output unit                 224.1     197.4     19.9      24.6
+clock gate enables          19.0      12.4      99.8      89.7
+din                         57.8      30.6      21.9      27.7
+dout_ready load, pop        10.3      12.0      26.9      35.4
+ring in                     2037.7    2035.1    12.5      13.5
+==========================  ========  ========  ========  ========
+
+No register group lost more than 2.5 ps of setup, and the lane slots
+below their lane gate gained hold. The gate enables lost 6.6 ps, with the
+sequencer's coarse gate worst at +12.4 ps, and ``din`` lost 27 ps with
+the earlier clock at the input registers. The flow's own slack after the
+clock tree was +16.4 ps setup and +10.0 ps hold. With the layout
 tool's delay for inputs that switch together, which neither the flow nor
 the sign-off counts, ``make joint-inputs`` reads ``func`` setup at SS of
 -39.05 ps against +10.75 ps without it (release 1.3: -6.51 against

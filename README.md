@@ -61,6 +61,7 @@ not counted by the sign-off.
 | Static IR drop | at most 3% per rail | 1.41% (estimate) |
 | DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
 | Global routing | no overflow | not met: 327 gcell edges one track over the adjusted capacity, each with free tracks; detailed route clean |
+| Hand-off views | stand alone; LEF identical to 1.0's | LEF identical to 1.0's; every worst slack within 1.1 ps of the sign-off's (`make handoff RELEASE=1.4`) |
 
 ## Status
 
