@@ -1099,12 +1099,15 @@ POWER_RTL     := $(addprefix $(POWER_SRC)/,$(RTL))
 
 power-sources: $(POWER)/design.json
 
+# The copy's RTL takes the stamp's time, so that no file that the
+# patches left alone reads as older than the stamp
 $(POWER_SRC)/applied: $(POWER_PATCHES) $(BROADCAST_SOURCES)
 	rm -rf $(POWER_SRC)
 	mkdir -p $(POWER_SRC)
 	cp -r --parents rtl tb sim tests/unit $(POWER_SRC)
 	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SRC) < $$patch || exit 1; done
 	touch $@
+	touch -r $@ $(POWER_RTL)
 
 $(POWER_RTL): $(POWER_SRC)/applied ;
 
