@@ -1144,10 +1144,11 @@ POWER_RUNS := backpressure status_poll
 
 .PHONY: power-mutants power-mutants-test
 
+# The patches are listed by the shell, since make expands the recipe
+# before the first line writes them
 power-mutants: $(POWER_SRC)/applied scripts/enable_mutants.py
 	python3 scripts/enable_mutants.py --sources $(POWER_SRC) --out $(POWER)/mutants/patches
-	$(call check_mutants,$(POWER_SRC),$(or $(POWER_MUTANTS),$(sort $(wildcard $(POWER)/mutants/patches/*.patch))),\
-	  $(POWER_RUNS),$(POWER)/mutants)
+	$(call check_mutants,$(POWER_SRC),$(or $(POWER_MUTANTS),$(POWER)/mutants/patches/*.patch),$(POWER_RUNS),$(POWER)/mutants)
 
 # The check must report a mutant that changes no logic as a survivor
 power-mutants-test: $(POWER_SRC)/applied
