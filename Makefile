@@ -67,7 +67,7 @@ else ifeq ($(RELEASE),1.4)
   SOURCES        := $(POWER_SRC)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
-                    power-mutants power-mutants-test power-lockstep power-lockstep-test
+                    power-mutants power-mutants-test power-lockstep power-lockstep-test power-units
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
@@ -1157,6 +1157,21 @@ power-mutants-test: $(POWER_SRC)/applied
 	  POWER_MUTANTS=tests/cases/power_mutant_no_change.patch > $(POWER)/mutants_test/result.txt 2>&1
 	grep -q "FAIL mutant power_mutant_no_change survived" $(POWER)/mutants_test/result.txt
 	@echo "power-mutants-test: the check reported a mutant that changes nothing"
+
+# The unit tests of release 1.4's copy, with its wake-up cases. The lane
+# and linear layer tests read the model and the known answers from the
+# copy's root, which links them.
+POWER_UNITS := io sequencer linear lane ring
+
+.PHONY: power-units
+
+power-units: $(POWER_SRC)/applied
+	ln -sfn $(CURDIR)/model $(POWER_SRC)/model
+	ln -sfn $(CURDIR)/tests/cases $(POWER_SRC)/tests/cases
+	for unit in $(POWER_UNITS); do \
+	  $(MAKE) --no-print-directory -C $(POWER_SRC)/tests/unit/$$unit test BUILD=$(CURDIR)/build/infra/power_$$unit \
+	    || exit 1; \
+	done
 
 # Power of the sign-off's workload by unit, clock tree, gate and flop,
 # from a sign-off's instance table and activity and the final netlist
