@@ -801,3 +801,14 @@ Gate                              Open        Opens on
 
 Every gate takes ``scan_en``, so in scan shift every register is clocked.
 A reset of either domain opens every gate of the core for its length.
+
+13.5 Timing margin
+------------------
+
+The block is signed off with the sign-off's timer, which counts no extra
+delay where several inputs of a cell switch together. The layout tool's
+timer does count one, and with it the worst ``func`` setup slack at SS
+reads -39.1 ps on release 1.4 against +10.8 ps without it (release 1.3:
+-6.5 ps against +10.4 ps). Hold and the FF corner do not move. A top
+level that times the block with such a delay must allow for this margin.
+

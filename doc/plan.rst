@@ -1269,3 +1269,35 @@ and the digest input register stays on the branch above the stage
 behind it. A spare flip-flop stays on the ungated clock, so one used
 later beside gated logic times across a split near the root, and its
 path takes the common-path credit of that split only.
+
+12.5 Power before and after
+---------------------------
+
+The logic power of release 1.3's job-start database and of release 1.4
+is compared in the following table, in mW at TT. The workload figures are
+the sign-off's (runs 017 and 022), and the idle figures the project's own
+(runs 019 and 022). The macros' figures are estimates and stand apart.
+
+=========================  ========  ========
+Figure                     1.3       1.4
+=========================  ========  ========
+Workload, logic            30.400    25.430
+  clock network            5.016     4.025
+  sequential               13.222    9.248
+  combinational            12.162    12.157
+  lanes                    19.615    19.310
+  clock tree               5.074     4.068
+  linear layer             2.203     1.056
+  sequencer                1.453     0.244
+  digest output            0.958     0.012
+  digest input             0.743     0.362
+Idle, RUN at 1             8.245     1.939
+Idle, RUN at 0             7.845     1.502
+Registers clocked at idle  3,288     433
+=========================  ========  ========
+
+The lanes keep their power, since they work in every cycle. The saving
+lies in the flip-flops that held while clocked and in the clock tree
+above them, and at idle in the coarse gates that stop the tree beneath
+them. Glitch power is not counted by the sign-off.
+

@@ -12,7 +12,10 @@ RELEASE=1.4``, ``build/power1250``). Synthesis gives 50,752 cells with
 coarse gates and two lane flags) and 182 clock gates (24 more). The layout
 places 61,221 cells, 1,036 of them spares (1.69%, farthest cell 22.65 µm
 from an island), at 52.2% of the core. A layout from synthesis to the
-recovered database takes about four minutes at 8 threads.
+recovered database takes about four minutes at 8 threads. The picture
+shows the signed-off layout (``make layout-image RELEASE=1.4``).
+
+.. image:: ../doc/layout_power.png
 
 The gating plan follows release 1.3's breakdown (run 019) and is given in
 the specification, section 12. Each enable is its registers' own load

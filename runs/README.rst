@@ -40,6 +40,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 017    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 018    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 022    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
+023    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -69,7 +70,9 @@ RELEASE=1.3 SIGNOFF_FLAGS=--release`` from a clean clone, which signed
 off both databases (the row gives the ECO's). Run 019 measured release
 1.3's power and changed no layout. Run 022 is release 1.4's power base
 (``make RELEASE=1.4``), signed off on its first layout after seven
-layouts that set its clock tree.
+layouts that set its clock tree. Run 023 is release 1.4: ``make signoff
+RELEASE=1.4 SIGNOFF_FLAGS=--release`` from a clean clone, with the DEF of
+run 022.
 
 2 Records
 =========
@@ -122,11 +125,14 @@ The records are these:
   release 1.4's targets.
 - ``022_power_base.rst``: release 1.4's power base, its clock tree, sign-off
   and power against release 1.3's.
+- ``023_release.rst``: release 1.4, built from a clean clone, with its
+  release run, own checks, hand-off views, the rebuild of releases 1.0 to
+  1.3 and CI.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of release 1.3's two release runs
-  in run 018, then those of the grade's release run in run 015 and the
-  verdicts of its ``make signoff``.
+- ``signoff_excerpt.txt``: report lines of release 1.4's release run in
+  run 023, of release 1.3's two in run 018, then those of the grade's
+  release run in run 015 and the verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs

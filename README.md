@@ -65,9 +65,20 @@ not counted by the sign-off.
 
 ## Status
 
-Release 1.4 is signed off on its first layout: `corregidor_mhe_1250-power`
-gave SIGNOFF PASS with 29 checks and `--record` (run 022), with its goals
-on logic power and throughput, and the project's own checks pass on it.
+Release 1.4 is signed off. `corregidor_mhe_1250-power` gave SIGNOFF PASS
+with 29 checks and `--record` on its first layout (run 022), with its
+goals on logic power and throughput, and again with `--release` from a
+clean clone of commit 09071f9, which rebuilt the same DEF (run 023). The
+release is commit b4663a3: the three commits after 09071f9 that touch
+the build give the path-group report a group for the new lane registers,
+stop make from redoing an unchanged synthesis, and let the enable mutants
+be listed after they are written, and change no layout input. The
+project's own checks and `make handoff RELEASE=1.4` passed in that clone,
+and a second clean clone rebuilt the DEFs of releases 1.0 to 1.3 byte for
+byte. Later commits run CI's checks four at a time, add the 1.4 unit tests
+to its own checks, and change records and documents. CI passed from a
+clean clone of commit ccee3b6 with an empty HOME in 14 minutes on an
+otherwise idle machine (27 minutes one check after another, run 023).
 Releases 1.0, 1.2 and 1.3 are signed off as recorded in `doc/releases.rst`;
 release 1.1's configuration gives SIGNOFF OPEN on its one pending row
 (47 nets rerouted against 45).
@@ -150,7 +161,8 @@ new.
 `signoff/corregidor_mhe_1250_power.toml` signs off; CI runs its lock,
 design and bench checks.
 `build/` holds every generated file. CI runs `.ci/run`, which installs the
-packages it uses and then calls `make ci`.
+packages it uses and then calls `make ci` with four checks at a time
+(`make -j 4 ci`).
 
 ## Documents
 
