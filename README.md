@@ -85,6 +85,9 @@ release 1.1's configuration gives SIGNOFF OPEN on its one pending row
 
 Still open or not covered:
 
+- The whole `make signoff` over all six databases (about five hours) was
+  not run for release 1.4; releases 1.0 to 1.3 were rebuilt to their
+  signed-off DEFs (run 023) and were signed off on them in runs 015 and 018.
 - Global routing ends with gcell edges one track over the capacity that the
   platform's layer adjustment leaves, against a target of none: 257 in the
   1.125 GHz grade, 200 in release 1.3 and 327 in release 1.4. Every such
