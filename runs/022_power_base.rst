@@ -90,8 +90,12 @@ survivors are numbers 1 (``u_dout.holding`` without its stage terms), 4
 sequencer's ``result_ready``), 99 (as in every release), 100 (a bit of
 ``u_linear.reset_tail`` stuck at 0) and 105 (a lane's ``ctx_wr_en``). The
 bench does not see numbers 4 and 100, which shorten the linear layer's
-settle and reset windows; such a change alters registers that the
-lockstep comparison reads, but it was not run on these two.
+settle window (two cycles to one) and reset window. Copies of the 1.4
+RTL with each change written in by hand then ran the lockstep comparison
+after the release run: both matched release 1.3 at all 3,455 signals in
+every cycle of the twelve runs, so no test of the project catches them.
+Whether the windows' last cycles are needed for inputs that the bench
+does not make was not proved.
 
 4 Power
 =======

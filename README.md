@@ -97,8 +97,10 @@ Still open or not covered:
   release 1.4 and -6.5 ps on release 1.3 (`make joint-inputs`).
 - The sign-off's mutant check reads the RTL without its assertions, so the
   idle-gate check is seen only by the project's own mutants. Six mutants
-  of the sign-off's draw survive the bench, two of them in the linear
-  layer's new settle and reset windows (run 022).
+  of the sign-off's draw survive the bench. Two of them shorten the linear
+  layer's new settle and reset windows, and with either change the RTL
+  still matched release 1.3 at every register in the lockstep comparison,
+  so no test catches them (run 022).
 - Idle power runs from an unknown start in four-state simulation, so
   registers never written since reset (about 7,100 nets) count as still,
   and the bench's random `din_data` with `din_valid` low counts as idle
