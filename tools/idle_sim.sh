@@ -29,7 +29,6 @@ fail () {
 
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$sources/tb/corregidor_mhe_tb.sv" ] || fail "no testbench in $sources/tb (make jobstart-sources builds release 1.3's)"
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 timeout_s=${IDLE_SIM_TIMEOUT:-3600}
 mkdir -p "$run/tb" build/idle
 rm -f "$run/raw.vcd" "$run/window.vcd" "$run/sim.log"
@@ -45,23 +44,8 @@ patch -s -p1 -d "$run" < tests/idle/idle_run.patch || fail "tests/idle/idle_run.
 # Cell models
 # ======================================================================
 
-# The kit models RVT cells only. The LVT and SLVT cells share their
-# function, so renamed copies serve, without the shared UDP tables.
-# Runs of both states may start together, so the copies are built aside
-# and moved into place.
 models=build/idle/cells
-if [ ! -s "$models/cells_SL.v" ] || [ "$0" -nt "$models/cells_SL.v" ]; then
-  staging=$(mktemp -d build/idle/cells.XXXXXX) || fail "no folder for the cell models"
-  rvt=$(ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells/empty.v") || fail "no cell models in $cells"
-  cat $rvt > "$staging/cells_R.v"
-  for vt in L SL; do
-    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' "$staging/cells_R.v" \
-      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" > "$staging/cells_$vt.v"
-  done
-  mkdir -p "$models"
-  mv -f "$staging"/cells_*.v "$models"/
-  rmdir "$staging"
-fi
+tools/cell_models.sh "$models" || fail "no cell models in $models"
 
 # ======================================================================
 # Simulation

@@ -51,7 +51,6 @@ layout=${LAYOUT:-9_broadcast}
 handoff=${HANDOFF:-build/handoff/1.1}
 results=${RESULTS_DIR:-build/flow/results/asap7/$design/base}
 report=${REPORTS_DIR:-build/flow/reports/asap7/$design/base}/scan_chains.txt
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 build=${SCAN_BUILD:-build/scan}
 run=$build/$layout${bad_chain:+/bad_length_$bad_chain}
 run=${run%/}
@@ -121,19 +120,8 @@ EOF
 # Cell models
 # ======================================================================
 
-# The kit models RVT cells only. The LVT and SLVT cells share their
-# function, so renamed copies serve, without the shared UDP tables. A
-# netlist written from the database also holds fill and tap cells.
 models=$build/cells
-if [ ! -s "$models/cells_SL.v" ] || [ "$0" -nt "$models/cells_SL.v" ]; then
-  mkdir -p "$models"
-  rvt=$(ls "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells/empty.v") || fail "no cell models in $cells"
-  cat $rvt > "$models/cells_R.v"
-  for vt in L SL; do
-    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' "$models/cells_R.v" \
-      | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" > "$models/cells_$vt.v"
-  done
-fi
+tools/cell_models.sh "$models" || fail "no cell models in $models"
 
 # ======================================================================
 # Simulation
