@@ -119,7 +119,9 @@ KLAYOUT   := klayout
 SLVT_MAX_PCT := 35
 RVT_MIN_PCT  := 30
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's Makefile names its steps as goals of one call in the order
+# they run, so its calls run one job at a time even under make -j
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
          SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) $(ORFS_TOOL_ARGS) $(GRADE_ARGS)
 
