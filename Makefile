@@ -757,20 +757,37 @@ BROADCAST_SOURCES := $(RTL) $(wildcard tb/*.sv sim/*.sv) $(shell find tests/unit
 
 broadcast-sources: $(BROADCAST)/design.json
 
+# A patched copy of the sources. Its RTL takes the stamp's time, so that
+# no file that the patches left alone reads as older than the stamp and
+# is taken as remade.
+define patched_copy
+rm -rf $(@D)
+mkdir -p $(@D)
+cp -r --parents rtl tb sim tests/unit $(@D)
+for patch in $(1); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+touch $@
+touch -r $@ $(addprefix $(@D)/,$(RTL))
+endef
+
+# A copy's design description. The sign-off takes twelve runs at most,
+# so from release 1.3 on the job-start run takes the place of the second
+# ring reset run.
+JOB_START_RUN := -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|'
+
+define patched_design
+sed -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' $(2) $< > $@.new
+! grep -q '"\(rtl\|tb\)/' $@.new
+$(if $(2),grep -q '"+test=job_start"' $@.new)
+mv $@.new $@
+endef
+
 $(BROADCAST_SRC)/applied: $(BROADCAST_PATCHES) $(BROADCAST_SOURCES)
-	rm -rf $(BROADCAST_SRC)
-	mkdir -p $(BROADCAST_SRC)
-	cp -r --parents rtl tb sim tests/unit $(BROADCAST_SRC)
-	for patch in $(BROADCAST_PATCHES); do patch -p1 -s -d $(BROADCAST_SRC) < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(BROADCAST_PATCHES))
 
 $(BROADCAST_RTL): $(BROADCAST_SRC)/applied ;
 
-# The design description of the patched copy, for its sign-off
 $(BROADCAST)/design.json: design.json $(BROADCAST_SRC)/applied
-	sed -e 's|"rtl/|"$(BROADCAST_SRC)/rtl/|' -e 's|"tb/|"$(BROADCAST_SRC)/tb/|' $< > $@.new
-	! grep -q '"\(rtl\|tb\)/' $@.new
-	mv $@.new $@
+	$(call patched_design,$(BROADCAST_SRC))
 
 # Synthesis of the patched RTL with the 1.0 script and constraints. It
 # gives the logic of the change and the netlist for equivalence.
@@ -874,23 +891,12 @@ JOBSTART_RTL      := $(addprefix $(JOBSTART_SRC)/,$(RTL))
 jobstart-sources: $(JOBSTART)/design.json
 
 $(JOBSTART_SRC)/applied: $(JOBSTART_PATCHES) $(BROADCAST_SOURCES)
-	rm -rf $(JOBSTART_SRC)
-	mkdir -p $(JOBSTART_SRC)
-	cp -r --parents rtl tb sim tests/unit $(JOBSTART_SRC)
-	for patch in $(JOBSTART_PATCHES); do patch -p1 -s -d $(JOBSTART_SRC) < $$patch || exit 1; done
-	touch $@
+	$(call patched_copy,$(JOBSTART_PATCHES))
 
 $(JOBSTART_RTL): $(JOBSTART_SRC)/applied ;
 
-# The design description of the patched copy. The sign-off takes twelve
-# runs at most, so the change's own run, which resets the ring twice,
-# takes the place of the second ring reset run.
 $(JOBSTART)/design.json: design.json $(JOBSTART_SRC)/applied
-	sed -e 's|"rtl/|"$(JOBSTART_SRC)/rtl/|' -e 's|"tb/|"$(JOBSTART_SRC)/tb/|' \
-	  -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|' $< > $@.new
-	! grep -q '"\(rtl\|tb\)/' $@.new
-	grep -q '"+test=job_start"' $@.new
-	mv $@.new $@
+	$(call patched_design,$(JOBSTART_SRC),$(JOB_START_RUN))
 
 # Synthesis of the patched RTL with the grade's script and constraints at
 # 800 ps. It gives the logic of the change and the netlist for
@@ -1101,25 +1107,14 @@ POWER_RTL     := $(addprefix $(POWER_SRC)/,$(RTL))
 
 power-sources: $(POWER)/design.json
 
-# The copy's RTL takes the stamp's time, so that no file that the
-# patches left alone reads as older than the stamp
 $(POWER_SRC)/applied: $(POWER_PATCHES) $(BROADCAST_SOURCES)
-	rm -rf $(POWER_SRC)
-	mkdir -p $(POWER_SRC)
-	cp -r --parents rtl tb sim tests/unit $(POWER_SRC)
-	for patch in $(POWER_PATCHES); do patch -p1 -s -d $(POWER_SRC) < $$patch || exit 1; done
-	touch $@
-	touch -r $@ $(POWER_RTL)
+	$(call patched_copy,$(POWER_PATCHES))
 
 $(POWER_RTL): $(POWER_SRC)/applied ;
 
 # The bench of release 1.3, with the same twelve runs
 $(POWER)/design.json: design.json $(POWER_SRC)/applied
-	sed -e 's|"rtl/|"$(POWER_SRC)/rtl/|' -e 's|"tb/|"$(POWER_SRC)/tb/|' \
-	  -e 's|"+test=ring_reset +seed=2"|"+test=job_start"|' $< > $@.new
-	! grep -q '"\(rtl\|tb\)/' $@.new
-	grep -q '"+test=job_start"' $@.new
-	mv $@.new $@
+	$(call patched_design,$(POWER_SRC),$(JOB_START_RUN))
 
 # Power of scan shift at the test clock, a vectorless estimate on the
 # final netlist with the sign-off's TT parasitics
