@@ -27,6 +27,14 @@ fail () {
   exit 1
 }
 
+# Four-state from X, or from a random two-state start of the netlist
+# with IDLE_START=random:SEED
+initial_state=()
+if [ -n "${IDLE_START:-}" ]; then
+  [[ $IDLE_START =~ ^random:[0-9]+$ ]] || fail "start $IDLE_START, expected random:SEED"
+  initial_state=(--two-state="$IDLE_START" --two-state-module corregidor_mhe)
+fi
+
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$sources/tb/corregidor_mhe_tb.sv" ] || fail "no testbench in $sources/tb (make jobstart-sources builds release 1.3's)"
 timeout_s=${IDLE_SIM_TIMEOUT:-3600}
@@ -65,7 +73,7 @@ files=$run/files.f
 log=$run/sim.log
 start=$(date +%s.%N)
 timeout "$timeout_s" poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 \
-  --cache build/idle/cache -f "$files" --top corregidor_mhe_tb \
+  --cache build/idle/cache -f "$files" --top corregidor_mhe_tb "${initial_state[@]}" \
   +test=idle +idle="$state" +period_ns=0.8 +idle_vcd="$run/raw.vcd" "$@" > "$log" 2>&1
 status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
