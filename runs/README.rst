@@ -128,6 +128,8 @@ The records are these:
 - ``023_release.rst``: release 1.4, built from a clean clone, with its
   release run, own checks, hand-off views, the rebuild of releases 1.0 to
   1.3 and CI.
+- ``024_idle_random_start.rst``: idle power of releases 1.3 and 1.4 from a
+  random start, beside the four-state figures.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of release 1.4's release run in

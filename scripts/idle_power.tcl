@@ -158,8 +158,31 @@ if {$summary_line eq "" || $listed < 0} {
 # with no activity, whatever the dump holds for them. That is exact only
 # while the dump holds those nets still, which the scan below checks. It
 # does the same to a net whose driver sees only such nets, such as an
-# inverter on a macro output, and that is exact where the dump holds the
-# net unknown and still through the window.
+# inverter on a macro output. From X such a net is unknown through the
+# window; from a random start it is known, and is then held to the same
+# scan as the macro outputs.
+proc on_macro_output {net} {
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $driver] == 1
+                && [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_memory]}]
+}
+
+proc behind_macros {driver} {
+  set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+  if {[llength $inputs] == 0} {
+    return 0
+  }
+  foreach input $inputs {
+    if {![on_macro_output [get_nets -quiet -of_objects $input]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set channel [open $unknown_list]
 set unknown [dict create]
 foreach name [split [read $channel] "\n"] {
@@ -168,7 +191,8 @@ foreach name [split [read $channel] "\n"] {
 close $channel
 set pins [concat [get_ports *] [get_pins -filter "direction != internal" *]]
 set held [dict create]
-set held_pins 0
+set held_pins   0
+set macro_nets  0
 set unannotated {}
 foreach pin $pins {
   set activity [get_property $pin activity]
@@ -180,10 +204,16 @@ foreach pin $pins {
   if {$net ni {"" NULL}} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   }
-  if {[llength $driver] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_memory]} {
+  if {[on_macro_output $net]} {
+    if {![dict exists $held [get_full_name $net]]} {
+      incr macro_nets
+    }
     dict set held [get_full_name $net] ""
     incr held_pins
   } elseif {$net ni {"" NULL} && [dict exists $unknown [get_full_name $net]] && [lindex $activity 0] == 0.0} {
+    incr held_pins
+  } elseif {[llength $driver] == 1 && [behind_macros $driver] && [lindex $activity 0] == 0.0} {
+    dict set held [get_full_name $net] ""
     incr held_pins
   } else {
     lappend unannotated [get_full_name $pin]
@@ -248,10 +278,10 @@ if {$first_ps ne $start_ps || $last_ps ne $end_ps} {
   refuse "dump spans $first_ps to $last_ps ps, window $start_ps to $end_ps ps"
 }
 if {[dict size $codes] != [dict size $held]} {
-  refuse "[expr {[dict size $held] - [dict size $codes]}] nets driven by macro outputs are not in the dump"
+  refuse "[expr {[dict size $held] - [dict size $codes]}] nets on or behind macro outputs are not in the dump"
 }
 if {[dict size $moving] > 0} {
-  refuse "[dict size $moving] nets driven by macro outputs change in the window\
+  refuse "[dict size $moving] nets on or behind macro outputs change in the window\
           ([lindex [dict keys $moving] 0] first), which the timer would not count"
 }
 
@@ -401,13 +431,18 @@ foreach value $sum(logic) macro $sum(macro) {
   lappend sum(total) [expr {$value + $macro}]
 }
 
+set start four-state
+if {[info exists ::env(IDLE_START)] && $::env(IDLE_START) ne ""} {
+  set start $::env(IDLE_START)
+}
+
 set summary [open $run/summary.txt w]
 foreach channel [list stdout $summary] {
-  puts $channel "Idle power of $netlist, $state, TT"
+  puts $channel "Idle power of $netlist, $state, TT, $start start"
   puts $channel "window    clk cycles $start_cycle to $end_cycle, $start_ns to $end_ns ns"
   puts $channel [format "clocks    clk %.2f periods, ring_clk %.2f periods" $clk_periods $ring_periods]
-  puts $channel [format "pins      %d from the dump, %d of them held still on %d macro output nets or unknown" \
-                   [llength $pins] $held_pins [dict size $held]]
+  puts $channel [format "pins      %d from the dump, %d of them held still on or behind %d macro output nets, or unknown" \
+                   [llength $pins] $held_pins $macro_nets]
   puts $channel [format "registers %d, %d of them clocked in the window" $registers $clocked]
   puts $channel ""
   puts $channel [format "%-16s %10s %10s %10s %10s" group internal switching leakage "total (mW)"]

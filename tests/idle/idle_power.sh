@@ -12,11 +12,19 @@ sources=${IDLE_BENCH_SRC:?}
 simulate=${IDLE_SIM:?}
 power=${IDLE_POWER:?}
 export PLATFORM_DIR=${PLATFORM_DIR:?}
-build=build/idle/${IDLE_NAME:?}
+
+# A random start (IDLE_START=random:SEED) keeps its results apart from
+# the four-state ones, in build/idle/NAME-randomSEED
+initial_state=${IDLE_START:-}
+if [ -n "$initial_state" ] && ! [[ $initial_state =~ ^random:[0-9]+$ ]]; then
+  echo "idle power: FAIL, start $initial_state, expected random:SEED or none"
+  exit 2
+fi
+build=build/idle/${IDLE_NAME:?}${initial_state:+-${initial_state/:/}}
 mkdir -p "$build"
 
 session () {
-  IDLE_NETLIST=$netlist IDLE_SPEF=$spef IDLE_RUN=$1 $power scripts/idle_power.tcl > "$1/power.log" 2>&1
+  IDLE_NETLIST=$netlist IDLE_SPEF=$spef IDLE_RUN=$1 IDLE_START=$initial_state $power scripts/idle_power.tcl > "$1/power.log" 2>&1
 }
 
 measure () {
@@ -99,6 +107,14 @@ else
   failed=1
 fi
 
+# A start other than random:SEED, before any simulation
+IDLE_START=random:first tests/idle/idle_power.sh run1 > "$build/test_start.log" 2>&1
+refused "an unknown start, by the measurement" $? "$build/test_start.log" \
+  "^idle power: FAIL, start random:first, expected random:SEED" || failed=1
+IDLE_START=random:first $simulate "$netlist" "$sources" "$build/test_start" run1 > "$build/test_start_sim.log" 2>&1
+refused "an unknown start, by the simulation" $? "$build/test_start_sim.log" \
+  "start random:first, expected random:SEED" || failed=1
+
 # The other cases edit a good run's dump
 good=$build/run1
 if [ ! -s "$good/window.vcd" ] || ! grep -q '^BENCH PASS' "$good/sim.log"; then
@@ -124,6 +140,22 @@ session "$run"
 refused "a dump whose clocks stop halfway" $? "$run/power.log" \
   "^IDLE POWER FAIL: clk annotated with 1000.00 periods" || failed=1
 
+# A net on or behind a macro's read data that moves in the window. The
+# dump now holds the net known, so it leaves the unknown list as well.
+run=$build/test_held_moving
+mkdir -p "$run"
+cp "$good/sim.log" "$run"/
+held=$(awk -f tests/idle/held_net.awk "$netlist" "$netlist")
+grep -v -x -F -- "$held" "$good/unknown_nets.txt" > "$run/unknown_nets.txt"
+awk -v net="$held" -v at=$((first + 800000)) '
+  /^\$var/ && $5 == net { code = $4 }
+  { print }
+  /^#[0-9]+/ && code != "" && !done && substr($1, 2) + 0 >= at { print "1" code; done = 1 }
+' "$good/window.vcd" > "$run/window.vcd"
+session "$run"
+refused "a net behind a macro output that moves ($held)" $? "$run/power.log" \
+  "^IDLE POWER FAIL: [0-9]* nets on or behind macro outputs change in the window" || failed=1
+
 # A figure over its limit, here the good run's own figure against half of it
 [ -s "$good/summary.txt" ] || session "$good"
 logic=$(awk '$1 == "logic" {print $5}' "$good/summary.txt")
@@ -133,7 +165,7 @@ refused "a logic figure over its limit" $? "$build/test_limit.log" \
   "^idle power run1: FAIL, logic .* over the limit" || failed=1
 
 if [ $failed -eq 0 ]; then
-  echo "idle power self-test: traffic, a missing instance, stopped clocks and a figure over its limit are refused"
+  echo "idle power self-test: traffic, an unknown start, a missing instance, stopped clocks, a moving macro output and a figure over its limit are refused"
 else
   echo "idle power self-test: FAIL"
 fi
