@@ -141,6 +141,7 @@ Only two seeds were run. The testbench's random ``din_data`` with
 ``din_valid`` low still reaches the digest input in the window, and its
 0.40 mW in release 1.3 (run 019) is counted as idle activity from both
 starts. The simulator marks its two-state mode as a trial. Glitch power is
-not counted. The four-state figures in ``build/idle/1.3`` and
-``build/idle/1.4`` were not run again, and the self-test of release 1.3
-from X was not run.
+not counted. Release 1.4's four-state run was repeated with the changed
+session at commit fb9f93c and gave 1.9387 and 1.5024 mW again, with the
+same table in every row. Release 1.3's four-state figures were not run
+again, and the self-test of release 1.3 from X was not run.
