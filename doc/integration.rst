@@ -755,7 +755,11 @@ Idle, RUN at 0       1.50        36.1       27.67        7.85
 Scan shift, 100 MHz  6.32        151.7      2.97         6.08
 ===================  ==========  =========  ===========  ============
 
-Glitch power is not counted in any of these figures.
+Glitch power is not counted in any of these figures. The idle figures
+start the final netlist from X. From a random start (run 024) release 1.4
+reads the same 1.94 and 1.50 mW, and release 1.3 reads 8.40 and 8.00 mW,
+because its clocked flip-flops that were never written then hold a known
+state.
 
 13.3 Idle states and wake
 -------------------------
