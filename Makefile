@@ -757,16 +757,18 @@ BROADCAST_SOURCES := $(RTL) $(wildcard tb/*.sv sim/*.sv) $(shell find tests/unit
 
 broadcast-sources: $(BROADCAST)/design.json
 
-# A patched copy of the sources. Its RTL takes the stamp's time, so that
-# no file that the patches left alone reads as older than the stamp and
-# is taken as remade.
+# A patched copy of the sources. It is built beside the old one and
+# synchronized by content, so that a file whose content is unchanged keeps
+# its time and a change to a test patch does not synthesize and lay out
+# the release again.
 define patched_copy
-rm -rf $(@D)
-mkdir -p $(@D)
-cp -r --parents rtl tb sim tests/unit $(@D)
-for patch in $(1); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+rm -rf $(@D).new
+mkdir -p $(@D).new $(@D)
+cp -r --parents rtl tb sim tests/unit $(@D).new
+for patch in $(1); do patch -p1 -s -d $(@D).new < $$patch || exit 1; done
+rsync -rlc --delete $(@D).new/ $(@D)/
+rm -rf $(@D).new
 touch $@
-touch -r $@ $(addprefix $(@D)/,$(RTL))
 endef
 
 # A copy's design description. The sign-off takes twelve runs at most,
