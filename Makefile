@@ -67,7 +67,8 @@ else ifeq ($(RELEASE),1.4)
   SOURCES        := $(POWER_SRC)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
-                    power-mutants power-mutants-test power-lockstep power-lockstep-test power-units
+                    power-mutants power-mutants-test power-lockstep power-lockstep-test power-lockstep-linear \
+                    power-units power-survivors power-survivors-test
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
@@ -524,6 +525,7 @@ include tools/equivalence.mk
 include tests/tests.mk
 include tests/idle/idle.mk
 include tests/lockstep/lockstep.mk
+include tests/survivors/survivors.mk
 
 # ======================================================================
 # Sign-off

@@ -130,6 +130,9 @@ The records are these:
   1.3 and CI.
 - ``024_idle_random_start.rst``: idle power of releases 1.3 and 1.4 from a
   random start, beside the four-state figures.
+- ``025_power_survivors.rst``: the six mutants that survive release 1.4's
+  bench, the tests that now catch five of them and the proof for the
+  sixth.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: report lines of release 1.4's release run in

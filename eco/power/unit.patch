@@ -1,6 +1,6 @@
 diff -ruN a/tests/unit/io/Makefile b/tests/unit/io/Makefile
---- a/tests/unit/io/Makefile	2026-12-26 21:43:58.294417111 +0000
-+++ b/tests/unit/io/Makefile	2026-12-26 22:28:41.518768376 +0000
+--- a/tests/unit/io/Makefile	2026-12-27 04:07:29.149876733 +0000
++++ b/tests/unit/io/Makefile	2026-12-27 04:32:13.998005065 +0000
 @@ -12,8 +12,10 @@
  
  COMMON := $(ROOT)/rtl/mhe_pkg.sv \
@@ -14,8 +14,8 @@ diff -ruN a/tests/unit/io/Makefile b/tests/unit/io/Makefile
  tb_din_SOURCES  := $(COMMON) $(ROOT)/rtl/mhe_din.sv tb_din.sv
  tb_dout_SOURCES := $(COMMON) $(ROOT)/rtl/mhe_dout.sv tb_dout.sv
 diff -ruN a/tests/unit/io/tb_din.sv b/tests/unit/io/tb_din.sv
---- a/tests/unit/io/tb_din.sv	2026-12-26 21:43:58.294495919 +0000
-+++ b/tests/unit/io/tb_din.sv	2026-12-26 22:28:41.518155727 +0000
+--- a/tests/unit/io/tb_din.sv	2026-12-27 04:07:29.149981650 +0000
++++ b/tests/unit/io/tb_din.sv	2026-12-27 04:32:13.998117936 +0000
 @@ -64,6 +64,7 @@
      .clk         (clk),
      .rst         (core_rst),
@@ -124,8 +124,8 @@ diff -ruN a/tests/unit/io/tb_din.sv b/tests/unit/io/tb_din.sv
      $display("test core reset");
      for (int round = 0; round < 300; round++) begin
 diff -ruN a/tests/unit/io/tb_dout.sv b/tests/unit/io/tb_dout.sv
---- a/tests/unit/io/tb_dout.sv	2026-12-26 21:43:58.294569807 +0000
-+++ b/tests/unit/io/tb_dout.sv	2026-12-26 22:29:14.470442191 +0000
+--- a/tests/unit/io/tb_dout.sv	2026-12-27 04:07:29.150107947 +0000
++++ b/tests/unit/io/tb_dout.sv	2026-12-27 04:32:13.998184692 +0000
 @@ -60,6 +60,7 @@
      .clk        (clk),
      .rst        (core_rst),
@@ -228,9 +228,30 @@ diff -ruN a/tests/unit/io/tb_dout.sv b/tests/unit/io/tb_dout.sv
      $display("test core reset");
      for (int round = 0; round < 300; round++) begin
        send_percent  = $urandom_range(100, 20);
+diff -ruN a/tests/unit/lane/Makefile b/tests/unit/lane/Makefile
+--- a/tests/unit/lane/Makefile	2026-12-27 04:07:29.150225998 +0000
++++ b/tests/unit/lane/Makefile	2026-12-27 04:32:13.998560837 +0000
+@@ -5,7 +5,7 @@
+ ROOT      := $(abspath ../../..)
+ BUILD     ?= $(ROOT)/build/lane
+ SEEDS     ?= 1 2 3 4
+-INDEXES   ?= 0 3
++INDEXES   ?= 0 1 2 3
+ FRAMES    ?= 400
+ VERILATOR ?= verilator
+ PYTHON    ?= python3
+@@ -24,7 +24,7 @@
+ 
+ .PHONY: test build clean
+ 
+-# Random frames on two lane indexes, then columns of the reference model on lane 0
++# Random frames on every lane index of the block, then columns of the reference model on lane 0
+ test: build
+ 	@$(PYTHON) gen_lane_vectors.py $(ROOT)/model 64 > $(VECTORS) || { echo "no model vectors"; exit 1; }
+ 	@passed=0; failed=0; \
 diff -ruN a/tests/unit/lane/tb_mhe_lane.sv b/tests/unit/lane/tb_mhe_lane.sv
---- a/tests/unit/lane/tb_mhe_lane.sv	2026-12-26 21:43:58.294855333 +0000
-+++ b/tests/unit/lane/tb_mhe_lane.sv	2026-12-26 22:39:35.594374534 +0000
+--- a/tests/unit/lane/tb_mhe_lane.sv	2026-12-27 04:07:29.150335433 +0000
++++ b/tests/unit/lane/tb_mhe_lane.sv	2026-12-27 04:32:13.998307662 +0000
 @@ -18,6 +18,7 @@
    localparam int              BOUNDARY = LANE_OFFSET * INDEX;
    localparam int              RESET_CYCLES = 16;
@@ -307,8 +328,8 @@ diff -ruN a/tests/unit/lane/tb_mhe_lane.sv b/tests/unit/lane/tb_mhe_lane.sv
      end else begin
        $display("FAIL %0d errors", errors);
 diff -ruN a/tests/unit/linear/mhe_linear_tb.sv b/tests/unit/linear/mhe_linear_tb.sv
---- a/tests/unit/linear/mhe_linear_tb.sv	2026-12-26 21:43:58.295053294 +0000
-+++ b/tests/unit/linear/mhe_linear_tb.sv	2026-12-26 22:30:27.086369309 +0000
+--- a/tests/unit/linear/mhe_linear_tb.sv	2026-12-27 04:07:29.150507957 +0000
++++ b/tests/unit/linear/mhe_linear_tb.sv	2026-12-27 04:32:13.998707041 +0000
 @@ -875,7 +875,7 @@
      end
    endfunction
@@ -318,7 +339,7 @@ diff -ruN a/tests/unit/linear/mhe_linear_tb.sv b/tests/unit/linear/mhe_linear_tb
      logic [TAG_BITS-1:0] tags  [$];
      int                  slots [$];
      lin_kind_e           kinds [$];
-@@ -938,7 +938,48 @@
+@@ -938,7 +938,156 @@
        release_op(slots.pop_front(), kinds.pop_front());
      end
      lanes_running = 1'b0;
@@ -365,10 +386,118 @@ diff -ruN a/tests/unit/linear/mhe_linear_tb.sv b/tests/unit/linear/mhe_linear_tb
 +      repeat (round % 4) @(negedge clk);
 +      random_ops(round % 2 == 0 ? 1 : 8, 1'b0, 0, 0);
 +    end
++  endtask
++
++  // ====================================================================
++  // Reset in traffic
++  // ====================================================================
++
++  // From the first edge of a reset to its end no op is taken and no
++  // result leaves
++  logic reset_edge_seen = 1'b0;
++
++  always @(posedge clk) begin
++    if (rst && reset_edge_seen && (op_ready || done_valid || root_valid || ctx_wr_en || level_en)) begin
++      $display("ERROR cycle %0d: port active in reset: op_ready %0d, done %0d, root %0d, context write %0d, level %0d",
++               cycle, op_ready, done_valid, root_valid, ctx_wr_en, level_en);
++      errors++;
++    end
++    reset_edge_seen <= rst;
++  end
++
++  // Ops in flight at a reset are dropped. The model forgets them and takes
++  // the level words that their LASTs left in the buffer.
++  function automatic void forget_ops();
++    expect_ctx.delete();
++    expect_level.delete();
++    expect_root.delete();
++    expect_done.delete();
++    for (int bank = 0; bank < 2; bank++) begin
++      for (int addr = 0; addr < 256; addr++) begin
++        level_state[bank][addr]   = level_memory[bank][addr];
++        level_pending[bank][addr] = 0;
++      end
++    end
++    roots_in_flight = 0;
++  endfunction
++
++  logic [TAG_BITS-1:0] stream_roots [$];
++  int                  resets_done = 0;
++
++  // Back-to-back ops until the caller stops it
++  task automatic op_stream();
++    forever begin
++      lin_op_t item;
++      while (stream_roots.size() != 0 && done_seen[stream_roots[0]]) begin
++        void'(stream_roots.pop_front());
++        roots_in_flight--;
++      end
++      do begin
++        item = random_op(1'b0);
++      end while (!allowed(item, 1'b0));
++      send(item);
++      if (item.kind == OP_ROOT) begin
++        roots_in_flight++;
++        stream_roots.push_back(item.tag);
++      end
++      if (item.kind == OP_LAST) begin
++        written.push_back({item.dst_bank, item.dst_addr});
++        if (written.size() > 8) begin
++          void'(written.pop_front());
++        end
++      end
++    end
++  endtask
++
++  // Resets of 1 to 16 cycles at random points of back-to-back ops, each
++  // followed by an op offered in the first cycle after it, which must
++  // complete. The unit's own reset has no minimum length.
++  task automatic reset_ops(int rounds);
++    bit rewriting;
++
++    // Lane rewrites queued by earlier phases finish first, since these ops
++    // do not claim their slots
++    do begin
++      rewriting = lane_port_busy;
++      for (int slot = 0; slot < 16; slot++) begin
++        rewriting |= slot_users[slot] < 0;
++      end
++      @(negedge clk);
++    end while (rewriting);
++
++    for (int round = 0; round < rounds; round++) begin
++      lin_op_t item;
++
++      fork
++        begin
++          fork
++            op_stream();
++          join_none
++          repeat ($urandom_range(1, 80)) @(negedge clk);
++          disable fork;
++        end
++      join
++
++      op_valid = 1'b0;
++      rst      = 1'b1;
++      repeat (round % 16 + 1) @(negedge clk);
++      forget_ops();
++      stream_roots.delete();
++      rst = 1'b0;
++      resets_done++;
++
++      item = random_op(1'b0);
++      while (!allowed(item, 1'b0)) begin
++        item = random_op(1'b0);
++      end
++      send(item);
++      pause();
++      wait_done(item.tag);
++    end
    endtask
  
    // ====================================================================
-@@ -1004,6 +1045,14 @@
+@@ -1004,6 +1153,17 @@
      $display("random ops: %0d with level hazards", ops / 2);
      random_ops(ops / 2, 1'b1, 5);
  
@@ -380,12 +509,23 @@ diff -ruN a/tests/unit/linear/mhe_linear_tb.sv b/tests/unit/linear/mhe_linear_tb
 +    end
 +    $display("ops offered with the unit gate closed: %0d", wakes_closed);
 +
++    $display("reset: 1 to 16 cycles in back-to-back ops");
++    reset_ops(64);
++
      repeat (64) @(negedge clk);
  
      if (expect_ctx.size() != 0 || expect_level.size() != 0 || expect_root.size() != 0 || expect_done.size() != 0) begin
+@@ -1021,6 +1181,7 @@
+     end
+ 
+     $display("lane rewrites of a slot: %0d", refresh_count);
++    $display("resets in traffic: %0d", resets_done);
+     $display("budget gaps checked: %0d", budget_checked);
+     $display("ops that waited for a level write: %0d", waiting_ops);
+     for (int kind = 0; kind < 4; kind++) begin
 diff -ruN a/tests/unit/sequencer/Makefile b/tests/unit/sequencer/Makefile
---- a/tests/unit/sequencer/Makefile	2026-12-26 21:43:58.295423198 +0000
-+++ b/tests/unit/sequencer/Makefile	2026-12-26 22:29:25.500436392 +0000
+--- a/tests/unit/sequencer/Makefile	2026-12-27 04:07:29.150878572 +0000
++++ b/tests/unit/sequencer/Makefile	2026-12-27 04:32:13.999297880 +0000
 @@ -8,7 +8,8 @@
  TOP_DIR     := $(abspath ../../..)
  BUILD_DIR   := $(TOP_DIR)/build/sequencer
@@ -397,8 +537,8 @@ diff -ruN a/tests/unit/sequencer/Makefile b/tests/unit/sequencer/Makefile
  
  SEED        ?= 1
 diff -ruN a/tests/unit/sequencer/tb_mhe_sequencer.sv b/tests/unit/sequencer/tb_mhe_sequencer.sv
---- a/tests/unit/sequencer/tb_mhe_sequencer.sv	2026-12-26 21:43:58.295504000 +0000
-+++ b/tests/unit/sequencer/tb_mhe_sequencer.sv	2026-12-26 22:30:18.680085991 +0000
+--- a/tests/unit/sequencer/tb_mhe_sequencer.sv	2026-12-27 04:07:29.151174738 +0000
++++ b/tests/unit/sequencer/tb_mhe_sequencer.sv	2026-12-27 04:32:13.999468410 +0000
 @@ -13,6 +13,7 @@
  
    logic                   clk = 1'b0;

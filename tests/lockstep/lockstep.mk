@@ -18,3 +18,11 @@ power-lockstep: $(JOBSTART_SRC)/applied $(POWER_SRC)/applied $(POWER)/design.jso
 power-lockstep-test: $(JOBSTART_SRC)/applied $(POWER_SRC)/applied $(POWER)/design.json \
                      tests/cases/power_lockstep_tail_short.patch
 	$(LOCKSTEP_ENV) tests/lockstep/lockstep.sh --self-test
+
+# The linear layer of release 1.4 beside release 1.3's in the layer's own
+# unit test, which also resets it in traffic for 1 to 16 cycles
+.PHONY: power-lockstep-linear
+
+power-lockstep-linear: $(JOBSTART_SRC)/applied $(POWER_SRC)/applied
+	LOCKSTEP_REFERENCE=$(JOBSTART_SRC) LOCKSTEP_CANDIDATE=$(POWER_SRC) LOCKSTEP_BUILD=$(POWER)/lockstep_linear \
+	  LOCKSTEP_THREADS=4 tests/lockstep/linear_lockstep.sh

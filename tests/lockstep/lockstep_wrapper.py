@@ -178,6 +178,10 @@ class Design:
         walk(self.top, [])
         return out
 
+    def inputs(self):
+        return [node["name"] for kind, scope, node in self.items(self.top)
+                if kind == "VAR" and node.get("direction") == "INPUT" and not scope]
+
     def ports(self):
         out = []
         for kind, scope, node in self.items(self.top):
@@ -190,8 +194,55 @@ class Design:
         return out
 
 
-def compare_line(index, path):
-    return f'    if (u_ref.{path} != u_new.{path}) mismatch({index}, "{path}");'
+def compare_line(index, path, candidate):
+    return f'    if (u_ref.{path} != {candidate}.{path}) mismatch({index}, "{path}");'
+
+
+# Clock, reset asserted and released, as expressions in the comparing module
+def comparison(compared, candidate, clock, asserted, released, reset_name):
+    lines = [
+        "  // " + "=" * 68,
+        "  // Comparison",
+        "  // " + "=" * 68,
+        "",
+        f"  // Armed at the first rising edge of clk after the first {reset_name}",
+        "  // has ended, and kept through every later reset",
+        "  bit      reset_seen = 1'b0;",
+        "  bit      armed      = 1'b0;",
+        "  longint  cycles     = 0;",
+        "  longint  mismatches = 0;",
+        f"  bit      differs [{len(compared)}];",
+        "  int      differing  = 0;",
+        "",
+        f"  always @(posedge {clock}) begin",
+        f"    if ({asserted}) reset_seen <= 1'b1;",
+        f"    if (reset_seen && {released}) armed <= 1'b1;",
+        "    if (armed) cycles <= cycles + 1;",
+        "  end",
+        "",
+        "  function automatic void mismatch(int index, string path);",
+        "    mismatches++;",
+        "    if (!differs[index]) differing++;",
+        "    differs[index] = 1'b1;",
+        f"    if (mismatches <= {REPORTED})",
+        f'      $display("LOCKSTEP MISMATCH %0.3f ns %s clk %s", $realtime, {clock} ? "rising" : "falling", path);',
+        "  endfunction",
+        "",
+        "  // Both edges: the rising edge sees what the registers take, the",
+        "  // falling edge what they took",
+    ]
+    for start in range(0, len(compared), CHUNK):
+        lines.append(f"  always @(posedge {clock} or negedge {clock}) if (armed) begin")
+        for index in range(start, min(start + CHUNK, len(compared))):
+            lines.append(compare_line(index, compared[index], candidate))
+        lines += ["  end", ""]
+    lines += [
+        "  final",
+        f'    $display("LOCKSTEP %0d signals, %0d cycles, %0d mismatches on %0d signals", {len(compared)}, cycles,',
+        "             mismatches, differing);",
+        "",
+    ]
+    return lines
 
 
 def wrapper(file_name, top, ports, compared):
@@ -216,49 +267,31 @@ def wrapper(file_name, top, ports, compared):
         f"  {REFERENCE}{top} u_ref ({ref_pins});",
         f"  {CANDIDATE}{top} u_new ({new_pins});",
         "",
-        "  // " + "=" * 68,
-        "  // Comparison",
-        "  // " + "=" * 68,
-        "",
-        "  // Armed at the first rising edge of clk after the first core reset",
-        "  // has ended, and kept through every later reset",
-        "  bit      reset_seen = 1'b0;",
-        "  bit      armed      = 1'b0;",
-        "  longint  cycles     = 0;",
-        "  longint  mismatches = 0;",
-        f"  bit      differs [{len(compared)}];",
-        "  int      differing  = 0;",
-        "",
-        "  always @(posedge clk) begin",
-        "    if (!rst_n) reset_seen <= 1'b1;",
-        "    if (reset_seen && rst_n) armed <= 1'b1;",
-        "    if (armed) cycles <= cycles + 1;",
-        "  end",
-        "",
-        "  function automatic void mismatch(int index, string path);",
-        "    mismatches++;",
-        "    if (!differs[index]) differing++;",
-        "    differs[index] = 1'b1;",
-        f"    if (mismatches <= {REPORTED})",
-        '      $display("LOCKSTEP MISMATCH %0.3f ns %s clk %s", $realtime, clk ? "rising" : "falling", path);',
-        "  endfunction",
-        "",
-        "  // Both edges: the rising edge sees what the registers take, the",
-        "  // falling edge what they took",
     ]
-    for start in range(0, len(compared), CHUNK):
-        lines.append("  always @(posedge clk or negedge clk) if (armed) begin")
-        for index in range(start, min(start + CHUNK, len(compared))):
-            lines.append(compare_line(index, compared[index]))
-        lines += ["  end", ""]
-    lines += [
-        "  final",
-        f'    $display("LOCKSTEP %0d signals, %0d cycles, %0d mismatches on %0d signals", {len(compared)}, cycles,',
-        "             mismatches, differing);",
+    lines += comparison(compared, "u_new", "clk", "!rst_n", "rst_n", "core reset")
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+# A unit's checker, bound into its own bench: the reference takes the
+# inputs of the bench's instance of the candidate, and the candidate is
+# compared where it stands
+def checker(file_name, top, instance, inputs, compared, reset):
+    module = Path(file_name).stem
+    lines = [
+        "// " + "-" * 70,
+        f"// {file_name}    Lockstep checker, generated by {Path(__file__).name}",
+        "// " + "-" * 70,
         "",
-        "endmodule",
+        f"module {module};",
+        "",
+        f"  {REFERENCE}{top} u_ref (",
+        ",\n".join(f"    .{name:<14} ({instance}.{name})" for name in inputs),
+        "  );",
         "",
     ]
+    lines += comparison(compared, instance, f"{instance}.clk", f"{instance}.{reset}", f"!{instance}.{reset}", "reset")
+    lines += ["endmodule", "", f"bind {instance.split('.')[0]} {module} u_{module} ();", ""]
     return "\n".join(lines)
 
 
@@ -268,13 +301,20 @@ def main():
     parser.add_argument("--candidate", required=True, help="JSON tree of the candidate RTL")
     parser.add_argument("--top", default="corregidor_mhe")
     parser.add_argument("--minimum", type=int, default=3000, help="fewest common signals accepted")
-    parser.add_argument("--output", required=True, help="wrapper to write")
+    parser.add_argument("--output", required=True, help="wrapper or checker to write")
     parser.add_argument("--signals", required=True, help="table of every signal and its treatment")
+    parser.add_argument("--bind", metavar="INSTANCE", help="bench instance of the candidate, for a bound checker")
+    parser.add_argument("--reset", default="rst", help="active high reset input of the top, for a bound checker")
     args = parser.parse_args()
 
     reference = Design(args.reference, args.top)
     candidate = Design(args.candidate, args.top)
-    if reference.ports() != candidate.ports():
+    if args.bind:
+        if reference.inputs() != candidate.inputs():
+            fail("the two tops have different inputs")
+        if not {"clk", args.reset} <= set(candidate.inputs()):
+            fail(f"{args.top} has no input clk or {args.reset}")
+    elif reference.ports() != candidate.ports():
         fail("the two tops have different ports")
 
     # Compared: every signal that both sides hold, but the clock nets and
@@ -326,7 +366,11 @@ def main():
     if len(compared) < args.minimum:
         fail(f"only {len(compared)} common signals, fewer than {args.minimum}")
 
-    Path(args.output).write_text(wrapper(Path(args.output).name, args.top, reference.ports(), compared))
+    if args.bind:
+        text = checker(Path(args.output).name, args.top, args.bind, candidate.inputs(), compared, args.reset)
+    else:
+        text = wrapper(Path(args.output).name, args.top, reference.ports(), compared)
+    Path(args.output).write_text(text)
 
 
 if __name__ == "__main__":
