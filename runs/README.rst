@@ -41,6 +41,7 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 018    9_jobstart   sign-off, PASS      +0.0103     0         +0.0125     --        0 / 0         9,515 / 31,174
 022    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 023    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
+026    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -72,7 +73,10 @@ off both databases (the row gives the ECO's). Run 019 measured release
 (``make RELEASE=1.4``), signed off on its first layout after seven
 layouts that set its clock tree. Run 023 is release 1.4: ``make signoff
 RELEASE=1.4 SIGNOFF_FLAGS=--release`` from a clean clone, with the DEF of
-run 022.
+run 022. Runs 024 and 025 measured idle power from a random start and
+tested the mutant survivors, and changed no layout. Run 026 is every
+release's ``make signoff`` with ``--release`` at one commit, from two
+clean clones, with every DEF as released (the row gives release 1.4's).
 
 2 Records
 =========
@@ -133,10 +137,12 @@ The records are these:
 - ``025_power_survivors.rst``: the six mutants that survive release 1.4's
   bench, the tests that now catch five of them and the proof for the
   sixth.
+- ``026_all_releases.rst``: releases 1.0 to 1.4 built and signed off
+  again at one commit from clean clones, with their own checks.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: report lines of release 1.4's release run in
-  run 023, of release 1.3's two in run 018, then those of the grade's
+- ``signoff_excerpt.txt``: the verdict lines of every configuration in
+  run 026, report lines of release 1.4's release run in run 023, of release 1.3's two in run 018, then those of the grade's
   release run in run 015 and the verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0

@@ -69,25 +69,27 @@ Release 1.4 is signed off. `corregidor_mhe_1250-power` gave SIGNOFF PASS
 with 29 checks and `--record` on its first layout (run 022), with its
 goals on logic power and throughput, and again with `--release` from a
 clean clone of commit 09071f9, which rebuilt the same DEF (run 023). The
-release is commit b4663a3: the three commits after 09071f9 that touch
-the build give the path-group report a group for the new lane registers,
-stop make from redoing an unchanged synthesis, and let the enable mutants
-be listed after they are written, and change no layout input. The
-project's own checks and `make handoff RELEASE=1.4` passed in that clone,
-and a second clean clone rebuilt the DEFs of releases 1.0 to 1.3 byte for
-byte. Later commits run CI's checks four at a time, add the 1.4 unit tests
-to its own checks, and change records and documents. CI passed from a
-clean clone of commit ccee3b6 with an empty HOME in 14 minutes on an
-otherwise idle machine (27 minutes one check after another, run 023).
-Releases 1.0, 1.2 and 1.3 are signed off as recorded in `doc/releases.rst`;
-release 1.1's configuration gives SIGNOFF OPEN on its one pending row
-(47 nets rerouted against 45).
+release is commit b4663a3, whose layout inputs are those of 09071f9.
+
+At commit 3ac1a96 every release was built and signed off again with
+`--release` from clean clones (run 026). Every DEF came out byte-identical
+to its release's. Releases 1.0, 1.2, 1.3 (both configurations) and 1.4
+gave SIGNOFF PASS with their records matched, and the own checks passed
+on every database. Release 1.1's configuration fails on its one pending
+row (47 nets rerouted against 45), which `--release` counts as a failure
+and a plain run as open. Commit 3ac1a96 also runs the flow's own Makefile
+one job at a time, since CI's `make -j 4 ci` had let it copy a placement
+database before it was written. Later commits synchronize the patched
+copies by content, measure idle power from a random start (run 024) and
+add the tests of the mutant survivors (run 025), and change no layout
+input. CI passed from a clean clone of commit ec3ad62 with an empty HOME
+in 14 minutes, beside two release runs.
 
 Still open or not covered:
 
-- The whole `make signoff` over all six databases (about five hours) was
-  not run for release 1.4; releases 1.0 to 1.3 were rebuilt to their
-  signed-off DEFs (run 023) and were signed off on them in runs 015 and 018.
+- The release runs of run 026 were split over two clones, with `make
+  signoff RELEASE=R` for each release, so the whole `make signoff` was not
+  run in one call. The hand-off views were not written again there.
 - Global routing ends with gcell edges one track over the capacity that the
   platform's layer adjustment leaves, against a target of none: 257 in the
   1.125 GHz grade, 200 in release 1.3 and 327 in release 1.4. Every such
@@ -97,14 +99,17 @@ Still open or not covered:
   release 1.4 and -6.5 ps on release 1.3 (`make joint-inputs`).
 - The sign-off's mutant check reads the RTL without its assertions, so the
   idle-gate check is seen only by the project's own mutants. Six mutants
-  of the sign-off's draw survive the bench. Two of them shorten the linear
-  layer's new settle and reset windows, and with either change the RTL
-  still matched release 1.3 at every register in the lockstep comparison,
-  so no test catches them (run 022).
-- Idle power runs from an unknown start in four-state simulation, so
-  registers never written since reset (about 7,100 nets) count as still,
-  and the bench's random `din_data` with `din_valid` low counts as idle
-  activity. Scan shift power is a vectorless estimate.
+  of the sign-off's draw survive the block's bench, so its count stays at
+  27 of 30 and 17 of 20. `make power-survivors RELEASE=1.4` shows five of
+  them failing a unit test or the linear layer's lockstep comparison with
+  release 1.3, and proves the sixth (the settle window cut to one cycle)
+  to change no port or register of the linear layer (run 025). Mutant 100
+  (the reset tail cut from 9 to 5 cycles) shows only in that comparison,
+  after resets shorter than the specification's 16 cycles.
+- Idle power counts the bench's random `din_data` with `din_valid` low as
+  idle activity. From a random start instead of X, release 1.4 reads the
+  same figures and release 1.3 0.16 mW more in each state (run 024).
+  Scan shift power is a vectorless estimate.
 - The macros have typical-only views, so their timing carries a 10%
   derate, their power is the models' clock-pin power plus the
   specification's assumption at every edge whatever the chip enable, and
