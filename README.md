@@ -126,8 +126,8 @@ Still open or not covered:
 ## Building and checking
 
 The repository needs the ASAP7 platform of OpenROAD-flow-scripts
-(`FLOW_HOME`), OpenROAD, Yosys, Verilator, Python 3 with pytest, the Z3
-SMT solver and ImageMagick (for the ECO's derivation and picture), and the
+(`FLOW_HOME`), OpenROAD, Yosys with its ABC, Verilator, Python 3 with
+pytest, rsync, the Z3 SMT solver and ImageMagick (for the ECO's derivation and picture), and the
 machine's `signoff` command, which is the project's sign-off. The team's
 own synthesis, layout, simulation and equivalence tools are named only in
 `tools/`, whose README gives their versions and the step each one runs.
