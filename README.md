@@ -82,8 +82,9 @@ one job at a time, since CI's `make -j 4 ci` had let it copy a placement
 database before it was written. Later commits synchronize the patched
 copies by content, measure idle power from a random start (run 024) and
 add the tests of the mutant survivors (run 025), and change no layout
-input. CI passed from a clean clone of commit ec3ad62 with an empty HOME
-in 14 minutes, beside two release runs.
+input. CI passed from a clean clone of commit 7cb62fe with an empty HOME
+in 13 minutes on an otherwise idle machine (14 minutes at commit ec3ad62
+beside two release runs).
 
 Still open or not covered:
 
