@@ -79,7 +79,11 @@ Release 1.4's figures equal run 022's: setup +10.99 ps at SS, hold
 =========
 
 The hand-off views were not written again, since no layout or view
-script changed since runs 018 and 023. The own checks of release 1.4 at
+script changed since runs 018 and 023. Commits 3768dc8 and dbb78c4, after
+this run, make the patched copies by one recipe and synchronize them by
+content. In a scratch clone of commit c60c574 the three copies and their
+design descriptions came out byte-identical from that Makefile and from
+commit 3ac1a96's, so the layouts were not built again for them. The own checks of release 1.4 at
 commit 3ac1a96 do not yet hold ``power-lockstep-linear``,
 ``power-survivors`` and its self-test, which commit ec3ad62 adds; they
 passed in the working tree at that commit (run 025).
