@@ -17,6 +17,8 @@ MIN_SIGNALS=250
 MIN_CYCLES=50000
 RUN_LIMIT_S=600
 
+source tests/lockstep/judge.sh
+
 # The layer and the cells and macros that its unit test needs, packages first
 linear_files () {
   local file
@@ -76,30 +78,11 @@ for seed in $seeds; do
   log=$build/runs/seed$seed.log
   timeout $RUN_LIMIT_S "$build/obj/bench" +kat="$kat" +seed=$seed > "$log" 2>&1
   status=$?
-  summary=$(awk '/^LOCKSTEP [0-9]+ signals, [0-9]+ cycles, [0-9]+ mismatches on [0-9]+ signals$/ {print $2, $4, $6, $9}' \
-    "$log")
-  read -r compared cycles mismatches differing <<< "${summary:-- - - -}"
-  verdict=0
-  if [ $status -eq 124 ]; then
-    echo "FAIL seed $seed: timed out after $RUN_LIMIT_S s"
-    verdict=1
-  elif [ $status -ne 0 ] || ! grep -qx 'PASS' "$log"; then
-    echo "FAIL seed $seed: unit test exit $status, $(grep -m 1 -e '^ERROR' -e '%Error' -e '%Fatal' "$log" || tail -n 1 "$log")"
-    verdict=1
+  if judge_run "seed $seed" "$log" $status PASS; then
+    printf "seed %-3s unit test PASS, %s signals, %7s cycles, 0 mismatches\n" "$seed" "$compared" "$cycles"
+  else
+    failed=1
   fi
-  if [ -z "$summary" ]; then
-    echo "FAIL seed $seed: no lockstep summary in $log"
-    verdict=1
-  elif [ "$mismatches" -ne 0 ]; then
-    echo "FAIL seed $seed: $mismatches mismatches on $differing signals, first at" \
-      "$(grep -m 1 '^LOCKSTEP MISMATCH' "$log" | sed 's/^LOCKSTEP MISMATCH //')"
-    verdict=1
-  elif [ "$compared" -ne "$signals" ] || [ "$cycles" -lt $MIN_CYCLES ]; then
-    echo "FAIL seed $seed: $compared of $signals signals compared in $cycles cycles, at least $MIN_CYCLES needed"
-    verdict=1
-  fi
-  [ $verdict -eq 0 ] && printf "seed %-3s unit test PASS, %s signals, %7s cycles, 0 mismatches\n" "$seed" "$compared" "$cycles"
-  [ $verdict -eq 0 ] || failed=1
 done
 
 if [ $failed -eq 0 ]; then

@@ -17,6 +17,8 @@ MIN_CYCLES=10000
 PERIOD_NS=0.8
 RUN_LIMIT_S=1800
 
+source tests/lockstep/judge.sh
+
 field () {
   python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]
 print("\n".join(value) if isinstance(value, list) else value)' "$design" "$1"
@@ -100,46 +102,14 @@ run_one () {
 export -f run_name run_one
 export RUN_LIMIT_S PERIOD_NS
 
-# A run passes when the bench passed and the wrapper compared enough
-# cycles of every common signal without a mismatch
+# A run's verdict from its status and log
 judge () {
   local work=$1 name=$2
-  local log=$work/runs/$name.log
-  local status seconds summary compared cycles mismatches differing first
+  local status seconds
   [ -s "$work/runs/$name.status" ] || { echo "FAIL run $name: it did not end"; return 1; }
   read -r status seconds < "$work/runs/$name.status"
-  summary=$(awk '/^LOCKSTEP [0-9]+ signals, [0-9]+ cycles, [0-9]+ mismatches on [0-9]+ signals$/ {print $2, $4, $6, $9}' \
-    "$log")
-  read -r compared cycles mismatches differing <<< "${summary:-- - - -}"
-  local verdict=0
-
-  if [ "$status" -eq 124 ]; then
-    echo "FAIL run $name: timed out after $RUN_LIMIT_S s"
-    verdict=1
-  elif [ "$status" -ne 0 ] || ! grep -qx 'BENCH PASS' "$log" || grep -q -e '^BENCH FAIL' -e '%Error' "$log"; then
-    echo "FAIL run $name: bench exit $status, $(grep -m 1 -e '^BENCH FAIL' -e '%Error' "$log" || tail -n 1 "$log")"
-    verdict=1
-  fi
-  if [ -z "$summary" ]; then
-    echo "FAIL run $name: no lockstep summary in $log"
-    return 1
-  fi
-  if [ "$mismatches" -ne 0 ]; then
-    first=$(grep -m 1 '^LOCKSTEP MISMATCH' "$log" | sed 's/^LOCKSTEP MISMATCH //')
-    echo "FAIL run $name: $mismatches mismatches on $differing signals, first at $first"
-    verdict=1
-  fi
-  if [ "$compared" -ne "$signals" ]; then
-    echo "FAIL run $name: $compared signals compared, the wrapper holds $signals"
-    verdict=1
-  fi
-  if [ "$cycles" -lt $MIN_CYCLES ]; then
-    echo "FAIL run $name: only $cycles cycles compared, fewer than $MIN_CYCLES"
-    verdict=1
-  fi
-  [ $verdict -eq 0 ] && printf "run %-24s BENCH PASS, %s signals, %9s cycles, 0 mismatches, %4s s\n" \
-    "$name" "$compared" "$cycles" "$seconds"
-  return $verdict
+  judge_run "run $name" "$work/runs/$name.log" "$status" 'BENCH PASS' || return 1
+  printf "run %-24s BENCH PASS, %s signals, %9s cycles, 0 mismatches, %4s s\n" "$name" "$compared" "$cycles" "$seconds"
 }
 
 # Each run of RUNS (plusargs, one run a line) with clk at PERIOD_NS
