@@ -161,11 +161,14 @@ if {$summary_line eq "" || $listed < 0} {
 # inverter on a macro output. From X such a net is unknown through the
 # window; from a random start it is known, and is then held to the same
 # scan as the macro outputs.
-proc on_macro_output {net} {
+proc net_driver {net} {
   if {$net in {"" NULL}} {
-    return 0
+    return {}
   }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+proc macro_driver {driver} {
   return [expr {[llength $driver] == 1
                 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] is_memory]}]
 }
@@ -176,7 +179,7 @@ proc behind_macros {driver} {
     return 0
   }
   foreach input $inputs {
-    if {![on_macro_output [get_nets -quiet -of_objects $input]]} {
+    if {![macro_driver [net_driver [get_nets -quiet -of_objects $input]]]} {
       return 0
     }
   }
@@ -200,11 +203,8 @@ foreach pin $pins {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  set driver {}
-  if {$net ni {"" NULL}} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  }
-  if {[on_macro_output $net]} {
+  set driver [net_driver $net]
+  if {[macro_driver $driver]} {
     if {![dict exists $held [get_full_name $net]]} {
       incr macro_nets
     }
