@@ -2,7 +2,8 @@
 # corregidor_mhe.toml    Sign-off configuration of the hash block
 # ----------------------------------------------------------------------
 
-include = ["signoff/corregidor_mhe.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 design  = "design.json"
 
 [vars]

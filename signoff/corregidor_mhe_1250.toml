@@ -5,7 +5,8 @@
 # Release 1.1's RTL, synthesized and laid out again with clk at 800 ps
 # (make RELEASE=1.2), in the outline, pins and grid of the 1.125 GHz
 # grade
-include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 name    = "corregidor_mhe_1250"
 design  = "build/broadcast/design.json"
 

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 # The job-start change, made in metal on the spare-cell base
-include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 name    = "corregidor_mhe_1250-jobstart"
 design  = "build/jobstart/design.json"
 

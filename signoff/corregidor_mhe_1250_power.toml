@@ -4,7 +4,8 @@
 
 # Release 1.3's function with clock gates added for power, laid out
 # again with the spare plan (make RELEASE=1.4)
-include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 name    = "corregidor_mhe_1250-power"
 design  = "build/power/design.json"
 

@@ -4,7 +4,8 @@
 
 # Release 1.2's grade with spare islands, laid out again (make
 # RELEASE=1.3). The function is release 1.1's.
-include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe_1250.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 name    = "corregidor_mhe_1250-spares"
 design  = "build/broadcast/design.json"
 

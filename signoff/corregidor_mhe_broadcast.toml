@@ -2,7 +2,8 @@
 # corregidor_mhe_broadcast.toml    Sign-off of the CONFIG broadcast ECO
 # ----------------------------------------------------------------------
 
-include = ["signoff/corregidor_mhe.limits.toml", "signoff/corregidor_mhe_common.toml"]
+include = ["signoff/corregidor_mhe.limits.toml", "signoff/corregidor_mhe_common.toml",
+           "signoff/corregidor_mhe_slot_supply.toml"]
 name    = "corregidor_mhe-broadcast"
 design  = "build/broadcast/design.json"
 
