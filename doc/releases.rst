@@ -11,7 +11,8 @@ released in two speed grades that take the same slot in the accelerator:
 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 onwards). Each
 release below is rebuilt byte for byte by ``make`` from its commit, and
 ``make signoff`` signs every one of them off again. The README gives the
-figures of release 1.4, the newest. Figures that rest on the macros' typical-only
+figures of release 1.4, the newest. Later releases leave the earlier ones
+as they were released. Figures that rest on the macros' typical-only
 timing and power models are estimates, and throughput comes from the
 testbench's workload run in the same sign-off.
 
@@ -24,10 +25,86 @@ Release  Grade      Commit       Function and database                          
 1.1      1.125 GHz  5186f40      CONFIG broadcast, an ECO on 1.0's database (runs 011, 012), 0x0101   ``signoff/corregidor_mhe_broadcast.toml``
 1.2      1.25 GHz   00a663b      release 1.1's function laid out at 800 ps (runs 013 to 015)          ``signoff/corregidor_mhe_1250.toml``
 1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
-1.4      1.25 GHz   (README)     release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
+1.4      1.25 GHz   b4663a3      release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
 =======  =========  ===========  ===================================================================  ==========================================================================================
 
-2 Release 1.3
+2 Release 1.4
+=============
+
+Release 1.4 lays the 1.25 GHz grade out again from release 1.3's RTL with
+the patches of ``eco/power/``, in ``build/power1250``. The sequencer, the
+linear layer, the digest output and the stage behind the digest input
+register each get a coarse clock gate near the root, and 20 fine gates
+below them and in the lanes stop the registers that hold in most cycles.
+Each gate opens on its registers' own load condition (Hash Engine
+Specification, section 12). Release 1.3's breakdown (run 019) showed that
+the lanes work in every cycle, so the saving comes from the flip-flops
+that held while clocked and from the clock tree above them. The README
+gives the release's targets and results.
+
+The configuration ``corregidor_mhe_1250-power`` gave SIGNOFF PASS with 29
+checks and ``--record`` on the release's first layout (run 022), with its
+goals on logic power and throughput. A clean clone of commit 09071f9
+rebuilt the same DEF and gave SIGNOFF PASS again with ``--release`` (run
+023). The release is commit b4663a3, whose layout inputs are those of
+09071f9.
+
+3 Status and Open Items
+=======================
+
+At commit 3ac1a96 every release was built and signed off again with
+``--release`` from clean clones (run 026). Every DEF came out
+byte-identical to its release's. Releases 1.0, 1.2, 1.3 (both
+configurations) and 1.4 gave SIGNOFF PASS with their records matched, and
+the own checks passed on every database. Release 1.1's configuration
+fails on its one pending row (47 nets rerouted against 45), which
+``--release`` counts as a failure and a plain run as open. Later commits
+synchronize the patched copies by content, measure idle power from a
+random start (run 024) and add the tests of the mutant survivors (run
+025), and change no layout input.
+
+The following items are still open or not covered.
+
+- Release 1.5 fits the block into a compact slot under a ceiling of
+  26,000 µm². It is being laid out and is not signed off.
+- The release runs of run 026 were split over two clones, with ``make
+  signoff RELEASE=R`` for each release, so the whole ``make signoff`` was
+  not run in one call. The hand-off views were not written again there.
+- Global routing ends with gcell edges one track over the capacity that
+  the platform's layer adjustment leaves, against a target of none. There
+  are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
+  release 1.3 and 327 in release 1.4. Every such edge has free tracks, and
+  detailed routing is clean.
+- With the layout tool's delay for inputs that switch together, which the
+  sign-off's timer does not count, ``func`` setup at SS reads -39.1 ps on
+  release 1.4 and -6.5 ps on release 1.3 (``make joint-inputs``).
+- The sign-off's mutant check reads the RTL without its assertions, so the
+  idle-gate check is seen only by the project's own mutants. Six mutants
+  of the sign-off's draw survive the block's bench, so its count stays at
+  27 of 30 and 17 of 20. ``make power-survivors RELEASE=1.4`` shows five
+  of them failing a unit test or the linear layer's lockstep comparison
+  with release 1.3, and proves that the sixth (the settle window cut to
+  one cycle) changes no port or register of the linear layer (run 025).
+  Mutant 100 (the reset tail cut from 9 to 5 cycles) shows only in that
+  comparison, after resets shorter than the specification's 16 cycles.
+- Idle power counts the bench's random ``din_data`` with ``din_valid`` low
+  as idle activity. From a random start instead of X, release 1.4 reads
+  the same figures and release 1.3 0.16 mW more in each state (run 024).
+  Scan shift power is a vectorless estimate.
+- The macros have typical-only views, so their timing carries a 10%
+  derate, and their power is the models' clock-pin power plus the
+  specification's assumption at every edge whatever the chip enable.
+  Figures through them are estimates.
+- The equivalence of release 1.4's RTL with release 1.3's is shown by
+  lockstep simulation over the bench's runs, not proved. The team's
+  equivalence tool ended undecided with the new registers unpaired.
+- Three mutants survive the testbench in every release before 1.4, and a
+  CONFIG that never changes while RUN is 1 is checked, not proved (run
+  021).
+- The scan shift simulation runs without delays, and no top-level timing
+  of several instances was run.
+
+4 Release 1.3
 =============
 
 Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
@@ -80,7 +157,7 @@ Hand-off views                           stand alone; LEF identical to 1.0's    
 
 .. image:: ../runs/016_spare_islands.png
 
-3 Release 1.2
+5 Release 1.2
 =============
 
 The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
@@ -118,7 +195,7 @@ Hand-off views                           stand alone                            
 
 .. image:: layout_1250.png
 
-4 Releases 1.0 and 1.1
+6 Releases 1.0 and 1.1
 ======================
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]
