@@ -20,6 +20,15 @@ SPACING_TOLERANCE     = 0.5     # um, channels and back gap
 CHANNEL               = 24.0
 BACK_GAP              = 2.0
 
+# Compact slot limits and outline grids
+SLOT_AREA_MAX         = 26000.0 # um2
+SLOT_ASPECT           = (1.59, 1.61)
+ROW_HEIGHT            = 0.270   # um
+SITE_WIDTH            = 0.054   # um
+DIE_WIDTH_BASE        = 0.032   # um, die width 0.032 + 0.192 n
+DIE_WIDTH_STEP        = 0.192   # um, three M7 pitches
+PIN_SHIFT_STEP        = 0.192   # um, four M4 and three M6 pitches
+
 SRAM_ROW = [("u_leaf0", "FN"), ("u_leaf1", "N"), ("u_level0", "FN"), ("u_level1", "N")]
 CONTEXT  = [("u_ctx_input", "FN"), ("u_ctx_result", "FN")]
 
@@ -53,6 +62,21 @@ def read_sizes(platform):
             elif len(words) >= 4 and words[0] == "SIZE" and name:
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+# Area of the synthesized cells and macros, each flop at the size of its
+# scan twin, as the floorplan step counts it
+def netlist_area(path, sizes):
+    cells = re.findall(r"^\s+(\w+)\s+\S+\s*\(", open(path).read(), re.M)
+    if not cells:
+        raise SystemExit("check_floorplan: no cells in %s" % path)
+    area = 0.0
+    for cell in cells:
+        cell = re.sub(r"^DFFHQNx([123])_ASAP7_75t_R$", r"SDFHx\1_ASAP7_75t_R", cell)
+        if cell not in sizes:
+            raise SystemExit("check_floorplan: %s of %s has no LEF size" % (cell, path))
+        area += sizes[cell][0] * sizes[cell][1]
+    return area
 
 
 def statements(text, section):
@@ -151,6 +175,7 @@ def check(arguments):
     floorplan = Layout(arguments.floorplan)
     placed = Layout(arguments.placed)
     slot = Layout(arguments.slot) if arguments.slot else None
+    pins_as = Layout(arguments.pins_as) if arguments.pins_as else None
 
     def need(condition, message):
         if not condition:
@@ -160,11 +185,16 @@ def check(arguments):
         width, height = sizes[cell]
         return width * height
 
-    # Utilization at the floorplan: cells without taps, and macros, over the core
+    # Utilization at the floorplan: cells without taps, and macros, over the
+    # core. The floorplan step resizes cells after it measures, so where the
+    # netlist is given its cells are counted instead.
     core = [min(row[0] for row in floorplan.rows), min(row[1] for row in floorplan.rows),
             max(row[2] for row in floorplan.rows), max(row[3] for row in floorplan.rows)]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(area(cell) for cell, _ in floorplan.components.values() if not cell.startswith("TAPCELL"))
+    if arguments.netlist:
+        used = netlist_area(arguments.netlist, sizes)
+    else:
+        used = sum(area(cell) for cell, _ in floorplan.components.values() if not cell.startswith("TAPCELL"))
     utilization = 100.0 * used / core_area
     if not slot:
         target = float(settings["CORE_UTILIZATION_TARGET"])
@@ -186,6 +216,26 @@ def check(arguments):
     need(abs(width / height - aspect) <= ASPECT_TOLERANCE * aspect,
          "die %.3f x %.3f um has aspect %.3f, target %.2f" % (width, height, width / height, aspect))
 
+    # Outline of a slot of its own
+    def dbu(value):
+        return round(value * placed.unit)
+
+    if pins_as:
+        need(width * height <= SLOT_AREA_MAX, "die area %.1f um2, at most %.0f" % (width * height, SLOT_AREA_MAX))
+        need(SLOT_ASPECT[0] <= width / height <= SLOT_ASPECT[1],
+             "die aspect %.4f, %.2f to %.2f expected" % (width / height, SLOT_ASPECT[0], SLOT_ASPECT[1]))
+        need((dbu(width) - dbu(DIE_WIDTH_BASE)) % dbu(DIE_WIDTH_STEP) == 0,
+             "die width %.3f um is not %.3f + %.3f n um" % (width, DIE_WIDTH_BASE, DIE_WIDTH_STEP))
+        need(dbu(core[3] - core[1]) % dbu(ROW_HEIGHT) == 0,
+             "core height %.3f um is not a whole number of %.3f um rows" % (core[3] - core[1], ROW_HEIGHT))
+        margin = float(settings["CORE_MARGIN_UM"])
+        sites = (dbu(width) - 2 * dbu(margin)) // dbu(SITE_WIDTH)
+        margins = [core[0] - placed.die[0], core[1] - placed.die[1], placed.die[2] - core[2], placed.die[3] - core[3]]
+        expected_margins = [margin, margin, width - margin - sites * SITE_WIDTH, margin]
+        need(all(dbu(a) == dbu(b) for a, b in zip(margins, expected_margins)),
+             "core margins %s um (west, south, east, north), %s expected"
+             % (" ".join("%.3f" % v for v in margins), " ".join("%.3f" % v for v in expected_margins)))
+
     # Macros: orientation, north edge, order and spacing
     macros = {}
     for instance, (cell, location) in placed.components.items():
@@ -197,7 +247,7 @@ def check(arguments):
         need(len(found) == 1, "%d macros named %s" % (len(found), word))
         return macros[found[0]] if len(found) == 1 else None
 
-    row_x = []
+    row_x, row_y = [], {}
     for word, orientation in SRAM_ROW:
         macro = find(word)
         if not macro:
@@ -207,6 +257,7 @@ def check(arguments):
         need(abs(y + sizes[cell][1] - core[3]) <= NORTH_TOLERANCE,
              "%s top at %.3f um, core top at %.3f um" % (word, y + sizes[cell][1], core[3]))
         row_x.append((x, sizes[cell][0]))
+        row_y[word] = y
     if len(row_x) == 4:
         gaps = [row_x[index + 1][0] - row_x[index][0] - row_x[index][1] for index in range(3)]
         for gap, expected, name in zip(gaps, (CHANNEL, BACK_GAP, CHANNEL), ("leaf channel", "back gap", "level channel")):
@@ -246,6 +297,76 @@ def check(arguments):
             if placed.signal_pins.get(name) != slot.signal_pins.get(name):
                 failures.append("pin %s %s, slot %s" % (name, pin_place(placed.signal_pins.get(name), placed.unit),
                                                         pin_place(slot.signal_pins.get(name), slot.unit)))
+
+    # Pins of another layout, each edge's moved as one group
+    moves = {}
+    if pins_as:
+        need(placed.unit == pins_as.unit, "%d database units a micron, slot %d" % (placed.unit, pins_as.unit))
+        slot_die = [round(value * pins_as.unit) for value in pins_as.die]
+        placed_die = [dbu(value) for value in placed.die]
+        groups, off_edge = {"west": {}, "east": {}}, {"west": [], "east": []}
+        for name in sorted(set(pins_as.signal_pins) | set(placed.signal_pins)):
+            shapes, slot_shapes = placed.signal_pins.get(name), pins_as.signal_pins.get(name)
+            if not shapes or not slot_shapes or len(shapes) != 1 or len(slot_shapes) != 1:
+                failures.append("pin %s %s, slot %s" % (name, pin_place(shapes, placed.unit),
+                                                        pin_place(slot_shapes, pins_as.unit)))
+                continue
+            (layer, box, orientation), (slot_layer, slot_box, slot_orientation) = shapes[0], slot_shapes[0]
+            shape = (layer, (box[2] - box[0]) / placed.unit, (box[3] - box[1]) / placed.unit, orientation)
+            slot_shape = (slot_layer, (slot_box[2] - slot_box[0]) / pins_as.unit,
+                          (slot_box[3] - slot_box[1]) / pins_as.unit, slot_orientation)
+            need(shape == slot_shape,
+                 "pin %s %s %.3f x %.3f um %s, slot %s %.3f x %.3f um %s" % ((name,) + shape + slot_shape))
+            if slot_box[0] == slot_die[0]:
+                edge, on_edge = "west", box[0] == placed_die[0]
+            elif slot_box[2] == slot_die[2]:
+                edge, on_edge = "east", box[2] == placed_die[2]
+            else:
+                failures.append("slot pin %s is on neither the west nor the east edge" % name)
+                continue
+            groups[edge][name] = (slot_box, box)
+            if not on_edge:
+                off_edge[edge].append(name)
+
+        for edge, pins in sorted(groups.items()):
+            if off_edge[edge]:
+                failures.append("%d %s pins are off the die edge, %s among them"
+                                % (len(off_edge[edge]), edge, off_edge[edge][0]))
+            if not pins:
+                failures.append("no %s pins to compare" % edge)
+                continue
+            slot_order = sorted(pins, key=lambda name: (pins[name][0][1], name))
+            order = sorted(pins, key=lambda name: (pins[name][1][1], name))
+            swapped = [(name, slot_name) for name, slot_name in zip(order, slot_order) if name != slot_name]
+            if swapped:
+                failures.append("%s pin %s stands where the slot has %s" % ((edge,) + swapped[0]))
+            for lower, upper in zip(slot_order, slot_order[1:]):
+                gap = pins[upper][1][1] - pins[lower][1][1]
+                slot_gap = pins[upper][0][1] - pins[lower][0][1]
+                need(gap == slot_gap, "%s pins %s and %s %.3f um apart, %.3f um in the slot"
+                     % (edge, lower, upper, gap / placed.unit, slot_gap / placed.unit))
+            first = pins[slot_order[0]]
+            move = first[1][1] - first[0][1]
+            need(move % dbu(PIN_SHIFT_STEP) == 0, "%s pins moved %.3f um, not a multiple of %.3f um"
+                 % (edge, move / placed.unit, PIN_SHIFT_STEP))
+            low = min(box[1] for _, box in pins.values()) / placed.unit
+            high = max(box[3] for _, box in pins.values()) / placed.unit
+            moves[edge] = (move / placed.unit, low, high)
+
+        if "west" in moves:
+            _, low, high = moves["west"]
+            if "u_leaf0" in row_y:
+                halo_bottom = row_y["u_leaf0"] - halo_y
+                need(high <= halo_bottom + OUTLINE_TOLERANCE,
+                     "west pins reach %.3f um, leaf0's halo starts at %.3f um" % (high, halo_bottom))
+            need(low >= core[1] - OUTLINE_TOLERANCE,
+                 "west pins start at %.3f um, below the core's south edge at %.3f um" % (low, core[1]))
+        if "east" in moves:
+            _, low, high = moves["east"]
+            middle = (core[1] + core[3]) / 2
+            need(abs((low + high) / 2 - middle) <= PIN_SHIFT_STEP + OUTLINE_TOLERANCE,
+                 "east pins centred at %.3f um, %.3f um from the core's middle at %.3f um"
+                 % ((low + high) / 2, (low + high) / 2 - middle, middle))
 
     # Pin sides
     for name, (x, y) in placed.pins.items():
@@ -331,6 +452,13 @@ def check(arguments):
     if slot:
         print("slot %s: die, %d rows, %d macros and %d signal pins compared; utilization not held"
               % (arguments.slot.split("/")[-1], len(slot.rows), len(slot_macros), len(slot.signal_pins)))
+    if pins_as:
+        print("outline: die area %.1f um2, aspect %.4f, %d M7 steps, %d rows"
+              % (width * height, width / height, (dbu(width) - dbu(DIE_WIDTH_BASE)) // dbu(DIE_WIDTH_STEP),
+                 dbu(core[3] - core[1]) // dbu(ROW_HEIGHT)))
+        print("pins of %s: %d signal pins compared, %s"
+              % (arguments.pins_as.split("/")[-1], len(pins_as.signal_pins),
+                 ", ".join("%s %.3f um (%.3f to %.3f)" % ((edge,) + moves[edge]) for edge in sorted(moves, reverse=True))))
     return failures
 
 
@@ -340,7 +468,10 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--slot", help="layout whose outline, macros and pins the placed one must keep")
+    parser.add_argument("--netlist", help="synthesized netlist, whose cells the utilization counts")
+    slots = parser.add_mutually_exclusive_group()
+    slots.add_argument("--slot", help="layout whose outline, macros and pins the placed one must keep")
+    slots.add_argument("--pins-as", help="layout whose signal pins the placed one must keep, each edge moved as a group")
     failures = check(parser.parse_args())
     for failure in failures:
         print("FAIL " + failure)
