@@ -20,7 +20,8 @@ FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
 # own, with 1.0's outline, pins and grid. 1.3 is the job-start change,
 # made in metal on the spares of a 1.2 base; LAYOUT=8_recover takes
 # that base. 1.4 is a new base of the grade with 1.3's function and
-# clock gates added for power, laid out with 1.3's spare plan.
+# clock gates added for power, laid out with 1.3's spare plan. 1.5 is
+# 1.4's netlist laid out afresh in the compact slot.
 RELEASE ?= 1.1
 
 BROADCAST     := build/broadcast
@@ -69,25 +70,36 @@ else ifeq ($(RELEASE),1.4)
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test power-lockstep power-lockstep-test power-lockstep-linear \
                     power-units power-survivors power-survivors-test
+else ifeq ($(RELEASE),1.5)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)_compact
+  SOURCES        := $(POWER_SRC)
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
+                    power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
+                    supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test
 else
-  $(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
 
 # The 1.125 GHz grade's layout (releases 1.0 and 1.1), the 1.25 GHz
 # grade's (1.2) and its spare-cell base (1.3) are built apart, the last
 # two from one synthesis. The constraints take the grade's period.
-ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5,$(RELEASE)),)
   CLK_PERIOD  := 800
-  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,$(if $(filter 1.4,$(RELEASE)),power1250,grade1250))
-  FLOW_CONFIG := flow/config_1250$(if $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk
-  SYNTH_DIR   := $(if $(filter 1.4,$(RELEASE)),build/power1250/synth,build/grade1250/synth)
-  SYNTH_RTL   := $(addprefix $(if $(filter 1.4,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
+  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,$(if $(filter 1.4,$(RELEASE)),power1250,$(if \
+                   $(filter 1.5,$(RELEASE)),compact,grade1250)))
+  FLOW_CONFIG := $(if $(filter 1.5,$(RELEASE)),flow/config_compact.mk,flow/config_1250$(if \
+                   $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk)
+  SYNTH_DIR   := $(if $(filter 1.4 1.5,$(RELEASE)),build/power1250/synth,build/grade1250/synth)
+  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
-  SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def
+  SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def \
+                 $(if $(filter 1.5,$(RELEASE)),flow/floorplan_compact.tcl flow/config_1250_power.mk flow/config_1250.mk)
   CTS_INPUTS  := flow/cts_1250.tcl
-  PLACE_INPUTS := $(if $(filter 1.3 1.4,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
+  PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
   CLK_PERIOD  := 889
   BUILD       := build/flow
@@ -100,7 +112,7 @@ endif
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
-ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5,$(RELEASE)),)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
@@ -133,6 +145,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ======================================================================
 # Stages
 # ======================================================================
+
+# make RELEASE=R alone builds that release's layout, a database a stage
+.DEFAULT_GOAL := release-layout
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -191,13 +206,13 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 # The ECO reads the grade's sign-off parasitics where they are newer
 # than the routed database
 SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)$(if \
-                 $(filter 1.4,$(RELEASE)),_1250-power)
+                 $(filter 1.4,$(RELEASE)),_1250-power)$(if $(filter 1.5,$(RELEASE)),_compact)
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
                  SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
                  || (tail -30 $(LOGS)/$(basename $(notdir $@)).log; exit 1)
 
-$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb
+$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(if $(filter 1.5,$(RELEASE)),flow/eco_port_leaves.tcl)
 	$(ORFS_RUN)
 	grep "^ECO" $(LOGS)/7_eco.log
 
@@ -240,7 +255,8 @@ image: $(BUILD)/3_3_place_gp.png
 
 # The pictures of the README, from each grade's signed-off layout, in 64
 # colours to stay under 300 kB
-LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.4,$(RELEASE)),_power).png
+LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.4,$(RELEASE)),_power)$(if \
+                    $(filter 1.5,$(RELEASE)),_compact).png
 
 layout-image: $(BUILD)/$(LAYOUT).png
 	convert $< -resize 900x -colors 64 png8:$(LAYOUT_PICTURE)
@@ -307,11 +323,26 @@ CLK_ARRIVAL_FF_PS        := 184.1
 CLK_PORT_ARRIVAL_SS_PS   := 341.9
 CLK_PORT_ARRIVAL_FF_PS   := 186.9
 CLK_ARRIVAL_TOLERANCE_PS := 10
+CLK_ARRIVAL_RULE          = --tolerance $(CLK_ARRIVAL_TOLERANCE_PS)
+
+# The compact slot's row is balanced anew, to no later a tree than
+# release 1.4's (run 022, this report), with the port registers spread
+# no wider at SS
+ifeq ($(RELEASE),1.5)
+  CLK_ARRIVAL_SS_PS      := 342.3
+  CLK_ARRIVAL_FF_PS      := 192.8
+  CLK_PORT_ARRIVAL_SS_PS := 339.1
+  CLK_PORT_ARRIVAL_FF_PS := 194.0
+  CLK_ARRIVAL_RULE        = --not-later --max-spread SS 16.7
+  ARRIVAL_WORDS          := later than
+else
+  ARRIVAL_WORDS          := from
+endif
 
 .PHONY: clock-arrival clock-arrival-test
 
 ARRIVAL_REPORTS := $(RELEASE_REPORTS)/clock_SS_func.txt $(RELEASE_REPORTS)/clock_FF_func.txt
-CLOCK_ARRIVAL    = python3 scripts/clock_arrival.py --tolerance $(CLK_ARRIVAL_TOLERANCE_PS)
+CLOCK_ARRIVAL    = python3 scripts/clock_arrival.py $(CLK_ARRIVAL_RULE)
 ARRIVAL_SS       = --report SS $(CLK_ARRIVAL_SS_PS) $(CLK_PORT_ARRIVAL_SS_PS)
 ARRIVAL_FF       = --report FF $(CLK_ARRIVAL_FF_PS) $(CLK_PORT_ARRIVAL_FF_PS)
 
@@ -329,13 +360,20 @@ clock-arrival-test: $(ARRIVAL_REPORTS) scripts/clock_arrival.py tests/cases/cloc
 	  -f tests/cases/clock_arrival_moved.awk $(word 1,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/late_SS.txt
 	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(ARRIVAL_TEST)/late_SS.txt $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
 	  > $(ARRIVAL_TEST)/late.txt
-	grep -q "^FAIL SS mean clk arrival at the flip-flops .* ps from $(CLK_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
-	grep -q "^FAIL SS mean clk arrival at the port registers .* ps from $(CLK_PORT_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
+	grep -q "^FAIL SS mean clk arrival at the flip-flops .* ps $(ARRIVAL_WORDS) $(CLK_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
+	grep -q "^FAIL SS mean clk arrival at the port registers .* ps $(ARRIVAL_WORDS) $(CLK_PORT_ARRIVAL_SS_PS)$$" \
+	  $(ARRIVAL_TEST)/late.txt
 	grep -v "^Mean arrival at the port registers" $(word 2,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/lacking_FF.txt
 	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(ARRIVAL_TEST)/lacking_FF.txt \
 	  > $(ARRIVAL_TEST)/lacking.txt
 	grep -q "^FAIL FF report .* has no mean arrival at the port registers" $(ARRIVAL_TEST)/lacking.txt
-	@echo "clock-arrival-test: the check refused moved means and a report without one"
+ifeq ($(RELEASE),1.5)
+	awk -v limit=16.7 -f tests/cases/clock_spread_wide.awk $(word 1,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/wide_SS.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(ARRIVAL_TEST)/wide_SS.txt $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  > $(ARRIVAL_TEST)/wide.txt
+	grep -q "^FAIL SS port-register spread of clk 16.8 ps, wider than 16.7$$" $(ARRIVAL_TEST)/wide.txt
+endif
+	@echo "clock-arrival-test: the check refused moved means, a report without one and, in 1.5, a wide spread"
 
 # Worst slack by path group, both modes at SS and FF, each in a session
 # of its own. The sign-off's extraction is timed from the DEF in the
@@ -431,6 +469,156 @@ $(RELEASE_REPORTS)/joint_inputs/%.txt: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/r
 	  || (tail -20 $(LOGS)/$(LAYOUT)_joint_inputs_$*.log; exit 1)
 	mv $@.new $@
 
+# Worst func setup path at SS of each path group with that delay, and
+# the arcs that take it. Each setting chooses the paths in a session of
+# its own and times them again with the other setting.
+.PHONY: joint-inputs-paths joint-inputs-paths-test
+
+JOINT_DIR     := $(RELEASE_REPORTS)/joint_inputs
+JOINT_PATHS    = $(PNR_SCRIPT) tools/joint_inputs_paths.tcl
+JOINT_COMPARE  = python3 scripts/joint_inputs_compare.py --reports $(JOINT_DIR)
+
+joint-inputs-paths: $(JOINT_DIR)/paths.txt
+	cat $<
+
+$(JOINT_DIR)/paths.txt: $(JOINT_DIR)/func_SS_1_paths.rpt $(JOINT_DIR)/func_SS_1_groups.tsv $(JOINT_DIR)/func_SS_0_groups.tsv \
+                        $(JOINT_DIR)/func_SS_1.txt $(JOINT_DIR)/func_SS_0.txt scripts/joint_inputs_compare.py \
+                        scripts/path_groups.py
+	$(JOINT_COMPARE) > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+$(JOINT_DIR)/func_SS_%_paths.rpt $(JOINT_DIR)/func_SS_%_groups.tsv: $(RESULTS)/$(LAYOUT).def $(RELEASE_OUT)/report.json \
+                             tools/joint_inputs_paths.tcl scripts/path_groups.tcl flow/corner_libraries.tcl \
+                             flow/read_layout.tcl constraints/$(DESIGN)_func.sdc
+	mkdir -p $(JOINT_DIR)
+	MODE=func CORNER=SS JOINT_INPUTS=$* DEF_FILE=$< SPEF_FILE=$(RELEASE_OUT)/parasitics/SS.spef \
+	  SEQ_LIBERTY_DIR=$(SIGNOFF_SEQ) REPORT_FILE=$(JOINT_DIR)/func_SS_$*_paths.rpt.new \
+	  GROUPS_FILE=$(JOINT_DIR)/func_SS_$*_groups.tsv.new PLATFORM_DIR=$(PLATFORM_DIR) $(JOINT_PATHS) \
+	  > $(LOGS)/$(LAYOUT)_joint_inputs_paths_$*.log 2>&1 || (tail -20 $(LOGS)/$(LAYOUT)_joint_inputs_paths_$*.log; exit 1)
+	mv $(JOINT_DIR)/func_SS_$*_groups.tsv.new $(JOINT_DIR)/func_SS_$*_groups.tsv
+	mv $(JOINT_DIR)/func_SS_$*_paths.rpt.new $(JOINT_DIR)/func_SS_$*_paths.rpt
+
+# The comparer must refuse a path report with a row cut short and one
+# that lacks a group
+JOINT_TEST := $(BUILD)/joint_inputs_paths_test
+
+joint-inputs-paths-test: $(JOINT_DIR)/paths.txt tests/cases/joint_inputs_row_cut.awk \
+                         tests/cases/joint_inputs_group_dropped.awk
+	rm -rf $(JOINT_TEST)
+	mkdir -p $(JOINT_TEST)
+	awk -f tests/cases/joint_inputs_row_cut.awk $(JOINT_DIR)/func_SS_1_paths.rpt > $(JOINT_TEST)/row_cut.rpt
+	! $(JOINT_COMPARE) --paths $(JOINT_TEST)/row_cut.rpt > $(JOINT_TEST)/row_cut.txt 2>&1
+	grep -q "^FAIL $(JOINT_TEST)/row_cut.rpt:[0-9]*: unparsed line$$" $(JOINT_TEST)/row_cut.txt
+	awk -f tests/cases/joint_inputs_group_dropped.awk $(JOINT_DIR)/func_SS_1_paths.rpt > $(JOINT_TEST)/dropped.rpt
+	! $(JOINT_COMPARE) --paths $(JOINT_TEST)/dropped.rpt > $(JOINT_TEST)/dropped.txt 2>&1
+	grep -q "^FAIL group linear layer: no path in $(JOINT_TEST)/dropped.rpt$$" $(JOINT_TEST)/dropped.txt
+	@echo "joint-inputs-paths-test: the comparer refused a row cut short and a missing group"
+
+# Standard-cell area of the final layout by class, with fill, decap and
+# macros apart. Masters take their sizes from the kit's LEF files.
+.PHONY: area-classes area-classes-test
+
+AREA_CLASSES = python3 scripts/area_classes.py --lef-dir $(PLATFORM_DIR)/lef --netlist $(NETLIST)
+AREA_TEST   := $(BUILD)/area_classes_test
+
+area-classes: $(RELEASE_REPORTS)/area_classes.txt
+	cat $<
+
+$(RELEASE_REPORTS)/area_classes.txt: $(RESULTS)/$(LAYOUT).def $(NETLIST) scripts/area_classes.py
+	mkdir -p $(dir $@)
+	$(AREA_CLASSES) --def $< > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+# The check must refuse an instance that fits no class, a master that no
+# LEF holds, a DEF short of its component count and a missing netlist
+area-classes-test: $(RESULTS)/$(LAYOUT).def $(NETLIST) scripts/area_classes.py tests/cases/area_classes_broken.sed
+	rm -rf $(AREA_TEST)
+	mkdir -p $(AREA_TEST)
+	sed -f tests/cases/area_classes_broken.sed $< > $(AREA_TEST)/broken.def
+	! $(AREA_CLASSES) --def $(AREA_TEST)/broken.def > $(AREA_TEST)/broken.txt
+	grep -q "^FAIL instance stray_buffer ([^ ]*) fits no class$$" $(AREA_TEST)/broken.txt
+	grep -q "^FAIL instance hold[0-9]* has the master BUFx2_ASAP7_75t_X, which no LEF of .* holds$$" \
+	  $(AREA_TEST)/broken.txt
+	grep -q "^FAIL DEF declares [0-9]* components, [0-9]* read$$" $(AREA_TEST)/broken.txt
+	grep -q "^FAIL the classes add up to .*, the cells of the layout to " $(AREA_TEST)/broken.txt
+	! python3 scripts/area_classes.py --lef-dir $(PLATFORM_DIR)/lef --netlist $(AREA_TEST)/absent.v --def $< \
+	  > $(AREA_TEST)/absent.txt
+	grep -q "^FAIL netlist $(AREA_TEST)/absent.v unreadable" $(AREA_TEST)/absent.txt
+	@echo "area-classes-test: the check refused a cell of no class, an unknown master, a lost component" \
+	  "and a missing netlist"
+
+# ======================================================================
+# Release 1.5: the compact slot
+# ======================================================================
+
+# No M7 shape of the final layout on a reserved track. The check must
+# refuse a wire moved onto one.
+.PHONY: reserved-tracks reserved-tracks-test supply-points supply-points-test congestion-regions \
+        congestion-regions-test
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RESERVED_TEST   := $(BUILD)/reserved_tracks_test
+
+reserved-tracks: $(RESULTS)/$(LAYOUT).def scripts/check_reserved_tracks.py
+	python3 scripts/check_reserved_tracks.py $< --lef $(TECH_LEF)
+
+reserved-tracks-test: $(RESULTS)/$(LAYOUT).def scripts/check_reserved_tracks.py tests/cases/reserved_track_taken.awk
+	rm -rf $(RESERVED_TEST)
+	mkdir -p $(RESERVED_TEST)
+	awk -f tests/cases/reserved_track_taken.awk $< > $(RESERVED_TEST)/track_taken.def
+	! python3 scripts/check_reserved_tracks.py $(RESERVED_TEST)/track_taken.def --lef $(TECH_LEF) \
+	  > $(RESERVED_TEST)/track_taken.txt
+	grep -q "^FAIL net .* within .* of the reserved track" $(RESERVED_TEST)/track_taken.txt
+	@echo "reserved-tracks-test: the check refused an M7 wire on a reserved track"
+
+# The compact slot's supply points are written from its die, at the 1.0
+# slot's pitch and offsets. The generator must give the 1.0 slot's own
+# points and refuse them for another height.
+SUPPLY_POINTS := python3 scripts/supply_points.py
+COMPACT_DIE   := $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config_compact.mk)) \
+                 $(word 4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config_compact.mk))
+
+supply-points: scripts/supply_points.py flow/config_compact.mk
+	$(SUPPLY_POINTS) --width $(word 1,$(COMPACT_DIE)) --height $(word 2,$(COMPACT_DIE)) \
+	  --compare signoff/$(DESIGN)_compact_supply.toml
+
+signoff/$(DESIGN)_compact_supply.toml: scripts/supply_points.py flow/config_compact.mk
+	$(SUPPLY_POINTS) --width $(word 1,$(COMPACT_DIE)) --height $(word 2,$(COMPACT_DIE)) \
+	  --name $(notdir $@) --slot "compact slot" > $@
+
+supply-points-test: scripts/supply_points.py signoff/$(DESIGN)_slot_supply.toml
+	$(SUPPLY_POINTS) --width 223.328 --height 139.590 --compare signoff/$(DESIGN)_slot_supply.toml
+	! $(SUPPLY_POINTS) --width 223.328 --height 125.000 --compare signoff/$(DESIGN)_slot_supply.toml \
+	  > $(BUILD)/supply_points_test.txt
+	grep -q "^FAIL signoff/$(DESIGN)_slot_supply.toml: 84 VDD points, 63 generated" $(BUILD)/supply_points_test.txt
+	@echo "supply-points-test: the generator gave the 1.0 slot's points and refused them for a lower die"
+
+# Global route overflow by layer and region, from the global route
+# step's database routed again with the flow's settings. The count must
+# refuse a layer table with a row cut short.
+CONGESTION_DIR  := $(REPORTS)/congestion
+CONGESTION_READ  = python3 scripts/congestion_regions.py --def $(RESULTS)/2_floorplan.def
+
+congestion-regions: $(CONGESTION_DIR)/regions.txt
+	cat $<
+
+$(CONGESTION_DIR)/regions.txt: $(RESULTS)/5_1_grt.odb $(RESULTS)/2_floorplan.def scripts/congestion_layers.tcl \
+                               scripts/congestion_regions.py
+	mkdir -p $(CONGESTION_DIR)
+	ODB_FILE=$< REPORT_FILE=$(CONGESTION_DIR)/congestion.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/congestion_layers.tcl > $(CONGESTION_DIR)/route.log 2>&1 \
+	  || (tail -20 $(CONGESTION_DIR)/route.log; exit 1)
+	$(CONGESTION_READ) --report $(CONGESTION_DIR)/congestion.rpt --log $(CONGESTION_DIR)/route.log > $@.new \
+	  || (cat $@.new; exit 1)
+	mv $@.new $@
+
+congestion-regions-test: $(CONGESTION_DIR)/regions.txt
+	sed 's/^\(M4 .*\)\/ *[0-9]*$$/\1/' $(CONGESTION_DIR)/route.log > $(CONGESTION_DIR)/route_cut.log
+	! $(CONGESTION_READ) --report $(CONGESTION_DIR)/congestion.rpt --log $(CONGESTION_DIR)/route_cut.log \
+	  > $(CONGESTION_DIR)/cut.txt
+	grep -q "^FAIL .*route_cut.log: unparsed line in the congestion table" $(CONGESTION_DIR)/cut.txt
+	@echo "congestion-regions-test: the count refused a layer table with a row cut short"
+
 # Hooks for the scan shift simulation and the four-state simulation
 SCAN_SIM = LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
              SCAN_BUILD=build/scan/$(RELEASE) scripts/scan_shift_sim.sh
@@ -472,10 +660,18 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) 
 CHECKED_DEF := $(if $(filter 1.0,$(RELEASE)),$(RESULTS)/3_3_place_gp.def,$(BUILD)/$(LAYOUT)_whole.def)
 
 # The grade must fit 1.0's slot, so its outline, macros and signal pins
-# are held to 1.0's recovered layout, and its utilization is only reported
+# are held to 1.0's recovered layout, and its utilization is only reported.
+# The compact slot (1.5) has an outline of its own, held to the hash
+# row's limits and to the utilization target, and keeps 1.0's signal
+# pins, those of each edge moved as one group. Its utilization is counted
+# on the netlist that the floorplan step read, since that step resizes
+# cells after it measures.
 SLOT_DEF := $(filter %.def,$(SLOT_INPUTS))
 ifeq ($(SLOT_DEF),)
   FLOORPLAN_SETTINGS := --config flow/config.mk
+else ifeq ($(RELEASE),1.5)
+  FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --pins-as $(SLOT_DEF) \
+                        --netlist $(RESULTS)/1_2_yosys.v
 else
   FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --slot $(SLOT_DEF)
 endif
@@ -487,20 +683,34 @@ $(BUILD)/%_whole.def: $(RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_SCRIPT) $(FLOW_HOME)/scripts/write_def.tcl
 
 # The check must refuse wrong settings, a moved outline and a macro
-# turned the wrong way, and in the grade a pin and a macro out of the slot
-BAD_PLACED  := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
-OUT_OF_SLOT := $(BUILD)/check_floorplan_test/placed_out_of_slot.def
+# turned the wrong way, in the grade a pin and a macro out of the slot,
+# and in the compact slot a pin out of its group, a group moved by half
+# a step and a die off the M7 grid
+BAD_PLACED     := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
+OUT_OF_SLOT    := $(BUILD)/check_floorplan_test/placed_out_of_slot.def
+COMPACT_CASES  := $(BUILD)/check_floorplan_test/compact
+WRONG_SETTINGS := tests/cases/floorplan_$(if $(filter 1.5,$(RELEASE)),compact_)wrong_settings.mk
 
 test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def $(if $(SLOT_DEF),$(CHECKED_DEF) $(SLOT_DEF))
 	mkdir -p $(dir $(BAD_PLACED))
 	sed -e '/u_leaf0\.u_macro fakeram_256x128/s/ FN ;/ N ;/' $(RESULTS)/3_3_place_gp.def > $(BAD_PLACED)
-	! $(CHECK_FLOORPLAN) --config tests/cases/floorplan_wrong_settings.mk --placed $(BAD_PLACED) \
+	! $(CHECK_FLOORPLAN) --config $(WRONG_SETTINGS) --placed $(BAD_PLACED) \
 	  > $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL utilization" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL routing layers" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL die of the placed database" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL u_leaf0 is N, not FN" $(dir $(BAD_PLACED))/result.txt
-ifneq ($(SLOT_DEF),)
+ifeq ($(RELEASE),1.5)
+	awk -f tests/cases/floorplan_compact_pin_moved.awk $(CHECKED_DEF) > $(COMPACT_CASES)_pin_moved.def
+	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(COMPACT_CASES)_pin_moved.def > $(COMPACT_CASES)_pin_moved.txt
+	grep -q "^FAIL west pins din_valid and din_ready 0.048 um apart, 0.096 um in the slot$$" $(COMPACT_CASES)_pin_moved.txt
+	awk -f tests/cases/floorplan_compact_east_shifted.awk $(CHECKED_DEF) > $(COMPACT_CASES)_east_shifted.def
+	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(COMPACT_CASES)_east_shifted.def > $(COMPACT_CASES)_east_shifted.txt
+	grep -q "^FAIL east pins moved .* um, not a multiple of 0.192 um$$" $(COMPACT_CASES)_east_shifted.txt
+	awk -f tests/cases/floorplan_compact_die_wider.awk $(CHECKED_DEF) > $(COMPACT_CASES)_die_wider.def
+	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(COMPACT_CASES)_die_wider.def > $(COMPACT_CASES)_die_wider.txt
+	grep -q "^FAIL die width .* um is not 0.032 + 0.192 n um$$" $(COMPACT_CASES)_die_wider.txt
+else ifneq ($(SLOT_DEF),)
 	sed -f tests/cases/floorplan_slot_moved.sed $(CHECKED_DEF) > $(OUT_OF_SLOT)
 	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(OUT_OF_SLOT) > $(dir $(OUT_OF_SLOT))/slot.txt
 	grep -q "^FAIL pin din_valid M4 0.000 40.248 0.084 40.272 N, slot M4 0.000 40.032 0.084 40.056 N$$" \
@@ -519,7 +729,7 @@ IDLE_NAME      := $(RELEASE)
 IDLE_NETLIST   := $(RESULTS)/$(LAYOUT).v
 IDLE_SPEF      := $(RELEASE_OUT)/parasitics/TT.spef
 IDLE_BENCH_SRC := $(SOURCES)
-IDLE_LIMITS    := $(if $(filter 1.4,$(RELEASE)),run1=4.1224 run0=3.9224)
+IDLE_LIMITS    := $(if $(filter 1.4 1.5,$(RELEASE)),run1=4.1224 run0=3.9224)
 
 include tools/equivalence.mk
 include tests/tests.mk
@@ -533,15 +743,16 @@ include tests/survivors/survivors.mk
 
 # Each release's layout, its sign-off and the project's own checks: the
 # 1.125 GHz grade's recovered layout (1.0), the ECO on it (1.1), the
-# 1.25 GHz grade's recovered layout (1.2), and its spare-cell base with
-# the metal-only ECO on it (1.3). Each entry gives the release, the
+# 1.25 GHz grade's recovered layout (1.2), its spare-cell base with the
+# metal-only ECO on it (1.3), its power base (1.4) and that base in the
+# compact slot (1.5). Each entry gives the release, the
 # layout where it is not the release's own, and the configuration. Each
 # part runs even where an earlier one fails, and the target fails if any
 # did. RELEASE on the command line takes that release's parts alone, and
 # SIGNOFF_FLAGS (--release) goes to every sign-off run.
 SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
                     1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart \
-                    1.4::$(DESIGN)_1250_power
+                    1.4::$(DESIGN)_1250_power 1.5::$(DESIGN)_compact
 SIGNOFF_PARTS    := $(if $(filter command line,$(origin RELEASE)),$(filter $(RELEASE):%,$(SIGNOFF_RELEASES)),\
                       $(SIGNOFF_RELEASES))
 SIGNOFF_FAILED   := build/signoff.failed
@@ -549,7 +760,7 @@ SIGNOFF_FAILED   := build/signoff.failed
 .PHONY: release-layout
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
-                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4,$(RELEASE)),$(POWER)/design.json)
+                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json)
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)

@@ -91,6 +91,11 @@ foreach bterm [$block getBTerms] {
   puts "ECO port buffer: [$bterm getName]"
 }
 
+# A release's own clock changes, on the extracted parasitics
+if {[env_var_or_empty ECO_CLOCK_TCL] ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 repair_design
 repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose

@@ -22,3 +22,14 @@ if {[info exists ::env(DEF_FILE)]} {
   read_db $::env(ODB_FILE)
   set layout $::env(ODB_FILE)
 }
+
+# Parasitics from a SPEF file, or estimated from the placement where a
+# trial layout has no extraction yet (SPEF_FILE = estimate)
+proc read_parasitics {} {
+  if {$::env(SPEF_FILE) eq "estimate"} {
+    source flow/parasitics.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $::env(SPEF_FILE)
+  }
+}

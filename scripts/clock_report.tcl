@@ -22,14 +22,14 @@ if {![file exists $sdc_file]} {
 
 source flow/corner_libraries.tcl
 source flow/read_layout.tcl
-read_spef $::env(SPEF_FILE)
+read_parasitics
 
 # The constraints ask for the mean arrival, and the timer keeps the net
 # models it built for that, so the parasitics are read again after them
 set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_FILE)
+read_parasitics
 
 # ring_clk drives no clock gate and no macro
 set required {clk {flops gates macros} ring_clk {flops}}

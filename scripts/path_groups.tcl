@@ -12,7 +12,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 source flow/corner_libraries.tcl
 source flow/read_layout.tcl
-read_spef $::env(SPEF_FILE)
+read_parasitics
 
 set ::clock_tree_built 1
 source constraints/corregidor_mhe_$mode.sdc
@@ -22,7 +22,7 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # The port budgets of the SDC leave reduced net models behind
-read_spef $::env(SPEF_FILE)
+read_parasitics
 
 # ======================================================================
 # Groups
