@@ -615,7 +615,7 @@ $(CONGESTION_DIR)/regions.txt: $(RESULTS)/5_1_grt.odb $(RESULTS)/2_floorplan.def
 congestion-regions-test: $(CONGESTION_DIR)/regions.txt
 	sed 's/^\(M4 .*\)\/ *[0-9]*$$/\1/' $(CONGESTION_DIR)/route.log > $(CONGESTION_DIR)/route_cut.log
 	! $(CONGESTION_READ) --report $(CONGESTION_DIR)/congestion.rpt --log $(CONGESTION_DIR)/route_cut.log \
-	  > $(CONGESTION_DIR)/cut.txt
+	  > $(CONGESTION_DIR)/cut.txt 2>&1
 	grep -q "^FAIL .*route_cut.log: unparsed line in the congestion table" $(CONGESTION_DIR)/cut.txt
 	@echo "congestion-regions-test: the count refused a layer table with a row cut short"
 
@@ -1218,7 +1218,7 @@ jobstart-route-test: $(RESULTS)/9_jobstart.def $(RESULTS)/9_2_jobstart_routed.de
 
 endif
 
-ifneq ($(filter 1.3 1.4,$(RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5,$(RELEASE)),)
 
 # The spare islands: mix, share, spread, ties, dont_touch, clocks and
 # scan. On the ECO's database the spares that it uses are listed.
