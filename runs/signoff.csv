@@ -115,3 +115,22 @@ corregidor_mhe_1250-spares,setup_slack_ns,0.010651
 corregidor_mhe_1250-spares,synth_cells,50111
 corregidor_mhe_1250-spares,timed_endpoints,48775
 corregidor_mhe_1250-spares,wire_length_um,378858
+corregidor_mhe_compact,bench_cycles_per_compression,605
+corregidor_mhe_compact,bench_cycles_per_compression_2,537
+corregidor_mhe_compact,bench_cycles_per_compression_32,620
+corregidor_mhe_compact,bench_lanes,4
+corregidor_mhe_compact,cell_area_um2,9572.78
+corregidor_mhe_compact,core_area_um2,20355.1
+corregidor_mhe_compact,die_area_um2,20994.7
+corregidor_mhe_compact,die_aspect,1.60196
+corregidor_mhe_compact,excepted_endpoints,1026
+corregidor_mhe_compact,exceptions,32
+corregidor_mhe_compact,hold_slack_ns,0.01306
+corregidor_mhe_compact,logic_power_mw,25.265
+corregidor_mhe_compact,max_delays_ns,0.8
+corregidor_mhe_compact,period_ns,0.8
+corregidor_mhe_compact,power_mw,64.079
+corregidor_mhe_compact,setup_slack_ns,0.012607
+corregidor_mhe_compact,synth_cells,50486
+corregidor_mhe_compact,timed_endpoints,48907
+corregidor_mhe_compact,wire_length_um,352129
