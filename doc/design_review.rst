@@ -190,3 +190,52 @@ the workload target rests on release 1.3's breakdown, the spare
 flip-flops' ungated tree is counted in the idle figure, a spare flip-flop
 used beside gated logic times across a split near the root, and glitch
 power is not counted by the sign-off.
+
+5 Compact Slot
+==============
+
+The compact slot of release 1.5 (section 13 of the Corregidor-MHE Hash
+Engine Specification) was reviewed once before work, against the
+budgets, with the requirements, the locked limits of the slot and the
+figures of releases 1.0 to 1.4. The specification was changed for each
+finding below, before the outline trials.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   A1, "At 25,000 µm² of die the free area is about 16,700 µm², so the cells fill about 58% of
+   it, 61% with one site of padding, against 42% in release 1.4. The 1.0 slot's density of 0.50
+   cannot run there, and in the 1.0 slot a density of 0.60 without padding already left 762 edges
+   over the adjusted capacity (run 008, attempt B). An outline fixed before any trial could not
+   also meet release 1.4's 327 edges.", high, "The locked die area is a ceiling of 26,000 µm².
+   Trials from about 25,000 µm² take the smallest outline whose global route keeps free tracks on
+   every gcell edge, whose tightest area is within what detailed routing can fill, whose timing
+   after the clock tree is positive and whose detailed route is clean. Density and padding are set
+   again from a budget by region. The count over the adjusted capacity is recorded and not
+   held.", "run 028, the outline trials with the congestion by layer and region; the die goals of
+   the sign-off of ``corregidor_mhe_compact``"
+   A2, "The same power in a smaller die raises the block's IR drop above release 1.4's 1.41%,
+   while the integration notes give the top level 3% less release 1.4's figure, so a row built to
+   that share exceeds 3% in total. The 1.0 slot's feed row at y = 130 µm lies outside a die about
+   125 µm tall.", medium, "The supply points are written for the new die at the 1.0 slot's pitch
+   and offsets (``scripts/supply_points.py``), and the integration notes give the top level 3%
+   less release 1.5's own figure.", "the IR check of ``corregidor_mhe_compact``; the integration
+   notes' section on release 1.5"
+   A3, "The core was sized from release 1.4's final cell area, with repair buffers and spares,
+   while the floorplan step and its check count the synthesized cells with flip-flops at their
+   scan size. The check would read about 61% where 65% was planned.", medium, "Starting
+   utilization is defined as the floorplan step measures it and is set for release 1.5 alone, at
+   72 ± 1% for the chosen outline.", "the floorplan check of release 1.5
+   (``scripts/check_floorplan.py``, ``make check-floorplan RELEASE=1.5``)"
+   A4, "The die limit was stated as 80% of 31,174 µm² and as 25,000 µm², which differ, and a die
+   of 200.096 x 125.010 µm rounded from about 200 x 125 µm exceeds both.", medium, "One figure is
+   locked, a ceiling of 26,000 µm², and the die is rounded down to the M7 rule and to whole
+   rows.", "the sign-off's die goals (``die_area_um2`` at most 26,000, aspect 1.59 to 1.61)"
+
+Smaller points went into the specification without a finding. The band
+under the SRAM row shrinks with the core, the 48% starting utilization of
+the requirements belongs to the 1.0 slot, the west-edge rule of section
+8.3 is restated for the new height, a change of the macro arrangement
+would need its reason, and the global-route aim of no edge over the
+adjusted capacity stays recorded as a miss.

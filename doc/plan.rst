@@ -707,6 +707,11 @@ west edge. The east pins are spread evenly over 50 µm about the middle of
 the edge, on M4, with ``dout_valid`` and ``dout_ready`` at the south end,
 then ``dout_data[0]`` to ``dout_data[127]`` and ``scan_out``.
 
+The pins were placed at a finer pitch than this rule assumes, 96 nm
+between M4 pins and 128 nm between M6 pins, with the two layers
+alternating along the same stretch of the edge, so the west pins take
+20.95 µm. Section 13.4 restates the rule for the compact slot.
+
 8.4 Layers and power grid
 -------------------------
 
@@ -1301,3 +1306,262 @@ lies in the flip-flops that held while clocked and in the clock tree
 above them, and at idle in the coarse gates that stop the tree beneath
 them. Glitch power is not counted by the sign-off.
 
+13 Compact Slot (Release 1.5)
+=============================
+
+13.1 Outline
+------------
+
+Release 1.5 is release 1.4's netlist laid out afresh in a smaller slot,
+for a hash row drawn for it. The function, RTL, synthesis, clocks, modes,
+port budgets and clock tree plan are release 1.4's, and the module keeps
+its name and ports. The outline, the floorplan drawn in it, the placement
+density, the supply points and one ECO step of the clock tree change.
+``make RELEASE=1.5`` lays it out in ``build/compact`` with
+``flow/config_compact.mk``. The sign-off configuration
+``signoff/corregidor_mhe_compact.toml`` (``corregidor_mhe_compact``)
+holds the die at most 26,000 µm² at an aspect of 1.59 to 1.61, and the
+logic power at the workload at most release 1.4's 25.43 mW. Release 1.5
+replaces release 1.4's views only in a hash row laid out for it, and
+cannot replace them in the 1.0 slot.
+
+Starting utilization is defined as the floorplan step measures it: the
+synthesized cells, each flip-flop counted at the size of its scan twin,
+and the macros, over the core. Release 1.4's netlist gives 14,751.8 µm²,
+of which 6,086 µm² are macros. The outline is derived from a target die
+area A instead of a utilization:
+
+::
+
+    H = sqrt(A / 1.6), rounded down to 2 × 1.08 + 0.270 k µm
+    W = A / H,         rounded down to 0.032 + 0.192 n µm
+
+The height holds whole 0.270 µm rows within the 1.08 µm core margin, and
+the width keeps the M7 rule of section 8.4 with the first reserved track
+at 0.016 µm. The core holds whole 0.054 µm sites from its west edge, so
+its east margin is 1.088 µm. The trials of section 13.2 took
+A = 21,000 µm², which gives the figures in the following table.
+
+=====================  =================================================
+Item                   Value
+=====================  =================================================
+Die                    0 0 183.392 114.480 µm (20,995 µm², 1.602:1)
+Core                   1.080 1.080 182.304 113.400 µm (20,355.1 µm²)
+Rows                   416 rows of 0.270 µm, 3,356 sites each
+M7 rule                n = 955
+Starting utilization   72.47%
+=====================  =================================================
+
+The floorplan step reports the starting utilization, and the floorplan
+check (``make check-floorplan RELEASE=1.5``) holds it at 72 ± 1%. The
+check also holds the die to the area and aspect limits, the width to the
+M7 rule and the core to whole rows and sites. The step still prints what
+the derivation of section 8.1 would give at 72% (183.968 x 115.020 µm),
+which release 1.5 does not use. The 48% of section 8.1 belongs to the 1.0
+slot.
+
+13.2 Trials
+-----------
+
+Six outlines, from A = 25,000 µm² down to 20,000 µm² in steps of
+1,000 µm², were laid out with release 1.4's settings except the outline
+and the placement density (run 028). An outline is taken when its global
+route leaves no gcell edge over the real track capacity (every edge keeps
+free tracks and the step does not fail), its tightest area is at most
+100% of what detailed routing can fill, the flow's setup and hold after
+the clock tree are positive, and detailed routing ends clean. The
+smallest such outline is taken. The trials are summarized in the
+following table, where the edges are those over the adjusted capacity at
+the end of the global route step.
+
+=====  ==========  ======  ==================  =========  ===============  ========
+Trial  Die (µm²)   Padded  Global route        Tightest   After the tree   Detailed
+                   fill                        area       setup, hold      route
+=====  ==========  ======  ==================  =========  ===============  ========
+T25    24,984      60.95%  982 edges           93%        +19.70, +10.00   clean
+T24    23,981      64.82%  3,878 edges         113%       +17.63, +10.00   not run
+T23    22,998      69.07%  2,409 edges         94%        +14.31, +10.01   clean
+T22    21,985      74.08%  2,193 edges         93%        +17.56, +10.01   clean
+T21    20,995      79.74%  3,170 edges         95%        +14.13, +10.00   clean
+T20    19,985      86.39%  failed              137%       +18.65, +10.01   not run
+=====  ==========  ======  ==================  =========  ===============  ========
+
+T21 is taken. T24's placement crowded the band under the SRAM row, and
+the three smaller outlines after it passed, so the count over the
+adjusted capacity varies more with the placement than with the outline.
+The count is recorded by layer and region for every trial and is not
+used to rank them. The aim of no edge over the adjusted capacity is
+missed in every trial, as in every release.
+
+No smaller outline is taken. T20 failed global routing at a padded fill
+of 86.4%, with 144 edges short of tracks. Outlines below it, down to
+about 19,000 µm², would fill more, while the west pins still just fit.
+Below a die height of about 109.2 µm, about 19,000 µm² at 1.6:1, the west
+pins no longer fit under the SRAM row (section 13.4). Outlines between
+T21 and T20 were not tried.
+
+13.3 Floorplan and density
+--------------------------
+
+The macros stand as in section 8.2, drawn in the new outline. The SRAM
+row stands flush with the north edge (y = 29.376 to 113.376 µm), with
+``u_leaf0`` and ``u_level0`` mirrored, 24 µm channels and a blocked 2 µm
+gap between the backs of ``u_leaf1`` and ``u_level0``. The context
+memories are stacked 120 µm from the core's west edge (x = 121.08 µm),
+one halo apart about the core's mid-height, with their pins facing east.
+Every macro has a 2 µm halo. The arrangement and the data flow are
+unchanged. The core is 25.1 µm shorter, and the
+band under the SRAM row, from the core's south edge to the row's halo,
+falls from 51.4 µm to 26.3 µm, while the channels keep their size.
+
+The density is budgeted by region. The regions are those of the
+congestion count (``scripts/congestion_regions.py``): the band under the
+SRAM row, the SRAM channels at the row's height, the context column up to
+2 µm east of the context memories, and the lanes' region east of it. The
+free area of each, the core less the macros with their halos and the tap
+cells, is given in the following table in µm², from the floorplans of
+release 1.4 (run 022) and T21 (run 028).
+
+=========================  =========  =========
+Region                     1.0 slot   Compact
+=========================  =========  =========
+band under the SRAM row    6,060      3,140
+SRAM channels              3,320      3,320
+context column             950        620
+lanes, east                12,430     5,680
+total                      22,770     12,770
+=========================  =========  =========
+
+The placer's own count of the free area is 22,701 and 12,707 µm². The
+cell area of each unit in release 1.4's final netlist (run 022) is given
+in the following table. Cells outside a unit's hierarchy are attributed to the
+unit that they connect to most.
+
+=========================  ==========  =======
+Unit                       Area (µm²)  Share
+=========================  ==========  =======
+lanes                      5,887       60.9%
+linear layer               1,874       19.4%
+sequencer                  798         8.3%
+output unit                442         4.6%
+input unit                 342         3.5%
+clock tree                 179         1.8%
+ring node                  137         1.4%
+memory wrappers, other     11          0.1%
+total                      9,669
+=========================  ==========  =======
+
+In release 1.4 the region east of the context memories holds 5,260 µm²
+of cells in its 12,430 µm² (42%). At that density the compact slot's
+5,680 µm² there would hold about 2,400 µm², less than half of the lanes,
+and even filled it could not hold them all. The lanes must spread west
+into the context column, the level channel and the band, where they meet
+the linear layer and the context memories. Placement regions by unit
+failed global routing in run 008, so one target density is set about five
+points above the padded fill (0.85 against 79.74%). The placer then spreads the
+cells evenly over every region instead of packing the lanes in the east.
+Every cell keeps one site of padding on each side, which the lanes'
+routing needed in run 008.
+
+13.4 Pins
+---------
+
+The west edge carries the same 236 pins below ``u_leaf0`` and the east
+edge the same 146 pins as in section 8.3. In the 1.0 slot the west pins
+stand 96 nm apart on M4 (172 pins) and 128 nm apart on M6 (64 pins), the
+two layers alternating along the same stretch, and take 20.95 µm of the
+edge. The four M4 tracks and 45.3 µm of section 8.3 overstated this.
+
+The compact slot keeps every signal pin's layer, shape, order and
+spacing. Each edge's pins move as one group by a whole number of 192 nm
+steps, four M4 and three M6 pitches, so every pin stays on its track. The
+west group moves down until its highest pin ends below the halo of
+``u_leaf0``. The east pins move out to the new die edge, and down as a
+group to stay centred on it. The SRAM row stands one M4 pitch (0.048 µm)
+below the core's top edge, so the west pins fit while
+
+::
+
+    H_core ≥ 84 + 0.048 + 2 + 20.95 = 107.0 µm
+
+that is, for a die at least 109.2 µm tall. The pins of the chosen outline
+(run 028) are given in the following table, as the lowest and highest
+pin edges from the south edge of the die.
+
+==========  ===================  ===================  ====================
+Edge        1.0 slot (µm)        Compact slot (µm)    Move
+==========  ===================  ===================  ====================
+West        31.488 to 52.440     6.336 to 27.288      −25.152 (131 steps)
+East        44.784 to 94.776     32.304 to 82.296     −12.480 (65 steps)
+==========  ===================  ===================  ====================
+
+The sign-off holds the ports and the pin order along each edge to release
+1.4's (its ``[frozen]`` table). The floorplan check holds each pin's layer
+and shape, the spacing, the moves in whole steps, the west group below
+the halo of ``u_leaf0`` and the east group about the core's middle.
+
+13.5 Grid and supply points
+---------------------------
+
+Signals use M1 to M7 and the grid M8 and M9, with the 1.0 slot's strap
+pitch, width and offsets from the block's west and south edges, so that
+the accelerator's grid lands on the block's M9 straps as in the 1.0 slot.
+The straps in the compact outline are listed below.
+
+===  =====  ===========  =================================  ===========
+Net  Layer  Count        Position of the centres (µm)       Size (µm)
+===  =====  ===========  =================================  ===========
+VDD  M9     17           x = 5.080 + 10.752 k, k = 0 to 16  3.2 wide
+VSS  M9     17           x = 9.280 + 10.752 k, k = 0 to 16  3.2 wide
+VDD  M8     21 per edge  y = 3.08 + 5.4 k, k = 0 to 20      1.6 tall
+VSS  M8     20 per edge  y = 5.68 + 5.4 k, k = 0 to 19      1.6 tall
+===  =====  ===========  =================================  ===========
+
+The reserved M7 tracks stand at x = 0.016 + 0.192 j µm for j = 0 to 955,
+and the last lies 0.016 µm from the east edge, so the pattern stays
+symmetric about the block's centre.
+
+The sign-off feeds the grid where the accelerator's horizontal straps
+cross the block's M9 straps, every 20 µm from y = 10 µm, VDD and VSS in
+turn. VDD is fed at y = 10, 50 and 90 µm on each of its 17 straps and VSS
+at y = 30, 70 and 110 µm on each of its 17 straps, 51 points each. The
+1.0 slot's row at 130 µm lies outside the die. ``scripts/supply_points.py``
+writes the points from the die into
+``signoff/corregidor_mhe_compact_supply.toml``, and ``make supply-points``
+checks the file against it. The static IR drop stays at most 3% per rail
+for the block and the top level together. The same power flows through a
+die a third smaller, so the block's own drop is expected to exceed
+release 1.4's 1.41% (run 022). The integration notes give the top level
+3% less release 1.5's own figure.
+
+13.6 Clock
+----------
+
+Release 1.4's tree plan (section 12.4) is kept. On the compact slot's
+shorter tree the digest input registers nearest the clock port arrive
+earliest, and the port registers spread wider than in release 1.4. The
+tree builder's estimate at the clock tree stage does not show which
+leaves end early, so the ECO step draws them toward the mean on the
+extracted parasitics (``flow/eco_port_leaves.tcl``). Every clock leaf
+buffer whose port registers arrive on average more than 5 ps
+(``CLK_PORT_LEAF_WINDOW_PS``) before the mean of all port registers gets
+a BUFx2 (``CLK_PORT_LEAF_DELAY_BUFFER``) at its input, kept dont_touch.
+
+The new row balances its fabric to the block's mean ``clk`` arrival, so
+the tree must be no later than release 1.4's and the port registers no
+more spread. The limits are given in the following table, in ps, as the
+project's clock report reads them on the final layout, and ``make
+clock-arrival RELEASE=1.5`` holds them.
+
+============================  ===============  ===============
+Figure                        SS               FF
+============================  ===============  ===============
+Mean arrival, flip-flops      at most 342.3    at most 192.8
+Mean arrival, port registers  at most 339.1    at most 194.0
+Port registers, spread        at most 16.7     --
+============================  ===============  ===============
+
+13.7 Results
+------------
+
+The results of the signed-off layout are given in runs/029.
