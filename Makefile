@@ -782,10 +782,12 @@ HANDOFF   := build/handoff/$(RELEASE)$(if $(filter 1.3,$(RELEASE)),$(if $(filter
 VIEWS     := $(BUILD)/views/$(RELEASE)
 VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
-# The GDS is read through the klayout module
-PYTHON_EXE    ?= python3
-CHECK_HANDOFF  = $(PYTHON_EXE) scripts/check_handoff.py --config flow/config.mk --interface doc/interface.rst \
-                   --clk-period $(CLK_PERIOD)
+# The GDS is read through the klayout module. The release's settings
+# override 1.0's, and 1.5 takes its outline from them.
+PYTHON_EXE      ?= python3
+HANDOFF_CONFIGS := flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+CHECK_HANDOFF    = $(PYTHON_EXE) scripts/check_handoff.py $(addprefix --config ,$(HANDOFF_CONFIGS)) \
+                     --interface doc/interface.rst --clk-period $(CLK_PERIOD) --placed $(RESULTS)/$(LAYOUT).def
 
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
@@ -901,12 +903,20 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(RESULTS)/$(LAYOUT).def $(VIEWS_SDC) flow/timing_vi
 
 # The check must refuse edited copies of the views: a slow output, an
 # input that breaks hold, a pin on the wrong edge and layer, M7 shapes
-# on and beside a reserved track, a short bus, a wrong outline, views
-# that are missing or can't be read, and a folder without the SPEF
+# on and beside a reserved track, a short bus, a wrong outline, a pin
+# and a size that differ from the layout, views that are missing or
+# can't be read, and a folder without the SPEF
 .PHONY: handoff-check-test
 
 HANDOFF_TEST := $(BUILD)/check_handoff_test
 CASE          = $(HANDOFF_TEST)/$(DESIGN)
+
+# The release's die. The wrong outline is one reserved-track period
+# (0.192 um) wider, so that its reserved M7 tracks stay symmetric.
+HANDOFF_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' $(HANDOFF_CONFIGS) | tail -1)
+DIE_WIDTH   := $(word 3,$(HANDOFF_DIE))
+DIE_HEIGHT  := $(word 4,$(HANDOFF_DIE))
+WIDE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) + 0.192}')
 
 handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
                     $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib
@@ -919,7 +929,7 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	  $(HANDOFF)/$(DESIGN)_FF.lib > $(CASE)_hold_FF.lib
 	sed -e '/^  PIN dout_valid$$/,/^  END dout_valid$$/s/RECT  [0-9.]* \([0-9.]*\) [0-9.]* /RECT  0 \1 0.069 /' \
 	  -e '/^  PIN din_valid$$/,/^  END din_valid$$/s/LAYER M[46] ;/LAYER M5 ;/' \
-	  -e '/^    LAYER M7 ;$$/a RECT 0.160 0.000 0.256 139.590 ;' \
+	  -e '/^    LAYER M7 ;$$/a RECT 0.160 0.000 0.256 $(DIE_HEIGHT) ;' \
 	  -e '/^ *RECT  0\.064 /d' $(HANDOFF)/$(DESIGN).lef > $(CASE)_moved.lef
 	sed 's/\[127:0\] din_data;/[126:0] din_data;/' $(HANDOFF)/$(DESIGN).v > $(CASE)_short.v
 	! $(CHECK_HANDOFF) --views $(HANDOFF) --ss $(CASE)_slow_SS.lib --ff $(CASE)_hold_FF.lib \
@@ -932,21 +942,28 @@ handoff-check-test: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)
 	grep -q "FAIL 2 M7 tracks outside the reserved ones are not blocked" $(HANDOFF_TEST)/views.txt
 	grep -q "FAIL netlist lacks 1 of the ports of the interface specification: din_data\[127\]" $(HANDOFF_TEST)/views.txt
 
-	sed 's/^export DIE_AREA .*/export DIE_AREA = 0 0 223.520 139.590/' flow/config.mk > $(HANDOFF_TEST)/wide.mk
-	! $(PYTHON_EXE) scripts/check_handoff.py --config $(HANDOFF_TEST)/wide.mk --interface doc/interface.rst \
-	  --views $(HANDOFF) > $(HANDOFF_TEST)/outline.txt
-	grep -q "FAIL LEF SIZE 223.328 x 139.590 um, die 223.520 x 139.590 um" $(HANDOFF_TEST)/outline.txt
-	grep -q "FAIL GDS bounding box 0.000 0.000 223.328 139.590 um, die 0.000 0.000 223.520 139.590 um" \
+	echo "export DIE_AREA = 0 0 $(WIDE_WIDTH) $(DIE_HEIGHT)" > $(HANDOFF_TEST)/wide.mk
+	! $(CHECK_HANDOFF) --config $(HANDOFF_TEST)/wide.mk --views $(HANDOFF) > $(HANDOFF_TEST)/outline.txt
+	grep -q "FAIL LEF SIZE $(DIE_WIDTH) x $(DIE_HEIGHT) um, die $(WIDE_WIDTH) x $(DIE_HEIGHT) um" $(HANDOFF_TEST)/outline.txt
+	grep -q "FAIL GDS bounding box 0.000 0.000 $(DIE_WIDTH) $(DIE_HEIGHT) um, die 0.000 0.000 $(WIDE_WIDTH) $(DIE_HEIGHT) um" \
 	  $(HANDOFF_TEST)/outline.txt
+
+	awk -f tests/cases/handoff_pin_moved.awk $(HANDOFF)/$(DESIGN).lef \
+	  | sed 's/^  SIZE .*/  SIZE $(WIDE_WIDTH) BY $(DIE_HEIGHT) ;/' > $(CASE)_track.lef
+	! $(CHECK_HANDOFF) --views $(HANDOFF) --lef $(CASE)_track.lef > $(HANDOFF_TEST)/placed.txt
+	grep -q "FAIL LEF pin din_valid at M4 .* um, the placed DEF has M4 .* um" $(HANDOFF_TEST)/placed.txt
+	grep -q "FAIL LEF SIZE $(WIDE_WIDTH) x $(DIE_HEIGHT) um, placed DEF die $(DIE_WIDTH) x $(DIE_HEIGHT) um" \
+	  $(HANDOFF_TEST)/placed.txt
 
 	sed '0,/timing() {/s/timing() {/timing() {{/' $(HANDOFF)/$(DESIGN)_SS.lib > $(CASE)_broken_SS.lib
 	sed '0,/^ *RECT /{/^ *RECT /s/ [0-9.]* ;$$/ ;/;}' $(HANDOFF)/$(DESIGN).lef > $(CASE)_broken.lef
 	! $(CHECK_HANDOFF) --views $(HANDOFF) --ss $(CASE)_broken_SS.lib --lef $(CASE)_broken.lef \
-	  --netlist $(CASE)_absent.v --gds $(CASE)_absent.gds > $(HANDOFF_TEST)/unread.txt
+	  --netlist $(CASE)_absent.v --gds $(CASE)_absent.gds --placed $(CASE)_absent.def > $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL SS Liberty unreadable: .*unexpected {" $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL LEF unreadable: .*RECT not read" $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL netlist unreadable: netlist missing" $(HANDOFF_TEST)/unread.txt
 	grep -q "FAIL GDS unreadable: GDS missing" $(HANDOFF_TEST)/unread.txt
+	grep -q "FAIL placed DEF unreadable: placed DEF missing" $(HANDOFF_TEST)/unread.txt
 
 	mkdir -p $(HANDOFF_TEST)/partial
 	cp $(HANDOFF)/$(DESIGN).* $(HANDOFF)/$(DESIGN)_*.lib $(HANDOFF_TEST)/partial

@@ -451,9 +451,62 @@ def read_interface(path):
     return ports, sides
 
 
-def read_config(path):
-    opened(path, "settings").close()
-    return read_settings([path])
+def read_config(paths):
+    for path in paths:
+        opened(path, "settings").close()
+    return read_settings(paths)
+
+
+# Die and signal pin shapes of the placed DEF, in nm from the die's lower
+# left corner, as the LEF gives them
+def read_placed(path):
+    unit, die, text = None, None, None
+    with opened(path, "placed DEF") as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                unit = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                die = re.findall(r"\( (-?\d+) (-?\d+) \)", line)
+            elif words[:1] == ["PINS"]:
+                text = []
+            elif words[:2] == ["END", "PINS"]:
+                break
+            elif text is not None:
+                text.append(line)
+    if unit is None or text is None or not die:
+        raise ViewError("%s: no UNITS, DIEAREA or PINS section" % path)
+    if len(die) != 2:
+        raise ViewError("%s: DIEAREA of %d points, a rectangle expected" % (path, len(die)))
+
+    def nm(value):
+        return round(int(value) * 1000 / unit)
+
+    x0, y0, x1, y1 = (nm(value) for point in die for value in point)
+    pins = {}
+    for entry in " ".join(text).split(";"):
+        words = entry.split()
+        if not words or words[0] != "-":
+            continue
+        if "+ SPECIAL" in entry or re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        name, shapes = words[1], []
+        for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+            if re.search(r"\+ (POLYGON|VIA)\b", port):
+                raise ViewError("%s: pin %s has polygon or via shapes, which are not read" % (path, name))
+            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", port)
+            if not placed:
+                raise ViewError("%s: pin %s is not placed" % (path, name))
+            if placed.group(3) != "N":
+                raise ViewError("%s: pin %s in orientation %s, only N is read" % (path, name, placed.group(3)))
+            x, y = int(placed.group(1)), int(placed.group(2))
+            for layer, left, bottom, right, top in re.findall(
+                    r"\+ LAYER (\S+) (?:\+ \S+ \S+ )?\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                xs = sorted((nm(x + int(left)) - x0, nm(x + int(right)) - x0))
+                ys = sorted((nm(y + int(bottom)) - y0, nm(y + int(top)) - y0))
+                shapes.append((layer, xs[0], ys[0], xs[1], ys[1]))
+        pins[name] = sorted(shapes)
+    return (x1 - x0, y1 - y0), pins
 
 
 def read_gds_box(path, design):
@@ -667,6 +720,35 @@ def check_lef(lef, sides, settings, die, failures):
              len(reserved), len(tracks) - len(reserved) - len(free)))
 
 
+def shape_text(shapes):
+    return ", ".join("%s %s" % (shape[0], " ".join("%.3f" % (value / 1000) for value in shape[1:]))
+                     for shape in shapes) or "no shape"
+
+
+def check_placed(lef, placed, failures):
+    size, pins = placed
+    if lef.size != size:
+        failures.append("LEF SIZE %.3f x %.3f um, placed DEF die %.3f x %.3f um"
+                        % (lef.size[0] / 1000, lef.size[1] / 1000, size[0] / 1000, size[1] / 1000))
+
+    signals = {name: sorted(pin["shapes"]) for name, pin in lef.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    differing = []
+    for name, shapes in sorted(signals.items()):
+        if name not in pins:
+            differing.append("LEF pin %s is not in the placed DEF" % name)
+        elif shapes != pins[name]:
+            differing.append("LEF pin %s at %s um, the placed DEF has %s um"
+                             % (name, shape_text(shapes), shape_text(pins[name])))
+    for name in sorted(set(pins) - set(signals)):
+        differing.append("placed DEF pin %s is not in the LEF" % name)
+    failures += differing[:8]
+    if len(differing) > 8:
+        failures.append("%d signal pins in all differ between the LEF and the placed DEF" % len(differing))
+    agreeing = sum(1 for name, shapes in pins.items() if signals.get(name) == shapes)
+    print("placed DEF die %.3f x %.3f um, %d signal pins, %d of them as in the LEF"
+          % (size[0] / 1000, size[1] / 1000, len(pins), agreeing))
+
+
 def check(arguments):
     failures = []
 
@@ -691,6 +773,7 @@ def check(arguments):
     lef = attempt("LEF", Lef, arguments.lef, design)
     netlist = attempt("netlist", read_netlist, arguments.netlist, design)
     box = attempt("GDS", read_gds_box, arguments.gds, design)
+    placed = attempt("placed DEF", read_placed, arguments.placed) if arguments.placed else None
 
     # Timing arcs against the port budgets
     worst = {}
@@ -735,6 +818,10 @@ def check(arguments):
             print("GDS bounding box %s um" % " ".join("%.3f" % value for value in box))
         if lef is not None and interface is not None:
             attempt("LEF", check_lef, lef, interface[1], settings, die, failures)
+
+    # LEF pins against the placed DEF
+    if lef is not None and placed is not None:
+        check_placed(lef, placed, failures)
     return failures
 
 
@@ -742,7 +829,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views.")
     parser.add_argument("--design", default="corregidor_mhe")
     parser.add_argument("--views", default="build/handoff", help="folder of the views, named by the design")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append", help="settings, later files override")
+    parser.add_argument("--placed", help="final DEF, whose die and signal pins the LEF must give exactly")
     parser.add_argument("--interface", required=True)
     parser.add_argument("--clk-period", type=float, default=PERIODS["clk"], help="clk period in ps")
     for view in ("ss", "ff", "lef", "netlist", "gds"):
