@@ -1,6 +1,6 @@
-===================================================
-Run 027: Joint-Input Margin of Releases 1.3 and 1.4
-===================================================
+==================================================
+Run 027: Joint-Input Margin of Releases 1.3 to 1.5
+==================================================
 
 1 Measurement
 =============
@@ -142,7 +142,25 @@ run 022 again. The self-test takes 1 s. Both comparisons end in ``JOINT
 INPUT PATHS PASS``, and the self-test refuses a path report with a row cut
 short and one without the linear layer.
 
-5 Not Checked
+5 Release 1.5
+=============
+
+Release 1.5 has release 1.4's netlist in the compact slot (run 029), and
+``make joint-inputs`` reads -36.90 ps with the delay and +11.78 ps
+without it. The worst path is release 1.4's, ``u_linear.u_row.result[15]``,
+and loses 56.8 ps to the delay, which its four full adders take as in
+release 1.4 (FAx1, 70.2 ps over the five flagged arcs of the groups'
+worst paths). The layout moves the other groups by a few ps each way:
+lane 7 reads -1.5 ps with the delay (-4.7 in 1.4) and lane 3 +3.4 ps
+(+3.6). ``make joint-inputs-paths RELEASE=1.5`` ends in ``JOINT INPUT
+PATHS FAIL``: the group session reads the ``dout_ready`` port path at
++9.94 ps without the delay, 1.84 ps below the slack report's +11.78 ps,
+beyond the comparison's 0.5 ps. The sign-off reads that group at
++12.6 ps. The cause is the same double reading of the parasitics around
+the port budgets as on release 1.3, here larger. It stays a listed miss of
+the report, which the sign-off does not depend on.
+
+6 Not Checked
 =============
 
 The layout tool does not name the inputs that switch together. The

@@ -42,6 +42,8 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 022    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 023    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 026    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
+028    5_1_grt      global route        +0.014      0         +0.010      3,170     --            --
+029    8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -77,6 +79,11 @@ run 022. Runs 024 and 025 measured idle power from a random start and
 tested the mutant survivors, and changed no layout. Run 026 is every
 release's ``make signoff`` with ``--release`` at one commit, from two
 clean clones, with every DEF as released (the row gives release 1.4's).
+Run 027 broke the joint-input margin down and changed no layout. Run 028
+laid release 1.4's netlist out in six outlines to global route, four of
+them to the recovered database, and its row gives the outline taken (T21,
+after the tree; release 1.5's die). Run 029 is release 1.5 (``make
+RELEASE=1.5``), signed off on its first layout with ``--record``.
 
 2 Records
 =========
@@ -139,6 +146,13 @@ The records are these:
   sixth.
 - ``026_all_releases.rst``: releases 1.0 to 1.4 built and signed off
   again at one commit from clean clones, with their own checks.
+- ``027_joint_inputs.rst``: the joint-input margin of releases 1.3 to
+  1.5 by path group, and the arcs that take it.
+- ``028_compact_outline.rst`` and ``028_congestion.png``: the outline
+  trials of the compact slot, congestion by layer and region, placed slack
+  by path group, and the choice of outline.
+- ``029_compact_closed.rst``: release 1.5's layout, clock tree, sign-off,
+  margins by path group, area by class and Vt mix against release 1.4.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: the verdict lines of every configuration in
@@ -147,5 +161,5 @@ The records are these:
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs
-016 and 017 for release 1.3's two and run 022 for release 1.4's, against
-which each later run is compared.
+016 and 017 for release 1.3's two, run 022 for release 1.4's and run 029
+for release 1.5's, against which each later run is compared.
