@@ -23,12 +23,16 @@ Release   Database         Build folder          Sources                  Sign-o
 1.3       ``9_jobstart``   ``build/spares1250``  ``build/jobstart/src``   ``signoff/corregidor_mhe_1250_jobstart.toml``
 1.3 base  ``8_recover``    ``build/spares1250``  ``build/broadcast/src``  ``signoff/corregidor_mhe_1250_spares.toml``
 1.4       ``8_recover``    ``build/power1250``   ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
+1.5       ``8_recover``    ``build/compact``     ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
 ========  ===============  ====================  =======================  ==============================================
 
 A release after 1.0 takes its sources from a copy of the checkout with the
 patches of ``eco/`` applied, which make builds and keeps in step by
 content. The 1.25 GHz grade (releases 1.2 to 1.4) copies its outline, pins
 and macros from release 1.0's recovered layout, which make builds first.
+Release 1.5 lays release 1.4's netlist out in the compact slot and moves
+release 1.0's pins into it as one group an edge. ``make RELEASE=R`` with
+no target builds the release's layout (``release-layout``).
 The constraints take the period of ``clk`` from ``CLK_PERIOD_PS``, which
 the grade's flow and sign-off set to 800 ps.
 
@@ -38,7 +42,7 @@ table.
 =================  =====================================================
 Variable           Effect
 =================  =====================================================
-``RELEASE``        release 1.0, 1.1, 1.2, 1.3 or 1.4 (default 1.1)
+``RELEASE``        release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5 (default 1.1)
 ``LAYOUT``         ``8_recover`` with ``RELEASE=1.3`` takes the
                    spare-cell base instead of the job-start ECO
 ``THREADS``        threads of each tool session (default 8)
@@ -48,6 +52,9 @@ Variable           Effect
                    such as ``--release``
 ``IDLE_START``     ``random:SEED`` starts the idle power simulation from
                    a random two-state state instead of X
+``BUILD``          with ``RELEASE=1.5`` and ``DIE_AREA``, ``CORE_AREA``
+                   and ``PLACE_DENSITY``, an outline trial in a folder of
+                   its own (run 028)
 =================  =====================================================
 
 2 Checks of Every Landing
@@ -156,14 +163,16 @@ Target                              What it does
 ``make broadcast`` rebuilds the ECO's DEF identical to run 011's. ``make
 recover RELEASE=1.2`` builds the grade, ``make recover RELEASE=1.3`` the
 spare-cell base alone, ``make jobstart RELEASE=1.3`` the base and the ECO
-on it, and ``make recover RELEASE=1.4`` the power base. Each is signed off by the configuration of section 1.
+on it, ``make recover RELEASE=1.4`` the power base and ``make recover
+RELEASE=1.5`` the compact slot's layout. Each is signed off by the
+configuration of section 1.
 
 4 Sign-off
 ==========
 
-``make signoff`` builds every release from a clean checkout to its six
+``make signoff`` builds every release from a clean checkout to its seven
 databases (1.0, the 1.1 ECO, the 1.25 GHz grade, its spare-cell base, the
-job-start ECO and the 1.4 base), and then runs on each the whole sign-off
+job-start ECO, the 1.4 base and the 1.5 layout), and then runs on each the whole sign-off
 and the project's own checks. It takes some hours. Each part runs even
 where an earlier one fails, and the target fails if any did. The ways to
 call it are listed in the following table.
@@ -177,6 +186,8 @@ Command                                     What it does
                                             their own checks
 ``make signoff RELEASE=1.4``                release 1.4 alone: the power base, its
                                             sign-off and own checks
+``make signoff RELEASE=1.5``                release 1.5 alone: the slot DEF of 1.0, the
+                                            compact layout, its sign-off and own checks
 ``make signoff SIGNOFF_FLAGS=--release``    a release run, in which an open item of
                                             ``signoff/pending`` counts as a failure
 ``signoff run signoff/NAME.toml``           the sign-off of one configuration on a
@@ -227,6 +238,11 @@ Release    Further checks
            ``idle-power``, ``idle-power-test``, ``power-mutants``, ``power-mutants-test``,
            ``power-lockstep``, ``power-lockstep-test``, ``power-lockstep-linear``,
            ``power-units``, ``power-survivors``, ``power-survivors-test``
+1.5        ``clock-arrival``, ``clock-arrival-test``, ``spare-check``, ``spare-check-test``,
+           ``idle-power``, ``idle-power-test``, ``power-mutants``, ``power-mutants-test``,
+           ``reserved-tracks``, ``reserved-tracks-test``, ``supply-points``,
+           ``supply-points-test``, ``congestion-regions``, ``congestion-regions-test``,
+           ``area-classes``, ``area-classes-test``
 =========  =================================================================================
 
 ``make own-checks RELEASE=1.3 LAYOUT=8_recover`` checks the spare-cell
@@ -238,9 +254,32 @@ Target                              What it does
 ==================================  ====================================================
 ``clock-arrival``                   the grade's mean ``clk`` arrival at the flip-flops
                                     and port registers against 1.0's, within 10 ps at
-                                    SS and FF
+                                    SS and FF; in release 1.5 no later than release
+                                    1.4's, with the port registers spread at most
+                                    16.7 ps at SS
 ``clock-arrival-test``              the arrival check refusing means moved 1 ps past
-                                    the tolerance and a report without one
+                                    the tolerance, a report without one and, in
+                                    release 1.5, a spread 0.1 ps too wide
+``reserved-tracks``                 no M7 shape of the final DEF on or beside a
+                                    reserved track
+``reserved-tracks-test``            the track check refusing an M7 wire moved onto a
+                                    reserved track
+``supply-points``                   the compact slot's sign-off supply points equal to
+                                    those that ``scripts/supply_points.py`` writes for
+                                    its die
+``supply-points-test``              the generator giving the 1.0 slot's points and
+                                    refusing them for a lower die
+``congestion-regions``              the global route step's database routed again,
+                                    with the edges over the adjusted capacity by layer
+                                    and the gcells by region
+``congestion-regions-test``         the count refusing a layer table with a row cut
+                                    short
+``area-classes``                    the cell area of the final layout by class:
+                                    synthesized logic, repair and hold, clock tree, tap
+                                    cells and spares, with fill and macros apart
+``area-classes-test``               the area check refusing a cell of no class, an
+                                    unknown master, a lost component and a missing
+                                    netlist
 ``spare-check``                     the spare islands of releases 1.3 and 1.4: mix,
                                     share, spread, ties, ``dont_touch``, clocks and
                                     scan, and on the ECO the spares that it uses
@@ -276,7 +315,7 @@ Target                              What it does
 ================
 
 ``make handoff`` writes the views of release 1.1 into
-``build/handoff/1.1/``, and ``RELEASE=1.0``, ``1.2``, ``1.3`` or ``1.4``
+``build/handoff/1.1/``, and ``RELEASE=1.0``, ``1.2``, ``1.3``, ``1.4`` or ``1.5``
 those of the other releases into ``build/handoff/R/``. With
 ``RELEASE=1.3 LAYOUT=8_recover`` it writes the base's into
 ``build/handoff/1.3-base/``. The targets are listed in the following
@@ -293,8 +332,9 @@ Target                              What it does
                                     and hold slack at SS and FF in both modes
 ``handoff-timing-test``             the timing check refusing a ``clk`` of the other
                                     grade's period
-``handoff-check-test``              the view check refusing edited views, unreadable or
-                                    missing views and a folder without the SPEF
+``handoff-check-test``              the view check refusing edited views, a LEF pin off
+                                    the placed layout's, unreadable or missing views
+                                    and a folder without the SPEF
 ==================================  ====================================================
 
 7 Power and Timing of Release 1.4
@@ -323,6 +363,10 @@ Target                              What it does
                                     100 MHz on the final netlist
 ``joint-inputs``                    the worst slack with the layout tool's delay for
                                     inputs that switch together, on and off
+``joint-inputs-paths``              each path group's worst ``func`` setup path at SS
+                                    with that delay, and the arcs that take it
+``joint-inputs-paths-test``         the comparer refusing a report row cut short and a
+                                    group without a path
 ``power-mutants``                   each gate's enable held open, as a mutant that the
                                     idle-gate check must catch
 ``power-mutants-test``              the mutant check reporting a mutant that changes
@@ -355,7 +399,9 @@ Target                              What it does
                                     (``doc/layout.png``), or with ``RELEASE=1.2`` of
                                     the grade (``doc/layout_1250.png``) and with
                                     ``RELEASE=1.4`` of the power base
-                                    (``doc/layout_power.png``, the README's)
+                                    (``doc/layout_power.png``) and with
+                                    ``RELEASE=1.5`` of the compact slot
+                                    (``doc/layout_compact.png``, the README's)
 ``broadcast-picture``               the cells of the 1.1 ECO
                                     (``runs/011_broadcast_cells.png``)
 ``spare-picture``                   the spare islands of the 1.3 base

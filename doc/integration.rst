@@ -816,3 +816,109 @@ reads -39.1 ps on release 1.4 against +10.8 ps without it (release 1.3:
 -6.5 ps against +10.4 ps). Hold and the FF corner do not move. A top
 level that times the block with such a delay must allow for this margin.
 
+
+14 Release 1.5: Compact Slot
+============================
+
+14.1 Slot
+---------
+
+Release 1.5 is release 1.4's netlist and function (INFO.VERSION 0x0102,
+clock gates and spare plan included) laid out afresh in a smaller slot of
+183.392 x 114.480 µm (20,995 µm², 1.602:1). It replaces release 1.4's
+views only in a hash row laid out for it. It does not drop into the 1.0
+slot, whose outline, pin heights and feed rows differ. The clocks, modes,
+port budgets and controller view are release 1.4's, and
+``make handoff RELEASE=1.5`` writes its views into
+``build/handoff/1.5/``. The following table compares the slots of one
+instance and of the accelerator's 24.
+
+====================  ===============  ===============  ==============
+Slot                  Release 1.4      Release 1.5      Saved
+====================  ===============  ===============  ==============
+Die, one instance     31,174 µm²       20,995 µm²       10,179 µm²
+Die, 24 instances     0.748 mm²        0.504 mm²        0.244 mm²
+Width x height        223.328 x        183.392 x        39.936 x
+                      139.590 µm       114.480 µm       25.110 µm
+====================  ===============  ===============  ==============
+
+14.2 Pins
+---------
+
+Every signal pin keeps its layer, shape, edge and order, and the pins of
+each edge keep their spacing: 96 nm on M4 and 128 nm on M6 at the west
+edge, the two layers alternating, and 336 to 384 nm on M4 at the east
+edge. Each edge's pins move as one group by whole 192 nm steps, so they stay
+on the M4 and M6 tracks of the top level. The following table gives the
+span of each group from the block's south edge.
+
+=====  ======  ===========  =====================  =====================
+Edge   Pins    Layers       Release 1.4 (µm)       Release 1.5 (µm)
+=====  ======  ===========  =====================  =====================
+West   236     M4, M6       31.488 to 52.440       6.336 to 27.288
+East   146     M4           44.784 to 94.776       32.304 to 82.296
+=====  ======  ===========  =====================  =====================
+
+14.3 Grid alignment
+-------------------
+
+The M8 and M9 straps keep the pitch, width and offsets from the block's
+west and south edges of section 4.1, so an accelerator grid that lands on
+release 1.4's M9 straps lands on release 1.5's where the row places the
+block's south-west corner on the same grid. The M9 straps stand at
+x = 5.080 + 10.752 k µm (VDD, k = 0 to 16) and 4.2 µm east of each (VSS,
+k = 0 to 16), and the M8 straps at y = 3.08 + 5.4 k µm. The reserved M7
+tracks stand at x = 0.016 + 0.192 j µm (j = 0 to 955) and mirror onto
+themselves about the block's centre, as in section 3.3.
+
+14.4 Supply and IR drop
+-----------------------
+
+The sign-off fed the grid at the crossings of section 4.2 within the new
+height: VDD at y = 10, 50 and 90 µm and VSS at y = 30, 70 and 110 µm on
+each of their 17 M9 straps (51 points each). The block's own static drop
+at TT at the workload's power of 64.1 mW (25.3 mW logic) rose with the
+power density, and the top level's share is 3% less release 1.5's own
+figure, as the following table gives (release 1.4: 1.28% on VDD and 1.41%
+on VSS, run 022). The VDD share is smaller than for release 1.4, so a row
+built to release 1.4's share would exceed the limit on VDD.
+
+=====  =======================  =======================  =================
+Rail   Block, release 1.5       Left to the top level    Release 1.4, left
+=====  =======================  =======================  =================
+VDD    1.44% (10.1 mV)          1.56% (10.9 mV)          1.72%
+VSS    1.37% (9.6 mV)           1.63% (11.4 mV)          1.59%
+=====  =======================  =======================  =================
+
+The worst points of both rails lie at the context memories, whose power
+is the specification's estimate.
+
+14.5 Clock arrival
+------------------
+
+The new row's clock tree balances to the block's mean ``clk`` arrival in
+the following table, in ps (project's clock report on the flow's
+extraction), which is not later than release 1.4's at either corner. The
+ECO step delays the clock leaves of the digest input registers nearest
+the clock port, so the port registers spread 9.7 ps at SS (release 1.4:
+16.7 ps). The sign-off's own mean over every ``clk`` sink is 335.7 ps at
+SS and 189.7 ps at FF (release 1.4: 344.3 and 195.0 ps), with 7.0 ps of
+port skew at most. The hand-off
+constraints carry the layout's own arrival at each corner.
+
+====================  ======  ======  ======  ======
+Mean ``clk`` arrival  1.4 SS  1.5 SS  1.4 FF  1.5 FF
+====================  ======  ======  ======  ======
+Flip-flops            342.3   338.6   192.8   191.4
+Port registers        339.1   337.1   194.0   192.0
+====================  ======  ======  ======  ======
+
+14.6 Timing margin
+------------------
+
+As for release 1.4 (section 13.5), the layout tool's delay for inputs that
+switch together takes the worst ``func`` setup slack at SS to -36.9 ps,
+against +11.8 ps without it, on the same path of the linear layer's row
+(run 027). The sign-off's timer counts no such delay, and a top level that
+times the block with it must allow for this margin. The hand-off views
+time within 2.6 ps of the sign-off (``make handoff RELEASE=1.5``).
