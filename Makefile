@@ -109,6 +109,15 @@ else
   unexport CLK_PERIOD_PS TIMER_TCL
 endif
 
+# Release 1.5's sign-off holds its ports and pin order to release 1.4's
+# DEF, which a clean checkout builds first
+POWER_DEF := build/power1250/results/asap7/$(DESIGN)/base/8_recover.def
+
+ifeq ($(RELEASE),1.5)
+$(POWER_DEF):
+	$(MAKE) --no-print-directory RELEASE=1.4 $@
+endif
+
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
@@ -760,7 +769,8 @@ SIGNOFF_FAILED   := build/signoff.failed
 .PHONY: release-layout
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
-                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json)
+                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json) \
+                $(if $(filter 1.5,$(RELEASE)),$(POWER_DEF))
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
