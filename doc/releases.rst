@@ -8,10 +8,12 @@ Corregidor-MHE Releases
 Corregidor-MHE (``corregidor_mhe``) is one flat ASAP7 block with six SRAM
 macros that builds Merkle subtrees with an Anemoi-style compression. It is
 released in two speed grades that take the same slot in the accelerator:
-1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 onwards). Each
+1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 to 1.4).
+Release 1.5 lays the 1.25 GHz grade's power base out in a compact slot for
+a hash row drawn anew. Each
 release below is rebuilt byte for byte by ``make`` from its commit, and
 ``make signoff`` signs every one of them off again. The README gives the
-figures of release 1.4, the newest. Later releases leave the earlier ones
+figures of release 1.5, the newest. Later releases leave the earlier ones
 as they were released. Figures that rest on the macros' typical-only
 timing and power models are estimates, and throughput comes from the
 testbench's workload run in the same sign-off.
@@ -26,9 +28,32 @@ Release  Grade      Commit       Function and database                          
 1.2      1.25 GHz   00a663b      release 1.1's function laid out at 800 ps (runs 013 to 015)          ``signoff/corregidor_mhe_1250.toml``
 1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
 1.4      1.25 GHz   b4663a3      release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
+1.5      1.25 GHz   16bee17      release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
 =======  =========  ===========  ===================================================================  ==========================================================================================
 
-2 Release 1.4
+2 Release 1.5
+=============
+
+Release 1.5 lays release 1.4's netlist out afresh in a compact slot of
+183.392 x 114.480 µm (20,995 µm², 1.602:1) for a hash row drawn for it, in
+``build/compact`` with ``flow/config_compact.mk``. The function, clocks,
+modes, port budgets, clock tree plan and spare plan are release 1.4's.
+Six outlines from 24,984 to 19,985 µm² were laid out, and the smallest
+whose global route stayed within the real track capacity and whose
+detailed route ended clean was taken (run 028, Hash Engine Specification,
+section 13). The ECO delays the clock leaves of the digest input
+registers nearest the clock port, so the port registers spread 9.7 ps.
+The README gives the release's targets and results.
+
+The configuration ``corregidor_mhe_compact`` gave SIGNOFF PASS with 29
+checks and ``--record`` on the release's first layout (run 029, commit
+062aed5). A clean clone of commit 16bee17 rebuilt the same DEF (902c1d7d)
+and gave SIGNOFF PASS again with ``--release`` (run 030), after a first
+release run failed only the frozen check, which found no release 1.4 DEF to
+start from. The release is commit 16bee17, whose layout inputs are those
+of 062aed5.
+
+3 Release 1.4
 =============
 
 Release 1.4 lays the 1.25 GHz grade out again from release 1.3's RTL with
@@ -39,8 +64,31 @@ below them and in the lanes stop the registers that hold in most cycles.
 Each gate opens on its registers' own load condition (Hash Engine
 Specification, section 12). Release 1.3's breakdown (run 019) showed that
 the lanes work in every cycle, so the saving comes from the flip-flops
-that held while clocked and from the clock tree above them. The README
-gives the release's targets and results.
+that held while clocked and from the clock tree above them. The targets of
+release 1.4 and their results are given in the following table, from run
+022 on the layout of commit 09071f9 except the two rows that name run 023.
+
+===============================  =======================================================================  ==============================================================================================================================================================================================  ============
+Target                           Specification                                                            Result                                                                                                                                                                                          Run, commit
+===============================  =======================================================================  ==============================================================================================================================================================================================  ============
+Logic power at the workload, TT  at most 90% of release 1.3's 30.40 mW (27.36 mW)                         25.43 mW, 83.7%                                                                                                                                                                                 022, 09071f9
+Logic power at idle, RUN at 1    at most 50% of release 1.3's 8.245 mW                                    1.939 mW, 23.5%                                                                                                                                                                                 022, 09071f9
+Logic power at idle, RUN at 0    at most 50% of release 1.3's 7.845 mW                                    1.502 mW, 19.2%                                                                                                                                                                                 022, 09071f9
+Throughput                       at most 2,420 lane cycles per compression (2,460 locked)                 2,420 (605 cycles at LANES = 4)                                                                                                                                                                 022, 09071f9
+Function                         release 1.3's at every port and register                                 bench, coverage (lines 99.8%, branches 99.5%), mutants (27 of 30, 17 of 20), gate-level simulation and equivalence pass; 3,455 registers and nets equal to 1.3's in every cycle of all 12 runs  022, 09071f9
+Idle-gate check                  every gate closed in both idle states                                    RTL assertions; each of 32 enable lines held open is caught                                                                                                                                     023, b4663a3
+Core clock, setup at SS          800 ps, 27 ps uncertainty, 5% OCV                                        met, +11.0 ps (``func``)                                                                                                                                                                        022, 09071f9
+Hold at SS and FF                8 ps uncertainty                                                         met, +13.5 ps (FF), +41.3 ps (SS)                                                                                                                                                               022, 09071f9
+Scan shift                       10 ns                                                                    met, setup +193.7 ps (SS)                                                                                                                                                                       022, 09071f9
+Clock arrival                    mean ``clk`` at the flip-flops and port registers within 10 ps of 1.0's  flip-flops 342.3 / 192.8 ps, port registers 339.1 / 194.0 ps at SS / FF against 339.3 / 184.1 and 341.9 / 186.9; port registers spread 16.7 ps (SS)                                             022, 09071f9
+Slot                             outline, pins, pin order, macros, grid and M7 reservation of 1.0         met (frozen against 1.0's DEF, floorplan check)                                                                                                                                                 022, 09071f9
+Spare cells                      release 1.3's plan                                                       1,036 in 37 islands, 1.69% of 61,221 placed cells; spare check passes                                                                                                                           022, 09071f9
+Vt mix, final netlist            SLVT at most 35%, RVT at least 30%                                       SLVT 0.9%, LVT 3.4%, RVT 95.7%; leakage 13.2 µW (22.7 µW closed)                                                                                                                                022, 09071f9
+Static IR drop                   at most 3% per rail                                                      1.41% (estimate)                                                                                                                                                                                022, 09071f9
+DRC, LVS                         clean                                                                    0 markers beyond the stock classes; LVS pass                                                                                                                                                    022, 09071f9
+Global routing                   no overflow                                                              not met: 327 gcell edges one track over the adjusted capacity, each with free tracks; detailed route clean                                                                                      022, 09071f9
+Hand-off views                   stand alone; LEF identical to 1.0's                                      LEF identical to 1.0's; every worst slack within 1.1 ps of the sign-off's (``make handoff RELEASE=1.4``)                                                                                        023, b4663a3
+===============================  =======================================================================  ==============================================================================================================================================================================================  ============
 
 The configuration ``corregidor_mhe_1250-power`` gave SIGNOFF PASS with 29
 checks and ``--record`` on the release's first layout (run 022), with its
@@ -49,7 +97,7 @@ rebuilt the same DEF and gave SIGNOFF PASS again with ``--release`` (run
 023). The release is commit b4663a3, whose layout inputs are those of
 09071f9.
 
-3 Status and Open Items
+4 Status and Open Items
 =======================
 
 At commit 3ac1a96 every release was built and signed off again with
@@ -61,23 +109,36 @@ fails on its one pending row (47 nets rerouted against 45), which
 ``--release`` counts as a failure and a plain run as open. Later commits
 synchronize the patched copies by content, measure idle power from a
 random start (run 024) and add the tests of the mutant survivors (run
-025), and change no layout input.
+025), and change no layout input. At commit 8f9feaa, with release 1.5's
+flow in place, a clean clone with an empty HOME rebuilt the six DEFs of
+releases 1.0 to 1.4 byte-identical to their releases' (8acd3d03, bff94338,
+46c37afd, 4f6df8f4, 6a375f39, 4ba63003) in 17 minutes. Their sign-off
+configurations now take the 1.0 slot's supply points from a file of their
+own, with the same points, and were not signed off again.
 
 The following items are still open or not covered.
 
-- Release 1.5 fits the block into a compact slot under a ceiling of
-  26,000 µm². It is being laid out and is not signed off.
 - The release runs of run 026 were split over two clones, with ``make
   signoff RELEASE=R`` for each release, so the whole ``make signoff`` was
   not run in one call. The hand-off views were not written again there.
 - Global routing ends with gcell edges one track over the capacity that
   the platform's layer adjustment leaves, against a target of none. There
   are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
-  release 1.3 and 327 in release 1.4. Every such edge has free tracks, and
+  release 1.3, 327 in release 1.4 and 3,151 in release 1.5, whose smaller
+  outline leaves fewer tracks. Every such edge has free tracks, and
   detailed routing is clean.
 - With the layout tool's delay for inputs that switch together, which the
-  sign-off's timer does not count, ``func`` setup at SS reads -39.1 ps on
-  release 1.4 and -6.5 ps on release 1.3 (``make joint-inputs``).
+  sign-off's timer does not count, ``func`` setup at SS reads -36.9 ps on
+  release 1.5, -39.1 ps on release 1.4 and -6.5 ps on release 1.3 (``make
+  joint-inputs``, run 027). Its breakdown by path group (``make
+  joint-inputs-paths``) fails its own consistency check on release 1.5:
+  one port path reads 1.84 ps apart in two sessions, against 0.5 ps
+  allowed.
+- Release 1.5's outline trials ran at 4 or 8 threads, and one of them
+  (T24) crowded the band under the SRAM row and read 113% in its tightest
+  area where smaller outlines read 93 to 95%, so the global route's count
+  ranks the outlines poorly. Outlines between 19,985 and 20,995 µm² were
+  not tried.
 - The sign-off's mutant check reads the RTL without its assertions, so the
   idle-gate check is seen only by the project's own mutants. Six mutants
   of the sign-off's draw survive the block's bench, so its count stays at
@@ -104,7 +165,7 @@ The following items are still open or not covered.
 - The scan shift simulation runs without delays, and no top-level timing
   of several instances was run.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
@@ -157,7 +218,7 @@ Hand-off views                           stand alone; LEF identical to 1.0's    
 
 .. image:: ../runs/016_spare_islands.png
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
@@ -195,7 +256,7 @@ Hand-off views                           stand alone                            
 
 .. image:: layout_1250.png
 
-6 Releases 1.0 and 1.1
+7 Releases 1.0 and 1.1
 ======================
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]

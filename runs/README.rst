@@ -44,6 +44,8 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 026    8_recover    sign-off, PASS      +0.0110     0         +0.0135     327       0 / 0         9,669 / 31,174
 028    5_1_grt      global route        +0.014      0         +0.010      3,170     --            --
 029    8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
+030a   8_recover    sign-off, FAIL      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
+030b   8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -83,7 +85,11 @@ Run 027 broke the joint-input margin down and changed no layout. Run 028
 laid release 1.4's netlist out in six outlines to global route, four of
 them to the recovered database, and its row gives the outline taken (T21,
 after the tree; release 1.5's die). Run 029 is release 1.5 (``make
-RELEASE=1.5``), signed off on its first layout with ``--record``.
+RELEASE=1.5``), signed off on its first layout with ``--record``. Runs
+030a and 030b are release 1.5's release runs, ``make signoff RELEASE=1.5
+SIGNOFF_FLAGS=--release`` from a clean clone with the DEF of run 029:
+030a failed only ``frozen``, which found no release 1.4 DEF to start
+from, and 030b passed after make built it.
 
 2 Records
 =========
@@ -153,10 +159,13 @@ The records are these:
   by path group, and the choice of outline.
 - ``029_compact_closed.rst``: release 1.5's layout, clock tree, sign-off,
   margins by path group, area by class and Vt mix against release 1.4.
+- ``030_release.rst``: release 1.5's release runs from a clean clone,
+  with its own checks, hand-off views and the CI time.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: the verdict lines of every configuration in
-  run 026, report lines of release 1.4's release run in run 023, of release 1.3's two in run 018, then those of the grade's
+- ``signoff_excerpt.txt``: the report lines of release 1.5's release
+  runs in run 030 and its record run in run 029, the verdict lines of
+  every configuration in run 026, report lines of release 1.4's release run in run 023, of release 1.3's two in run 018, then those of the grade's
   release run in run 015 and the verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0

@@ -9,46 +9,49 @@ out at the east edge. Four Montgomery multiplier lanes run the open Flystel in
 8-cycle loops, an element-serial linear layer does the rest of each round,
 and the SRAMs hold the leaves, the tree levels and the column states in
 flight. A register ring on its own 250 MHz clock starts, sizes and watches
-the block. The accelerator carries 24 instances, in a slot of 223.328 x
-139.590 µm that every release keeps.
+the block. The accelerator carries 24 instances. Releases 1.0 to 1.4 share
+a slot of 223.328 x 139.590 µm, and release 1.5 fits a hash row laid out
+anew in 183.392 x 114.480 µm.
 
-![Layout of release 1.4](doc/layout_power.png)
+![Layout of release 1.5](doc/layout_compact.png)
 
-## 1 Release 1.4
+## 1 Release 1.5
 
-Release 1.4 is release 1.3's function laid out again at 1.25 GHz with clock
-gates for power. It is signed off. `corregidor_mhe_1250-power` gave SIGNOFF
-PASS on its first layout (run 022) and again with `--release` from a clean
-clone, which rebuilt the same DEF (run 023). The release is commit b4663a3,
-whose layout inputs are those of commit 09071f9. The results below are those
-of run 022 on the layout of commit 09071f9, except the two rows that name run
-023, whose figures were taken at commit b4663a3. Figures through the macros'
-typical-only models are estimates, and glitch power is not counted by the
-sign-off. The runs are recorded in
-[runs/022_power_base.rst](runs/022_power_base.rst) and
-[runs/023_release.rst](runs/023_release.rst).
+Release 1.5 is release 1.4's netlist and function (VERSION 0x0102, clock
+gates and spare plan included) laid out afresh in the compact slot, 33% less
+die than release 1.4 (0.244 mm² over 24 instances). Six outlines from
+24,984 to 19,985 µm² were laid out (run 028), and the smallest that routed
+within the real track capacity and closed, 20,995 µm², was taken.
+`corregidor_mhe_compact` gave SIGNOFF PASS with `--record` on the layout of
+commit 062aed5 (run 029), whose layout inputs no later commit changes.
+A clean clone of commit 16bee17, the release, rebuilt the same DEF and gave
+SIGNOFF PASS with `--release`, and its own checks and hand-off views passed
+(run 030). Figures through the macros' typical-only models are
+estimates. The runs are recorded in
+[runs/028_compact_outline.rst](runs/028_compact_outline.rst) and
+[runs/029_compact_closed.rst](runs/029_compact_closed.rst).
 
-The targets of release 1.4 and their results are given in the following table.
+The targets of release 1.5 and their results are given in the following
+table, all from run 029 on the layout of commit 062aed5.
 
-| Target | Specification | Result | Run, commit |
-|---|---|---|---|
-| Logic power at the workload, TT | at most 90% of release 1.3's 30.40 mW (27.36 mW) | 25.43 mW, 83.7% | 022, 09071f9 |
-| Logic power at idle, RUN at 1 | at most 50% of release 1.3's 8.245 mW | 1.939 mW, 23.5% | 022, 09071f9 |
-| Logic power at idle, RUN at 0 | at most 50% of release 1.3's 7.845 mW | 1.502 mW, 19.2% | 022, 09071f9 |
-| Throughput | at most 2,420 lane cycles per compression (2,460 locked) | 2,420 (605 cycles at LANES = 4) | 022, 09071f9 |
-| Function | release 1.3's at every port and register | bench, coverage (lines 99.8%, branches 99.5%), mutants (27 of 30, 17 of 20), gate-level simulation and equivalence pass; 3,455 registers and nets equal to 1.3's in every cycle of all 12 runs | 022, 09071f9 |
-| Idle-gate check | every gate closed in both idle states | RTL assertions; each of 32 enable lines held open is caught | 023, b4663a3 |
-| Core clock, setup at SS | 800 ps, 27 ps uncertainty, 5% OCV | met, +11.0 ps (`func`) | 022, 09071f9 |
-| Hold at SS and FF | 8 ps uncertainty | met, +13.5 ps (FF), +41.3 ps (SS) | 022, 09071f9 |
-| Scan shift | 10 ns | met, setup +193.7 ps (SS) | 022, 09071f9 |
-| Clock arrival | mean `clk` at the flip-flops and port registers within 10 ps of 1.0's | flip-flops 342.3 / 192.8 ps, port registers 339.1 / 194.0 ps at SS / FF against 339.3 / 184.1 and 341.9 / 186.9; port registers spread 16.7 ps (SS) | 022, 09071f9 |
-| Slot | outline, pins, pin order, macros, grid and M7 reservation of 1.0 | met (frozen against 1.0's DEF, floorplan check) | 022, 09071f9 |
-| Spare cells | release 1.3's plan | 1,036 in 37 islands, 1.69% of 61,221 placed cells; spare check passes | 022, 09071f9 |
-| Vt mix, final netlist | SLVT at most 35%, RVT at least 30% | SLVT 0.9%, LVT 3.4%, RVT 95.7%; leakage 13.2 µW (22.7 µW closed) | 022, 09071f9 |
-| Static IR drop | at most 3% per rail | 1.41% (estimate) | 022, 09071f9 |
-| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 022, 09071f9 |
-| Global routing | no overflow | not met: 327 gcell edges one track over the adjusted capacity, each with free tracks; detailed route clean | 022, 09071f9 |
-| Hand-off views | stand alone; LEF identical to 1.0's | LEF identical to 1.0's; every worst slack within 1.1 ps of the sign-off's (`make handoff RELEASE=1.4`) | 023, b4663a3 |
+| Target | Specification | Result |
+|---|---|---|
+| Die | at most 26,000 µm², aspect 1.59 to 1.61 | 183.392 x 114.480 µm, 20,995 µm², 1.602 (release 1.4: 31,174 µm²) |
+| Starting utilization | as the floorplan step measures it, set for 1.5 | 72.47%, held at 72 ± 1% by the floorplan check |
+| Throughput | at most 605 cycles per compression on four lanes | 605 |
+| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 |
+| Setup at SS, 800 ps, 5% OCV | met in `func` and `shift` | +12.6 ps (`func`), +132.5 ps (`shift`) |
+| Hold at SS and FF | met | +13.1 ps (FF), +39.5 ps (SS) |
+| Clock arrival | mean `clk` at flip-flops and port registers no later than 1.4's; port spread at most 16.7 ps (SS) | 338.6 / 191.4 ps and 337.1 / 192.0 ps at SS / FF; spread 9.7 ps |
+| Routing | no gcell edge over its real capacity; detailed route clean | met; 3,151 edges over the adjusted capacity (aim of none not met; 1.4: 327) |
+| Logic power, workload | at most release 1.4's 25.43 mW | 25.27 mW |
+| Idle power | at most 50% of release 1.3's (4.12 / 3.92 mW) | 1.881 mW (RUN at 1), 1.483 mW (RUN at 0); 1.4: 1.939 / 1.502 |
+| Static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.37% |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 4.1%, RVT 94.5%; 15.5 µW (31.7 µW closed) |
+| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.72%, farthest cell 16.98 µm |
+| Slot | pins and order as 1.0's, M8/M9 grid offsets, M7 reservation | ports and pin order frozen against 1.4; floorplan, reserved-track and supply-point checks pass |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.5` passes; worst slacks within 2.6 ps of the sign-off's |
 
 ## 2 Releases
 
@@ -63,24 +66,25 @@ pictures and sign-off configuration.
 | 1.2 | 1.25 GHz | release 1.1's function laid out at 800 ps | 00a663b |
 | 1.3 | 1.25 GHz | a base with 1,036 spare cells (0x0101) and the job start made in metal on it (0x0102) | 41356cc |
 | 1.4 | 1.25 GHz | release 1.3's function (0x0102) with clock gates for power, a new base with the same spare plan | b4663a3 |
-
-1.5 compact slot (26,000 µm² ceiling): in progress, see Open items
+| 1.5 | 1.25 GHz | release 1.4's netlist in the compact slot of 20,995 µm² | 16bee17 |
 
 At commit 3ac1a96 every release was built again from clean clones, with
 every DEF byte-identical to its release's, and signed off with `--release`
 (run 026). Each gave SIGNOFF PASS except release 1.1, whose one pending row
-(47 nets rerouted against 45) counts as a failure under `--release`.
+(47 nets rerouted against 45) counts as a failure under `--release`. At
+commit 8f9feaa, with release 1.5's flow in place, a clean clone rebuilt the
+DEFs of releases 1.0 to 1.4 byte-identical again.
 
 ## 3 Open items
 
-The following items are open or not covered. Section 3 of the Releases
+The following items are open or not covered. Section 4 of the Releases
 document gives each of them in full.
 
-- Release 1.5 (compact slot) is being laid out; not signed off.
 - The whole `make signoff` was not run in one call, and run 026 did not write the hand-off views again.
-- Global routing ends with gcell edges one track over the adjusted capacity (327 in release 1.4), each with free tracks.
-- With the layout tool's delay for inputs that switch together, `func` setup at SS reads -39.1 ps on release 1.4.
-- Six mutants survive release 1.4's bench in the sign-off's check, of which the project's own tests catch five and a proof covers the sixth.
+- Global routing ends with gcell edges one track over the adjusted capacity (3,151 in release 1.5, 327 in release 1.4), each with free tracks.
+- With the layout tool's delay for inputs that switch together, `func` setup at SS reads -36.9 ps on release 1.5 and -39.1 ps on release 1.4; the breakdown's consistency check fails on release 1.5 by 1.84 ps on one port path.
+- Release 1.5's outline trials rank poorly by the global route's count, and outlines between 19,985 and 20,995 µm² were not tried.
+- Six mutants survive the bench of releases 1.4 and 1.5 in the sign-off's check, of which the project's own tests catch five and a proof covers the sixth.
 - Idle power counts the bench's random `din_data` as activity, and scan shift power is a vectorless estimate.
 - The macros have typical-only views, so figures through them are estimates.
 - Release 1.4's equality with release 1.3 is shown by lockstep simulation, not proved.
@@ -101,7 +105,7 @@ the step each one runs.
 ## 5 First commands
 
 The commands below are those a user runs first, where R is a release from
-1.0 to 1.4. The Commands document ([doc/commands.rst](doc/commands.rst))
+1.0 to 1.5. The Commands document ([doc/commands.rst](doc/commands.rst))
 describes every other target.
 
 | Command | What it does |
