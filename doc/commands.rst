@@ -114,12 +114,16 @@ those are the layouts that the top level takes. At the default release,
 CI runs the lock and design checks of the grade and of its base but not
 their bench, because they have release 1.1's design description, RTL and
 testbench, whose bench CI already runs. It runs the bench of the
-job-start ECO and of the 1.4 base, whose function is new. The flow's own
+job-start ECO and of the 1.4 base, whose function is new, and the lock
+and design checks of the compact slot, which takes the 1.4 base's bench.
+The flow's own
 Makefile runs one job at a time even under ``make -j``, since CI's ``make
 -j 4 ci`` had let it copy a placement database before it was written
 (commit 3ac1a96). CI passed from a clean clone of commit 7cb62fe with an
 empty HOME in 13 minutes on an otherwise idle machine, and in 14 minutes
-at commit ec3ad62 beside two release runs.
+at commit ec3ad62 beside two release runs. With the compact slot's checks
+it passed from a clean clone of commit 01db6e3 with an empty HOME in 13
+minutes 9 seconds on an otherwise idle machine (run 030).
 
 3 Layout
 ========

@@ -90,3 +90,21 @@ Those releases were not signed off again. Their configurations take the
 1.0 slot's supply points from ``signoff/corregidor_mhe_slot_supply.toml``,
 whose 84 VDD and 60 VSS points ``make supply-points-test`` finds equal to
 the generator's, and the later commits change no layout input.
+
+4 CI
+====
+
+``.ci/run`` ran from a clean clone of commit 01db6e3 beside the lock, with
+an empty HOME and nothing else running on the machine, and ended with
+``ci: every check passed`` in 13 minutes 9 seconds (788 s), against the
+20-minute aim. CI now also runs the compact configuration's lock and
+design checks (7 s):
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   SIGNOFF PARTIAL corregidor_mhe_compact (not signed off): 2 passed; not run: ...
+   ci: every check passed
+
+   real	13m8.577s

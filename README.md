@@ -73,7 +73,9 @@ every DEF byte-identical to its release's, and signed off with `--release`
 (run 026). Each gave SIGNOFF PASS except release 1.1, whose one pending row
 (47 nets rerouted against 45) counts as a failure under `--release`. At
 commit 8f9feaa, with release 1.5's flow in place, a clean clone rebuilt the
-DEFs of releases 1.0 to 1.4 byte-identical again.
+DEFs of releases 1.0 to 1.4 byte-identical again. CI passed from a clean
+clone of commit 01db6e3 with an empty HOME in 13 minutes 9 seconds on an
+otherwise idle machine (run 030); later commits change documents only.
 
 ## 3 Open items
 
