@@ -158,6 +158,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # make RELEASE=R alone builds that release's layout, a database a stage
 .DEFAULT_GOAL := release-layout
 
+# The die of the last of the given settings files that sets DIE_AREA
+die_area = $(shell sed -n 's/^export DIE_AREA *= *//p' $(1) | tail -1)
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -584,8 +587,7 @@ reserved-tracks-test: $(RESULTS)/$(LAYOUT).def scripts/check_reserved_tracks.py 
 # slot's pitch and offsets. The generator must give the 1.0 slot's own
 # points and refuse them for another height.
 SUPPLY_POINTS := python3 scripts/supply_points.py
-COMPACT_DIE   := $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config_compact.mk)) \
-                 $(word 4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/config_compact.mk))
+COMPACT_DIE   := $(wordlist 3,4,$(call die_area,flow/config_compact.mk))
 
 supply-points: scripts/supply_points.py flow/config_compact.mk
 	$(SUPPLY_POINTS) --width $(word 1,$(COMPACT_DIE)) --height $(word 2,$(COMPACT_DIE)) \
@@ -923,7 +925,7 @@ CASE          = $(HANDOFF_TEST)/$(DESIGN)
 
 # The release's die. The wrong outline is one reserved-track period
 # (0.192 um) wider, so that its reserved M7 tracks stay symmetric.
-HANDOFF_DIE := $(shell sed -n 's/^export DIE_AREA *= *//p' $(HANDOFF_CONFIGS) | tail -1)
+HANDOFF_DIE := $(call die_area,$(HANDOFF_CONFIGS))
 DIE_WIDTH   := $(word 3,$(HANDOFF_DIE))
 DIE_HEIGHT  := $(word 4,$(HANDOFF_DIE))
 WIDE_WIDTH  := $(shell awk 'BEGIN {printf "%.3f", $(DIE_WIDTH) + 0.192}')
