@@ -37,11 +37,17 @@ def read_layout(path):
     return macros
 
 
-def region_of(x, y, macros):
+# East and south edges of the SRAM row and east edge of the context memories
+def region_bounds(macros):
     srams = [macro for macro in macros if macro[0] == "fakeram_256x128"]
     row_east = max(macro[1] + macro[3] for macro in srams)
     row_south = min(macro[2] for macro in srams)
     context_east = max(macro[1] + macro[3] for macro in macros if macro[0] == "fakeregfile_64x64")
+    return row_east, row_south, context_east
+
+
+def region_of(x, y, bounds):
+    row_east, row_south, context_east = bounds
     if x < row_east and y < row_south:
         return REGIONS[0]
     if x < row_east:
@@ -87,11 +93,11 @@ def main():
     parser.add_argument("--log", required=True, help="log of the routing session")
     arguments = parser.parse_args()
 
-    macros = read_layout(arguments.layout)
+    bounds = region_bounds(read_layout(arguments.layout))
     layers, edges, tightest = read_layers(arguments.log)
     counts = dict.fromkeys(REGIONS, 0)
     for entry in read_report(arguments.report):
-        counts[region_of(float(entry[4]), float(entry[5]), macros)] += 1
+        counts[region_of(float(entry[4]), float(entry[5]), bounds)] += 1
 
     print("Edges over the adjusted capacity: %d, tightest area %d%% of what detailed routing can fill"
           % (edges, tightest))
