@@ -77,7 +77,8 @@ else ifeq ($(RELEASE),1.5)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
-                    supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test
+                    supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
+                    group-worst-test unit-areas unit-areas-test
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
 endif
@@ -566,7 +567,7 @@ area-classes-test: $(RESULTS)/$(LAYOUT).def $(NETLIST) scripts/area_classes.py t
 # No M7 shape of the final layout on a reserved track. The check must
 # refuse a wire moved onto one.
 .PHONY: reserved-tracks reserved-tracks-test supply-points supply-points-test congestion-regions \
-        congestion-regions-test
+        congestion-regions-test outline-trial group-worst-test unit-areas unit-areas-test
 
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 RESERVED_TEST   := $(BUILD)/reserved_tracks_test
@@ -622,6 +623,53 @@ $(CONGESTION_DIR)/regions.txt: $(RESULTS)/5_1_grt.odb $(RESULTS)/2_floorplan.def
 	$(CONGESTION_READ) --report $(CONGESTION_DIR)/congestion.rpt --log $(CONGESTION_DIR)/route.log > $@.new \
 	  || (cat $@.new; exit 1)
 	mv $@.new $@
+
+# An outline trial at global route: slack by path group at SS and FF on
+# the placement's estimate, and the overflow by layer and region. A trial
+# takes the command line of its layout (BUILD, DIE_AREA, CORE_AREA,
+# PLACE_DENSITY), and its worst groups come from scripts/group_worst.py.
+TRIAL_DIR := $(REPORTS)/trial
+
+outline-trial: $(TRIAL_DIR)/func_SS.tsv $(TRIAL_DIR)/func_FF.tsv $(CONGESTION_DIR)/regions.txt scripts/group_worst.py
+	python3 scripts/group_worst.py --check setup --rows 12 $(notdir $(BUILD))=$(TRIAL_DIR)/func_SS.tsv
+	python3 scripts/group_worst.py --check hold --below 20 $(notdir $(BUILD))=$(TRIAL_DIR)/func_FF.tsv
+	cat $(CONGESTION_DIR)/regions.txt
+
+$(TRIAL_DIR)/func_%.tsv: $(RESULTS)/5_1_grt.odb scripts/path_groups.tcl flow/corner_libraries.tcl flow/read_layout.tcl \
+                         flow/parasitics.tcl constraints/$(DESIGN)_func.sdc
+	mkdir -p $(TRIAL_DIR)
+	MODE=func CORNER=$* ODB_FILE=$< SPEF_FILE=estimate REPORT_FILE=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_SCRIPT) scripts/path_groups.tcl > $(TRIAL_DIR)/func_$*.log 2>&1 || (tail -20 $(TRIAL_DIR)/func_$*.log; exit 1)
+	mv $@.new $@
+
+# Cell area by unit and region and the free area of each region, the
+# density budget of the specification (section 13.3). The count must
+# refuse a master that no LEF holds.
+UNIT_AREAS = python3 scripts/unit_areas.py --lef-dir $(PLATFORM_DIR)/lef
+
+unit-areas: $(RELEASE_REPORTS)/unit_areas.txt
+	cat $<
+
+$(RELEASE_REPORTS)/unit_areas.txt: $(RESULTS)/$(LAYOUT).def scripts/unit_areas.py scripts/congestion_regions.py
+	mkdir -p $(dir $@)
+	$(UNIT_AREAS) --def $< > $@.new || (cat $@.new; exit 1)
+	mv $@.new $@
+
+unit-areas-test: $(RESULTS)/$(LAYOUT).def scripts/unit_areas.py
+	mkdir -p $(TRIAL_DIR)
+	sed '0,/^\( *- hold[0-9]* \)[A-Za-z0-9_]*/s//\1BUFx2_ASAP7_75t_X/' $< > $(TRIAL_DIR)/unit_areas_broken.def
+	! $(UNIT_AREAS) --def $(TRIAL_DIR)/unit_areas_broken.def > $(TRIAL_DIR)/unit_areas_broken.txt 2>&1
+	grep -q "^FAIL component hold[0-9]* has the master BUFx2_ASAP7_75t_X, which no LEF holds$$" \
+	  $(TRIAL_DIR)/unit_areas_broken.txt
+	@echo "unit-areas-test: the count refused a master that no LEF holds"
+
+# The table of worst groups must refuse a session with a line cut short
+group-worst-test: $(GROUP_DIR)/func_SS_signoff.tsv scripts/group_worst.py
+	mkdir -p $(TRIAL_DIR)
+	awk '!/^#/ && !cut {print "setup\tlinear layer"; cut = 1; next} {print}' $< > $(TRIAL_DIR)/cut.tsv
+	! python3 scripts/group_worst.py --check setup release=$< cut=$(TRIAL_DIR)/cut.tsv > $(TRIAL_DIR)/cut.txt 2>&1
+	grep -q "^FAIL $(TRIAL_DIR)/cut.tsv:[0-9]*: unparsed line$$" $(TRIAL_DIR)/cut.txt
+	@echo "group-worst-test: the table refused a session with a line cut short"
 
 congestion-regions-test: $(CONGESTION_DIR)/regions.txt
 	sed 's/^\(M4 .*\)\/ *[0-9]*$$/\1/' $(CONGESTION_DIR)/route.log > $(CONGESTION_DIR)/route_cut.log

@@ -246,7 +246,8 @@ Release    Further checks
            ``idle-power``, ``idle-power-test``, ``power-mutants``, ``power-mutants-test``,
            ``reserved-tracks``, ``reserved-tracks-test``, ``supply-points``,
            ``supply-points-test``, ``congestion-regions``, ``congestion-regions-test``,
-           ``area-classes``, ``area-classes-test``
+           ``area-classes``, ``area-classes-test``, ``group-worst-test``, ``unit-areas``,
+           ``unit-areas-test``
 =========  =================================================================================
 
 ``make own-checks RELEASE=1.3 LAYOUT=8_recover`` checks the spare-cell
@@ -284,6 +285,15 @@ Target                              What it does
 ``area-classes-test``               the area check refusing a cell of no class, an
                                     unknown master, a lost component and a missing
                                     netlist
+``unit-areas``                      the cell area by unit and region and the free area
+                                    of each region, the density budget of the
+                                    specification's section 13.3
+``unit-areas-test``                 the count refusing a master that no LEF holds
+``group-worst-test``                the table of worst groups refusing a session with a
+                                    line cut short
+``outline-trial``                   with a trial's command line, its slack by path
+                                    group on the placement's estimate and its overflow
+                                    by layer and region (run 028)
 ``spare-check``                     the spare islands of releases 1.3 and 1.4: mix,
                                     share, spread, ties, ``dont_touch``, clocks and
                                     scan, and on the ECO the spares that it uses

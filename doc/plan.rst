@@ -1419,23 +1419,25 @@ congestion count (``scripts/congestion_regions.py``): the band under the
 SRAM row, the SRAM channels at the row's height, the context column up to
 2 µm east of the context memories, and the lanes' region east of it. The
 free area of each, the core less the macros with their halos and the tap
-cells, is given in the following table in µm², from the floorplans of
-release 1.4 (run 022) and T21 (run 028).
+cells, is given in the following table in µm², from the final layouts of
+release 1.4 (run 022) and release 1.5 (run 029), as ``make unit-areas``
+(``scripts/unit_areas.py``) counts it.
 
 =========================  =========  =========
 Region                     1.0 slot   Compact
 =========================  =========  =========
 band under the SRAM row    6,060      3,140
-SRAM channels              3,320      3,320
-context column             950        620
+SRAM channels              3,310      3,310
+context column             940        620
 lanes, east                12,430     5,680
-total                      22,770     12,770
+total                      22,750     12,750
 =========================  =========  =========
 
 The placer's own count of the free area is 22,701 and 12,707 µm². The
 cell area of each unit in release 1.4's final netlist (run 022) is given
-in the following table. Cells outside a unit's hierarchy are attributed to the
-unit that they connect to most.
+in the following table, from the same count. Cells outside a unit's
+hierarchy are attributed to the unit that most of their neighbours on
+nets of at most 40 pins belong to.
 
 =========================  ==========  =======
 Unit                       Area (µm²)  Share
@@ -1451,8 +1453,8 @@ memory wrappers, other     11          0.1%
 total                      9,669
 =========================  ==========  =======
 
-In release 1.4 the region east of the context memories holds 5,260 µm²
-of cells in its 12,430 µm² (42%). At that density the compact slot's
+In release 1.4 the region east of the context memories holds 5,300 µm²
+of cells in its 12,430 µm² (43%). At that density the compact slot's
 5,680 µm² there would hold about 2,400 µm², less than half of the lanes,
 and even filled it could not hold them all. The lanes must spread west
 into the context column, the level channel and the band, where they meet

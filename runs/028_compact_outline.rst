@@ -123,9 +123,9 @@ lanes, east                1,250   651     222     1,052   866     1,043
 As the outline shrinks, a growing share of the overflow lies west of the
 lanes' region, in the channels and the band under the SRAM row, where the
 placer spreads the lanes (section 13.3). It is a third in release 1.4 and
-T25 and half in T21. In T21's final layout
-the lanes hold 3,836 µm² east of the context memories, 923 µm² in the
-band, 648 µm² in the channels and 457 µm² in the context column.
+T25 and half in T21. In T21's final layout the lanes hold 3,836 µm² east
+of the context memories, 923 µm² in the band, 648 µm² in the channels and
+457 µm² in the context column (``scripts/unit_areas.py``).
 
 .. image:: 028_congestion.png
 
@@ -157,10 +157,13 @@ T20            +18.65, +10.01   not run          not run
 The worst slack by path group was read on each global-route database
 with parasitics estimated from the placement (``scripts/path_groups.tcl``
 with ``SPEF_FILE=estimate`` and ``CLK_PERIOD_PS=800``), in mode ``func``,
-one session a corner. The figures compare the outlines with each other
-and with release 1.4's global-route database read the same way. The twelve
-setup groups with the least slack at SS are given in the following table,
-in ps.
+one session a corner. The sessions were run by hand with the settings
+that ``make outline-trial`` now uses (given the trial's command line, it
+gave T21's sessions again line for line), and ``scripts/group_worst.py``
+gives the tables from them. The figures compare the outlines with each
+other and with release 1.4's global-route database read the same way. The
+twelve setup groups with the least slack at SS are given in the following
+table, in ps.
 
 ==========================  ======  ======  ======  ======  ======
 Group, setup at SS          1.4     T25     T23     T22     T21

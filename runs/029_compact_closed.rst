@@ -123,7 +123,9 @@ stays at a context memory, whose power is the specification's estimate.
 ``make path-groups RELEASE=1.5`` times the final layout on the sign-off's
 parasitics in the sign-off's timer, one corner and mode a session. The
 groups below 20 ps of setup at SS in either release are compared with
-release 1.4's table (run 022) in the following table, in ps.
+release 1.4's table (run 022) in the following table, in ps, as
+``scripts/group_worst.py`` reads the two releases' sign-off sessions
+(``path_groups/func_SS_signoff.tsv`` and ``func_FF_signoff.tsv``).
 
 ========================  ========  ========  ========
 Group, setup at SS        1.4       1.5       change
