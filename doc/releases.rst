@@ -126,14 +126,15 @@ The following items are still open or not covered.
   are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
   release 1.3, 327 in release 1.4 and 3,151 in release 1.5, whose smaller
   outline leaves fewer tracks. Every such edge has free tracks, and
-  detailed routing is clean.
+  detailed routing is clean (row ``global-route-overflow`` of
+  ``signoff/pending``).
 - With the layout tool's delay for inputs that switch together, which the
   sign-off's timer does not count, ``func`` setup at SS reads -36.9 ps on
   release 1.5, -39.1 ps on release 1.4 and -6.5 ps on release 1.3 (``make
   joint-inputs``, run 027). Its breakdown by path group (``make
   joint-inputs-paths``) fails its own consistency check on release 1.5:
   one port path reads 1.84 ps apart in two sessions, against 0.5 ps
-  allowed.
+  allowed (row ``joint-inputs-paths`` of ``signoff/pending``).
 - Release 1.5's outline trials ran at 4 or 8 threads, and one of them
   (T24) crowded the band under the SRAM row and read 113% in its tightest
   area where smaller outlines read 93 to 95%, so the global route's count

@@ -32,26 +32,29 @@ estimates. The runs are recorded in
 [runs/029_compact_closed.rst](runs/029_compact_closed.rst).
 
 The targets of release 1.5 and their results are given in the following
-table, all from run 029 on the layout of commit 062aed5.
+table, with the run and commit of each figure. Run 030 gave every figure
+of run 029 again from a clean clone of commit 16bee17. Every target is
+met except the aim of no global-route edge over the adjusted capacity,
+which stays open with the items of section 3.
 
-| Target | Specification | Result |
-|---|---|---|
-| Die | at most 26,000 µm², aspect 1.59 to 1.61 | 183.392 x 114.480 µm, 20,995 µm², 1.602 (release 1.4: 31,174 µm²) |
-| Starting utilization | as the floorplan step measures it, set for 1.5 | 72.47%, held at 72 ± 1% by the floorplan check |
-| Throughput | at most 605 cycles per compression on four lanes | 605 |
-| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 |
-| Setup at SS, 800 ps, 5% OCV | met in `func` and `shift` | +12.6 ps (`func`), +132.5 ps (`shift`) |
-| Hold at SS and FF | met | +13.1 ps (FF), +39.5 ps (SS) |
-| Clock arrival | mean `clk` at flip-flops and port registers no later than 1.4's; port spread at most 16.7 ps (SS) | 338.6 / 191.4 ps and 337.1 / 192.0 ps at SS / FF; spread 9.7 ps |
-| Routing | no gcell edge over its real capacity; detailed route clean | met; 3,151 edges over the adjusted capacity (aim of none not met; 1.4: 327) |
-| Logic power, workload | at most release 1.4's 25.43 mW | 25.27 mW |
-| Idle power | at most 50% of release 1.3's (4.12 / 3.92 mW) | 1.881 mW (RUN at 1), 1.483 mW (RUN at 0); 1.4: 1.939 / 1.502 |
-| Static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.37% |
-| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 4.1%, RVT 94.5%; 15.5 µW (31.7 µW closed) |
-| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.72%, farthest cell 16.98 µm |
-| Slot | pins and order as 1.0's, M8/M9 grid offsets, M7 reservation | ports and pin order frozen against 1.4; floorplan, reserved-track and supply-point checks pass |
-| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.5` passes; worst slacks within 2.6 ps of the sign-off's |
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Die | at most 26,000 µm², aspect 1.59 to 1.61 | 183.392 x 114.480 µm, 20,995 µm², 1.602 (release 1.4: 31,174 µm²) | 029, 062aed5 |
+| Starting utilization | as the floorplan step measures it, set for 1.5 | 72.47%, held at 72 ± 1% by the floorplan check | 029, 062aed5 |
+| Throughput | at most 605 cycles per compression on four lanes | 605 | 029, 062aed5 |
+| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 | 029, 062aed5 |
+| Setup at SS, 800 ps, 5% OCV | met in `func` and `shift` | +12.6 ps (`func`), +132.5 ps (`shift`) | 029, 062aed5 |
+| Hold at SS and FF | met | +13.1 ps (FF), +39.5 ps (SS) | 029, 062aed5 |
+| Clock arrival | mean `clk` at flip-flops and port registers no later than 1.4's; port spread at most 16.7 ps (SS) | 338.6 / 191.4 ps and 337.1 / 192.0 ps at SS / FF; spread 9.7 ps | 029, 062aed5 |
+| Routing | no gcell edge over its real capacity; detailed route clean | met; 3,151 edges over the adjusted capacity (aim of none not met; 1.4: 327) | 029, 062aed5 |
+| Logic power, workload | at most release 1.4's 25.43 mW | 25.27 mW | 029, 062aed5 |
+| Idle power | at most 50% of release 1.3's (4.12 / 3.92 mW) | 1.881 mW (RUN at 1), 1.483 mW (RUN at 0); 1.4: 1.939 / 1.502 | 029, 062aed5 |
+| Static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.37% | 029, 062aed5 |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 4.1%, RVT 94.5%; 15.5 µW (31.7 µW closed) | 029, 062aed5 |
+| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.72%, farthest cell 16.98 µm | 029, 062aed5 |
+| Slot | pins and order as 1.0's, M8/M9 grid offsets, M7 reservation | ports and pin order frozen against 1.4; floorplan, reserved-track and supply-point checks pass | 029, 062aed5 |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 029, 062aed5 |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.5` passes; worst slacks within 2.6 ps of the sign-off's | 030, 16bee17 |
 
 ## 2 Releases
 
@@ -75,12 +78,16 @@ every DEF byte-identical to its release's, and signed off with `--release`
 commit 8f9feaa, with release 1.5's flow in place, a clean clone rebuilt the
 DEFs of releases 1.0 to 1.4 byte-identical again. CI passed from a clean
 clone of commit 01db6e3 with an empty HOME in 13 minutes 9 seconds on an
-otherwise idle machine (run 030); later commits change documents only.
+otherwise idle machine (run 030). Later commits change no layout input or
+sign-off configuration: they add report scripts, their checks and
+documents, and the project's own rows of `signoff/pending`.
 
 ## 3 Open items
 
 The following items are open or not covered. Section 4 of the Releases
-document gives each of them in full.
+document gives each of them in full, and the misses of checks stand in
+`signoff/pending` with their figures and causes (release 1.1's rerouted
+nets, the global-route overflow and the joint-input breakdown).
 
 - The whole `make signoff` was not run in one call, and run 026 did not write the hand-off views again.
 - Global routing ends with gcell edges one track over the adjusted capacity (3,151 in release 1.5, 327 in release 1.4), each with free tracks.
