@@ -23,13 +23,25 @@ if {[info exists ::env(DEF_FILE)]} {
   set layout $::env(ODB_FILE)
 }
 
-# Parasitics from a SPEF file, or estimated from the placement where a
-# trial layout has no extraction yet (SPEF_FILE = estimate)
+# Parasitics from a SPEF file, or estimated where a trial layout has no
+# extraction yet (SPEF_FILE = estimate). A database that holds a global
+# route is estimated from it, as the flow's stages time it from that step
+# on. On release 1.5's global-route database the placement's estimate put
+# 5 fF less on the clk trunk and read register groups up to 37 ps off the
+# flow's own figures.
 proc read_parasitics {} {
-  if {$::env(SPEF_FILE) eq "estimate"} {
-    source flow/parasitics.tcl
-    estimate_parasitics -placement
-  } else {
+  if {$::env(SPEF_FILE) ne "estimate"} {
+    set ::parasitics $::env(SPEF_FILE)
     read_spef $::env(SPEF_FILE)
+    return
+  }
+
+  source flow/parasitics.tcl
+  if {[grt::have_routes]} {
+    set ::parasitics "estimate from the global route"
+    estimate_parasitics -global_routing
+  } else {
+    set ::parasitics "estimate from the placement"
+    estimate_parasitics -placement
   }
 }

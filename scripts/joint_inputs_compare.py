@@ -319,8 +319,8 @@ def main():
                     if path_groups.summary(rows_off, "setup", name))
     lines.append(f"Worst slack: {worst_on:.2f} ps with the delay and {worst_off:.2f} ps without, against "
                  f"{slack_on:.2f} and {slack_off:.2f} ps in the slack reports")
-    # The group script reads the parasitics before the constraints too,
-    # which moved a port path of release 1.3 by 0.23 ps
+    # Both sessions read the parasitics before and after the constraints,
+    # so that their port budgets take the same reference register
     tolerance = path_groups.TOLERANCE_PS
     if abs(worst_on - slack_on) > tolerance or abs(worst_off - slack_off) > tolerance:
         problems.append(f"FAIL the groups' worst slack differs from the slack reports by more than {tolerance} ps")

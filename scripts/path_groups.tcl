@@ -10,6 +10,13 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # Libraries, layout, parasitics and constraints
 # ======================================================================
 
+# The grade's timer settings come with its period. Without it the SDC
+# falls back to 889 ps, and every clk path reads 89 ps more slack.
+if {[info exists ::env(TIMER_TCL)] && ![info exists ::env(CLK_PERIOD_PS)]} {
+  puts "FAIL TIMER_TCL gives the grade's timer settings, but CLK_PERIOD_PS is not set"
+  exit 1
+}
+
 source flow/corner_libraries.tcl
 source flow/read_layout.tcl
 read_parasitics
@@ -32,7 +39,7 @@ read_parasitics
 # ports (from). A path belongs to the group of its startpoint where one
 # holds it, and otherwise to that of its endpoint. An endpoint named by
 # two endpoint groups belongs to the first below, and a scan link to the
-# scan group whatever its startpoint.
+# scan group whatever the group of the register that starts it.
 set groups {}
 
 proc group {name side args} {
@@ -102,8 +109,10 @@ group "reset pins"               from ports {rst_n ring_rst_n}
 group "synchronous reset"        from cells {u_core_rst_sync.*_stage* u_ring_rst_sync.*_stage* u_ring_rst_core_sync.*_stage*
                                              rst_din* rst_dout* rst_lane[*]* rst_linear* rst_sequencer*}
 
-# Scan chains, in every mode
-group "scan chains"              to pins {*/SI} ports {scan_out[*]}
+# Scan chains and their ports, in every mode
+group "scan chains"              to pins {*/SI}
+group "scan_in"                  from ports {scan_in[*]}
+group "scan_out"                 to ports {scan_out[*]}
 
 # Registers of the buffer wrappers that no unit group takes
 group "other"                    to pins {u_leaf_buffer.rd_bank_last*/D u_level_buffer.bank_last*/D}
@@ -226,7 +235,10 @@ foreach {check delay} {setup max hold min} {
     foreach path_end [find_timing_paths -path_group [list $name] -path_delay $delay \
                         -group_path_count $limit -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path_end endpoint]]
-      if {[dict exists $endpoint_group $endpoint] && [dict get $endpoint_group $endpoint] eq "scan chains"} {
+      set scan_link [expr {![get_property [get_property $path_end startpoint] is_port] &&
+                           [dict exists $endpoint_group $endpoint] &&
+                           [dict get $endpoint_group $endpoint] eq "scan chains"}]
+      if {$scan_link} {
         record $check "scan chains" $path_end
       } else {
         record $check $name $path_end
@@ -301,7 +313,8 @@ if {$failed} {
 
 set lines {}
 lappend lines "# mode $mode, corner $corner"
-lappend lines "# layout [file tail $layout], parasitics $::env(SPEF_FILE)"
+lappend lines "# layout [file tail $layout], parasitics $::parasitics"
+lappend lines "# periods [join [lmap clock [all_clocks] {format "%s %g ps" [get_name $clock] [get_property $clock period]}] {, }]"
 lappend lines "# registers with an asynchronous pin: [llength [all_registers -async_pins]]"
 dict for {name definition} $groups {
   lappend lines "# group\t$name\t[lindex $definition 0]"
