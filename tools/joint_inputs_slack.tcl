@@ -18,11 +18,17 @@ source flow/read_layout.tcl
 # After the grade's timer settings, which turn the delay off
 set ::sta_joint_inputs $::env(JOINT_INPUTS)
 
+# The port budgets take their reference register from the tree's arrival,
+# so the parasitics are read before the constraints, and again after
+# them as in the group session. Read after them alone, the register was
+# chosen on a tree without wires, and release 1.5's dout_ready port read
+# 1.8 ps more setup slack than in the group session.
+read_parasitics
 set ::clock_tree_built 1
 source constraints/corregidor_mhe_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(SPEF_FILE)
+read_parasitics
 
 set setup [sta::worst_slack_cmd max]
 set hold  [sta::worst_slack_cmd min]
