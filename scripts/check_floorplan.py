@@ -7,6 +7,7 @@ import argparse
 import glob
 import re
 import sys
+import tomllib
 
 # ======================================================================
 # Targets
@@ -20,9 +21,7 @@ SPACING_TOLERANCE     = 0.5     # um, channels and back gap
 CHANNEL               = 24.0
 BACK_GAP              = 2.0
 
-# Compact slot limits and outline grids
-SLOT_AREA_MAX         = 26000.0 # um2
-SLOT_ASPECT           = (1.59, 1.61)
+# Outline grids of a slot of its own
 ROW_HEIGHT            = 0.270   # um
 SITE_WIDTH            = 0.054   # um
 DIE_WIDTH_BASE        = 0.032   # um, die width 0.032 + 0.192 n
@@ -49,6 +48,50 @@ def read_settings(paths):
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
+
+
+# Outline goals of the locked limits file, each as [least, most]. Area
+# and aspect are required, width and height only where a grade pins them.
+OUTLINE_GOALS = {"die_area_um2": ("max",), "die_aspect": ("min", "max"),
+                 "die_width_um": ("min", "max"), "die_height_um": ("min", "max")}
+REQUIRED_GOALS = ["die_area_um2", "die_aspect"]
+ASPECT_VALUE = "die_width_um / die_height_um"
+
+
+def read_limits(path):
+    try:
+        goals = tomllib.load(open(path, "rb")).get("goal", [])
+    except OSError as error:
+        return None, ["limits file %s unreadable: %s" % (path, error.strerror)]
+    except tomllib.TOMLDecodeError as error:
+        return None, ["limits file %s unparsed: %s" % (path, error)]
+
+    if not isinstance(goals, list) or not all(isinstance(goal, dict) for goal in goals):
+        return None, ["limits file %s has goals that are not tables" % path]
+    limits, failures = {}, []
+    for goal in goals:
+        figure = goal.get("figure")
+        if figure not in OUTLINE_GOALS:
+            continue
+        if figure == "die_aspect" and goal.get("value", ASPECT_VALUE) != ASPECT_VALUE:
+            failures.append("goal die_aspect of %s is %s, not %s" % (path, goal["value"], ASPECT_VALUE))
+        bounds = limits.setdefault(figure, [None, None])
+        for index, key in enumerate(("min", "max")):
+            if key not in goal:
+                continue
+            if not isinstance(goal[key], (int, float)):
+                failures.append("goal %s of %s has %s = %r" % (figure, path, key, goal[key]))
+                continue
+            tighter = max if key == "min" else min
+            bounds[index] = float(goal[key]) if bounds[index] is None else tighter(bounds[index], float(goal[key]))
+    for figure in sorted(set(REQUIRED_GOALS) | set(limits)):
+        if figure not in limits:
+            failures.append("limits file %s has no goal %s" % (path, figure))
+            continue
+        for key in OUTLINE_GOALS[figure]:
+            if limits[figure][("min", "max").index(key)] is None:
+                failures.append("goal %s of %s has no %s" % (figure, path, key))
+    return (None if failures else limits), failures
 
 
 def read_sizes(platform):
@@ -176,6 +219,11 @@ def check(arguments):
     placed = Layout(arguments.placed)
     slot = Layout(arguments.slot) if arguments.slot else None
     pins_as = Layout(arguments.pins_as) if arguments.pins_as else None
+    limits = None
+    if arguments.limits:
+        limits, failures = read_limits(arguments.limits)
+    elif pins_as:
+        failures.append("no limits file for the outline of the slot")
 
     def need(condition, message):
         if not condition:
@@ -196,7 +244,7 @@ def check(arguments):
     else:
         used = sum(area(cell) for cell, _ in floorplan.components.values() if not cell.startswith("TAPCELL"))
     utilization = 100.0 * used / core_area
-    if not slot:
+    if not slot and arguments.utilization == "hold":
         target = float(settings["CORE_UTILIZATION_TARGET"])
         need(abs(utilization - target) <= UTILIZATION_TOLERANCE,
              "utilization %.2f%% at the floorplan, target %.0f%% +- %.1f" % (utilization, target, UTILIZATION_TOLERANCE))
@@ -220,10 +268,18 @@ def check(arguments):
     def dbu(value):
         return round(value * placed.unit)
 
+    if limits:
+        area_max = limits["die_area_um2"][1]
+        aspect_min, aspect_max = limits["die_aspect"]
+        need(width * height <= area_max, "die area %.1f um2, at most %.0f" % (width * height, area_max))
+        need(aspect_min <= width / height <= aspect_max,
+             "die aspect %.4f, %.2f to %.2f expected" % (width / height, aspect_min, aspect_max))
+        for figure, name, value in (("die_width_um", "width", width), ("die_height_um", "height", height)):
+            if figure in limits:
+                least, most = limits[figure]
+                need(least <= value <= most, "die %s %.3f um, %.3f to %.3f um expected" % (name, value, least, most))
+
     if pins_as:
-        need(width * height <= SLOT_AREA_MAX, "die area %.1f um2, at most %.0f" % (width * height, SLOT_AREA_MAX))
-        need(SLOT_ASPECT[0] <= width / height <= SLOT_ASPECT[1],
-             "die aspect %.4f, %.2f to %.2f expected" % (width / height, SLOT_ASPECT[0], SLOT_ASPECT[1]))
         need((dbu(width) - dbu(DIE_WIDTH_BASE)) % dbu(DIE_WIDTH_STEP) == 0,
              "die width %.3f um is not %.3f + %.3f n um" % (width, DIE_WIDTH_BASE, DIE_WIDTH_STEP))
         need(dbu(core[3] - core[1]) % dbu(ROW_HEIGHT) == 0,
@@ -452,6 +508,13 @@ def check(arguments):
     if slot:
         print("slot %s: die, %d rows, %d macros and %d signal pins compared; utilization not held"
               % (arguments.slot.split("/")[-1], len(slot.rows), len(slot_macros), len(slot.signal_pins)))
+    if not slot and arguments.utilization == "report":
+        print("utilization reported, not held (target %s%%)" % settings.get("CORE_UTILIZATION_TARGET", "none"))
+    if limits and ("die_width_um" in limits or "die_height_um" in limits):
+        print("die held to %s: width %s um, height %s um"
+              % (arguments.limits.split("/")[-1],
+                 " to ".join("%.3f" % value for value in limits.get("die_width_um", [])) or "free",
+                 " to ".join("%.3f" % value for value in limits.get("die_height_um", [])) or "free"))
     if pins_as:
         print("outline: die area %.1f um2, aspect %.4f, %d M7 steps, %d rows"
               % (width * height, width / height, (dbu(width) - dbu(DIE_WIDTH_BASE)) // dbu(DIE_WIDTH_STEP),
@@ -469,6 +532,9 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--netlist", help="synthesized netlist, whose cells the utilization counts")
+    parser.add_argument("--limits", help="locked limits file whose outline goals the die must meet")
+    parser.add_argument("--utilization", choices=["hold", "report"], default="hold",
+                        help="hold the starting utilization to the target, or only report it")
     slots = parser.add_mutually_exclusive_group()
     slots.add_argument("--slot", help="layout whose outline, macros and pins the placed one must keep")
     slots.add_argument("--pins-as", help="layout whose signal pins the placed one must keep, each edge moved as a group")
