@@ -1567,3 +1567,150 @@ Port registers, spread        at most 16.7     --
 ------------
 
 The results of the signed-off layout are given in runs/029.
+
+14 Speed Grade at 1.333 GHz (Release 1.6)
+=========================================
+
+14.1 Release
+------------
+
+Release 1.6 runs ``clk`` at 750 ps at SS, 0.63 V, 100 C, with hold at SS
+and FF, in the hash row laid out for the compact slot. Its function is
+release 1.4's (both patches and the clock gates, INFO.VERSION 0x0102),
+synthesized again at 750 ps and laid out in release 1.5's outline, with
+release 1.5's pins, pin order, straps, supply points, M7 reservation,
+macro placement, tree plan and spare plan. ``make RELEASE=1.6`` builds it
+in ``build/compact1333`` with ``flow/config_compact_1333.mk``, and the
+sign-off configuration ``signoff/corregidor_mhe_compact_1333.toml``
+(``corregidor_mhe_compact_1333``) includes the grade's locked limits.
+The ring clock, scan shift, uncertainties, derates, port delays, layers,
+cell ceiling and cycle counts are the 1.25 GHz grade's, and the macros'
+assumed power is 2.37 and 1.19 mW. The LEF abstract equals release
+1.5's, so the grade replaces release 1.5's views in the same row.
+
+14.2 Budget by path group
+-------------------------
+
+Every group loses 50 ps of setup at SS against 800 ps, and 60 ps with the
+flow's 10 ps margin kept. The groups with less than 60 ps at 800 ps in
+release 1.4 (run 027, sign-off timing) or release 1.5 (run 029) are
+budgeted in the following table, in ps. The need is what the group must
+gain at 750 ps over its worse 800 ps figure to keep the flow's margin.
+
+=============================  =====  =====  ====  ==========================================
+Group, setup at SS             1.4    1.5    Need  Means
+=============================  =====  =====  ====  ==========================================
+linear layer                   10.8   14.6   49    LVT on the row and mix adders, SLVT on the
+                                                   critical carries, timed as the sign-off
+                                                   times it (joint inputs off)
+``dout_ready`` load, pop       12.4   12.6   48    SLVT on its fan-out tree and enables, the
+                                                   queue beside the east pins; then the late
+                                                   select of section 10.3
+clock gate enables             11.1   18.3   49    faster enable cones, gates near their
+                                                   enable sources; the gates stay RVT
+lanes 2 to 8                   12.9   13.9   47    LVT on the lane loop, SLVT on its
+                                                   critical cones
+sequencer, tree walk           12.7   19.6   47    LVT and sizing
+``din``                        30.6   15.1   45    window below
+input unit                     17.8   20.7   42    LVT and sizing
+lane 1 operand select          25.3   24.1   36    LVT and sizing
+scan ports, ``func``           28.6   30.4   31    chain ends beside their scan pins
+synchronous reset              67.2   30.7   29    sizing of the reset copies
+ring node                      40.7   49.2   19    sizing
+=============================  =====  =====  ====  ==========================================
+
+About 23% of the cells (flip-flops, clock cells and spares) stay RVT
+whatever the logic takes, and the project bars flip-flops and clock gates
+other than RVT. The flip-flops' clock-to-output and setup and the wires
+do not speed up, so the logic of a group takes the whole need. The leakage
+recovery then brings the netlist to at most 35% SLVT and at least 30% RVT
+without a setup or hold violation, and leakage at TT, 25 C is recorded by
+class for the closed and the recovered database against release 1.5's
+31.7 and 15.5 µW.
+
+Faster cells shorten hold as well. Hold at FF is budgeted for the linear
+layer, the memory write paths and ``din``, which had 18.5, 18.3 to 21.5
+and 22.5 ps at 800 ps in release 1.5, and their repair is kept off the
+setup-critical cones by the flow's 10 ps hold margin on the whole path.
+
+The port groups are budgeted as windows of setup at SS and hold at FF,
+given in the following table in ps. ``din`` has about −35 ps of setup at
+750 ps with the netlist of release 1.5. SLVT logic gives back about
+0.43 ps of hold per ps of setup that it gains, and a later capture clock
+about 0.5 ps, so these alone would leave about 3 ps of hold. The digest
+input registers stand beside the west pins, and the 129 of them may take
+SLVT scan flip-flops (setup about 21 ps against 36 ps, for about 6 ps of
+hold) where the flow's own repair leaves the window shut.
+
+=====================  ===============  ============  ===============
+Port group             Setup at SS,     Hold at FF,   Window at 750 ps
+                       800 ps (1.5)     800 ps (1.5)
+=====================  ===============  ============  ===============
+``din``                15.1             22.5          setup 0, hold 10
+``din_ready``          61.6             102.5         setup 0, hold 10
+``dout``               171.5            55.8          setup 0, hold 10
+``dout_ready``         12.6             39.5          setup 0, hold 10
+``scan_in``            30.4             --            setup 0, hold 10
+=====================  ===============  ============  ===============
+
+14.3 Clock in the row
+---------------------
+
+The row's fabric and tree reducer are balanced to release 1.5's mean
+``clk`` arrival at the port registers, while the sign-off counts the port
+budgets from the block's own mean. A shift against release 1.5's is
+therefore charged to no check of the sign-off, and the project's clock
+arrival check holds the figures of the following table, in ps, as the
+project's clock report reads them.
+
+==============================  =======================  =======================
+Figure                          SS                       FF
+==============================  =======================  =======================
+Mean arrival, port registers    337.1 ± 10               192.0 ± 10
+Port registers, spread          at most 16.7             at most 16.7
+Slack of a port group in        sign-off setup slack     sign-off hold slack
+the row                         less the shift, above 0  less the shift, above 0
+==============================  =======================  =======================
+
+The shift is the distance of the block's mean from release 1.5's, taken
+in the direction that hurts. The groups are ``din``, ``din_ready``,
+``dout``, ``dout_ready`` and the scan ports. The mean over the flip-flops
+is reported beside release 1.5's (338.6 and 191.4 ps) and not held.
+
+The ends of each scan chain are port registers in ``func``, so each chain
+starts on the flip-flop nearest its ``scan_in`` pin and ends on the one
+nearest its ``scan_out`` pin (``SCAN_ENDS_AT_PINS``). The port-leaf ECO of
+section 13.6 measures each corner apart, because with both corners loaded
+the late arrival is the slow corner's and the early one the fast
+corner's, and their midpoint delayed leaves that were early at FF alone.
+A leaf more than 12 ps early at SS and early at FF takes the BUFx2, which
+adds about 20 ps at SS. A leaf more than 6 ps late at SS and late at FF
+takes the next size of clock buffer, and a port register still that late
+moves to a leaf of the same branch within 25 µm that arrives earlier by no
+more than its lateness.
+
+14.4 Power, IR drop and area
+----------------------------
+
+Logic power at the workload is at most 28.3 mW, release 1.5's 25.27 mW
+scaled to 750 ps (26.95 mW) and 5% for the faster and larger cells.
+Idle power stays at most 4.12 mW with RUN at 1 and 3.92 mW with RUN at 0
+(half of release 1.3's), reported against release 1.5's.
+
+The block's current rises by 7 to 10%, while the row's straps are fixed
+and its top level was given 3% less release 1.5's drop. Each rail's
+static drop is therefore held to release 1.5's figure, 1.4374% on VDD and
+1.3719% on VSS in run 029's report, by strengthening the grid below M8
+inside the block where needed, with the M8 and M9 straps and the LEF
+unchanged. The sign-off's goal holds the worse rail and ``make ir-rails``
+each rail.
+
+The outline is held and the starting utilization reported, not held. At
+a placement density of 0.85 the padded cells of release 1.5 fill 79.7% of
+the free area, and the next smaller outline failed global routing at
+86.4%, so the routing gate of section 13.2 holds: no gcell edge over its
+real capacity, the tightest area at most 100%, detailed routing clean,
+and the count over the adjusted capacity recorded by layer and region
+against release 1.5's 3,151. The die keeps release 1.5's width and height
+exactly, and the sign-off holds the ports, pins, pin order and outline to
+release 1.5's DEF.
