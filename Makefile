@@ -21,7 +21,8 @@ FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
 # made in metal on the spares of a 1.2 base; LAYOUT=8_recover takes
 # that base. 1.4 is a new base of the grade with 1.3's function and
 # clock gates added for power, laid out with 1.3's spare plan. 1.5 is
-# 1.4's netlist laid out afresh in the compact slot.
+# 1.4's netlist laid out afresh in the compact slot. 1.6 is 1.4's function
+# synthesized again at 750 ps (the 1.333 GHz grade) in 1.5's slot.
 RELEASE ?= 1.1
 
 BROADCAST     := build/broadcast
@@ -79,28 +80,41 @@ else ifeq ($(RELEASE),1.5)
                     power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
                     supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
                     group-worst-test unit-areas unit-areas-test
+else ifeq ($(RELEASE),1.6)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)_compact_1333
+  SOURCES        := $(POWER_SRC)
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
+                    power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
+                    supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
+                    group-worst-test unit-areas unit-areas-test ir-rails ir-rails-test
 else
-  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
 
 # The 1.125 GHz grade's layout (releases 1.0 and 1.1), the 1.25 GHz
 # grade's (1.2) and its spare-cell base (1.3) are built apart, the last
-# two from one synthesis. The constraints take the grade's period.
-ifneq ($(filter 1.2 1.3 1.4 1.5,$(RELEASE)),)
-  CLK_PERIOD  := 800
+# two from one synthesis. The constraints take the grade's period. The
+# 1.333 GHz grade (1.6) has a synthesis and a build of its own.
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
+  CLK_PERIOD  := $(if $(filter 1.6,$(RELEASE)),750,800)
   BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,$(if $(filter 1.4,$(RELEASE)),power1250,$(if \
-                   $(filter 1.5,$(RELEASE)),compact,grade1250)))
-  FLOW_CONFIG := $(if $(filter 1.5,$(RELEASE)),flow/config_compact.mk,flow/config_1250$(if \
-                   $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk)
-  SYNTH_DIR   := $(if $(filter 1.4 1.5,$(RELEASE)),build/power1250/synth,build/grade1250/synth)
-  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
+                   $(filter 1.5,$(RELEASE)),compact,$(if $(filter 1.6,$(RELEASE)),compact1333,grade1250))))
+  FLOW_CONFIG := $(if $(filter 1.5,$(RELEASE)),flow/config_compact.mk,$(if $(filter 1.6,$(RELEASE)),$(strip \
+                   flow/config_compact_1333.mk),flow/config_1250$(if \
+                   $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk))
+  SYNTH_DIR   := $(if $(filter 1.4 1.5,$(RELEASE)),build/power1250/synth,$(if $(filter 1.6,$(RELEASE)),$(strip \
+                   build/compact1333/synth),build/grade1250/synth))
+  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5 1.6,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
   SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def \
-                 $(if $(filter 1.5,$(RELEASE)),flow/floorplan_compact.tcl flow/config_1250_power.mk flow/config_1250.mk)
+                 $(if $(filter 1.5 1.6,$(RELEASE)),flow/floorplan_compact.tcl flow/config_1250_power.mk \
+                   flow/config_1250.mk) $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk)
   CTS_INPUTS  := flow/cts_1250.tcl
-  PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
+  PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5 1.6,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
   CLK_PERIOD  := 889
   BUILD       := build/flow
@@ -119,10 +133,19 @@ $(POWER_DEF):
 	$(MAKE) --no-print-directory RELEASE=1.4 $@
 endif
 
+# Release 1.6's sign-off holds its ports, pins, pin order and outline to
+# release 1.5's DEF
+COMPACT_DEF := build/compact/results/asap7/$(DESIGN)/base/8_recover.def
+
+ifeq ($(RELEASE),1.6)
+$(COMPACT_DEF):
+	$(MAKE) --no-print-directory RELEASE=1.5 $@
+endif
+
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
-ifneq ($(filter 1.2 1.3 1.4 1.5,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
@@ -219,13 +242,14 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 # The ECO reads the grade's sign-off parasitics where they are newer
 # than the routed database
 SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)$(if \
-                 $(filter 1.4,$(RELEASE)),_1250-power)$(if $(filter 1.5,$(RELEASE)),_compact)
+                 $(filter 1.4,$(RELEASE)),_1250-power)$(if $(filter 1.5,$(RELEASE)),_compact)$(if \
+                 $(filter 1.6,$(RELEASE)),_compact_1333)
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
                  SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
                  || (tail -30 $(LOGS)/$(basename $(notdir $@)).log; exit 1)
 
-$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(if $(filter 1.5,$(RELEASE)),flow/eco_port_leaves.tcl)
+$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(if $(filter 1.5 1.6,$(RELEASE)),flow/eco_port_leaves.tcl)
 	$(ORFS_RUN)
 	grep "^ECO" $(LOGS)/7_eco.log
 
@@ -269,7 +293,7 @@ image: $(BUILD)/3_3_place_gp.png
 # The pictures of the README, from each grade's signed-off layout, in 64
 # colours to stay under 300 kB
 LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.4,$(RELEASE)),_power)$(if \
-                    $(filter 1.5,$(RELEASE)),_compact).png
+                    $(filter 1.5,$(RELEASE)),_compact)$(if $(filter 1.6,$(RELEASE)),_compact_1333).png
 
 layout-image: $(BUILD)/$(LAYOUT).png
 	convert $< -resize 900x -colors 64 png8:$(LAYOUT_PICTURE)
@@ -348,6 +372,23 @@ ifeq ($(RELEASE),1.5)
   CLK_PORT_ARRIVAL_FF_PS := 194.0
   CLK_ARRIVAL_RULE        = --not-later --max-spread SS 16.7
   ARRIVAL_WORDS          := later than
+# The 1.333 GHz grade drops into the compact slot's row, so the port
+# registers are held within the tolerance of release 1.5's mean (run
+# 029, this report) and spread no wider at SS and FF. The flip-flops'
+# mean is printed beside release 1.5's and not held. Each port group
+# must keep positive slack in the row: its sign-off slack, setup at SS
+# and hold at FF, less the distance of the port registers' mean from
+# release 1.5's.
+else ifeq ($(RELEASE),1.6)
+  CLK_ARRIVAL_SS_PS      := 338.6
+  CLK_ARRIVAL_FF_PS      := 191.4
+  CLK_PORT_ARRIVAL_SS_PS := 337.1
+  CLK_PORT_ARRIVAL_FF_PS := 192.0
+  CLK_ARRIVAL_RULE        = --tolerance $(CLK_ARRIVAL_TOLERANCE_PS) --ports-only --max-spread SS 16.7 \
+                            --max-spread FF 16.7
+  ARRIVAL_GROUPS         := $(RELEASE_REPORTS)/path_groups.txt
+  ARRIVAL_ROW             = --path-groups $(1) --port-groups din din_ready dout "dout_ready load, pop" scan_in scan_out
+  ARRIVAL_WORDS          := from
 else
   ARRIVAL_WORDS          := from
 endif
@@ -359,34 +400,90 @@ CLOCK_ARRIVAL    = python3 scripts/clock_arrival.py $(CLK_ARRIVAL_RULE)
 ARRIVAL_SS       = --report SS $(CLK_ARRIVAL_SS_PS) $(CLK_PORT_ARRIVAL_SS_PS)
 ARRIVAL_FF       = --report FF $(CLK_ARRIVAL_FF_PS) $(CLK_PORT_ARRIVAL_FF_PS)
 
-clock-arrival: $(ARRIVAL_REPORTS) scripts/clock_arrival.py
-	$(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS))
+clock-arrival: $(ARRIVAL_REPORTS) $(ARRIVAL_GROUPS) scripts/clock_arrival.py
+	$(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  $(call ARRIVAL_ROW,$(ARRIVAL_GROUPS))
 
 # The check must refuse means 1 ps outside the tolerance and a report
-# without the port registers' mean
+# without the port registers' mean, and in 1.6 a spread 0.1 ps too wide
+# at FF, a port group whose sign-off slack is 0.1 ps below the shift
+# and a path-group table without one of the port groups
 ARRIVAL_TEST := $(BUILD)/clock_arrival_test
 
-clock-arrival-test: $(ARRIVAL_REPORTS) scripts/clock_arrival.py tests/cases/clock_arrival_moved.awk
+clock-arrival-test: $(ARRIVAL_REPORTS) $(ARRIVAL_GROUPS) scripts/clock_arrival.py tests/cases/clock_arrival_moved.awk \
+                    tests/cases/clock_spread_wide.awk tests/cases/path_groups_din_lowered.awk
 	rm -rf $(ARRIVAL_TEST)
 	mkdir -p $(ARRIVAL_TEST)
 	awk -v flops=$(CLK_ARRIVAL_SS_PS) -v ports=$(CLK_PORT_ARRIVAL_SS_PS) -v tolerance=$(CLK_ARRIVAL_TOLERANCE_PS) \
 	  -f tests/cases/clock_arrival_moved.awk $(word 1,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/late_SS.txt
 	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(ARRIVAL_TEST)/late_SS.txt $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
 	  > $(ARRIVAL_TEST)/late.txt
+ifneq ($(RELEASE),1.6)
 	grep -q "^FAIL SS mean clk arrival at the flip-flops .* ps $(ARRIVAL_WORDS) $(CLK_ARRIVAL_SS_PS)$$" $(ARRIVAL_TEST)/late.txt
+endif
 	grep -q "^FAIL SS mean clk arrival at the port registers .* ps $(ARRIVAL_WORDS) $(CLK_PORT_ARRIVAL_SS_PS)$$" \
 	  $(ARRIVAL_TEST)/late.txt
 	grep -v "^Mean arrival at the port registers" $(word 2,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/lacking_FF.txt
 	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(ARRIVAL_TEST)/lacking_FF.txt \
 	  > $(ARRIVAL_TEST)/lacking.txt
 	grep -q "^FAIL FF report .* has no mean arrival at the port registers" $(ARRIVAL_TEST)/lacking.txt
-ifeq ($(RELEASE),1.5)
+ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 	awk -v limit=16.7 -f tests/cases/clock_spread_wide.awk $(word 1,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/wide_SS.txt
 	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(ARRIVAL_TEST)/wide_SS.txt $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
 	  > $(ARRIVAL_TEST)/wide.txt
 	grep -q "^FAIL SS port-register spread of clk 16.8 ps, wider than 16.7$$" $(ARRIVAL_TEST)/wide.txt
 endif
-	@echo "clock-arrival-test: the check refused moved means, a report without one and, in 1.5, a wide spread"
+ifeq ($(RELEASE),1.6)
+	awk -v limit=16.7 -f tests/cases/clock_spread_wide.awk $(word 2,$(ARRIVAL_REPORTS)) > $(ARRIVAL_TEST)/wide_FF.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(ARRIVAL_TEST)/wide_FF.txt \
+	  > $(ARRIVAL_TEST)/wide_at_FF.txt
+	grep -q "^FAIL FF port-register spread of clk 16.8 ps, wider than 16.7$$" $(ARRIVAL_TEST)/wide_at_FF.txt
+	$(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  $(call ARRIVAL_ROW,$(ARRIVAL_GROUPS)) > $(ARRIVAL_TEST)/candidate.txt || true
+	awk -v group=din -v check=setup -v corner=SS -f tests/cases/path_groups_din_lowered.awk \
+	  $(ARRIVAL_TEST)/candidate.txt $(ARRIVAL_GROUPS) > $(ARRIVAL_TEST)/din_lowered.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  $(call ARRIVAL_ROW,$(ARRIVAL_TEST)/din_lowered.txt) > $(ARRIVAL_TEST)/lowered.txt
+	grep -q "^FAIL SS setup slack of din in the row -0.1 ps, sign-off .* ps less shift .* ps$$" $(ARRIVAL_TEST)/lowered.txt
+	grep -v "^din_ready " $(ARRIVAL_GROUPS) > $(ARRIVAL_TEST)/groups_lacking.txt
+	! $(CLOCK_ARRIVAL) $(ARRIVAL_SS) $(word 1,$(ARRIVAL_REPORTS)) $(ARRIVAL_FF) $(word 2,$(ARRIVAL_REPORTS)) \
+	  $(call ARRIVAL_ROW,$(ARRIVAL_TEST)/groups_lacking.txt) > $(ARRIVAL_TEST)/group_missing.txt
+	grep -q "^FAIL 0 rows of group din_ready in section 'func, setup at SS' of $(ARRIVAL_TEST)/groups_lacking.txt$$" \
+	  $(ARRIVAL_TEST)/group_missing.txt
+	@echo "clock-arrival-test: in 1.6 the check also refused a wide spread at FF, din below the shift and a" \
+	  "table without din_ready"
+endif
+	@echo "clock-arrival-test: the check refused moved means, a report without one and, in 1.5 and 1.6, a" \
+	  "wide spread at SS"
+
+# Static IR drop of each rail in the release's sign-off, in percent of
+# the supply, held to release 1.5's drops as run 029's report gives them
+# (1.44% and 1.37% rounded), since the top level was given 3% less
+# those. The block current of each rail comes from the sign-off's IR
+# logs, for the integration notes' figure per instance.
+.PHONY: ir-rails ir-rails-test
+
+IR_LIMITS := VDD=1.4374 VSS=1.3719
+IR_RAILS   = python3 scripts/ir_rails.py $(addprefix --limit ,$(IR_LIMITS))
+IR_TEST   := $(BUILD)/ir_rails_test
+
+ir-rails: $(RELEASE_OUT)/report.json scripts/ir_rails.py
+	$(IR_RAILS) --report $<
+
+# The check must refuse a VSS drop 0.01 points over its limit, a report
+# without the VDD item and a missing report
+ir-rails-test: $(RELEASE_OUT)/report.json scripts/ir_rails.py tests/cases/ir_report_edit.py
+	rm -rf $(IR_TEST)
+	mkdir -p $(IR_TEST)
+	python3 tests/cases/ir_report_edit.py $< $(IR_TEST)/vss_high.json --drop VSS=1.38
+	! $(IR_RAILS) --report $(IR_TEST)/vss_high.json > $(IR_TEST)/vss_high.txt
+	grep -q "^FAIL VSS drop 1.3800 %, above 1.3719 %$$" $(IR_TEST)/vss_high.txt
+	python3 tests/cases/ir_report_edit.py $< $(IR_TEST)/vdd_removed.json --remove VDD
+	! $(IR_RAILS) --report $(IR_TEST)/vdd_removed.json > $(IR_TEST)/vdd_removed.txt
+	grep -q "^FAIL no item drop/VDD in the ir check of $(IR_TEST)/vdd_removed.json$$" $(IR_TEST)/vdd_removed.txt
+	! $(IR_RAILS) --report $(IR_TEST)/missing.json > $(IR_TEST)/missing.txt
+	grep -q "^FAIL sign-off report $(IR_TEST)/missing.json unreadable" $(IR_TEST)/missing.txt
+	@echo "ir-rails-test: the check refused a VSS drop over its limit, a report without VDD and no report"
 
 # Worst slack by path group, both modes at SS and FF, each in a session
 # of its own. The sign-off's extraction is timed from the DEF in the
@@ -625,7 +722,7 @@ $(CONGESTION_DIR)/regions.txt: $(RESULTS)/5_1_grt.odb $(RESULTS)/2_floorplan.def
 	mv $@.new $@
 
 # An outline trial at global route: slack by path group at SS and FF on
-# the placement's estimate, and the overflow by layer and region. A trial
+# the global route's estimate, and the overflow by layer and region. A trial
 # takes the command line of its layout (BUILD, DIE_AREA, CORE_AREA,
 # PLACE_DENSITY), and its worst groups come from scripts/group_worst.py.
 TRIAL_DIR := $(REPORTS)/trial
@@ -724,18 +821,25 @@ CHECKED_DEF := $(if $(filter 1.0,$(RELEASE)),$(RESULTS)/3_3_place_gp.def,$(BUILD
 # row's limits and to the utilization target, and keeps 1.0's signal
 # pins, those of each edge moved as one group. Its utilization is counted
 # on the netlist that the floorplan step read, since that step resizes
-# cells after it measures.
+# cells after it measures. The outline goals are read from the release's
+# locked limits file. The 1.333 GHz grade (1.6) keeps the compact slot,
+# so its limits pin the die's width and height, and its starting
+# utilization is only reported. The check reads no include line, so the
+# compact slot's settings are named before the grade's own.
 SLOT_DEF := $(filter %.def,$(SLOT_INPUTS))
 ifeq ($(SLOT_DEF),)
   FLOORPLAN_SETTINGS := --config flow/config.mk
-else ifeq ($(RELEASE),1.5)
-  FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --pins-as $(SLOT_DEF) \
-                        --netlist $(RESULTS)/1_2_yosys.v
+else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
+  FLOORPLAN_LIMITS   := signoff/$(DESIGN)_compact$(if $(filter 1.6,$(RELEASE)),_1333).limits.toml
+  COMPACT_SETTINGS   := --config flow/config.mk --config flow/config_compact.mk \
+                        $(if $(filter 1.6,$(RELEASE)),--config $(FLOW_CONFIG) --utilization report) \
+                        --pins-as $(SLOT_DEF) --netlist $(RESULTS)/1_2_yosys.v
+  FLOORPLAN_SETTINGS := $(COMPACT_SETTINGS) --limits $(FLOORPLAN_LIMITS)
 else
   FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --slot $(SLOT_DEF)
 endif
 
-check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF) $(SLOT_DEF)
+check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF) $(SLOT_DEF) $(FLOORPLAN_LIMITS)
 	$(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(CHECKED_DEF)
 
 $(BUILD)/%_whole.def: $(RESULTS)/%.odb
@@ -744,13 +848,15 @@ $(BUILD)/%_whole.def: $(RESULTS)/%.odb
 # The check must refuse wrong settings, a moved outline and a macro
 # turned the wrong way, in the grade a pin and a macro out of the slot,
 # and in the compact slot a pin out of its group, a group moved by half
-# a step and a die off the M7 grid
+# a step, a die off the M7 grid (in 1.6 also off its pinned width), and
+# a limits file that is missing or lacks the area goal
 BAD_PLACED     := $(BUILD)/check_floorplan_test/placed_leaf0_unmirrored.def
 OUT_OF_SLOT    := $(BUILD)/check_floorplan_test/placed_out_of_slot.def
 COMPACT_CASES  := $(BUILD)/check_floorplan_test/compact
-WRONG_SETTINGS := tests/cases/floorplan_$(if $(filter 1.5,$(RELEASE)),compact_)wrong_settings.mk
+WRONG_SETTINGS := tests/cases/floorplan_$(if $(filter 1.5 1.6,$(RELEASE)),compact_)wrong_settings.mk
 
-test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def $(if $(SLOT_DEF),$(CHECKED_DEF) $(SLOT_DEF))
+test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def $(if $(SLOT_DEF),$(CHECKED_DEF) $(SLOT_DEF)) \
+                      $(FLOORPLAN_LIMITS)
 	mkdir -p $(dir $(BAD_PLACED))
 	sed -e '/u_leaf0\.u_macro fakeram_256x128/s/ FN ;/ N ;/' $(RESULTS)/3_3_place_gp.def > $(BAD_PLACED)
 	! $(CHECK_FLOORPLAN) --config $(WRONG_SETTINGS) --placed $(BAD_PLACED) \
@@ -759,7 +865,7 @@ test-check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_3_place_gp.def $(i
 	grep -q "FAIL routing layers" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL die of the placed database" $(dir $(BAD_PLACED))/result.txt
 	grep -q "FAIL u_leaf0 is N, not FN" $(dir $(BAD_PLACED))/result.txt
-ifeq ($(RELEASE),1.5)
+ifneq ($(filter 1.5 1.6,$(RELEASE)),)
 	awk -f tests/cases/floorplan_compact_pin_moved.awk $(CHECKED_DEF) > $(COMPACT_CASES)_pin_moved.def
 	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(COMPACT_CASES)_pin_moved.def > $(COMPACT_CASES)_pin_moved.txt
 	grep -q "^FAIL west pins din_valid and din_ready 0.048 um apart, 0.096 um in the slot$$" $(COMPACT_CASES)_pin_moved.txt
@@ -769,6 +875,16 @@ ifeq ($(RELEASE),1.5)
 	awk -f tests/cases/floorplan_compact_die_wider.awk $(CHECKED_DEF) > $(COMPACT_CASES)_die_wider.def
 	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(COMPACT_CASES)_die_wider.def > $(COMPACT_CASES)_die_wider.txt
 	grep -q "^FAIL die width .* um is not 0.032 + 0.192 n um$$" $(COMPACT_CASES)_die_wider.txt
+ifeq ($(RELEASE),1.6)
+	grep -q "^FAIL die width 184.392 um, 183.380 to 183.400 um expected$$" $(COMPACT_CASES)_die_wider.txt
+endif
+	sed -f tests/cases/floorplan_limits_no_area.sed $(FLOORPLAN_LIMITS) > $(COMPACT_CASES)_no_area.limits.toml
+	! $(CHECK_FLOORPLAN) $(COMPACT_SETTINGS) --limits $(COMPACT_CASES)_no_area.limits.toml --placed $(CHECKED_DEF) \
+	  > $(COMPACT_CASES)_no_area.txt
+	grep -q "^FAIL limits file $(COMPACT_CASES)_no_area.limits.toml has no goal die_area_um2$$" $(COMPACT_CASES)_no_area.txt
+	! $(CHECK_FLOORPLAN) $(COMPACT_SETTINGS) --limits $(COMPACT_CASES)_missing.limits.toml --placed $(CHECKED_DEF) \
+	  > $(COMPACT_CASES)_missing.txt
+	grep -q "^FAIL limits file $(COMPACT_CASES)_missing.limits.toml unreadable" $(COMPACT_CASES)_missing.txt
 else ifneq ($(SLOT_DEF),)
 	sed -f tests/cases/floorplan_slot_moved.sed $(CHECKED_DEF) > $(OUT_OF_SLOT)
 	! $(CHECK_FLOORPLAN) $(FLOORPLAN_SETTINGS) --placed $(OUT_OF_SLOT) > $(dir $(OUT_OF_SLOT))/slot.txt
@@ -788,7 +904,7 @@ IDLE_NAME      := $(RELEASE)
 IDLE_NETLIST   := $(RESULTS)/$(LAYOUT).v
 IDLE_SPEF      := $(RELEASE_OUT)/parasitics/TT.spef
 IDLE_BENCH_SRC := $(SOURCES)
-IDLE_LIMITS    := $(if $(filter 1.4 1.5,$(RELEASE)),run1=4.1224 run0=3.9224)
+IDLE_LIMITS    := $(if $(filter 1.4 1.5 1.6,$(RELEASE)),run1=4.1224 run0=3.9224)
 
 include tools/equivalence.mk
 include tests/tests.mk
@@ -811,7 +927,7 @@ include tests/survivors/survivors.mk
 # SIGNOFF_FLAGS (--release) goes to every sign-off run.
 SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
                     1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart \
-                    1.4::$(DESIGN)_1250_power 1.5::$(DESIGN)_compact
+                    1.4::$(DESIGN)_1250_power 1.5::$(DESIGN)_compact 1.6::$(DESIGN)_compact_1333
 SIGNOFF_PARTS    := $(if $(filter command line,$(origin RELEASE)),$(filter $(RELEASE):%,$(SIGNOFF_RELEASES)),\
                       $(SIGNOFF_RELEASES))
 SIGNOFF_FAILED   := build/signoff.failed
@@ -819,8 +935,9 @@ SIGNOFF_FAILED   := build/signoff.failed
 .PHONY: release-layout
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
-                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json) \
-                $(if $(filter 1.5,$(RELEASE)),$(POWER_DEF))
+                $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) \
+                $(if $(filter 1.4 1.5 1.6,$(RELEASE)),$(POWER)/design.json) \
+                $(if $(filter 1.5,$(RELEASE)),$(POWER_DEF)) $(if $(filter 1.6,$(RELEASE)),$(COMPACT_DEF))
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
@@ -849,12 +966,26 @@ HANDOFF_CONFIGS := flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
 CHECK_HANDOFF    = $(PYTHON_EXE) scripts/check_handoff.py $(addprefix --config ,$(HANDOFF_CONFIGS)) \
                      --interface doc/interface.rst --clk-period $(CLK_PERIOD) --placed $(RESULTS)/$(LAYOUT).def
 
+# The 1.333 GHz grade drops into release 1.5's row, so its abstract must
+# equal release 1.5's byte for byte
+COMPACT_LEF := build/handoff/1.5/$(DESIGN).lef
+
+ifeq ($(RELEASE),1.6)
+$(COMPACT_LEF):
+	$(MAKE) --no-print-directory RELEASE=1.5 $@
+endif
+
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
          $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef \
-         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing
+         $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing \
+         $(if $(filter 1.6,$(RELEASE)),$(COMPACT_LEF))
 	ls -l $(HANDOFF)
 	$(CHECK_HANDOFF) --views $(HANDOFF)
+ifeq ($(RELEASE),1.6)
+	cmp $(HANDOFF)/$(DESIGN).lef $(COMPACT_LEF)
+	@echo "handoff: the LEF equals release 1.5's"
+endif
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(LAYOUT).gds
 	mkdir -p $(HANDOFF)
@@ -1295,7 +1426,7 @@ jobstart-route-test: $(RESULTS)/9_jobstart.def $(RESULTS)/9_2_jobstart_routed.de
 
 endif
 
-ifneq ($(filter 1.3 1.4 1.5,$(RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5 1.6,$(RELEASE)),)
 
 # The spare islands: mix, share, spread, ties, dont_touch, clocks and
 # scan. On the ECO's database the spares that it uses are listed.

@@ -39,6 +39,109 @@ if {[dict size $port_flops] == 0} {
   utl::error FLW 940 "no clk port registers found"
 }
 
+proc leaf_of {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  get_full_name [get_property $driver instance]
+}
+
+proc average {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# Release 1.6 judges each corner apart. With both corners loaded, the
+# late arrival is the slow corner's and the early one the fast
+# corner's, and their midpoint let leaves that were early at FF alone
+# take a delay buffer that made them late at SS.
+if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
+  set slow_arrivals {}
+  set fast_arrivals {}
+  dict for {name pin} $port_flops {
+    dict lappend slow_arrivals [leaf_of $pin] [get_property $pin arrival_max_rise]
+    dict lappend fast_arrivals [leaf_of $pin] [get_property $pin arrival_min_rise]
+  }
+  set slow_mean [average [concat {*}[dict values $slow_arrivals]]]
+  set fast_mean [average [concat {*}[dict values $fast_arrivals]]]
+  set sizes $::env(CLK_PORT_LEAF_SIZES)
+  set late  $::env(CLK_PORT_LEAF_LATE_PS)
+
+  # Leaves early at both corners take a delay buffer, and leaves late at
+  # both a leaf buffer one size up
+  set delayed 0
+  set resized 0
+  dict for {leaf arrivals} $slow_arrivals {
+    set slow [expr {[average $arrivals] - $slow_mean}]
+    set fast [expr {[average [dict get $fast_arrivals $leaf]] - $fast_mean}]
+    if {![string match clkbuf_* $leaf]} {
+      continue
+    }
+    if {$slow < -$window && $fast < 0} {
+      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $leaf/A] \
+                    -buffer_name clkbuf_port_delay -net_name clknet_port_delay]
+      set_dont_touch $buffer
+      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      puts [format "ECO clock leaf: %s delayed by %s, %d port registers at %+.1f ps SS, %+.1f ps FF from their mean" \
+              $leaf [get_full_name $buffer] [llength $arrivals] $slow $fast]
+      incr delayed
+    } elseif {$slow > $late && $fast > 0} {
+      set master [get_property [get_cells $leaf] ref_name]
+      set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+      if {[lsearch -exact $sizes $master] < 0 || $next eq ""} {
+        continue
+      }
+      replace_cell [get_cells $leaf] $next
+      puts [format "ECO clock leaf: %s %s -> %s, %d port registers at %+.1f ps SS, %+.1f ps FF from their mean" \
+              $leaf $master $next [llength $arrivals] $slow $fast]
+      incr resized
+    }
+  }
+
+  # A port register still late at both corners moves to a leaf of the
+  # same branch within reach that comes earlier at SS, by no more than
+  # its lateness
+  set reach [expr {$::env(CLK_PORT_LEAF_REACH_UM) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set moved 0
+  dict for {name pin} $port_flops {
+    set slow [expr {[get_property $pin arrival_max_rise] - $slow_mean}]
+    set fast [expr {[get_property $pin arrival_min_rise] - $fast_mean}]
+    set leaf [leaf_of $pin]
+    if {$slow <= $late || $fast <= 0 || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} $leaf -> branch]} {
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+    set own [get_property [get_pins $leaf/Y] arrival_max_rise]
+    set best ""
+    set gain $late
+    foreach other [get_cells -quiet clkbuf_leaf_*_$branch] {
+      set other_name [get_full_name $other]
+      if {![regexp "^clkbuf_leaf_\[0-9\]+_[string map {* \\*} $branch]\$" $other_name]} {
+        continue
+      }
+      lassign [[[ord::get_db_block] findInst $other_name] getLocation] other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
+        continue
+      }
+      set earlier [expr {$own - [get_property [get_pins $other_name/Y] arrival_max_rise]}]
+      if {$earlier > $gain && $earlier < $slow + $late} {
+        set best $other_name
+        set gain $earlier
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set clock_iterm [[[ord::get_db_block] findInst $name] findITerm [get_property $pin lib_pin_name]]
+    $clock_iterm disconnect
+    $clock_iterm connect [[[[ord::get_db_block] findInst $best] findITerm Y] getNet]
+    puts [format "ECO clock leaf: %s moved from %s to %s, %+.1f ps SS, %+.1f ps FF from the mean, %.1f ps earlier" \
+            $name $leaf $best $slow $fast $gain]
+    incr moved
+  }
+
+  puts [format "ECO clock leaves: %d of %d delayed, %d resized, %d port registers moved, mean %.1f ps SS, %.1f ps FF" \
+          $delayed [dict size $slow_arrivals] $resized $moved $slow_mean $fast_mean]
+  return
+}
+
 # Arrival by leaf buffer
 set total 0.0
 set leaf_arrivals {}

@@ -90,6 +90,45 @@ foreach chain $chains {
   lappend ordered $flops
 }
 
+# Release 1.6 starts each chain on the flop nearest its scan_in pin and
+# ends it on the flop nearest its scan_out pin, since the scan ports carry
+# the digest budgets in func and the chain ends are port registers
+proc nearest {flops port} {
+  set box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set px   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py   [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+if {[env_var_or_empty SCAN_ENDS_AT_PINS] eq "1"} {
+  set index 0
+  set placed {}
+  foreach flops $ordered {
+    set candidates [lmap flop $flops {
+      expr {[string match *first_stage* [$flop getName]] ? "NULL" : $flop}
+    }]
+    set tail  [nearest [lsearch -all -inline -not $candidates NULL] [$block findBTerm "scan_out\[$index\]"]]
+    set tail  [lindex [lsearch -all -inline -not $candidates NULL] $tail]
+    set flops [concat [lsearch -all -inline -not -exact $flops $tail] [list $tail]]
+    set head  [lindex $flops [nearest [lrange $flops 0 end-1] [$block findBTerm "scan_in\[$index\]"]]]
+    lappend placed [concat [list $head] [lsearch -all -inline -not -exact [lrange $flops 0 end-1] $head] [list $tail]]
+    incr index
+  }
+  set ordered $placed
+}
+
 # ======================================================================
 # Stitch
 # ======================================================================

@@ -47,7 +47,8 @@ test-unit-ring-jobstart: jobstart-sources
 # The 1.25 GHz grade and its spare-cell base have release 1.1's design
 # description, RTL and bench, so their bench would repeat the run of the
 # broadcast configuration. The job-start change and the power base have
-# benches of their own, and the compact slot takes the power base's.
+# benches of their own, and the compact slot and the 1.333 GHz grade
+# take the power base's.
 function: broadcast-sources jobstart-sources power-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
@@ -62,3 +63,6 @@ function: broadcast-sources jobstart-sources power-sources
 	  --out build/signoff/function_power
 	grep -q '^design *= *"build/power/design.json"' signoff/corregidor_mhe_compact.toml
 	signoff run signoff/corregidor_mhe_compact.toml -j 4 --only lock,design --out build/signoff/function_compact
+	grep -q '^design *= *"build/power/design.json"' signoff/corregidor_mhe_compact_1333.toml
+	signoff run signoff/corregidor_mhe_compact_1333.toml -j 4 --only lock,design \
+	  --out build/signoff/function_compact_1333
