@@ -62,10 +62,12 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
   set slow_mean [average [concat {*}[dict values $slow_arrivals]]]
   set fast_mean [average [concat {*}[dict values $fast_arrivals]]]
   set sizes $::env(CLK_PORT_LEAF_SIZES)
-  set late  $::env(CLK_PORT_LEAF_LATE_PS)
+  set near  $::env(CLK_PORT_LEAF_NEAR_PS)
 
-  # Leaves early at both corners take a delay buffer, and leaves late at
-  # both a leaf buffer one size up
+  # A leaf more than the window early at both corners takes a delay
+  # buffer. A leaf more than the near window off the mean on the same
+  # side at both corners takes the next size of leaf buffer, down where
+  # it is early and up where it is late.
   set delayed 0
   set resized 0
   dict for {leaf arrivals} $slow_arrivals {
@@ -82,10 +84,11 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
       puts [format "ECO clock leaf: %s delayed by %s, %d port registers at %+.1f ps SS, %+.1f ps FF from their mean" \
               $leaf [get_full_name $buffer] [llength $arrivals] $slow $fast]
       incr delayed
-    } elseif {$slow > $late && $fast > 0} {
+    } elseif {abs($slow) > $near && $slow * $fast > 0} {
       set master [get_property [get_cells $leaf] ref_name]
-      set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
-      if {[lsearch -exact $sizes $master] < 0 || $next eq ""} {
+      set index  [lsearch -exact $sizes $master]
+      set next   [lindex $sizes [expr {$slow > 0 ? $index + 1 : $index - 1}]]
+      if {$index < 0 || $next eq "" || ($slow < 0 && $index == 0)} {
         continue
       }
       replace_cell [get_cells $leaf] $next
@@ -95,22 +98,22 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
     }
   }
 
-  # A port register still late at both corners moves to a leaf of the
-  # same branch within reach that comes earlier at SS, by no more than
-  # its lateness
+  # A port register still more than the near window off the mean, on the
+  # same side at both corners, moves to the leaf of its branch within
+  # reach that brings it nearest the mean at SS
   set reach [expr {$::env(CLK_PORT_LEAF_REACH_UM) * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set moved 0
   dict for {name pin} $port_flops {
     set slow [expr {[get_property $pin arrival_max_rise] - $slow_mean}]
     set fast [expr {[get_property $pin arrival_min_rise] - $fast_mean}]
     set leaf [leaf_of $pin]
-    if {$slow <= $late || $fast <= 0 || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} $leaf -> branch]} {
+    if {abs($slow) <= $near || $slow * $fast <= 0 || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} $leaf -> branch]} {
       continue
     }
     lassign [[[ord::get_db_block] findInst $name] getLocation] x y
-    set own [get_property [get_pins $leaf/Y] arrival_max_rise]
+    set own  [get_property [get_pins $leaf/Y] arrival_max_rise]
     set best ""
-    set gain $late
+    set best_offset $slow
     foreach other [get_cells -quiet clkbuf_leaf_*_$branch] {
       set other_name [get_full_name $other]
       if {![regexp "^clkbuf_leaf_\[0-9\]+_[string map {* \\*} $branch]\$" $other_name]} {
@@ -120,10 +123,10 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
       if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
         continue
       }
-      set earlier [expr {$own - [get_property [get_pins $other_name/Y] arrival_max_rise]}]
-      if {$earlier > $gain && $earlier < $slow + $late} {
+      set offset [expr {$slow + [get_property [get_pins $other_name/Y] arrival_max_rise] - $own}]
+      if {abs($offset) < abs($best_offset) - $near} {
         set best $other_name
-        set gain $earlier
+        set best_offset $offset
       }
     }
     if {$best eq ""} {
@@ -132,8 +135,8 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
     set clock_iterm [[[ord::get_db_block] findInst $name] findITerm [get_property $pin lib_pin_name]]
     $clock_iterm disconnect
     $clock_iterm connect [[[[ord::get_db_block] findInst $best] findITerm Y] getNet]
-    puts [format "ECO clock leaf: %s moved from %s to %s, %+.1f ps SS, %+.1f ps FF from the mean, %.1f ps earlier" \
-            $name $leaf $best $slow $fast $gain]
+    puts [format "ECO clock leaf: %s moved from %s to %s, %+.1f ps SS, %+.1f ps FF from the mean, %+.1f ps SS after" \
+            $name $leaf $best $slow $fast $best_offset]
     incr moved
   }
 

@@ -114,3 +114,32 @@ if {$copied != $signal_ports} {
 puts [format "Floorplan: %d pins as in %s, west pins %.3f to %.3f um, east pins %.3f to %.3f um" \
   $copied $slot_def [expr {($low(west) + $shift(west)) / double($dbu)}] [expr {($high(west) + $shift(west)) / double($dbu)}] \
   [expr {($low(east) + $shift(east)) / double($dbu)}] [expr {($high(east) + $shift(east)) / double($dbu)}]]
+
+# Release 1.6 keeps placement density down in a strip beside the pin
+# edge of each SRAM, outside its halo, where the global route found its
+# tightest area on every trial of the grade. The strips serve global
+# placement alone and are taken out after it (flow/spares.tcl), since
+# taps and spares stand fixed in them and the detailed placer refuses
+# fixed cells under a blockage.
+if {[env_var_or_empty SRAM_PIN_STRIP] ne ""} {
+  lassign $::env(SRAM_PIN_STRIP) strip_width strip_density strip_macros
+  set halo  [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set width [expr {round($strip_width * $dbu)}]
+  foreach inst [list $leaf0 $leaf1 $level0 $level1] {
+    if {[lsearch -exact [split $strip_macros ,] [$inst getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set x0 [expr {[$box xMax] + $halo}]
+      set x1 [expr {$x0 + $width}]
+    } else {
+      set x1 [expr {[$box xMin] - $halo}]
+      set x0 [expr {$x1 - $width}]
+    }
+    set strip [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+    $strip setMaxDensity $strip_density
+    puts [format "Floorplan: %s pin strip %.3f to %.3f um at %g%%" [$inst getName] \
+      [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $strip_density]
+  }
+}

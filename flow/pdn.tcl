@@ -69,11 +69,18 @@ foreach inst [$block getInsts] {
   }
   set offset [expr {double($x - $strap_half - $x0) / $dbu}]
 
+  # A release may give a macro master a denser M7 pitch, in whole
+  # periods of the reserved tracks
+  set pitch 1.344
+  set master [[$inst getMaster] getName]
+  if {[dict exists [env_var_or_empty PDN_MACRO_PITCH] $master]} {
+    set pitch [dict get $::env(PDN_MACRO_PITCH) $master]
+  }
   set name [$inst getName]
   regsub -all {[\[\].$^*+?(){}|\\]} $name {\\&} pattern
   define_pdn_grid -name "memory $name" -macro -instances "^$pattern\$" \
     -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-  add_pdn_stripe -grid "memory $name" -layer M7 -width 0.032 -spacing 0.032 -pitch 1.344 -offset $offset -snap_to_grid
+  add_pdn_stripe -grid "memory $name" -layer M7 -width 0.032 -spacing 0.032 -pitch $pitch -offset $offset -snap_to_grid
   add_pdn_connect -grid "memory $name" -layers {M4 M7}
   add_pdn_connect -grid "memory $name" -layers {M7 M8} -max_rows 10
 }

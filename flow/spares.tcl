@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Macros with their halo, and placement blockages
+# Macros with their halo, and full placement blockages. An island may
+# stand on a partial blockage, which only lowers the density there.
 set halo_x [expr {round($::env(SPARE_MACRO_HALO) * $dbu)}]
 set halo_y $halo_x
 set keepouts {}
@@ -50,6 +51,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -308,3 +312,11 @@ foreach inst [$block getInsts] {
 global_connect
 
 puts "Spare cells: $placed in [llength $islands] islands of [llength $cells]"
+
+# Partial blockages of the floorplan serve global placement alone, and
+# the detailed placer refuses the fixed taps and spares under them
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
