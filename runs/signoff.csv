@@ -134,3 +134,22 @@ corregidor_mhe_compact,setup_slack_ns,0.012607
 corregidor_mhe_compact,synth_cells,50486
 corregidor_mhe_compact,timed_endpoints,48907
 corregidor_mhe_compact,wire_length_um,352129
+corregidor_mhe_compact_1333,bench_cycles_per_compression,605
+corregidor_mhe_compact_1333,bench_cycles_per_compression_2,537
+corregidor_mhe_compact_1333,bench_cycles_per_compression_32,620
+corregidor_mhe_compact_1333,bench_lanes,4
+corregidor_mhe_compact_1333,cell_area_um2,9649.01
+corregidor_mhe_compact_1333,core_area_um2,20355.1
+corregidor_mhe_compact_1333,die_area_um2,20994.7
+corregidor_mhe_compact_1333,die_aspect,1.60196
+corregidor_mhe_compact_1333,excepted_endpoints,1026
+corregidor_mhe_compact_1333,exceptions,32
+corregidor_mhe_compact_1333,hold_slack_ns,0.013489
+corregidor_mhe_compact_1333,logic_power_mw,26.8439
+corregidor_mhe_compact_1333,max_delays_ns,0.75
+corregidor_mhe_compact_1333,period_ns,0.75
+corregidor_mhe_compact_1333,power_mw,68.2138
+corregidor_mhe_compact_1333,setup_slack_ns,0.008483
+corregidor_mhe_compact_1333,synth_cells,51026
+corregidor_mhe_compact_1333,timed_endpoints,48907
+corregidor_mhe_compact_1333,wire_length_um,348199
