@@ -24,6 +24,7 @@ Release   Database         Build folder          Sources                  Sign-o
 1.3 base  ``8_recover``    ``build/spares1250``  ``build/broadcast/src``  ``signoff/corregidor_mhe_1250_spares.toml``
 1.4       ``8_recover``    ``build/power1250``   ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
 1.5       ``8_recover``    ``build/compact``     ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
+1.6       ``8_recover``    ``build/compact1333`` ``build/power/src``      ``signoff/corregidor_mhe_compact_1333.toml``
 ========  ===============  ====================  =======================  ==============================================
 
 A release after 1.0 takes its sources from a copy of the checkout with the
@@ -31,10 +32,13 @@ patches of ``eco/`` applied, which make builds and keeps in step by
 content. The 1.25 GHz grade (releases 1.2 to 1.4) copies its outline, pins
 and macros from release 1.0's recovered layout, which make builds first.
 Release 1.5 lays release 1.4's netlist out in the compact slot and moves
-release 1.0's pins into it as one group an edge. ``make RELEASE=R`` with
+release 1.0's pins into it as one group an edge. Release 1.6
+synthesizes release 1.4's function again at 750 ps and lays it out in
+release 1.5's slot, whose DEF make builds first. ``make RELEASE=R`` with
 no target builds the release's layout (``release-layout``).
 The constraints take the period of ``clk`` from ``CLK_PERIOD_PS``, which
-the grade's flow and sign-off set to 800 ps.
+the flow and sign-off of the 1.25 GHz grade set to 800 ps and those of
+the 1.333 GHz grade to 750 ps.
 
 The variables that a command line can set are listed in the following
 table.
@@ -42,7 +46,7 @@ table.
 =================  =====================================================
 Variable           Effect
 =================  =====================================================
-``RELEASE``        release 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5 (default 1.1)
+``RELEASE``        release 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6 (default 1.1)
 ``LAYOUT``         ``8_recover`` with ``RELEASE=1.3`` takes the
                    spare-cell base instead of the job-start ECO
 ``THREADS``        threads of each tool session (default 8)
@@ -54,7 +58,8 @@ Variable           Effect
                    a random two-state state instead of X
 ``BUILD``          with ``RELEASE=1.5`` and ``DIE_AREA``, ``CORE_AREA``
                    and ``PLACE_DENSITY``, an outline trial in a folder of
-                   its own (run 028)
+                   its own (run 028); with ``RELEASE=1.6`` a trial of the
+                   grade (run 031)
 =================  =====================================================
 
 2 Checks of Every Landing
@@ -168,15 +173,17 @@ Target                              What it does
 recover RELEASE=1.2`` builds the grade, ``make recover RELEASE=1.3`` the
 spare-cell base alone, ``make jobstart RELEASE=1.3`` the base and the ECO
 on it, ``make recover RELEASE=1.4`` the power base and ``make recover
-RELEASE=1.5`` the compact slot's layout. Each is signed off by the
+RELEASE=1.5`` the compact slot's layout, and ``make recover RELEASE=1.6``
+the 1.333 GHz grade's. Each is signed off by the
 configuration of section 1.
 
 4 Sign-off
 ==========
 
-``make signoff`` builds every release from a clean checkout to its seven
+``make signoff`` builds every release from a clean checkout to its eight
 databases (1.0, the 1.1 ECO, the 1.25 GHz grade, its spare-cell base, the
-job-start ECO, the 1.4 base and the 1.5 layout), and then runs on each the whole sign-off
+job-start ECO, the 1.4 base, the 1.5 layout and the 1.6 layout), and then
+runs on each the whole sign-off
 and the project's own checks. It takes some hours. Each part runs even
 where an earlier one fails, and the target fails if any did. The ways to
 call it are listed in the following table.
@@ -192,6 +199,8 @@ Command                                     What it does
                                             sign-off and own checks
 ``make signoff RELEASE=1.5``                release 1.5 alone: the slot DEF of 1.0, the
                                             compact layout, its sign-off and own checks
+``make signoff RELEASE=1.6``                release 1.6 alone: the DEFs of 1.0 and 1.5,
+                                            the grade's layout, its sign-off and own checks
 ``make signoff SIGNOFF_FLAGS=--release``    a release run, in which an open item of
                                             ``signoff/pending`` counts as a failure
 ``signoff run signoff/NAME.toml``           the sign-off of one configuration on a
@@ -248,6 +257,7 @@ Release    Further checks
            ``supply-points-test``, ``congestion-regions``, ``congestion-regions-test``,
            ``area-classes``, ``area-classes-test``, ``group-worst-test``, ``unit-areas``,
            ``unit-areas-test``
+1.6        those of 1.5, and ``ir-rails``, ``ir-rails-test``
 =========  =================================================================================
 
 ``make own-checks RELEASE=1.3 LAYOUT=8_recover`` checks the spare-cell
@@ -261,10 +271,20 @@ Target                              What it does
                                     and port registers against 1.0's, within 10 ps at
                                     SS and FF; in release 1.5 no later than release
                                     1.4's, with the port registers spread at most
-                                    16.7 ps at SS
+                                    16.7 ps at SS; in release 1.6 the port registers
+                                    within 10 ps of release 1.5's, spread at most
+                                    16.7 ps at SS and FF, and each port group's slack
+                                    in the row positive
 ``clock-arrival-test``              the arrival check refusing means moved 1 ps past
                                     the tolerance, a report without one and, in
-                                    release 1.5, a spread 0.1 ps too wide
+                                    releases 1.5 and 1.6, a spread 0.1 ps too wide;
+                                    in release 1.6 also ``din`` 0.1 ps below the
+                                    shift and a table without ``din_ready``
+``ir-rails``                        each rail's static drop in the sign-off's report
+                                    held to release 1.5's (VDD 1.4374%, VSS 1.3719%),
+                                    with the block current by rail
+``ir-rails-test``                   the rail check refusing a VSS drop over its limit,
+                                    a report without VDD and no report
 ``reserved-tracks``                 no M7 shape of the final DEF on or beside a
                                     reserved track
 ``reserved-tracks-test``            the track check refusing an M7 wire moved onto a
@@ -292,7 +312,7 @@ Target                              What it does
 ``group-worst-test``                the table of worst groups refusing a session with a
                                     line cut short
 ``outline-trial``                   with a trial's command line, its slack by path
-                                    group on the placement's estimate and its overflow
+                                    group on the global route's estimate and its overflow
                                     by layer and region (run 028)
 ``spare-check``                     the spare islands of releases 1.3 and 1.4: mix,
                                     share, spread, ties, ``dont_touch``, clocks and
@@ -329,10 +349,11 @@ Target                              What it does
 ================
 
 ``make handoff`` writes the views of release 1.1 into
-``build/handoff/1.1/``, and ``RELEASE=1.0``, ``1.2``, ``1.3``, ``1.4`` or ``1.5``
-those of the other releases into ``build/handoff/R/``. With
+``build/handoff/1.1/``, and ``RELEASE=1.0``, ``1.2``, ``1.3``, ``1.4``, ``1.5`` or
+``1.6`` those of the other releases into ``build/handoff/R/``. With
 ``RELEASE=1.3 LAYOUT=8_recover`` it writes the base's into
-``build/handoff/1.3-base/``. The targets are listed in the following
+``build/handoff/1.3-base/``. With ``RELEASE=1.6`` it also builds release
+1.5's LEF and holds the grade's LEF equal to it byte for byte. The targets are listed in the following
 table.
 
 ==================================  ====================================================

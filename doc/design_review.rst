@@ -239,3 +239,44 @@ the requirements belongs to the 1.0 slot, the west-edge rule of section
 8.3 is restated for the new height, a change of the macro arrangement
 would need its reason, and the global-route aim of no edge over the
 adjusted capacity stays recorded as a miss.
+
+6 Speed Grade at 1.333 GHz
+==========================
+
+Section 14 of the Corregidor-MHE Hash Engine Specification and the
+grade's locked limits were reviewed once before work, against the
+budgets, with the requirements, the run records of releases 1.2 to 1.5,
+the constraints and the kit's Liberty files. The specification was
+changed for each finding below.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 4, 34, 7, 33, 22
+
+   G1, "``din`` has +15.1 ps at 800 ps, so about -35 ps at 750 ps, and about 22 ps of hold at
+   FF. SLVT logic costs about 0.43 ps of hold per ps of setup, a later capture clock about 0.5 ps,
+   so closing setup by these alone leaves about 3 ps of hold against the flow's 10 ps margin.",
+   high, "``din`` is budgeted as a window of setup at SS and hold at FF, its registers stand next to
+   the west pins, and the 129 digest-input registers may take SLVT scan flip-flops.", "the
+   sign-off's port items and the path-group table at SS and FF (runs 033 and 034)"
+   G2, "The sign-off counts port budgets from the block's own mean arrival, while the row is
+   balanced to release 1.5's. A tree 8 ps earlier at SS passes the ±10 ps rule and the sign-off,
+   yet ``din`` with 5 ps in the block has -3 ps in the row.", high, "The project's clock-arrival
+   check gives each port group's slack in the row, the sign-off's slack less the shift against
+   release 1.5's, at SS for setup and FF for hold, and each must be positive.", "``make
+   clock-arrival RELEASE=1.6`` and its self-test, which refuses ``din`` 0.1 ps below the shift"
+   G3, "The row's straps are fixed and its top level was given 3% less release 1.5's drop. The
+   block's current rises 7 to 10%, so its drop rises to about 1.55%.", high, "Each rail is held to
+   release 1.5's figure by a denser M7 grid over the register files, with the M8 and M9 straps and
+   the LEF unchanged.", "the goal ``ir_drop_pct`` of ``corregidor_mhe_compact_1333`` and ``make
+   ir-rails RELEASE=1.6``; the first layout read 1.529% and 1.462% (run 031)"
+   G4, "The scan ports carry the digest budgets in ``func``, and the scan group had +28.6 ps at
+   800 ps with a ``scan_out`` port as its worst endpoint.", medium, "Every group under 60 ps at
+   800 ps is budgeted, the scan ports among them, and each chain starts and ends on the flip-flops
+   nearest its scan pins.", "the sign-off's ``func`` port items; the path-group rows ``scan_in``
+   and ``scan_out``; ``SCAN_ENDS_AT_PINS`` (run 031)"
+   G5, "A floorplan check at 72 ± 1% leaves 107 µm² for a larger netlist, and the padded fill of
+   79.7% is close to the 86.4% at which global routing failed.", medium, "The outline is held
+   and the starting utilization reported, and the routing gate of specification section 13.2 holds.", "``make
+   check-floorplan RELEASE=1.6`` (utilization reported, die pinned by the locked limits); the
+   global route's log"

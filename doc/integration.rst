@@ -922,3 +922,100 @@ against +11.8 ps without it, on the same path of the linear layer's row
 (run 027). The sign-off's timer counts no such delay, and a top level that
 times the block with it must allow for this margin. The hand-off views
 time within 2.6 ps of the sign-off (``make handoff RELEASE=1.5``).
+
+15 Release 1.6: 1.333 GHz Grade in the Compact Slot
+===================================================
+
+15.1 Bin
+--------
+
+Release 1.6 runs ``clk`` at 750 ps (1.333 GHz) at SS, 0.63 V, 100 C, with
+release 1.4's function (INFO.VERSION 0x0102, clock gates and spare plan).
+The ring clock, scan shift, port budgets and controller view are those of
+the 1.25 GHz grade, and the port delays stay absolute (``din`` 445 ps,
+``dout`` 355 ps, ring 1.8 ns). ``make handoff RELEASE=1.6`` writes its
+views into ``build/handoff/1.6/``. The hand-off Liberty is timed at 750 ps,
+so a row that runs release 1.5's views at 800 ps takes release 1.6's only
+with its own clock at 750 ps.
+
+15.2 Drop-in
+------------
+
+The LEF abstract is identical to release 1.5's, byte for byte (``make
+handoff RELEASE=1.6`` compares them). The sign-off freezes the ports,
+pins, pin order and outline against release 1.5's DEF with no change, and
+the M8 and M9 straps, the supply points and the M7 reservation are
+release 1.5's (section 14). Release 1.6 therefore replaces release 1.5's
+views in a hash row laid out for the compact slot with no change to the
+row.
+
+15.3 Clock arrival and port slacks in the row
+---------------------------------------------
+
+The row's fabric and tree reducer are balanced to release 1.5's mean
+``clk`` arrival at the port registers. Release 1.6's figures are given in
+the following table, in ps (project's clock report, run 033).
+
+==============================  ===========  ===========  ===========  ===========
+Mean ``clk`` arrival            1.5 SS       1.6 SS       1.5 FF       1.6 FF
+==============================  ===========  ===========  ===========  ===========
+Flip-flops                      338.6        334.9        191.4        189.1
+Port registers                  337.1        333.4        192.0        188.8
+Port registers, spread          9.7          7.9          10.9         7.2
+==============================  ===========  ===========  ===========  ===========
+
+The port registers arrive 3.7 ps earlier at SS and 3.2 ps earlier at FF
+than in release 1.5. Each port group's slack in the row is its sign-off
+slack less that shift, given in the following table in ps. An input
+group loses the shift on setup, an output group on hold, and the table
+charges it to both.
+
+====================  =================  =================
+Port group            Setup at SS        Hold at FF
+====================  =================  =================
+``din``               +4.8               +19.9
+``din_ready``         +53.4              +79.9
+``dout``              +97.3              +54.7
+``dout_ready``        +8.0               +24.8
+``scan_in``           +11.8              +12.8
+``scan_out``          +55.2              +50.7
+====================  =================  =================
+
+15.4 Current and IR drop
+------------------------
+
+The sign-off's static drop at TT at the workload's power is given in the
+following table, with the block current of each rail, for the top level's
+own drop check at the bin's clock (run 033). The register files' denser
+M7 grid holds each rail under release 1.5's drop, so the top level's
+share of section 14.4 (1.56% on VDD and 1.63% on VSS) stands for either
+release.
+
+=====  ==================  ==================  ==================  ==================
+Rail   Drop, release 1.5   Drop, release 1.6   Current, 1.5        Current, 1.6
+=====  ==================  ==================  ==================  ==================
+VDD    1.44% (10.1 mV)     1.03% (7.2 mV)      91.6 mA             97.4 mA
+VSS    1.37% (9.6 mV)      0.98% (6.8 mV)      91.6 mA             97.4 mA
+=====  ==================  ==================  ==================  ==================
+
+The current is the sign-off's total power over the supply: 68.2 mW, of
+which 41.4 mW is the macros' assumed power (2.37 mW a RAM, 1.19 mW a
+register file) and 26.8 mW logic.
+
+15.5 Throughput
+---------------
+
+A compression takes 605 ``clk`` cycles on four lanes in both releases,
+so an instance commits 2.204 million compressions a second at 1.333 GHz
+against 2.066 million at 1.25 GHz, and the 24 instances of the row 52.9
+million against 49.6 million.
+
+15.6 Timing margin
+------------------
+
+As for releases 1.4 and 1.5 (sections 13.5 and 14.6), the layout tool's
+delay for inputs that switch together takes the worst ``func`` setup
+slack at SS to -59.9 ps, against +8.4 ps without it, on the linear layer's
+row (``make joint-inputs-paths RELEASE=1.6``). The sign-off's timer counts
+no such delay, and a top level that times the block with it must allow
+for this margin.

@@ -1683,11 +1683,18 @@ nearest its ``scan_out`` pin (``SCAN_ENDS_AT_PINS``). The port-leaf ECO of
 section 13.6 measures each corner apart, because with both corners loaded
 the late arrival is the slow corner's and the early one the fast
 corner's, and their midpoint delayed leaves that were early at FF alone.
-A leaf more than 12 ps early at SS and early at FF takes the BUFx2, which
-adds about 20 ps at SS. A leaf more than 6 ps late at SS and late at FF
-takes the next size of clock buffer, and a port register still that late
-moves to a leaf of the same branch within 25 µm that arrives earlier by no
-more than its lateness.
+A leaf more than 18 ps early at SS and early at FF takes the BUFx2, which
+adds about 24 ps at SS and 12 ps at FF. A leaf more than 6 ps off the mean
+on the same side at both corners takes the next size of leaf buffer, down
+where it is early and up where it is late, and a port register still that
+far off moves to the leaf of its branch within 25 µm that brings it
+nearest the mean.
+
+The register files draw their current through six M7 straps each, so
+their grid takes an M7 pair every three reserved-track periods
+(``PDN_MACRO_PITCH``), and a strip of 4 µm beside ``u_level0``'s pin edge
+is held to half density in global placement (``SRAM_PIN_STRIP``), where
+the global route found its tightest area (run 031).
 
 14.4 Power, IR drop and area
 ----------------------------

@@ -10,10 +10,10 @@ macros that builds Merkle subtrees with an Anemoi-style compression. It is
 released in two speed grades that take the same slot in the accelerator:
 1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 to 1.4).
 Release 1.5 lays the 1.25 GHz grade's power base out in a compact slot for
-a hash row drawn anew. Each
-release below is rebuilt byte for byte by ``make`` from its commit, and
-``make signoff`` signs every one of them off again. The README gives the
-figures of release 1.5, the newest. Later releases leave the earlier ones
+a hash row drawn anew, and release 1.6 is the 1.333 GHz grade in that
+slot. Each release below is rebuilt byte for byte by ``make`` from its
+commit, and ``make signoff`` signs every one of them off again. The README
+gives the figures of release 1.6, the newest. Later releases leave the earlier ones
 as they were released. Figures that rest on the macros' typical-only
 timing and power models are estimates, and throughput comes from the
 testbench's workload run in the same sign-off.
@@ -31,7 +31,60 @@ Release  Grade      Commit       Function and database                          
 1.5      1.25 GHz   16bee17      release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
 =======  =========  ===========  ===================================================================  ==========================================================================================
 
-2 Release 1.5
+2 Release 1.6
+=============
+
+Release 1.6 is the 1.333 GHz grade: release 1.4's function synthesized
+again at 750 ps (``build/compact1333/synth``) and laid out in release
+1.5's compact slot with ``flow/config_compact_1333.mk``, so that it drops
+into the same hash row with an identical LEF. The grade's limits are
+locked as ``corregidor_mhe_compact_1333`` (Hash Engine Specification,
+section 14). The first layout met setup and hold at 750 ps without an RTL
+change, so the ``dout_ready`` late select of section 10.3 was not needed.
+It missed the port-register spread (25.7 ps at SS) and release 1.5's IR
+drop (1.53% on VDD), and nine trials (run 031) added four steps of the
+grade's own: scan chains that start and end beside their scan pins, a
+port-leaf ECO that judges each corner apart and sizes leaves both ways,
+an M7 pair every three reserved-track periods over the register files,
+and a half-density strip beside ``u_level0``'s pin edge in global
+placement. The README gives the release's targets and results.
+
+The configuration ``corregidor_mhe_compact_1333`` gave SIGNOFF PASS with
+29 checks and ``--record`` from a clean clone of commit 3238f01 (run 033,
+DEF ef32c6f2), and the project's own checks passed there. The release run
+is run 034.
+
+The path groups with the least setup slack at SS are compared with
+release 1.5's at 800 ps in the following table, in ps, from the
+sign-off's parasitics in the sign-off's timer (``make path-groups``).
+
+========================  ========  ========
+Group, setup at SS        1.5       1.6
+========================  ========  ========
+``din``                   15.1      8.5
+``dout_ready`` load, pop  12.6      11.7
+lane 3 product            12.6      13.7
+lane 6 step sum           13.9      12.8
+lane 5 reduced u, base    15.4      13.8
+lane 4 reduction factor   18.4      14.1
+lane 2 partial products   15.2      14.2
+linear layer              14.6      14.4
+sequencer, tree walk      19.6      14.8
+input unit                20.7      14.9
+lane 7 fold sum           15.3      15.2
+ring node                 49.2      15.3
+``scan_in``               30.4      15.5
+clock gate enables        18.3      15.6
+========================  ========  ========
+
+Release 1.5's column is timed at 800 ps and release 1.6's at 750 ps, so
+each group gained about 50 ps in the grade's synthesis and layout. The
+worst group is ``din`` at +8.5 ps, on a path from ``din_data[73]`` through
+four RVT cells (171.4 ps) to its input register, so the SLVT
+digest-input flip-flops that the plan allows were not needed. No group below 25 ps of
+hold at FF fell under 13.5 ps.
+
+3 Release 1.5
 =============
 
 Release 1.5 lays release 1.4's netlist out afresh in a compact slot of
@@ -53,7 +106,31 @@ release run failed only the frozen check, which found no release 1.4 DEF to
 start from. The release is commit 16bee17, whose layout inputs are those
 of 062aed5.
 
-3 Release 1.4
+The targets of release 1.5 and their results are given in the following
+table, with the run and commit of each figure.
+
+===========================  ===================================================================================================  ==============================================================================================  ============
+Target                       Specification                                                                                        Result                                                                                          Run, commit
+===========================  ===================================================================================================  ==============================================================================================  ============
+Die                          at most 26,000 µm², aspect 1.59 to 1.61                                                              183.392 x 114.480 µm, 20,995 µm², 1.602 (release 1.4: 31,174 µm²)                               029, 062aed5
+Starting utilization         as the floorplan step measures it, set for 1.5                                                       72.47%, held at 72 ± 1% by the floorplan check                                                  029, 062aed5
+Throughput                   at most 605 cycles per compression on four lanes                                                     605                                                                                             029, 062aed5
+Function                     release 1.4's RTL; bench, coverage, mutants, gate level, equivalence                                 pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20                                029, 062aed5
+Setup at SS, 800 ps, 5% OCV  met in ``func`` and ``shift``                                                                        +12.6 ps (``func``), +132.5 ps (``shift``)                                                      029, 062aed5
+Hold at SS and FF            met                                                                                                  +13.1 ps (FF), +39.5 ps (SS)                                                                    029, 062aed5
+Clock arrival                mean ``clk`` at flip-flops and port registers no later than 1.4's; port spread at most 16.7 ps (SS)  338.6 / 191.4 ps and 337.1 / 192.0 ps at SS / FF; spread 9.7 ps                                 029, 062aed5
+Routing                      no gcell edge over its real capacity; detailed route clean                                           met; 3,151 edges over the adjusted capacity (aim of none not met; 1.4: 327)                     029, 062aed5
+Logic power, workload        at most release 1.4's 25.43 mW                                                                       25.27 mW                                                                                        029, 062aed5
+Idle power                   at most 50% of release 1.3's (4.12 / 3.92 mW)                                                        1.881 mW (RUN at 1), 1.483 mW (RUN at 0); 1.4: 1.939 / 1.502                                    029, 062aed5
+Static IR drop               at most 3% per rail                                                                                  VDD 1.44%, VSS 1.37%                                                                            029, 062aed5
+Vt mix, leakage at TT        SLVT at most 35%, RVT at least 30%                                                                   SLVT 1.4%, LVT 4.1%, RVT 94.5%; 15.5 µW (31.7 µW closed)                                        029, 062aed5
+Spares                       release 1.3's mix, 1 to 2%, within 25 µm of an island                                                1,036 in 37 islands, 1.72%, farthest cell 16.98 µm                                              029, 062aed5
+Slot                         pins and order as 1.0's, M8/M9 grid offsets, M7 reservation                                          ports and pin order frozen against 1.4; floorplan, reserved-track and supply-point checks pass  029, 062aed5
+DRC, LVS                     clean                                                                                                0 markers beyond the stock classes; LVS pass                                                    029, 062aed5
+Hand-off views               LEF, Liberty, netlist, SPEF, SDC, Vt report                                                          ``make handoff RELEASE=1.5`` passes; worst slacks within 2.6 ps of the sign-off's               030, 16bee17
+===========================  ===================================================================================================  ==============================================================================================  ============
+
+4 Release 1.4
 =============
 
 Release 1.4 lays the 1.25 GHz grade out again from release 1.3's RTL with
@@ -97,7 +174,7 @@ rebuilt the same DEF and gave SIGNOFF PASS again with ``--release`` (run
 023). The release is commit b4663a3, whose layout inputs are those of
 09071f9.
 
-4 Status and Open Items
+5 Status and Open Items
 =======================
 
 At commit 3ac1a96 every release was built and signed off again with
@@ -166,7 +243,7 @@ The following items are still open or not covered.
 - The scan shift simulation runs without delays, and no top-level timing
   of several instances was run.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
@@ -219,7 +296,7 @@ Hand-off views                           stand alone; LEF identical to 1.0's    
 
 .. image:: ../runs/016_spare_islands.png
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
@@ -257,7 +334,7 @@ Hand-off views                           stand alone                            
 
 .. image:: layout_1250.png
 
-7 Releases 1.0 and 1.1
+8 Releases 1.0 and 1.1
 ======================
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]

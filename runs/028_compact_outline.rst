@@ -249,4 +249,9 @@ clock arrival and the port-register spread of section 13.6 were not
 judged on the trials, and T21's tree was built with the hook that was
 later dropped. The path-group figures rest on the placement estimate and
 not on extraction, and why they read some 80 ps more setup slack than the
-flow was not found.
+flow was not found here. It was found later (commit 3ce1af7): the 80 ps
+match a session run without ``CLK_PERIOD_PS``, where the constraints fall
+back to 889 ps, and the placement's estimate put 5 fF less on the clk
+trunk than the flow's global-route estimate, which read the register
+groups up to 37 ps apart from the flow. The tables above were made with
+800 ps and the placement's estimate.
