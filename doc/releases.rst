@@ -177,41 +177,43 @@ rebuilt the same DEF and gave SIGNOFF PASS again with ``--release`` (run
 5 Status and Open Items
 =======================
 
-At commit 3ac1a96 every release was built and signed off again with
-``--release`` from clean clones (run 026). Every DEF came out
-byte-identical to its release's. Releases 1.0, 1.2, 1.3 (both
-configurations) and 1.4 gave SIGNOFF PASS with their records matched, and
-the own checks passed on every database. Release 1.1's configuration
-fails on its one pending row (47 nets rerouted against 45), which
-``--release`` counts as a failure and a plain run as open. Later commits
-synchronize the patched copies by content, measure idle power from a
-random start (run 024) and add the tests of the mutant survivors (run
-025), and change no layout input. At commit 8f9feaa, with release 1.5's
-flow in place, a clean clone with an empty HOME rebuilt the six DEFs of
-releases 1.0 to 1.4 byte-identical to their releases' (8acd3d03, bff94338,
-46c37afd, 4f6df8f4, 6a375f39, 4ba63003) in 17 minutes. Their sign-off
-configurations now take the 1.0 slot's supply points from a file of their
-own, with the same points, and were not signed off again.
+Release 1.5 moved the sign-off supply points into a file per slot, so
+the configurations of releases 1.0 to 1.4 changed. A clean clone of
+commit 2096661 rebuilt every released DEF byte-identical (8acd3d03,
+bff94338, 46c37afd, 4f6df8f4, 6a375f39, 4ba63003, 902c1d7d) and signed
+each configuration off again with ``--release`` (run 032). Releases 1.0,
+1.2, 1.3 (both configurations), 1.4 and 1.5 gave SIGNOFF PASS with their
+records matched. Release 1.1's configuration fails on its one pending row
+(47 nets rerouted against 45), which ``--release`` counts as a failure and
+a plain run as open. A clean clone of commit 3238f01, which holds release
+1.6's last layout input, rebuilt the same seven DEFs and release 1.6's
+(ef32c6f2). Earlier, at commit 3ac1a96, every release had been signed
+off with ``--release`` and its own checks (run 026).
 
 The following items are still open or not covered.
 
-- The release runs of run 026 were split over two clones, with ``make
-  signoff RELEASE=R`` for each release, so the whole ``make signoff`` was
-  not run in one call. The hand-off views were not written again there.
+- The whole ``make signoff`` was not run in one call. Run 032 signed off
+  the configurations of releases 1.0 to 1.5 with ``signoff run`` after
+  ``make release-layout``, and did not run their own checks or write
+  their hand-off views again.
 - Global routing ends with gcell edges one track over the capacity that
   the platform's layer adjustment leaves, against a target of none. There
   are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
-  release 1.3, 327 in release 1.4 and 3,151 in release 1.5, whose smaller
-  outline leaves fewer tracks. Every such edge has free tracks, and
-  detailed routing is clean (row ``global-route-overflow`` of
-  ``signoff/pending``).
+  release 1.3, 327 in release 1.4, 3,151 in release 1.5 and 3,301 in
+  release 1.6, whose smaller outline leaves fewer tracks. Every such edge
+  has free tracks, and detailed routing is clean (row
+  ``global-route-overflow`` of ``signoff/pending``).
 - With the layout tool's delay for inputs that switch together, which the
-  sign-off's timer does not count, ``func`` setup at SS reads -36.9 ps on
-  release 1.5, -39.1 ps on release 1.4 and -6.5 ps on release 1.3 (``make
-  joint-inputs``, run 027). Its breakdown by path group (``make
-  joint-inputs-paths``) fails its own consistency check on release 1.5:
-  one port path reads 1.84 ps apart in two sessions, against 0.5 ps
-  allowed (row ``joint-inputs-paths`` of ``signoff/pending``).
+  sign-off's timer does not count, ``func`` setup at SS reads -59.9 ps on
+  release 1.6, -36.9 ps on release 1.5, -39.1 ps on release 1.4 and
+  -6.5 ps on release 1.3 (``make joint-inputs``, runs 027 and 033). Its
+  breakdown by path group (``make joint-inputs-paths``) passes its
+  consistency check on releases 1.5 and 1.6 since both of its sessions
+  read the parasitics before the port budgets.
+- Release 1.6's trials (run 031) showed that a small change of the
+  floorplan, grid or ECO moves the port-register spread by up to 21 ps and
+  the tightest global-route area by up to 18 points, so the settings were
+  judged on one layout each and not over several placements.
 - Release 1.5's outline trials ran at 4 or 8 threads, and one of them
   (T24) crowded the band under the SRAM row and read 113% in its tightest
   area where smaller outlines read 93 to 95%, so the global route's count
