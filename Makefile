@@ -960,9 +960,11 @@ VIEWS     := $(BUILD)/views/$(RELEASE)
 VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
 # The GDS is read through the klayout module. The release's settings
-# override 1.0's, and 1.5 takes its outline from them.
+# override 1.0's, and 1.5 takes its outline from them. The check reads
+# no include line, so 1.6 names the compact slot's settings too.
 PYTHON_EXE      ?= python3
-HANDOFF_CONFIGS := flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG))
+HANDOFF_CONFIGS := flow/config.mk $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk) \
+                   $(filter-out flow/config.mk,$(FLOW_CONFIG))
 CHECK_HANDOFF    = $(PYTHON_EXE) scripts/check_handoff.py $(addprefix --config ,$(HANDOFF_CONFIGS)) \
                      --interface doc/interface.rst --clk-period $(CLK_PERIOD) --placed $(RESULTS)/$(LAYOUT).def
 
