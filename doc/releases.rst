@@ -29,6 +29,7 @@ Release  Grade      Commit       Function and database                          
 1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
 1.4      1.25 GHz   b4663a3      release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
 1.5      1.25 GHz   16bee17      release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
+1.6      1.333 GHz  25fc82f      release 1.4's function at 750 ps in the compact slot (0x0102)        ``signoff/corregidor_mhe_compact_1333.toml``
 =======  =========  ===========  ===================================================================  ==========================================================================================
 
 2 Release 1.6
@@ -51,8 +52,12 @@ placement. The README gives the release's targets and results.
 
 The configuration ``corregidor_mhe_compact_1333`` gave SIGNOFF PASS with
 29 checks and ``--record`` from a clean clone of commit 3238f01 (run 033,
-DEF ef32c6f2), and the project's own checks passed there. The release run
-is run 034.
+DEF ef32c6f2), and the project's own checks passed there. A clean clone of
+commit ada3e25 rebuilt the same DEF and gave SIGNOFF PASS with 30 checks
+and ``--release``, with the own checks passing (run 034). Its hand-off
+check then took the 1.0 slot's die from the settings files, and commit
+25fc82f, the release, gives it the compact slot's. The views passed there,
+with an LEF identical to release 1.5's.
 
 The path groups with the least setup slack at SS are compared with
 release 1.5's at 800 ps in the following table, in ps, from the

@@ -46,6 +46,11 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 029    8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
 030a   8_recover    sign-off, FAIL      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
 030b   8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
+031    8_recover    flow (L1)           +0.0093     0         +0.0135     3,643     0 / --        --
+031    8_recover    flow (L9)           +0.0078     0         +0.0136     3,301     0 / --        --
+032    8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
+033    8_recover    sign-off, PASS      +0.0085     0         +0.0135     3,301     0 / 0         9,649 / 20,995
+034    8_recover    sign-off, PASS      +0.0085     0         +0.0135     3,301     0 / 0         9,649 / 20,995
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -89,7 +94,13 @@ RELEASE=1.5``), signed off on its first layout with ``--record``. Runs
 030a and 030b are release 1.5's release runs, ``make signoff RELEASE=1.5
 SIGNOFF_FLAGS=--release`` from a clean clone with the DEF of run 029:
 030a failed only ``frozen``, which found no release 1.4 DEF to start
-from, and 030b passed after make built it.
+from, and 030b passed after make built it. Run 031 laid the 1.333 GHz grade out in nine
+trials, whose rows give the first (L1) and the one taken (L9) at 750 ps
+by the flow after the leakage recovery. Run 032 signed off releases 1.0 to
+1.5 again with ``--release`` from a clean clone, after the supply-point
+file split (the row gives release 1.5's; release 1.1 failed on its pending
+row). Run 033 is release 1.6 (``make RELEASE=1.6``), signed off with
+``--record``, and run 034 its release run from a clean clone.
 
 2 Records
 =========
@@ -161,14 +172,24 @@ The records are these:
   margins by path group, area by class and Vt mix against release 1.4.
 - ``030_release.rst``: release 1.5's release runs from a clean clone,
   with its own checks, hand-off views and the CI time.
+- ``031_grade1333_trials.rst``: the 1.333 GHz grade's trials, port-register
+  spread, IR drop at the register files and the routing gate.
+- ``032_all_releases.rst``: releases 1.0 to 1.5 rebuilt and signed off
+  again with ``--release``.
+- ``033_grade1333_closed.rst``: release 1.6's record sign-off, clock in
+  the row and before-and-after table against release 1.5.
+- ``034_release.rst``: release 1.6's release run, hand-off views and the
+  CI time.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: the report lines of release 1.5's release
+- ``signoff_excerpt.txt``: the report lines of release 1.6's record and
+  release runs (runs 033 and 034), of release 1.5's release
   runs in run 030 and its record run in run 029, the verdict lines of
   every configuration in run 026, report lines of release 1.4's release run in run 023, of release 1.3's two in run 018, then those of the grade's
   release run in run 015 and the verdicts of its ``make signoff``.
 
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs
-016 and 017 for release 1.3's two, run 022 for release 1.4's and run 029
-for release 1.5's, against which each later run is compared.
+016 and 017 for release 1.3's two, run 022 for release 1.4's, run 029
+for release 1.5's and run 033 for release 1.6's, against which each later
+run is compared.

@@ -10,51 +10,49 @@ out at the east edge. Four Montgomery multiplier lanes run the open Flystel in
 and the SRAMs hold the leaves, the tree levels and the column states in
 flight. A register ring on its own 250 MHz clock starts, sizes and watches
 the block. The accelerator carries 24 instances. Releases 1.0 to 1.4 share
-a slot of 223.328 x 139.590 µm, and release 1.5 fits a hash row laid out
-anew in 183.392 x 114.480 µm.
+a slot of 223.328 x 139.590 µm, and releases 1.5 and 1.6 fit a hash row
+laid out anew in 183.392 x 114.480 µm.
 
-![Layout of release 1.5](doc/layout_compact.png)
+![Layout of release 1.6](doc/layout_compact_1333.png)
 
-## 1 Release 1.5
+## 1 Release 1.6
 
-Release 1.5 is release 1.4's netlist and function (VERSION 0x0102, clock
-gates and spare plan included) laid out afresh in the compact slot, 33% less
-die than release 1.4 (0.244 mm² over 24 instances). Six outlines from
-24,984 to 19,985 µm² were laid out (run 028), and the smallest that routed
-within the real track capacity and closed, 20,995 µm², was taken.
-`corregidor_mhe_compact` gave SIGNOFF PASS with `--record` on the layout of
-commit 062aed5 (run 029), whose layout inputs no later commit changes.
-A clean clone of commit 16bee17, the release, rebuilt the same DEF and gave
-SIGNOFF PASS with `--release`, and its own checks and hand-off views passed
-(run 030). Figures through the macros' typical-only models are
-estimates. The runs are recorded in
-[runs/028_compact_outline.rst](runs/028_compact_outline.rst) and
-[runs/029_compact_closed.rst](runs/029_compact_closed.rst).
+Release 1.6 is the 1.333 GHz grade: release 1.4's function (VERSION 0x0102,
+clock gates and spare plan) synthesized again at 750 ps and laid out in
+release 1.5's compact slot, so that it drops into the same hash row. Its
+LEF equals release 1.5's byte for byte. Nine trial layouts (run 031) set
+the grade's own steps: scan chains that start and end beside their scan
+pins, a port-leaf ECO that judges each corner apart, a denser M7 grid over
+the register files and a half-density strip beside one SRAM pin edge in
+global placement. `corregidor_mhe_compact_1333` gave SIGNOFF PASS with
+`--record` from a clean clone of commit 3238f01 (run 033, DEF ef32c6f2).
+A clean clone of commit ada3e25 rebuilt the same DEF and gave SIGNOFF PASS
+with `--release`, with every own check passing, and after the hand-off
+check's fix of commit 25fc82f, the release, its views passed (run 034).
+Figures through the macros' typical-only models are estimates.
 
-The targets of release 1.5 and their results are given in the following
-table, with the run and commit of each figure. Run 030 gave every figure
-of run 029 again from a clean clone of commit 16bee17. Every target is
-met except the aim of no global-route edge over the adjusted capacity,
-which stays open with the items of section 3.
+The targets of release 1.6 and their results are given in the following
+table, with the run and commit of each figure. Every target is met except
+the aim of no global-route edge over the adjusted capacity, which stays
+open with the items of section 3.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Die | at most 26,000 µm², aspect 1.59 to 1.61 | 183.392 x 114.480 µm, 20,995 µm², 1.602 (release 1.4: 31,174 µm²) | 029, 062aed5 |
-| Starting utilization | as the floorplan step measures it, set for 1.5 | 72.47%, held at 72 ± 1% by the floorplan check | 029, 062aed5 |
-| Throughput | at most 605 cycles per compression on four lanes | 605 | 029, 062aed5 |
-| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 | 029, 062aed5 |
-| Setup at SS, 800 ps, 5% OCV | met in `func` and `shift` | +12.6 ps (`func`), +132.5 ps (`shift`) | 029, 062aed5 |
-| Hold at SS and FF | met | +13.1 ps (FF), +39.5 ps (SS) | 029, 062aed5 |
-| Clock arrival | mean `clk` at flip-flops and port registers no later than 1.4's; port spread at most 16.7 ps (SS) | 338.6 / 191.4 ps and 337.1 / 192.0 ps at SS / FF; spread 9.7 ps | 029, 062aed5 |
-| Routing | no gcell edge over its real capacity; detailed route clean | met; 3,151 edges over the adjusted capacity (aim of none not met; 1.4: 327) | 029, 062aed5 |
-| Logic power, workload | at most release 1.4's 25.43 mW | 25.27 mW | 029, 062aed5 |
-| Idle power | at most 50% of release 1.3's (4.12 / 3.92 mW) | 1.881 mW (RUN at 1), 1.483 mW (RUN at 0); 1.4: 1.939 / 1.502 | 029, 062aed5 |
-| Static IR drop | at most 3% per rail | VDD 1.44%, VSS 1.37% | 029, 062aed5 |
-| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.4%, LVT 4.1%, RVT 94.5%; 15.5 µW (31.7 µW closed) | 029, 062aed5 |
-| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.72%, farthest cell 16.98 µm | 029, 062aed5 |
-| Slot | pins and order as 1.0's, M8/M9 grid offsets, M7 reservation | ports and pin order frozen against 1.4; floorplan, reserved-track and supply-point checks pass | 029, 062aed5 |
-| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 029, 062aed5 |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.5` passes; worst slacks within 2.6 ps of the sign-off's | 030, 16bee17 |
+| Setup at SS, 750 ps, 5% OCV | met in `func` and `shift` | +8.5 ps (`func`, `din`), +138.2 ps (`shift`); release 1.5 at 800 ps: +12.6 | 033, 3238f01 |
+| Hold at SS and FF | met | +13.5 ps (FF), +40.6 ps (SS) | 033, 3238f01 |
+| Clock in the row | port registers within 10 ps of 1.5's 337.1 / 192.0 ps; spread at most 16.7 ps; row slacks positive | 333.4 / 188.8 ps at SS / FF; spread 7.9 / 7.2 ps; worst row slack +4.8 ps (`din` setup) | 033, 3238f01 |
+| Throughput | at most 605 cycles per compression on four lanes | 605, 2.204 M compressions/s per instance (1.5: 2.066 M) | 033, 3238f01 |
+| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 | 033, 3238f01 |
+| Logic power, workload | at most 28.3 mW | 26.84 mW (1.5: 25.27) | 033, 3238f01 |
+| Idle power | at most 4.12 / 3.92 mW (RUN at 1 / 0) | 1.923 / 1.437 mW four-state (1.5: 1.881 / 1.483) | 033, 3238f01 |
+| Static IR drop | at most 1.4374% VDD, 1.3719% VSS (release 1.5's) | VDD 1.03%, VSS 0.98% | 033, 3238f01 |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.6%, LVT 4.9%, RVT 93.4%; 17.3 µW (29.3 µW closed; 1.5: 15.5 / 31.7) | 033, 3238f01 |
+| Routing | no edge over real capacity, tightest area at most 100%, detailed route clean | met; tightest 95%; 3,301 edges over the adjusted capacity (aim of none not met; 1.5: 3,151) | 033, 3238f01 |
+| Area | outline held, utilization reported | 183.392 x 114.480 µm; starting utilization 72.72%; cell area 9,649 µm² (1.5: 9,573) | 033, 3238f01 |
+| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.69%, farthest cell 17.26 µm | 033, 3238f01 |
+| Slot | ports, pins, pin order, outline frozen against 1.5's DEF; LEF as 1.5's | frozen check passes (0 changes); reserved-track and supply-point checks pass; LEF identical (run 034) | 033, 3238f01 |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 033, 3238f01 |
+| Hand-off views | LEF, SS and FF Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.6` passes; LEF identical to 1.5's; worst slacks within 1.3 ps of the sign-off's | 034, 25fc82f |
 
 ## 2 Releases
 
@@ -70,30 +68,33 @@ pictures and sign-off configuration.
 | 1.3 | 1.25 GHz | a base with 1,036 spare cells (0x0101) and the job start made in metal on it (0x0102) | 41356cc |
 | 1.4 | 1.25 GHz | release 1.3's function (0x0102) with clock gates for power, a new base with the same spare plan | b4663a3 |
 | 1.5 | 1.25 GHz | release 1.4's netlist in the compact slot of 20,995 µm² | 16bee17 |
+| 1.6 | 1.333 GHz | release 1.4's function at 750 ps in the compact slot | 25fc82f |
 
-At commit 3ac1a96 every release was built again from clean clones, with
-every DEF byte-identical to its release's, and signed off with `--release`
-(run 026). Each gave SIGNOFF PASS except release 1.1, whose one pending row
-(47 nets rerouted against 45) counts as a failure under `--release`. At
-commit 8f9feaa, with release 1.5's flow in place, a clean clone rebuilt the
-DEFs of releases 1.0 to 1.4 byte-identical again. CI passed from a clean
-clone of commit 01db6e3 with an empty HOME in 13 minutes 9 seconds on an
-otherwise idle machine (run 030). Later commits change no layout input or
-sign-off configuration: they add report scripts, their checks and
-documents, and the project's own rows of `signoff/pending`.
+Release 1.5 moved the supply points of the sign-off configurations into a
+file per slot, so every released configuration was signed off again with
+`--release` from a clean clone of commit 2096661, after every DEF was
+rebuilt byte-identical to its release's (run 032). Each gave SIGNOFF PASS
+except release 1.1, whose one pending row (47 nets rerouted against 45)
+counts as a failure under `--release`. A clean clone of commit 3238f01,
+which holds release 1.6's last layout input, rebuilt the seven DEFs of
+releases 1.0 to 1.5 and release 1.6's byte-identical again. CI passed
+from a clean clone of commit f685775 with an empty HOME in 7 minutes 45
+seconds (run 034). Later commits change no layout input or sign-off
+configuration.
 
 ## 3 Open items
 
-The following items are open or not covered. Section 4 of the Releases
+The following items are open or not covered. Section 5 of the Releases
 document gives each of them in full, and the misses of checks stand in
 `signoff/pending` with their figures and causes (release 1.1's rerouted
-nets, the global-route overflow and the joint-input breakdown).
+nets and the global-route overflow).
 
-- The whole `make signoff` was not run in one call, and run 026 did not write the hand-off views again.
-- Global routing ends with gcell edges one track over the adjusted capacity (3,151 in release 1.5, 327 in release 1.4), each with free tracks.
-- With the layout tool's delay for inputs that switch together, `func` setup at SS reads -36.9 ps on release 1.5 and -39.1 ps on release 1.4; the breakdown's consistency check fails on release 1.5 by 1.84 ps on one port path.
-- Release 1.5's outline trials rank poorly by the global route's count, and outlines between 19,985 and 20,995 µm² were not tried.
-- Six mutants survive the bench of releases 1.4 and 1.5 in the sign-off's check, of which the project's own tests catch five and a proof covers the sixth.
+- Global routing ends with gcell edges one track over the adjusted capacity (3,301 in release 1.6, 3,151 in release 1.5), each with free tracks.
+- With the layout tool's delay for inputs that switch together, `func` setup at SS reads -59.9 ps on release 1.6 and -36.9 ps on release 1.5; the sign-off's timer counts no such delay.
+- The whole `make signoff` was not run in one call; run 032 signed off releases 1.0 to 1.5 by their configurations and did not run their own checks again.
+- Release 1.6's budget by path group (specification section 14.2) was written beside its first layout, which already met 750 ps, and not ahead of it.
+- Release 1.6's trials were judged one layout at a time, and its port-register spread and tightest global-route area moved by up to 21 ps and 18 points between trials from small changes.
+- Six mutants survive the bench of releases 1.4 to 1.6 in the sign-off's check, of which the project's own tests catch five and a proof covers the sixth.
 - Idle power counts the bench's random `din_data` as activity, and scan shift power is a vectorless estimate.
 - The macros have typical-only views, so figures through them are estimates.
 - Release 1.4's equality with release 1.3 is shown by lockstep simulation, not proved.
@@ -114,7 +115,7 @@ the step each one runs.
 ## 5 First commands
 
 The commands below are those a user runs first, where R is a release from
-1.0 to 1.5. The Commands document ([doc/commands.rst](doc/commands.rst))
+1.0 to 1.6. The Commands document ([doc/commands.rst](doc/commands.rst))
 describes every other target.
 
 | Command | What it does |
