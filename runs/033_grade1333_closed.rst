@@ -54,7 +54,11 @@ Edges over adjusted capacity     3,151            3,301
 Tightest global-route area       95%              95%
 ===============================  ===============  ===============
 
-Release 1.5's FF spread was measured for reference with the grade's
+Leakage at TT, 25 C by Vt class (``make vt-report``) is RVT 6.58, LVT 5.71
+and SLVT 16.97 µW on the closed database (82.7%, 13.3% and 4.0% of the
+cells) and RVT 7.02, LVT 2.36 and SLVT 7.87 µW after the recovery (93.4%,
+4.9%, 1.6%), which kept setup at +7.8 ps and hold at +13.6 ps in the
+flow's timer. Release 1.5's FF spread was measured for reference with the grade's
 clock-arrival rule on run 029's clock report. Cell area by class
 (``make area-classes``) is synthesized logic 8,677.5 µm² (1.5: 8,582.8),
 repair and hold 708.9 (721.4), clock tree 147.6 (153.7), taps 81.2 and
