@@ -71,24 +71,15 @@ else ifeq ($(RELEASE),1.4)
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test power-lockstep power-lockstep-test power-lockstep-linear \
                     power-units power-survivors power-survivors-test
-else ifeq ($(RELEASE),1.5)
+else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
   LAYOUT         := 8_recover
-  SIGNOFF_NAME   := $(DESIGN)_compact
+  SIGNOFF_NAME   := $(DESIGN)_compact$(if $(filter 1.6,$(RELEASE)),_1333)
   SOURCES        := $(POWER_SRC)
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
                     supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
-                    group-worst-test unit-areas unit-areas-test
-else ifeq ($(RELEASE),1.6)
-  LAYOUT         := 8_recover
-  SIGNOFF_NAME   := $(DESIGN)_compact_1333
-  SOURCES        := $(POWER_SRC)
-  VT_REPORTS     := vt_closed vt_recovered
-  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
-                    power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
-                    supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
-                    group-worst-test unit-areas unit-areas-test ir-rails ir-rails-test
+                    group-worst-test unit-areas unit-areas-test $(if $(filter 1.6,$(RELEASE)),ir-rails ir-rails-test)
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
