@@ -48,6 +48,14 @@ proc average {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+proc delay_leaf {leaf delay_master} {
+  set buffer [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $leaf/A] \
+                -buffer_name clkbuf_port_delay -net_name clknet_port_delay]
+  set_dont_touch $buffer
+  [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  get_full_name $buffer
+}
+
 # Release 1.6 judges each corner apart. With both corners loaded, the
 # late arrival is the slow corner's and the early one the fast
 # corner's, and their midpoint let leaves that were early at FF alone
@@ -77,12 +85,9 @@ if {[env_var_or_empty CLK_PORT_LEAF_CORNERS] eq "each"} {
       continue
     }
     if {$slow < -$window && $fast < 0} {
-      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $leaf/A] \
-                    -buffer_name clkbuf_port_delay -net_name clknet_port_delay]
-      set_dont_touch $buffer
-      [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+      set buffer [delay_leaf $leaf $delay_master]
       puts [format "ECO clock leaf: %s delayed by %s, %d port registers at %+.1f ps SS, %+.1f ps FF from their mean" \
-              $leaf [get_full_name $buffer] [llength $arrivals] $slow $fast]
+              $leaf $buffer [llength $arrivals] $slow $fast]
       incr delayed
     } elseif {abs($slow) > $near && $slow * $fast > 0} {
       set master [get_property [get_cells $leaf] ref_name]
@@ -151,23 +156,19 @@ set leaf_arrivals {}
 dict for {name pin} $port_flops {
   set arrival [clock_arrival $pin]
   set total [expr {$total + $arrival}]
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  dict lappend leaf_arrivals [get_full_name [get_property $driver instance]] $arrival
+  dict lappend leaf_arrivals [leaf_of $pin] $arrival
 }
 set mean [expr {$total / [dict size $port_flops]}]
 
 set delayed 0
 dict for {leaf arrivals} $leaf_arrivals {
-  set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set leaf_mean [average $arrivals]
   if {$leaf_mean >= $mean - $window || ![string match clkbuf_* $leaf]} {
     continue
   }
-  set buffer [insert_buffer -buffer_cell $delay_master -load_pins [get_pins $leaf/A] \
-                -buffer_name clkbuf_port_delay -net_name clknet_port_delay]
-  set_dont_touch $buffer
-  [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+  set buffer [delay_leaf $leaf $delay_master]
   puts [format "ECO clock leaf: %s delayed by %s, %d port registers at %+.1f ps from their mean" \
-          $leaf [get_full_name $buffer] [llength $arrivals] [expr {$leaf_mean - $mean}]]
+          $leaf $buffer [llength $arrivals] [expr {$leaf_mean - $mean}]]
   incr delayed
 }
 puts [format "ECO clock leaves: %d of %d delayed, port registers' mean %.1f ps" \
