@@ -97,17 +97,14 @@ proc nearest {flops port} {
   set box  [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   set px   [expr {([$box xMin] + [$box xMax]) / 2}]
   set py   [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best 0
-  set best_distance ""
-  set index 0
+  set best ""
   foreach flop $flops {
     lassign [$flop getLocation] x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
       set best_distance $distance
     }
-    incr index
   }
   return $best
 }
@@ -116,14 +113,14 @@ if {[env_var_or_empty SCAN_ENDS_AT_PINS] eq "1"} {
   set index 0
   set placed {}
   foreach flops $ordered {
-    set candidates [lmap flop $flops {
-      expr {[string match *first_stage* [$flop getName]] ? "NULL" : $flop}
+    set ends  [lmap flop $flops {
+      if {[string match *first_stage* [$flop getName]]} continue
+      set flop
     }]
-    set tail  [nearest [lsearch -all -inline -not $candidates NULL] [$block findBTerm "scan_out\[$index\]"]]
-    set tail  [lindex [lsearch -all -inline -not $candidates NULL] $tail]
-    set flops [concat [lsearch -all -inline -not -exact $flops $tail] [list $tail]]
-    set head  [lindex $flops [nearest [lrange $flops 0 end-1] [$block findBTerm "scan_in\[$index\]"]]]
-    lappend placed [concat [list $head] [lsearch -all -inline -not -exact [lrange $flops 0 end-1] $head] [list $tail]]
+    set tail  [nearest $ends [$block findBTerm "scan_out\[$index\]"]]
+    set body  [lsearch -all -inline -not -exact $flops $tail]
+    set head  [nearest $body [$block findBTerm "scan_in\[$index\]"]]
+    lappend placed [concat [list $head] [lsearch -all -inline -not -exact $body $head] [list $tail]]
     incr index
   }
   set ordered $placed
