@@ -31,8 +31,9 @@ static drop read 1.529% on VDD and 1.462% on VSS against release 1.5's
 2 Port-Register Spread
 ======================
 
-The project's clock report of L1 listed each port register's arrival at
-SS and FF. With both corners loaded in the ECO's session, the late
+The project's clock report gives the port registers' mean and spread. A
+session of the same timing kept outside the repository listed each port
+register's arrival and leaf at SS and FF on L1 and the later trials. With both corners loaded in the ECO's session, the late
 arrival is the slow corner's and the early one the fast corner's, so the
 midpoint that release 1.5's port-leaf ECO ranks by mixes them. It delayed
 leaves 21 to 24, whose digest input registers were 2 ps early at SS and
@@ -66,8 +67,9 @@ The drop of both rails peaked at the centres of the two register-file
 macros (10.7 mV and 10.2 mV), while every other point stayed under 4 mV.
 Each register file (8.36 x 28 µm) draws 1.7 mA through six M7 straps and
 108 via stacks, a RAM (16.72 x 84 µm) twice the current through 12 straps
-and 1,308 stacks. The sign-off's own IR scripts were run again on trial
-layouts with L1's instance powers (scratch sessions, not sign-off runs):
+and 1,308 stacks. The sign-off's own IR scripts of the L1 run, with
+L1's instance powers and supply points, were run again on the trials'
+DEFs in sessions kept outside the repository (not sign-off runs):
 L4 read 1.52% and 1.46% as the sign-off had on L1. With an M7 pair every
 three reserved-track periods over the register files instead of seven
 (``PDN_MACRO_PITCH``, L5), the drop fell to 1.03% and 0.97%. The M8 and M9
@@ -106,5 +108,8 @@ than 18 ps early. Every trial ended detailed routing with no violation.
 =========
 
 The trials were judged by the flow's logs, the project's clock report and
-the IR sessions named above. L2, L3 and L6 to L8 were not timed by the
+the sessions named above. The per-register listing and the IR sessions
+are not in the repository, so their trial figures cannot be rebuilt from
+it; every figure of the released layout comes from the sign-off and the
+project's own checks (runs 033 and 034). L2, L3 and L6 to L8 were not timed by the
 sign-off, and none but the final layout was signed off whole.
