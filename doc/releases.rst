@@ -190,9 +190,11 @@ each configuration off again with ``--release`` (run 032). Releases 1.0,
 1.2, 1.3 (both configurations), 1.4 and 1.5 gave SIGNOFF PASS with their
 records matched. Release 1.1's configuration fails on its one pending row
 (47 nets rerouted against 45), which ``--release`` counts as a failure and
-a plain run as open. A clean clone of commit 3238f01, which holds release
-1.6's last layout input, rebuilt the same seven DEFs and release 1.6's
-(ef32c6f2). Earlier, at commit 3ac1a96, every release had been signed
+a plain run as open. A clean clone of commit 3238f01 rebuilt the same
+seven DEFs and release 1.6's (ef32c6f2). After the release, commits
+568db97 and cedce67 merge repeated code of the port-leaf ECO and the scan
+stitch, and the DEFs of releases 1.0, 1.5 and 1.6 rebuilt from them
+byte-identical in the working tree. Earlier, at commit 3ac1a96, every release had been signed
 off with ``--release`` and its own checks (run 026).
 
 The following items are still open or not covered.

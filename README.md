@@ -76,11 +76,15 @@ file per slot, so every released configuration was signed off again with
 rebuilt byte-identical to its release's (run 032). Each gave SIGNOFF PASS
 except release 1.1, whose one pending row (47 nets rerouted against 45)
 counts as a failure under `--release`. A clean clone of commit 3238f01,
-which holds release 1.6's last layout input, rebuilt the seven DEFs of
+whose layout inputs give release 1.6's DEF, rebuilt the seven DEFs of
 releases 1.0 to 1.5 and release 1.6's byte-identical again. CI passed
 from a clean clone of commit f685775 with an empty HOME in 7 minutes 45
-seconds (run 034). Later commits change no layout input or sign-off
-configuration.
+seconds (run 034). After the release, commits 568db97 and cedce67 merge
+repeated code in the port-leaf ECO and the scan stitch, and the DEFs of
+releases 1.0, 1.5 and 1.6 rebuilt from them byte-identical (releases 1.2
+to 1.4 take neither changed branch and were not rebuilt again). Other
+later commits change documents and the Makefile's variables, not their
+values.
 
 ## 3 Open items
 
