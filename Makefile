@@ -31,6 +31,8 @@ JOBSTART      := build/jobstart
 JOBSTART_SRC  := $(JOBSTART)/src
 POWER         := build/power
 POWER_SRC     := $(POWER)/src
+READY         := build/din_ready
+READY_SRC     := $(READY)/src
 
 ifeq ($(RELEASE),1.0)
   LAYOUT         := 8_recover
@@ -74,7 +76,7 @@ else ifeq ($(RELEASE),1.4)
 else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
   LAYOUT         := 8_recover
   SIGNOFF_NAME   := $(DESIGN)_compact$(if $(filter 1.6,$(RELEASE)),_1333)
-  SOURCES        := $(POWER_SRC)
+  SOURCES        := $(if $(filter 1.6,$(RELEASE)),$(READY_SRC),$(POWER_SRC))
   VT_REPORTS     := vt_closed vt_recovered
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
@@ -97,7 +99,8 @@ ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
                    $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk))
   SYNTH_DIR   := $(if $(filter 1.4 1.5,$(RELEASE)),build/power1250/synth,$(if $(filter 1.6,$(RELEASE)),$(strip \
                    build/compact1333/synth),build/grade1250/synth))
-  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5 1.6,$(RELEASE)),$(POWER_SRC),$(BROADCAST_SRC))/,$(RTL))
+  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER_SRC),$(if $(filter 1.6,$(RELEASE)),$(strip \
+                   $(READY_SRC)),$(BROADCAST_SRC)))/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
@@ -927,7 +930,7 @@ SIGNOFF_FAILED   := build/signoff.failed
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
                 $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) \
-                $(if $(filter 1.4 1.5 1.6,$(RELEASE)),$(POWER)/design.json) \
+                $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json) $(if $(filter 1.6,$(RELEASE)),$(READY)/design.json) \
                 $(if $(filter 1.5,$(RELEASE)),$(POWER_DEF)) $(if $(filter 1.6,$(RELEASE)),$(COMPACT_DEF))
 
 signoff:
@@ -1621,6 +1624,29 @@ power-measure-test: $(RELEASE_OUT)/report.json $(HANDOFF)/$(DESIGN).v scripts/po
 	@echo "power-measure-test: the breakdown refused a cut instance table and a gate without activity"
 
 # ======================================================================
+# Release 1.6: the input port's ready
+# ======================================================================
+
+# Release 1.6 is release 1.4's function with din_ready that counts only
+# a word taken at the edge, not one that might be (Interface
+# Specification 2.4), in patches applied after release 1.4's
+READY_PATCHES := $(POWER_PATCHES) $(sort $(wildcard eco/din_ready/*.patch))
+READY_RTL     := $(addprefix $(READY_SRC)/,$(RTL))
+
+.PHONY: ready-sources
+
+ready-sources: $(READY)/design.json
+
+$(READY_SRC)/applied: $(READY_PATCHES) $(BROADCAST_SOURCES)
+	$(call patched_copy,$(READY_PATCHES))
+
+$(READY_RTL): $(READY_SRC)/applied ;
+
+# The bench of release 1.4, with the same twelve runs
+$(READY)/design.json: design.json $(READY_SRC)/applied
+	$(call patched_design,$(READY_SRC),$(JOB_START_RUN))
+
+# ======================================================================
 # Checkout
 # ======================================================================
 
@@ -1633,4 +1659,4 @@ checkout-dates:
 	scripts/checkout_dates.sh
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART) $(POWER)
+	rm -rf $(BUILD) $(HANDOFF) $(BROADCAST) $(JOBSTART) $(POWER) $(READY)

@@ -2,12 +2,13 @@
 # corregidor_mhe_compact_1333.toml    Sign-off of the 1.333 GHz grade
 # ----------------------------------------------------------------------
 
-# Release 1.4's function and clock gates synthesized at 750 ps in the
-# compact slot (make RELEASE=1.6)
+# Release 1.4's function and clock gates, with an input port ready that
+# counts only a word taken, synthesized at 750 ps in the compact slot
+# (make RELEASE=1.6)
 include = ["signoff/corregidor_mhe_compact_1333.limits.toml", "signoff/corregidor_mhe_common.toml",
            "signoff/corregidor_mhe_compact_supply.toml"]
 name    = "corregidor_mhe_compact_1333"
-design  = "build/power/design.json"
+design  = "build/din_ready/design.json"
 
 [vars]
 results = "build/compact1333/results/asap7/corregidor_mhe/base"
