@@ -233,17 +233,16 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 
-# The ECO reads the grade's sign-off parasitics where they are newer
-# than the routed database
-SIGNOFF_OUT := build/signoff/$(DESIGN)$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.3,$(RELEASE)),_1250-spares)$(if \
-                 $(filter 1.4,$(RELEASE)),_1250-power)$(if $(filter 1.5,$(RELEASE)),_compact)$(if \
-                 $(filter 1.6,$(RELEASE)),_compact_1333)
 ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename $(notdir $@)) \
-                 SIGNOFF_SPEF_DIR=$(CURDIR)/$(SIGNOFF_OUT)/parasitics \
                  SLVT_MAX_PCT=$(SLVT_MAX_PCT) RVT_MIN_PCT=$(RVT_MIN_PCT) > /dev/null \
                  || (tail -30 $(LOGS)/$(basename $(notdir $@)).log; exit 1)
 
-$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(if $(filter 1.5 1.6,$(RELEASE)),flow/eco_port_leaves.tcl)
+# The ECO reads the extraction of the database that it repairs, which
+# the final stage writes
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+
+$(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+                      $(if $(filter 1.5 1.6,$(RELEASE)),flow/eco_port_leaves.tcl)
 	$(ORFS_RUN)
 	grep "^ECO" $(LOGS)/7_eco.log
 

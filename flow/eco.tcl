@@ -12,17 +12,9 @@ set block   [ord::get_db_block]
 # Parasitics
 # ======================================================================
 
-# Sign-off's own extraction is read where it is newer than this
-# database. Else the final report's extraction serves both corners,
-# since the kit has one set of extraction rules.
-set spef_dir $::env(SIGNOFF_SPEF_DIR)
+# The final report's extraction of this database serves both corners,
+# since the kit has one set of extraction rules
 set spef [dict create slow $results/6_final.spef fast $results/6_final.spef]
-foreach {corner name} {slow SS fast FF} {
-  set file $spef_dir/$name.spef
-  if {[file exists $file] && [file mtime $file] > [file mtime $results/6_final.odb]} {
-    dict set spef $corner $file
-  }
-}
 
 proc read_parasitics {spef} {
   dict for {corner file} $spef {
