@@ -126,7 +126,14 @@ set candidates [lsort -real -decreasing -index 1 $candidates]
 puts "Recovery candidates: [llength $candidates]"
 
 # Each cell goes to RVT, else an SLVT cell to LVT, where the paths
-# through it keep the margin; else it stays
+# through it keep the margin and no slew or load limit breaks; else it
+# stays. A weaker driver on a long net can break the slew limit of its
+# loads with the slack still in margin.
+proc limits_kept {} {
+  return [expr {[sta::max_slew_violation_count] <= $::slew_misses &&
+                [sta::max_capacitance_violation_count] <= $::load_misses}]
+}
+
 set swapped 0
 set kept    0
 foreach entry $candidates {
@@ -140,7 +147,7 @@ foreach entry $candidates {
   set done   0
   foreach suffix [expr {[flavour $master] eq "SL" ? {R L} : {R}}] {
     $inst swapMaster [twin $master $suffix]
-    if {[worst_of $pins] >= $margin} {
+    if {[worst_of $pins] >= $margin && [limits_kept]} {
       set done 1
       break
     }
