@@ -805,8 +805,10 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) 
 
 # Release 1.0 is checked at global placement. The ECO's database and the
 # grade's are checked again, whole, with the reserved M7 obstructions,
-# since they are the layouts that the top level takes.
-CHECKED_DEF := $(if $(filter 1.0,$(RELEASE)),$(RESULTS)/3_3_place_gp.def,$(BUILD)/$(LAYOUT)_whole.def)
+# since they are the layouts that the top level takes. CI_STAGE=place
+# checks any release at global placement, as CI does.
+CHECKED_DEF := $(if $(filter 1.0,$(RELEASE))$(filter place,$(CI_STAGE)),$(RESULTS)/3_3_place_gp.def,$(strip \
+                 $(BUILD)/$(LAYOUT)_whole.def))
 
 # The grade must fit 1.0's slot, so its outline, macros and signal pins
 # are held to 1.0's recovered layout, and its utilization is only reported.
@@ -888,8 +890,15 @@ else ifneq ($(SLOT_DEF),)
 endif
 	@echo "floorplan check refuses the wrong case"
 
+# Each release's constraints and taps under its own sign-off
+# configuration. The ECOs of releases 1.1 and 1.3 keep their base's
+# placement, so the base's configuration judges it.
+EARLY_CONFIG = $(if $(filter 1.1,$(RELEASE)),$(DESIGN),$(lastword $(subst :, ,$(filter $(strip \
+                 $(RELEASE)):$(if $(filter 1.3,$(RELEASE)),8_recover):%,$(SIGNOFF_RELEASES)))))
+
 early: $(RESULTS)/3_3_place_gp.def
-	signoff run signoff/$(DESIGN).toml --early $<
+	test -n "$(EARLY_CONFIG)"
+	signoff run signoff/$(EARLY_CONFIG).toml --early $<
 
 # Idle power of the release's final netlist in both idle states. Release
 # 1.4 is held to half of release 1.3's logic power in each (run 019).

@@ -6,14 +6,24 @@ SIGNOFF_CONFIG := signoff/corregidor_mhe.toml
 UNITS          := lane linear sequencer ring io
 
 .PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast test-unit-ring-jobstart \
-        function
+        function ci-delivered
 
 # ======================================================================
 # All checks of CI
 # ======================================================================
 
-ci: test-model test-units function xcheck ci-place equivalence
+ci: test-model test-units function xcheck ci-place equivalence ci-delivered
 	@echo "ci: every check passed"
+
+# The delivered release through global placement with its own RTL,
+# period, floorplan and sign-off configuration, its netlist proven
+# against that RTL. Its floorplan takes its pins from 1.0's recovered
+# layout, which is built in the same folders as 1.0's placement, so it
+# starts after the checks of that placement.
+DELIVERED := 1.6
+
+ci-delivered: ci-place equivalence
+	$(MAKE) --no-print-directory RELEASE=$(DELIVERED) CI_STAGE=place ci-place equivalence
 
 # ======================================================================
 # Model, constants and vectors
@@ -46,10 +56,10 @@ test-unit-ring-jobstart: jobstart-sources
 
 # The 1.25 GHz grade and its spare-cell base have release 1.1's design
 # description, RTL and bench, so their bench would repeat the run of the
-# broadcast configuration. The job-start change and the power base have
-# benches of their own, and the compact slot and the 1.333 GHz grade
-# take the power base's.
-function: broadcast-sources jobstart-sources power-sources
+# broadcast configuration. The job-start change, the power base and the
+# 1.333 GHz grade have benches of their own, and the compact slot takes
+# the power base's.
+function: broadcast-sources jobstart-sources power-sources ready-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
 	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_broadcast
@@ -63,6 +73,6 @@ function: broadcast-sources jobstart-sources power-sources
 	  --out build/signoff/function_power
 	grep -q '^design *= *"build/power/design.json"' signoff/corregidor_mhe_compact.toml
 	signoff run signoff/corregidor_mhe_compact.toml -j 4 --only lock,design --out build/signoff/function_compact
-	grep -q '^design *= *"build/power/design.json"' signoff/corregidor_mhe_compact_1333.toml
-	signoff run signoff/corregidor_mhe_compact_1333.toml -j 4 --only lock,design \
+	grep -q '^design *= *"build/din_ready/design.json"' signoff/corregidor_mhe_compact_1333.toml
+	signoff run signoff/corregidor_mhe_compact_1333.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_compact_1333
