@@ -1563,16 +1563,20 @@ $(RELEASE_REPORTS)/shift_power.txt: $(RESULTS)/$(LAYOUT).v $(RELEASE_OUT)/parasi
 
 # Every clock gate's enable held open, each a mutant that the idle-gate
 # check must catch in the runs' idle states. The patches are written
-# from the patched copy, one for each gate's enable line.
-POWER_RUNS := backpressure status_poll
+# from the release's patched copy (1.6 has one of its own), one for each
+# gate's enable line.
+POWER_RUNS       := backpressure status_poll
+MUTANT_SOURCES   := $(if $(filter 1.6,$(RELEASE)),$(READY_SRC),$(POWER_SRC))
+MUTANT_PATCHES   := $(dir $(MUTANT_SOURCES))mutants/patches
 
 .PHONY: power-mutants power-mutants-test
 
 # The patches are listed by the shell, since make expands the recipe
 # before the first line writes them
-power-mutants: $(POWER_SRC)/applied scripts/enable_mutants.py
-	python3 scripts/enable_mutants.py --sources $(POWER_SRC) --out $(POWER)/mutants/patches
-	$(call check_mutants,$(POWER_SRC),$(or $(POWER_MUTANTS),$(POWER)/mutants/patches/*.patch),$(POWER_RUNS),$(POWER)/mutants)
+power-mutants: $(MUTANT_SOURCES)/applied scripts/enable_mutants.py
+	python3 scripts/enable_mutants.py --sources $(MUTANT_SOURCES) --out $(MUTANT_PATCHES)
+	$(call check_mutants,$(MUTANT_SOURCES),$(or $(POWER_MUTANTS),$(MUTANT_PATCHES)/*.patch),$(POWER_RUNS),$(strip \
+	  $(dir $(MUTANT_SOURCES))mutants))
 
 # The check must report a mutant that changes no logic as a survivor
 power-mutants-test: $(POWER_SRC)/applied
