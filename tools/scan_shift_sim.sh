@@ -44,11 +44,10 @@ case "${1:-}" in
 esac
 
 # LAYOUT names the database (8_recover for release 1.0, 9_broadcast for
-# 1.1) and HANDOFF the folder of its views. RESULTS_DIR and REPORTS_DIR
-# name a build of another grade, and SCAN_BUILD a folder for its runs.
+# 1.1). RESULTS_DIR and REPORTS_DIR name a build of another grade, and
+# SCAN_BUILD a folder for its runs.
 design=corregidor_mhe
 layout=${LAYOUT:-9_broadcast}
-handoff=${HANDOFF:-build/handoff/1.1}
 results=${RESULTS_DIR:-build/flow/results/asap7/$design/base}
 report=${REPORTS_DIR:-build/flow/reports/asap7/$design/base}/scan_chains.txt
 build=${SCAN_BUILD:-build/scan}
@@ -66,19 +65,15 @@ fail () {
 # Netlist
 # ======================================================================
 
-# The hand-off netlist is taken while it is as new as the final
-# database. Otherwise a netlist is written from the database here.
-netlist=$handoff/$design.v
-if [ ! -s "$netlist" ] || [ "$results/$layout.odb" -nt "$netlist" ]; then
-  [ -s "$results/$layout.odb" ] || fail "no final database $results/$layout.odb"
-  netlist=$build/$layout/$design.v
-  if [ ! -s "$netlist" ] || [ "$results/$layout.odb" -nt "$netlist" ]; then
-    ODB_FILE=$results/$layout.odb VERILOG_FILE=$netlist \
-      timeout "$timeout_s" laypnr -exit -no_init -no_splash -threads 4 \
-      tools/write_placed_netlist.tcl > "$build/$layout/write_netlist.log" 2>&1 \
-      || fail "netlist not written, see $build/$layout/write_netlist.log"
-  fi
-fi
+# The netlist is written from the final database in every run, so that
+# it is never one of another database
+[ -s "$results/$layout.odb" ] || fail "no final database $results/$layout.odb"
+netlist=$build/$layout/$design.v
+rm -f "$netlist"
+ODB_FILE=$results/$layout.odb VERILOG_FILE=$netlist \
+  timeout "$timeout_s" laypnr -exit -no_init -no_splash -threads 4 \
+  tools/write_placed_netlist.tcl > "$build/$layout/write_netlist.log" 2>&1 \
+  || fail "netlist not written, see $build/$layout/write_netlist.log"
 [ -s "$netlist" ] || fail "no netlist $netlist"
 
 # ======================================================================
