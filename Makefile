@@ -769,7 +769,7 @@ congestion-regions-test: $(CONGESTION_DIR)/regions.txt
 	@echo "congestion-regions-test: the count refused a layer table with a row cut short"
 
 # Hooks for the scan shift simulation and the four-state simulation
-SCAN_SIM = LAYOUT=$(LAYOUT) HANDOFF=$(HANDOFF) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+SCAN_SIM = LAYOUT=$(LAYOUT) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
              SCAN_BUILD=build/scan/$(RELEASE) scripts/scan_shift_sim.sh
 
 scan-sim:
