@@ -10,7 +10,9 @@ cd "$(dirname "$0")/.."
 # patched copy for 1.1
 mode=${1:-four-state}
 sources=${SOURCES:-.}
-build=build/bench/poppy/$(basename "$(realpath "$sources")")
+# Copies share the last name src, so the folder takes the whole path
+name=$(realpath -s --relative-to=. "$sources" | tr / _)
+build=build/bench/poppy/${name/#./checkout}
 mkdir -p "$build"
 
 # Packages first, then the rest of the RTL, the macro models and the testbench
