@@ -81,7 +81,8 @@ else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test reserved-tracks reserved-tracks-test supply-points \
                     supply-points-test congestion-regions congestion-regions-test area-classes area-classes-test \
-                    group-worst-test unit-areas unit-areas-test $(if $(filter 1.6,$(RELEASE)),ir-rails ir-rails-test)
+                    group-worst-test unit-areas unit-areas-test $(if $(filter 1.6,$(RELEASE)),ir-rails ir-rails-test \
+                    ready-units ready-closing ready-closing-test)
 else
   $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
 endif
@@ -913,6 +914,7 @@ include tests/tests.mk
 include tests/idle/idle.mk
 include tests/lockstep/lockstep.mk
 include tests/survivors/survivors.mk
+include tests/ready/ready.mk
 
 # ======================================================================
 # Sign-off

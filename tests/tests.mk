@@ -12,7 +12,8 @@ UNITS          := lane linear sequencer ring io
 # All checks of CI
 # ======================================================================
 
-ci: test-model test-units function xcheck ci-place equivalence ci-delivered
+ci: test-model test-units function xcheck ci-place equivalence ci-delivered ready-units ready-closing \
+    ready-closing-test
 	@echo "ci: every check passed"
 
 # The delivered release through global placement with its own RTL,
