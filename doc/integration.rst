@@ -314,8 +314,10 @@ the sign-off's at SS and FF in both modes.
 and may be asserted and released asynchronously, because the block
 synchronizes each on both edges. Each instance has its own pair, and either
 may be applied while its neighbours run. The clocks must run during a
-reset, and ``test_mode`` must be 0. The minimum low times and the effect of
-each reset alone are given below (Interface Specification, section 4).
+reset. The timing of this section is for ``test_mode`` = 0, and the
+Interface Specification, section 6, gives a reset with ``test_mode`` = 1.
+The minimum low times and the effect of each reset alone are given below
+(Interface Specification, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +396,7 @@ shift mode.
 The instances are chained ``ring_out`` to ``ring_in``, with the ring
 controller closing the loop. Both pin groups are on the west edge (section
 3.2). Each node registers ``ring_in`` and drives ``ring_out`` from a
-register, so a word moves one node per ``ring_clk`` cycle and the link
+register, so a word takes two ``ring_clk`` cycles per node and the link
 between neighbours has nearly the whole 4 ns period. The ring has no flow
 control, and the controller may send one word every cycle. A word is 41
 bits, qualified by ``ring_*_valid`` (Interface Specification, section 3).
@@ -410,8 +412,9 @@ The controller reaches the n-th instance after itself (n = 0 for the first)
 with hops = n. The 5-bit field reaches 32 instances. Each node passing a
 word with hops not 0 decrements it, and the target executes the word, sets
 done and returns the register value in the data field. A word that meets
-no node in ring reset comes back to the controller after 24 ``ring_clk``
-cycles plus the controller's own registers. A word that returns with done clear has addressed no instance.
+no node in ring reset comes back to the controller after 48 ``ring_clk``
+cycles plus the controller's own registers (Interface Specification,
+section 7). A word that returns with done clear has addressed no instance.
 
 A node in ring reset neither executes nor forwards a word, and
 ``ring_out_valid`` stays low for it, whatever the word's target. A ring
@@ -706,7 +709,7 @@ VERSION  Parts                             Before each job
 =======  ================================  ======================================
 0x0100   release 1.0                       write 1 to STATUS bits [18:17]
 0x0101   releases 1.1 and 1.2, 1.3 base    write 1 to STATUS bits [18:17]
-0x0102   releases 1.3 and 1.4              none where the job starts with a raise
+0x0102   releases 1.3 to 1.6               none where the job starts with a raise
 =======  ================================  ======================================
 
 13 Release 1.4: Power Recovery
@@ -930,7 +933,8 @@ time within 2.6 ps of the sign-off (``make handoff RELEASE=1.5``).
 --------
 
 Release 1.6 runs ``clk`` at 750 ps (1.333 GHz) at SS, 0.63 V, 100 C, with
-release 1.4's function (INFO.VERSION 0x0102, clock gates and spare plan).
+release 1.4's function (INFO.VERSION 0x0102, clock gates and spare plan) and
+the input port change of the Interface Specification, section 8.
 The ring clock, scan shift, port budgets and controller view are those of
 the 1.25 GHz grade, and the port delays stay absolute (``din`` 445 ps,
 ``dout`` 355 ps, ring 1.8 ns). ``make handoff RELEASE=1.6`` writes its

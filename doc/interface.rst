@@ -11,30 +11,31 @@ ring. The streams run on ``clk`` and the ring on ``ring_clk``, which is
 asynchronous to it. The compression and the tree are specified in the
 Corregidor-MHE Hash Engine Specification, section 2. The ports are listed
 below, with the external delay that the neighbours of the block take in the
-functional mode.
+functional mode. The ``clk`` period depends on the grade of the release
+(section 8).
 
-===================  =====  =====  ==========  ====  ==============
-Port                 Dir    Width  Clock       Edge  External delay
-===================  =====  =====  ==========  ====  ==============
-``clk``              in     1      0.889 ns    west
-``rst_n``            in     1      async       west
-``ring_clk``         in     1      4.0 ns      west
-``ring_rst_n``       in     1      async       west
-``din_valid``        in     1      clk         west  445 ps
-``din_data``         in     128    clk         west  445 ps
-``din_ready``        out    1      clk         west  445 ps
-``dout_valid``       out    1      clk         east  355 ps
-``dout_data``        out    128    clk         east  355 ps
-``dout_ready``       in     1      clk         east  355 ps
-``ring_in_valid``    in     1      ring_clk    west  1.8 ns
-``ring_in_data``     in     41     ring_clk    west  1.8 ns
-``ring_out_valid``   out    1      ring_clk    west  1.8 ns
-``ring_out_data``    out    41     ring_clk    west  1.8 ns
-``test_mode``        in     1      static      west
-``scan_en``          in     1      static      west
-``scan_in``          in     16     scan        west  4.0 ns (shift)
-``scan_out``         out    16     scan        east  4.0 ns (shift)
-===================  =====  =====  ==========  ====  ==============
+===================  =====  =====  ========================  ====  ==============
+Port                 Dir    Width  Clock                     Edge  External delay
+===================  =====  =====  ========================  ====  ==============
+``clk``              in     1      0.889, 0.800 or 0.750 ns  west
+``rst_n``            in     1      async                     west
+``ring_clk``         in     1      4.0 ns                    west
+``ring_rst_n``       in     1      async                     west
+``din_valid``        in     1      clk                       west  445 ps
+``din_data``         in     128    clk                       west  445 ps
+``din_ready``        out    1      clk                       west  445 ps
+``dout_valid``       out    1      clk                       east  355 ps
+``dout_data``        out    128    clk                       east  355 ps
+``dout_ready``       in     1      clk                       east  355 ps
+``ring_in_valid``    in     1      ring_clk                  west  1.8 ns
+``ring_in_data``     in     41     ring_clk                  west  1.8 ns
+``ring_out_valid``   out    1      ring_clk                  west  1.8 ns
+``ring_out_data``    out    41     ring_clk                  west  1.8 ns
+``test_mode``        in     1      static                    west
+``scan_en``          in     1      static                    west
+``scan_in``          in     16     scan                      west  4.0 ns (shift)
+``scan_out``         out    16     scan                      east  4.0 ns (shift)
+===================  =====  =====  ========================  ====  ==============
 
 ``din_valid``, ``din_data`` and the ring inputs are registered next to their
 pins, and ``din_ready``, ``dout_valid``, ``dout_data`` and the ring outputs
@@ -89,26 +90,48 @@ section 7.6, derives this bound.
 Leaves are taken in arrival order, and consecutive groups of N leaves form
 the subtrees, where N = 2^CONFIG.LOG2_LEAVES as sampled for the current fill
 (section 3.4). Within a subtree, leaves are accepted whatever the value of RUN.
-``din_ready`` is low in these cases:
+A fill is the contents of one leaf bank, 256 leaves at most, and a fill
+stays in flight until its last root has left on ``dout``, which frees its
+slot. Back-pressure on ``dout`` therefore reaches ``din`` once both fills are
+in flight.
+
+Only a transferred word counts against the input buffer and against the
+leaves that the loading fill can still take, so ``din_ready`` does not fall
+for a word that is not offered. ``din_ready`` is low in the cases below, and
+otherwise a leaf is taken at its first offer, the leaf that closes a fill
+included:
 
 - during a core reset, and until the core is ready after it
-- while both fill slots are in flight and the loading fill has closed
+- while both fill slots are in flight and the loading fill has taken its
+  last leaf
 - at a subtree boundary while RUN, as seen by the core, is 0
-- for a cycle when a leaf write waits behind a hash read of the same leaf
-  bank
+- for up to 4 cycles after a leaf starts a subtree as RUN falls (section 5),
+  while that leaf reaches the leaf bank
+- for up to 5 cycles after the last leaf of a fill that closes at a subtree
+  boundary with RUN at 1 (section 3.4), before the next leaf can start a new
+  fill
+- for up to 3 cycles while a leaf write waits behind hash reads of the same
+  leaf bank, which can lengthen the two cases above
 
-A fill is the contents of one leaf bank, 256 leaves at most, and a fill
-stays in flight until its last root has left on ``dout``. Back-pressure on
-``dout`` therefore reaches ``din`` once both fills are in flight.
+When ``din_ready`` is low for want of a free fill slot or of RUN, it rises
+within 5 clk cycles after the slot frees or a raise of RUN executes.
 
 2.5 Output
 ----------
 
 Roots leave in subtree arrival order, each exactly once. A subtree whose
 leaves have all been transferred gets its root without any further input.
-The block holds up to 3 roots behind ``dout`` while ``dout_ready`` is low,
-and hashing goes on meanwhile. Throughput is specified in the Corregidor-MHE
-Hash Engine Specification, section 4.4.
+The root of a subtree is sent within 602 clk cycles per compression still
+due ahead of it, plus 21,000 cycles per tree level and 300 cycles, counted
+from the transfer of its last leaf, or from any later clk edge, while
+``dout_ready`` is high. The compressions due at that edge are those of the
+subtree and of the earlier subtrees that have not finished, at most one less
+than the leaves of each subtree whose root has not left. Roots leave in
+order, so the levels are those of the largest of these subtrees (k for 2^k
+leaves). The Corregidor-MHE Hash Engine Specification, section 6.6, derives
+this bound. The block holds up to 3 roots behind ``dout`` while
+``dout_ready`` is low, and hashing goes on meanwhile. Throughput is
+specified in the Corregidor-MHE Hash Engine Specification, section 4.4.
 
 3 Register Ring
 ===============
@@ -134,8 +157,9 @@ data          [31:0]    write data, and after execution the register value
 
 A node registers ``ring_in`` at each ``ring_clk`` edge and drives
 ``ring_out`` from a register, so a word seen at ``ring_in`` at edge t is on
-``ring_out`` after edge t+1. There is no flow control. Each valid word is
-handled as shown below.
+``ring_out`` after edge t+1. A word registered at edge t executes at edge
+t+1, where the registers take its write and ``ring_out`` takes its reply.
+There is no flow control. Each valid word is handled as shown below.
 
 =======================  ==================================================  ===============
 Word at ``ring_in``      Action                                              Word forwarded
@@ -201,8 +225,12 @@ subtree complete with 16 leaves, and the next subtree has 4.
 ------------------------------
 
 BUSY is 1 while any subtree is in flight or any leaf or root is buffered,
-and for 16 clk cycles after SUBTREES last stepped. BUSY = 0 therefore means
-that SUBTREES is final. A subtree that is only partly loaded is in flight.
+and until the 17th clk edge after SUBTREES last stepped. BUSY = 0 therefore
+means that SUBTREES is final. A read shows BUSY as the core held it at some
+clk edge within the 4 ring_clk cycles before the read executes. A subtree
+that is only partly loaded is in flight. A fill left open at a subtree
+boundary whose roots have all left holds no subtree in flight, so BUSY can
+read 0.
 
 SUBTREES counts the roots that have left on ``dout`` (handshakes), modulo
 2^16. It crosses into the ring domain Gray-coded, so each value read is one
@@ -226,7 +254,7 @@ Since an error reaches STATUS some ring cycles after its word (section 2.3),
 a raise can meet the error of a word transferred shortly before it. The
 table below gives the outcome by the number of ring_clk edges after the
 transfer, up to and including the edge at which the node registers the
-raise.
+raise, or a write of 1 to the error bit, which has the same outcome.
 
 =============  ==========================================
 Edges          Error of that word after the raise
@@ -248,7 +276,8 @@ job.
 Both resets are active low and asynchronous at the pins, and each is
 synchronized to its domain on assertion and deassertion. ``ring_rst_n`` is
 also synchronized into ``clk`` on a separate path. The clocks must run
-during a reset, and ``test_mode`` must be 0. The cases are listed below.
+during a reset. The timing of this section is for ``test_mode`` = 0, and
+section 6 gives a reset with ``test_mode`` = 1. The cases are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +298,11 @@ during a reset, and ``test_mode`` must be 0. The cases are listed below.
    * - ``ring_rst_n`` alone
      - 4 ring_clk cycles and 16 clk cycles
      - RUN is cleared, CONFIG set to 8, the errors and SUBTREES cleared.
-       Words arriving in reset are lost. Subtrees in flight complete.
+       Words arriving in reset are lost. Subtrees in flight complete. The
+       error of a word transferred while ``ring_rst_n`` is low is lost. From
+       the 1st clk edge after the rise it is recorded. A word transferred at
+       one of the last 3 clk edges before the rise can still have its error
+       recorded if it waits behind hash reads (section 2.4).
      - The first ring word is accepted at the 3rd ``ring_clk`` edge after
        ``ring_rst_n`` rises.
    * - both
@@ -326,14 +359,15 @@ or resource, or states that the order is free.
    * - ``dout_ready`` low
      - ``dout_valid`` and ``dout_data`` hold. Hashing goes on and finished
        roots wait in the block. ``din_ready`` falls once both fills are in
-       flight and the loading one has closed.
+       flight and the loading one has taken its last leaf.
    * - ``din_valid`` low in the middle of a subtree
      - Hashes whose leaves are in go on. Nothing else waits.
    * - A subtree complete while its leaf bank is only partly filled
      - Its root comes without more input.
    * - Leaf write and hash read on the same leaf bank in one cycle
-     - The read wins. The write waits a cycle in the input buffer, which may
-       drop ``din_ready`` for a cycle. No leaf is lost.
+     - The read wins. The write waits in the input buffer while the reads
+       last, at most 3 cycles, which may drop ``din_ready`` for as many
+       cycles. No leaf is lost.
    * - Error event in the same ring cycle as a write of 1 to clear it
      - The event wins and the bit stays set. The returned word shows it set.
    * - Error event in the same ring cycle as a raise of RUN
@@ -346,8 +380,8 @@ or resource, or states that the order is free.
    * - CONFIG write rejected, then a raise of RUN
      - CONFIG_ERROR stays set, RANGE_ERROR and PAD_ERROR are cleared. The
        same holds when the two words execute in consecutive ring cycles.
-   * - Word with an error transferred in the last 3 clk cycles before a
-       core reset drops ``din_ready``
+   * - Word with an error transferred from the last clk edge before
+       ``rst_n`` falls through the 3rd edge after it
      - Order is free. The error may or may not be recorded.
    * - STATUS read while a root leaves on ``dout``
      - Order is free. SUBTREES reads the old or the new count, within the
@@ -360,7 +394,10 @@ or resource, or states that the order is free.
      - Lost. No ``ring_out_valid`` is given for it.
    * - Ring word at the 1st ``ring_clk`` edge after ``ring_rst_n`` falls
      - Executed and forwarded. Its register effect is then cleared by the
-       reset.
+       reset. A raise there makes RUN 1 for one ring_clk cycle, which the
+       core sees. Leaves may then be taken and start a fill at the size that
+       CONFIG held before the reset, and that fill closes as after a write of
+       0 to RUN.
    * - Write to STATUS bits other than [18:16], or to INFO
      - Ignored. The word returns the register value.
 
@@ -379,7 +416,7 @@ domain and one in the ring_clk domain, shifted at 100 MHz.
 The accelerator places 24 instances on one ring. The ring controller reaches
 the n-th instance after itself (n = 0 for the first) by sending a word with
 hops = n. The 5-bit field reaches up to 32 instances. Each instance adds
-one ``ring_clk`` cycle, so a word returns to the controller after 24 cycles
+two ``ring_clk`` cycles, so a word returns to the controller after 48 cycles
 plus the controller's own registers, with done set and the register value in
 data. A word that comes back with done clear has addressed no instance. A
 word that reached an instance in ring reset never comes back, so the
@@ -421,24 +458,43 @@ sees no raise (section 3.6).
 8 Revisions
 ===========
 
-The revisions of the block are listed below. Release 1.1 was made as an ECO
-on the layout of release 1.0, so its ports, pins, outline, clocks and
-throughput are those of 1.0. Release 1.2 has the function of 1.1 at a
-faster core clock and keeps its VERSION. Release 1.3 was made as a
-metal-only ECO on spare cells of the 1.25 GHz grade, laid out again with
-them. Release 1.4 has the function of 1.3 with clock gates added for power,
-and keeps its VERSION.
+The revisions of the block are listed below with the ``clk`` period of their
+grade. Release 1.1 was made as an ECO on the layout of release 1.0, so its
+ports, pins, outline, clocks and throughput are those of 1.0. Release 1.2 has
+the function of 1.1 at a faster core clock and keeps its VERSION. Release 1.3
+was made as a metal-only ECO on spare cells of the 1.25 GHz grade, laid out
+again with them. Release 1.4 has the function of 1.3 with clock gates added
+for power, and keeps its VERSION. Release 1.5 is release 1.4 laid out in a
+smaller slot, and release 1.6 runs at a faster core clock with a change of
+the input port. Both keep VERSION 0x0102.
 
-=======  =======  ==========================================================
-Release  VERSION  Change
-=======  =======  ==========================================================
-1.0      0x0100   First release.
-1.1      0x0101   A CONFIG write while RUN is 1 whose bits [3:0] equal
-                  LOG2_LEAVES is accepted and no longer sets CONFIG_ERROR.
-1.2      0x0101   ``clk`` at 800 ps (1.25 GHz grade). No change at the ports
-                  or registers.
-1.3      0x0102   A CONTROL write that raises RUN clears RANGE_ERROR and
-                  PAD_ERROR (section 3.6).
-1.4      0x0102   Clock gates for power. No change at the ports or
-                  registers.
-=======  =======  ==========================================================
+=======  =======  ========  ==================================================
+Release  VERSION  ``clk``   Change
+=======  =======  ========  ==================================================
+1.0      0x0100   0.889 ns  First release.
+1.1      0x0101   0.889 ns  A CONFIG write while RUN is 1 whose bits [3:0]
+                            equal LOG2_LEAVES is accepted and no longer sets
+                            CONFIG_ERROR.
+1.2      0x0101   0.800 ns  1.25 GHz grade. No change at the ports or
+                            registers.
+1.3      0x0102   0.800 ns  A CONTROL write that raises RUN clears
+                            RANGE_ERROR and PAD_ERROR (section 3.6).
+1.4      0x0102   0.800 ns  Clock gates for power. No change at the ports or
+                            registers.
+1.5      0x0102   0.800 ns  Compact slot. No change at the ports or
+                            registers.
+1.6      0x0102   0.750 ns  1.333 GHz grade. ``din_ready`` counts only a
+                            transferred word against the input buffer and the
+                            leaves that the loading fill can take (section
+                            2.4).
+=======  =======  ========  ==================================================
+
+Releases 1.0 to 1.5 have a known fault at the input port. While exactly one
+leaf is left before the loading fill closes (after RUN falls within a
+subtree, after a ring reset, or at the 256th leaf while the other fill slot
+is in flight), their ``din_ready`` toggles every cycle, because a high
+``din_ready`` is counted as a transfer. A sender that offers a word only in
+cycles where ``din_ready`` is low is then not served. After a fall of RUN or
+a ring reset the fill stays open, and at the 256th leaf the word waits until
+the other fill slot frees. A sender that holds ``din_valid`` until the word
+is taken is served.

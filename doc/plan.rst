@@ -402,6 +402,52 @@ roots (output register and a two-entry queue), and ``dout_ready`` drives its
 load and pop directly, because a registered ready would send a root twice or
 lose one.
 
+6.6 Root latency
+----------------
+
+The wait for a root that the Interface Specification, section 2.5, bounds
+follows from the lane frame. A hash slot holds its hash for 14 runs of its
+group, P = 14 × 688 = 9,632 cycles from the window in which its ``OP_FIRST``
+is picked to the window in which its ``OP_LAST`` is picked, and it can take
+its next ``OP_FIRST`` in that same window. The 16 hash slots therefore
+finish one compression per P/16 = 602 cycles while every slot is fed.
+
+The picker takes the oldest fill first, and within a fill the highest ready
+level, each level in order. A ready node of a later subtree in the same fill
+has every node below its level in the earlier subtrees finished, so it is
+not picked while a node of an earlier subtree is ready. It can still take a
+free slot while the earlier subtree waits for its own lower level, and the
+slot is then busy for up to P. The wait of a subtree with k levels and C
+compressions due ahead of its root is bounded by the terms below, counted
+from the transfer of its last leaf or from any later edge.
+
+=========================================  ====================
+Term                                       clk cycles
+=========================================  ====================
+compressions due ahead, 16 slots fed       602 each
+wait for a slot, per level                 9,632 + 344 + 602
+hash and parent readiness, per level       333 + 9,632 + 40
+last leaf, ``OP_ROOT`` and output          300
+=========================================  ====================
+
+Every slot, whatever it holds, reaches a window in which it can take a new
+hash within P and the 344 cycles of the pick's place in the window. The
+candidate register trails the readiness of a node by up to 3 cycles, so one
+slot per level can go to a node of a later subtree that was already in it,
+which costs one more slot period shared by the 16 slots. An ``OP_FIRST`` is
+picked at most 333 cycles before its group's boundary, and an ``OP_LAST`` is
+done before the lane's next boundary, since no op of a lane is pending at
+its boundary. The parent is ready within 40 cycles of that done, as a
+level's finished count steps every other cycle behind up to 16 dones. The
+last term covers the write of the last leaf, an ``OP_ROOT`` picked behind up
+to eight due ops, its read and the output register. The terms per level add
+to 20,583 cycles, and the bound takes 21,000, so a root leaves within
+602 C + 21,000 k + 300 cycles. Roots leave in order, and an earlier subtree
+whose root is still due has its compressions among the C and meets the same
+bound with its own levels, so k is the largest level count among these
+subtrees. A subtree after it has at least one compression more in C, and
+the 602 cycles of that compression cover the sending of its own root.
+
 7 Clocks, Resets and Modes
 ==========================
 
@@ -419,10 +465,19 @@ the end of a core reset with RUN at 1. The error pulses and BUSY cross into
 the ring domain through synchronizers, and SUBTREES crosses Gray-coded.
 
 SUBTREES is cleared only by the ring reset, which enters clk through its own
-synchronizer, so a core reset does not make the Gray count jump. BUSY stays
-high for 16 clk cycles after SUBTREES last stepped. The 16 clk cycles
-(14.2 ns) exceed the three ring_clk cycles (12 ns) that SUBTREES may take to
-reach the ring domain, so BUSY = 0 means SUBTREES is final.
+synchronizer, so a core reset does not make the Gray count jump. BUSY falls
+17 clk cycles after SUBTREES last stepped, 16 cycles of hold and one of the
+BUSY register. It crosses in a two-flop synchronizer like the Gray count, so
+a read takes both from the same ring_clk edge. Each crossing path is bounded
+to one clk period, so the count reaches its first flops at least 16 clk
+cycles before the fall of BUSY reaches its own (14.2, 12.8 and 12.0 ns at
+889, 800 and 750 ps). The rule needs only a lead longer than the setup and
+hold window of a flop, so BUSY = 0 means SUBTREES is final at every grade.
+
+An error toggle changes at most once in 16 clk cycles, and after the path
+bound each value stays at the first flop for at least 15 of them (11.25 ns
+at 750 ps). A value is sampled once it is held for one ring_clk cycle (4 ns)
+and the setup and hold window, so every change of a toggle is seen.
 
 7.2 Resets
 ----------
@@ -603,16 +658,16 @@ and the detected error edge is ORed in after the mask, so an edge in the
 same cycle still sets its bit. CONFIG_ERROR has no such term. The
 behaviour at the ring is specified in the Interface Specification,
 section 3.6, which needs the latency of an element error from the transfer
-of its word to STATUS. At 800 ps it is counted from the clk edge E0 that
-transfers the word, as listed below.
+of its word to STATUS. It is counted from the clk edge E0 that transfers
+the word, as listed below at 800 and 750 ps.
 
-===============================================  ==============  ============
-Stage                                            clk cycles      ns
-===============================================  ==============  ============
-input register to the error register of mhe_din  1 + w           0.8 + 0.8w
-toggle holdoff, then the toggle register         1 to 16         0.8 to 12.8
-toggle after E0, at most                         17 + w          13.6 + 0.8w
-===============================================  ==============  ============
+===============================================  ==========  ============  ==============
+Stage                                            clk cycles  ns at 800 ps  ns at 750 ps
+===============================================  ==========  ============  ==============
+input register to the error register of mhe_din  1 + w       0.8 + 0.8w    0.75 + 0.75w
+toggle holdoff, then the toggle register         1 to 16     0.8 to 12.8   0.75 to 12.0
+toggle after E0, at most                         17 + w      13.6 + 0.8w   12.75 + 0.75w
+===============================================  ==========  ============  ==============
 
 Here w is the number of cycles for which the word waits in the input
 register. It is 0 unless the skid buffer is full because leaf writes wait
@@ -635,6 +690,9 @@ so up to w = 7. At the other end the toggle changes 1.6 ns after E0 at the
 earliest, and the second flop cannot present it before the 2nd edge, so a
 raise registered at the 2nd edge or earlier keeps the error. At 889 ps the
 toggle changes within 15.1 ns of E0 and the same bounds hold for w up to 5.
+At 750 ps it changes within 12.75 + 0.75w ns of E0, 1.5 ns at the earliest.
+That stays under 16 ns for w up to 4, so the same bounds hold for every wait
+that the RTL allows.
 
 8 Floorplan
 ===========
@@ -920,11 +978,8 @@ in the slot. ``make clock-arrival RELEASE=1.2`` holds both means.
 
 The crossings and the reset inputs are bounded to one ``clk`` period,
 800 ps, so that the bits of a synchronized word arrive within one period
-of each other. The cycle rules hold at 800 ps. The error toggles change at
-most once in 16 ``clk`` cycles (12.8 ns, more than three ``ring_clk``
-cycles). BUSY stays high for 16 ``clk`` cycles after SUBTREES last
-stepped, 12.8 ns against the 12 ns that SUBTREES may take to reach the
-ring domain, so BUSY = 0 still means SUBTREES is final.
+of each other. The cycle rules hold at 800 ps, and section 7.1 gives the
+margins of the BUSY and error crossings at this period.
 
 10.7 Outline, utilization and Vt
 --------------------------------
@@ -1576,7 +1631,8 @@ The results of the signed-off layout are given in runs/029.
 
 Release 1.6 runs ``clk`` at 750 ps at SS, 0.63 V, 100 C, with hold at SS
 and FF, in the hash row laid out for the compact slot. Its function is
-release 1.4's (both patches and the clock gates, INFO.VERSION 0x0102),
+release 1.4's (both patches and the clock gates, INFO.VERSION 0x0102) with
+the input port change of the Interface Specification, section 8,
 synthesized again at 750 ps and laid out in release 1.5's outline, with
 release 1.5's pins, pin order, straps, supply points, M7 reservation,
 macro placement, tree plan and spare plan. ``make RELEASE=1.6`` builds it
@@ -1585,7 +1641,9 @@ sign-off configuration ``signoff/corregidor_mhe_compact_1333.toml``
 (``corregidor_mhe_compact_1333``) includes the grade's locked limits.
 The ring clock, scan shift, uncertainties, derates, port delays, layers,
 cell ceiling and cycle counts are the 1.25 GHz grade's, and the macros'
-assumed power is 2.37 and 1.19 mW. The LEF abstract equals release
+assumed power is 2.37 and 1.19 mW. The crossings and reset inputs are
+bounded to 750 ps, and sections 7.1 and 7.6 give the crossing margins and
+the error latency at that period. The LEF abstract equals release
 1.5's, so the grade replaces release 1.5's views in the same row.
 
 14.2 Budget by path group
