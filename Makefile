@@ -251,6 +251,15 @@ $(RESULTS)/8_recover.odb: flow/vt_recover.tcl $(RESULTS)/7_eco.odb
 	$(ORFS_RUN)
 	grep "^Recovery" $(LOGS)/8_recover.log
 
+# The port registers' clock on the final database as the port-leaf ECO
+# measures it, with both corners loaded, beside the clock report's
+# figures of one corner a session
+.PHONY: port-leaf-target
+
+port-leaf-target: scripts/port_leaf_measure.tcl $(RESULTS)/8_recover.odb
+	$(ORFS_RUN)
+	grep "^Port leaves" $(LOGS)/port-leaf-target.log
+
 # Each stage writes its own DEF, without the reserved M7 obstructions
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.odb ;
 $(RESULTS)/7_eco.def: $(RESULTS)/7_eco.odb ;
