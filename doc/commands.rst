@@ -24,7 +24,7 @@ Release   Database         Build folder          Sources                  Sign-o
 1.3 base  ``8_recover``    ``build/spares1250``  ``build/broadcast/src``  ``signoff/corregidor_mhe_1250_spares.toml``
 1.4       ``8_recover``    ``build/power1250``   ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
 1.5       ``8_recover``    ``build/compact``     ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
-1.6       ``8_recover``    ``build/compact1333`` ``build/power/src``      ``signoff/corregidor_mhe_compact_1333.toml``
+1.6       ``8_recover``    ``build/compact1333`` ``build/din_ready/src``  ``signoff/corregidor_mhe_compact_1333.toml``
 ========  ===============  ====================  =======================  ==============================================
 
 A release after 1.0 takes its sources from a copy of the checkout with the
@@ -87,9 +87,10 @@ Target                              What it does
                                     ``test-unit-ring-jobstart``)
 ``function``                        the sign-off's lock, design, bench and mutant
                                     checks of release 1.0 at RTL, its lock, design and
-                                    bench checks of the 1.1 and 1.3 ECOs and of the
-                                    1.4 base, and its lock and design checks of the
-                                    1.25 GHz grade and its spare-cell base
+                                    bench checks of the 1.1 and 1.3 ECOs, of the 1.4
+                                    base and of release 1.6, and its lock and design
+                                    checks of the 1.25 GHz grade, its spare-cell base
+                                    and the compact slot
 ``xcheck``                          the four-state simulation, in which no control
                                     output may be unknown after reset
 ``ci-place``                        synthesis to global placement, with
@@ -109,18 +110,30 @@ Target                              What it does
 ``early``                           ``signoff run --early`` on the placed DEF
 ``equivalence``                     the placed netlist proved equal to the RTL, with
                                     ``scan_en`` held at 0
+``ci-delivered``                    ``ci-place`` and ``equivalence`` of the delivered
+                                    release, 1.6, with ``CI_STAGE=place``
+``ready-units``                     the unit tests of release 1.6's copy
+``ready-closing``                   the bench's ``closing_leaf`` test on release 1.6,
+                                    in the simulator and in Verilator at 750 ps
+``ready-closing-test``              the closing-leaf unit rounds and ``closing_leaf``
+                                    failing on release 1.4's port without the mend
 ==================================  ====================================================
 
 The floorplan check reads the placed database of global placement for
 release 1.0 and the release's whole final database for the others, since
-those are the layouts that the top level takes. At the default release,
-1.1, ``make ci`` therefore builds the layout of release 1.1 as well.
+those are the layouts that the top level takes, and the placed database
+for any release with ``CI_STAGE=place``. At the default release, 1.1,
+``make ci`` therefore builds the layout of release 1.1 as well, and for
+release 1.6 the layout of release 1.0, whose pins its floorplan takes.
+``early`` takes each release's own sign-off configuration, and the base's
+for the ECOs of releases 1.1 and 1.3.
 
 CI runs the lock and design checks of the grade and of its base but not
 their bench, because they have release 1.1's design description, RTL and
 testbench, whose bench CI already runs. It runs the bench of the
-job-start ECO and of the 1.4 base, whose function is new, and the lock
-and design checks of the compact slot, which takes the 1.4 base's bench.
+job-start ECO, of the 1.4 base and of release 1.6, whose function is new,
+and the lock and design checks of the compact slot, which takes the 1.4
+base's bench.
 The flow's own
 Makefile runs one job at a time even under ``make -j``, since CI's ``make
 -j 4 ci`` had let it copy a placement database before it was written
@@ -257,7 +270,8 @@ Release    Further checks
            ``supply-points-test``, ``congestion-regions``, ``congestion-regions-test``,
            ``area-classes``, ``area-classes-test``, ``group-worst-test``, ``unit-areas``,
            ``unit-areas-test``
-1.6        those of 1.5, and ``ir-rails``, ``ir-rails-test``
+1.6        those of 1.5, and ``ir-rails``, ``ir-rails-test``, ``ready-units``,
+           ``ready-closing``, ``ready-closing-test``
 =========  =================================================================================
 
 ``make own-checks RELEASE=1.3 LAYOUT=8_recover`` checks the spare-cell
@@ -396,6 +410,9 @@ Target                              What it does
                                     gate without activity
 ``shift-power``                     a vectorless estimate of scan shift power at
                                     100 MHz on the final netlist
+``port-leaf-target``                the port registers' mean ``clk`` arrival on the
+                                    final database as the port-leaf ECO measures it,
+                                    SS late and FF early with both corners loaded
 ``joint-inputs``                    the worst slack with the layout tool's delay for
                                     inputs that switch together, on and off
 ``joint-inputs-paths``              each path group's worst ``func`` setup path at SS
@@ -403,7 +420,8 @@ Target                              What it does
 ``joint-inputs-paths-test``         the comparer refusing a report row cut short and a
                                     group without a path
 ``power-mutants``                   each gate's enable held open, as a mutant that the
-                                    idle-gate check must catch
+                                    idle-gate check must catch, on the release's own
+                                    copy (release 1.6's for 1.6)
 ``power-mutants-test``              the mutant check reporting a mutant that changes
                                     nothing as a survivor
 ``power-lockstep``                  release 1.4's RTL against release 1.3's in

@@ -489,7 +489,8 @@ Release  VERSION  ``clk``   Change
                             2.4).
 =======  =======  ========  ==================================================
 
-Releases 1.0 to 1.5 have a known fault at the input port. While exactly one
+Releases 1.0 to 1.5, and release 1.6 as delivered before the change
+(commit 25fc82f), have a known fault at the input port. While exactly one
 leaf is left before the loading fill closes (after RUN falls within a
 subtree, after a ring reset, or at the 256th leaf while the other fill slot
 is in flight), their ``din_ready`` toggles every cycle, because a high
