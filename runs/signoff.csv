@@ -138,18 +138,18 @@ corregidor_mhe_compact_1333,bench_cycles_per_compression,605
 corregidor_mhe_compact_1333,bench_cycles_per_compression_2,537
 corregidor_mhe_compact_1333,bench_cycles_per_compression_32,620
 corregidor_mhe_compact_1333,bench_lanes,4
-corregidor_mhe_compact_1333,cell_area_um2,9649.01
+corregidor_mhe_compact_1333,cell_area_um2,9704.39
 corregidor_mhe_compact_1333,core_area_um2,20355.1
 corregidor_mhe_compact_1333,die_area_um2,20994.7
 corregidor_mhe_compact_1333,die_aspect,1.60196
 corregidor_mhe_compact_1333,excepted_endpoints,1026
 corregidor_mhe_compact_1333,exceptions,32
-corregidor_mhe_compact_1333,hold_slack_ns,0.013489
-corregidor_mhe_compact_1333,logic_power_mw,26.8439
+corregidor_mhe_compact_1333,hold_slack_ns,0.013276
+corregidor_mhe_compact_1333,logic_power_mw,27.2626
 corregidor_mhe_compact_1333,max_delays_ns,0.75
 corregidor_mhe_compact_1333,period_ns,0.75
-corregidor_mhe_compact_1333,power_mw,68.2138
-corregidor_mhe_compact_1333,setup_slack_ns,0.008483
-corregidor_mhe_compact_1333,synth_cells,51026
+corregidor_mhe_compact_1333,power_mw,68.6347
+corregidor_mhe_compact_1333,setup_slack_ns,0.009634
+corregidor_mhe_compact_1333,synth_cells,50828
 corregidor_mhe_compact_1333,timed_endpoints,48907
-corregidor_mhe_compact_1333,wire_length_um,348199
+corregidor_mhe_compact_1333,wire_length_um,380638
