@@ -258,7 +258,7 @@ changed for each finding below.
    so closing setup by these alone leaves about 3 ps of hold against the flow's 10 ps margin.",
    high, "``din`` is budgeted as a window of setup at SS and hold at FF, its registers stand next to
    the west pins, and the 129 digest-input registers may take SLVT scan flip-flops.", "the
-   sign-off's port items and the path-group table at SS and FF (runs 033 and 034)"
+   sign-off's port items and the path-group table at SS and FF (runs 033, 034, 036 and 037)"
    G2, "The sign-off counts port budgets from the block's own mean arrival, while the row is
    balanced to release 1.5's. A tree 8 ps earlier at SS passes the ±10 ps rule and the sign-off,
    yet ``din`` with 5 ps in the block has -3 ps in the row.", high, "The project's clock-arrival

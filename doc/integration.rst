@@ -958,31 +958,31 @@ row.
 
 The row's fabric and tree reducer are balanced to release 1.5's mean
 ``clk`` arrival at the port registers. Release 1.6's figures are given in
-the following table, in ps (project's clock report, run 033).
+the following table, in ps (project's clock report, run 036).
 
 ==============================  ===========  ===========  ===========  ===========
 Mean ``clk`` arrival            1.5 SS       1.6 SS       1.5 FF       1.6 FF
 ==============================  ===========  ===========  ===========  ===========
-Flip-flops                      338.6        334.9        191.4        189.1
-Port registers                  337.1        333.4        192.0        188.8
-Port registers, spread          9.7          7.9          10.9         7.2
+Flip-flops                      338.6        341.3        191.4        194.4
+Port registers                  337.1        338.7        192.0        194.2
+Port registers, spread          9.7          10.1         10.9         8.4
 ==============================  ===========  ===========  ===========  ===========
 
-The port registers arrive 3.7 ps earlier at SS and 3.2 ps earlier at FF
-than in release 1.5. Each port group's slack in the row is its sign-off
-slack less that shift, given in the following table in ps. An input
-group loses the shift on setup, an output group on hold, and the table
-charges it to both.
+The port registers arrive 1.6 ps later at SS and 2.2 ps later at FF than
+in release 1.5. Each port group's slack in the row is its sign-off slack
+less that shift, given in the following table in ps. An input group
+loses the shift on setup, an output group on hold, and the table charges
+it to both.
 
 ====================  =================  =================
 Port group            Setup at SS        Hold at FF
 ====================  =================  =================
-``din``               +4.8               +19.9
-``din_ready``         +53.4              +79.9
-``dout``              +97.3              +54.7
-``dout_ready``        +8.0               +24.8
-``scan_in``           +11.8              +12.8
-``scan_out``          +55.2              +50.7
+``din``               +8.0               +22.9
+``din_ready``         +62.7              +76.3
+``dout``              +162.5             +55.3
+``dout_ready``        +8.8               +31.7
+``scan_in``           +9.6               +11.1
+``scan_out``          +132.7             +48.3
 ====================  =================  =================
 
 15.4 Current and IR drop
@@ -990,7 +990,7 @@ Port group            Setup at SS        Hold at FF
 
 The sign-off's static drop at TT at the workload's power is given in the
 following table, with the block current of each rail, for the top level's
-own drop check at the bin's clock (run 033). The register files' denser
+own drop check at the bin's clock (run 036). The register files' denser
 M7 grid holds each rail under release 1.5's drop, so the top level's
 share of section 14.4 (1.56% on VDD and 1.63% on VSS) stands for either
 release.
@@ -998,13 +998,13 @@ release.
 =====  ==================  ==================  ==================  ==================
 Rail   Drop, release 1.5   Drop, release 1.6   Current, 1.5        Current, 1.6
 =====  ==================  ==================  ==================  ==================
-VDD    1.44% (10.1 mV)     1.03% (7.2 mV)      91.6 mA             97.4 mA
-VSS    1.37% (9.6 mV)      0.98% (6.8 mV)      91.6 mA             97.4 mA
+VDD    1.44% (10.1 mV)     1.03% (7.2 mV)      91.6 mA             98.0 mA
+VSS    1.37% (9.6 mV)      0.98% (6.9 mV)      91.6 mA             98.0 mA
 =====  ==================  ==================  ==================  ==================
 
-The current is the sign-off's total power over the supply: 68.2 mW, of
+The current is the sign-off's total power over the supply: 68.6 mW, of
 which 41.4 mW is the macros' assumed power (2.37 mW a RAM, 1.19 mW a
-register file) and 26.8 mW logic.
+register file) and 27.3 mW logic.
 
 15.5 Throughput
 ---------------
@@ -1019,7 +1019,7 @@ million against 49.6 million.
 
 As for releases 1.4 and 1.5 (sections 13.5 and 14.6), the layout tool's
 delay for inputs that switch together takes the worst ``func`` setup
-slack at SS to -59.9 ps, against +8.4 ps without it, on the linear layer's
-row (``make joint-inputs-paths RELEASE=1.6``). The sign-off's timer counts
+slack at SS to -46.7 ps, against +9.6 ps without it (``make
+joint-inputs-paths RELEASE=1.6``, run 036). The sign-off's timer counts
 no such delay, and a top level that times the block with it must allow
 for this margin.

@@ -29,16 +29,19 @@ Release  Grade      Commit       Function and database                          
 1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
 1.4      1.25 GHz   b4663a3      release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
 1.5      1.25 GHz   16bee17      release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
-1.6      1.333 GHz  25fc82f      release 1.4's function at 750 ps in the compact slot (0x0102)        ``signoff/corregidor_mhe_compact_1333.toml``
+1.6      1.333 GHz  35c56e7      release 1.4's function, input port mended, at 750 ps (0x0102)        ``signoff/corregidor_mhe_compact_1333.toml``
 =======  =========  ===========  ===================================================================  ==========================================================================================
 
 2 Release 1.6
 =============
 
-Release 1.6 is the 1.333 GHz grade: release 1.4's function synthesized
-again at 750 ps (``build/compact1333/synth``) and laid out in release
-1.5's compact slot with ``flow/config_compact_1333.mk``, so that it drops
-into the same hash row with an identical LEF. The grade's limits are
+Release 1.6 is the 1.333 GHz grade: release 1.4's function with the
+input port's ready mended (``eco/din_ready/``), synthesized at 750 ps
+(``build/compact1333/synth``) and laid out in release 1.5's compact slot
+with ``flow/config_compact_1333.mk``, so that it drops into the same hash
+row with an identical LEF. ``din_ready`` counts only a transferred word
+against the input buffer and the fill's leaf limit (Interface
+Specification, sections 2.4 and 8). The grade's limits are
 locked as ``corregidor_mhe_compact_1333`` (Hash Engine Specification,
 section 14). The first layout met setup and hold at 750 ps without an RTL
 change, so the ``dout_ready`` late select of section 10.3 was not needed.
@@ -50,44 +53,44 @@ an M7 pair every three reserved-track periods over the register files,
 and a half-density strip beside ``u_level0``'s pin edge in global
 placement. The README gives the release's targets and results.
 
-The configuration ``corregidor_mhe_compact_1333`` gave SIGNOFF PASS with
-29 checks and ``--record`` from a clean clone of commit 3238f01 (run 033,
-DEF ef32c6f2), and the project's own checks passed there. A clean clone of
-commit ada3e25 rebuilt the same DEF and gave SIGNOFF PASS with 30 checks
-and ``--release``, with the own checks passing (run 034). Its hand-off
-check then took the 1.0 slot's die from the settings files, and commit
-25fc82f, the release, gives it the compact slot's. The views passed there,
-with an LEF identical to release 1.5's.
+Release 1.6 was first delivered at commit 25fc82f without the mend
+(runs 033 and 034, DEF ef32c6f2). Laid out again from the mended RTL
+(run 035), the first form of the mend missed the row's clock rules, and
+the two-term form met them. ``corregidor_mhe_compact_1333`` gave SIGNOFF
+PASS with 29 checks and ``--record`` from a clean clone of commit b3839b8
+(run 036, DEF 570ad116), with every own check passing. A clean clone of
+commit 35c56e7, the release, which records that run's figures, rebuilt the
+same DEF and gave SIGNOFF PASS with 30 checks and ``--release``, its
+record matched (run 037).
 
 The path groups with the least setup slack at SS are compared with
-release 1.5's at 800 ps in the following table, in ps, from the
-sign-off's parasitics in the sign-off's timer (``make path-groups``).
+release 1.6's first layout and release 1.5's at 800 ps in the following
+table, in ps, from the sign-off's parasitics in the sign-off's timer
+(``make path-groups``, runs 033, 029 and 036).
 
-========================  ========  ========
-Group, setup at SS        1.5       1.6
-========================  ========  ========
-``din``                   15.1      8.5
-``dout_ready`` load, pop  12.6      11.7
-lane 3 product            12.6      13.7
-lane 6 step sum           13.9      12.8
-lane 5 reduced u, base    15.4      13.8
-lane 4 reduction factor   18.4      14.1
-lane 2 partial products   15.2      14.2
-linear layer              14.6      14.4
-sequencer, tree walk      19.6      14.8
-input unit                20.7      14.9
-lane 7 fold sum           15.3      15.2
-ring node                 49.2      15.3
-``scan_in``               30.4      15.5
-clock gate enables        18.3      15.6
-========================  ========  ========
+========================  ========  ==========  ==========
+Group, setup at SS        1.5       1.6 first   1.6
+========================  ========  ==========  ==========
+``din``                   15.1      8.5         9.6
+``dout_ready`` load, pop  12.6      11.7        10.4
+``scan_in``               30.4      15.5        11.2
+lane 6 step sum           13.9      12.8        12.3
+lane 5 reduced u, base    15.4      13.8        12.6
+linear layer              14.6      14.4        13.0
+lane 7 fold sum           15.3      15.2        13.7
+lane 3 product            12.6      13.7        14.2
+lane 2 partial products   15.2      14.2        14.4
+clock gate enables        18.3      15.6        15.0
+lane 4 reduction factor   18.4      14.1        15.4
+input unit                20.7      14.9        17.2
+sequencer, tree walk      19.6      14.8        18.2
+ring node                 49.2      15.3        30.1
+========================  ========  ==========  ==========
 
-Release 1.5's column is timed at 800 ps and release 1.6's at 750 ps, so
-each group gained about 50 ps in the grade's synthesis and layout. The
-worst group is ``din`` at +8.5 ps, on a path from ``din_data[73]`` through
-four RVT cells (171.4 ps) to its input register, so the SLVT
-digest-input flip-flops that the plan allows were not needed. No group below 25 ps of
-hold at FF fell under 13.5 ps.
+Release 1.5's column is timed at 800 ps and release 1.6's at 750 ps. The
+worst group is ``din`` at +9.6 ps, on the path from ``din_valid`` to the
+``din_ready`` register that the mend adds, through five cells. No group
+below 25 ps of hold at FF fell under 13.3 ps.
 
 3 Release 1.5
 =============
@@ -195,7 +198,10 @@ seven DEFs and release 1.6's (ef32c6f2). After the release, commits
 568db97 and cedce67 merge repeated code of the port-leaf ECO and the scan
 stitch, and the DEFs of releases 1.0, 1.5 and 1.6 rebuilt from them
 byte-identical in the working tree. Earlier, at commit 3ac1a96, every release had been signed
-off with ``--release`` and its own checks (run 026).
+off with ``--release`` and its own checks (run 026). After the ECO's change
+to read only its own database's extraction and the recovery's limits at
+every swap, the DEFs of releases 1.0, 1.4 and 1.5 rebuilt byte-identical
+again (run 035); releases 1.1 to 1.3 were not rebuilt.
 
 The following items are still open or not covered.
 
@@ -206,14 +212,16 @@ The following items are still open or not covered.
 - Global routing ends with gcell edges one track over the capacity that
   the platform's layer adjustment leaves, against a target of none. There
   are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
-  release 1.3, 327 in release 1.4, 3,151 in release 1.5 and 3,301 in
-  release 1.6, whose smaller outline leaves fewer tracks. Every such edge
+  release 1.3, 327 in release 1.4, 3,151 in release 1.5 and 5,186 in
+  release 1.6 (3,301 in its first layout), whose smaller outline leaves
+  fewer tracks. Every such edge
   has free tracks, and detailed routing is clean (row
   ``global-route-overflow`` of ``signoff/pending``).
 - With the layout tool's delay for inputs that switch together, which the
-  sign-off's timer does not count, ``func`` setup at SS reads -59.9 ps on
-  release 1.6, -36.9 ps on release 1.5, -39.1 ps on release 1.4 and
-  -6.5 ps on release 1.3 (``make joint-inputs``, runs 027 and 033). Its
+  sign-off's timer does not count, ``func`` setup at SS reads -46.7 ps on
+  release 1.6 (-59.9 ps on its first layout), -36.9 ps on release 1.5,
+  -39.1 ps on release 1.4 and -6.5 ps on release 1.3 (``make
+  joint-inputs``, runs 027, 033 and 036). Its
   breakdown by path group (``make joint-inputs-paths``) passes its
   consistency check on releases 1.5 and 1.6 since both of its sessions
   read the parasitics before the port budgets.
@@ -221,6 +229,21 @@ The following items are still open or not covered.
   floorplan, grid or ECO moves the port-register spread by up to 21 ps and
   the tightest global-route area by up to 18 points, so the settings were
   judged on one layout each and not over several placements.
+- Release 1.6's two forms of the input port's mend are the same function
+  and were judged on one layout each (run 035). The first gave a global
+  placement 10% longer and port registers 11.7 ps late at SS, outside the
+  row's rule, so the next change of the grade's netlist can miss the
+  row's clock rules again. The ``din_valid`` to ``din_ready`` path that
+  the mend adds is the grade's worst setup path (+9.6 ps).
+- ``closing_leaf`` is not among the twelve runs of the sign-off's bench,
+  so the sign-off's mutant check does not run it (``make ready-closing``
+  does). It takes the phase of the offers from the clock's parity, and no
+  top-level case puts the closing leaf's write beside a hash read of its
+  bank; the unit test covers words held in the skid entries.
+- The bounds that the Interface Specification gives for the root wait,
+  the ``din_ready`` bubbles and the crossing margins were derived from the
+  RTL and checked in zero-delay simulations at 750 ps. The root bound was
+  not driven to its limit.
 - Release 1.5's outline trials ran at 4 or 8 threads, and one of them
   (T24) crowded the band under the SRAM row and read 113% in its tightest
   area where smaller outlines read 93 to 95%, so the global route's count

@@ -180,10 +180,18 @@ The records are these:
   the row and before-and-after table against release 1.5.
 - ``034_release.rst``: release 1.6's release run, hand-off views and the
   CI time.
+- ``035_input_port_mend.rst``: release 1.6 laid out again with the
+  input port's mend, the first form that missed the row's clock rules,
+  the changes tried on it and the two-term form.
+- ``036_grade1333_mended.rst``: the mended release 1.6's record sign-off
+  and own checks against its first layout.
+- ``037_release.rst``: the mended release 1.6's release run, hand-off
+  views and the CI time.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
-- ``signoff_excerpt.txt``: the report lines of release 1.6's record and
-  release runs (runs 033 and 034), of release 1.5's release
+- ``signoff_excerpt.txt``: the report lines of the mended release 1.6's
+  record and release runs (runs 036 and 037), of release 1.6's first
+  record and release runs (runs 033 and 034), of release 1.5's release
   runs in run 030 and its record run in run 029, the verdict lines of
   every configuration in run 026, report lines of release 1.4's release run in run 023, of release 1.3's two in run 018, then those of the grade's
   release run in run 015 and the verdicts of its ``make signoff``.
@@ -191,5 +199,5 @@ The records are these:
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs
 016 and 017 for release 1.3's two, run 022 for release 1.4's, run 029
-for release 1.5's and run 033 for release 1.6's, against which each later
-run is compared.
+for release 1.5's and run 036 for release 1.6's (run 033's before the
+input port's mend), against which each later run is compared.

@@ -18,17 +18,28 @@ laid out anew in 183.392 x 114.480 µm.
 ## 1 Release 1.6
 
 Release 1.6 is the 1.333 GHz grade: release 1.4's function (VERSION 0x0102,
-clock gates and spare plan) synthesized again at 750 ps and laid out in
-release 1.5's compact slot, so that it drops into the same hash row. Its
-LEF equals release 1.5's byte for byte. Nine trial layouts (run 031) set
-the grade's own steps: scan chains that start and end beside their scan
-pins, a port-leaf ECO that judges each corner apart, a denser M7 grid over
-the register files and a half-density strip beside one SRAM pin edge in
-global placement. `corregidor_mhe_compact_1333` gave SIGNOFF PASS with
-`--record` from a clean clone of commit 3238f01 (run 033, DEF ef32c6f2).
-A clean clone of commit ada3e25 rebuilt the same DEF and gave SIGNOFF PASS
-with `--release`, with every own check passing, and after the hand-off
-check's fix of commit 25fc82f, the release, its views passed (run 034).
+clock gates and spare plan) with the input port's ready mended, synthesized
+at 750 ps and laid out in release 1.5's compact slot, so that it drops into
+the same hash row. Its LEF equals release 1.5's byte for byte. `din_ready`
+counts only a transferred word against the input buffer and the leaves
+that the loading fill can still take. Releases 1.0 to 1.5, and release 1.6
+as first delivered at commit 25fc82f, counted a high `din_ready` as a
+transfer, so with one leaf left before a fill closed it toggled every cycle
+and a sender that offered only in its low cycles was never served
+(Interface Specification, section 8). The unit test of the input port and
+the bench's `closing_leaf` test offer the closing leaf on alternate cycles
+in both phases. They pass on release 1.6 and fail on release 1.4's port
+(`make ready-closing-test`).
+
+The release was laid out again from the mended RTL (run 035). The ECO
+reads only the extraction of the database that it repairs, and the leakage
+recovery keeps the slew and load limits at every swap.
+`corregidor_mhe_compact_1333` gave SIGNOFF PASS with `--record` from a clean
+clone of commit b3839b8 (run 036, DEF 570ad116), with every own check
+passing. A clean clone of commit 35c56e7, the release, which records that
+run's figures, rebuilt the same DEF and gave SIGNOFF PASS with 30 checks
+and `--release`, its record matched (run 037). Later commits change
+documents and the text of a pending row, no layout input or check.
 Figures through the macros' typical-only models are estimates.
 
 The targets of release 1.6 and their results are given in the following
@@ -38,21 +49,21 @@ open with the items of section 3.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Setup at SS, 750 ps, 5% OCV | met in `func` and `shift` | +8.5 ps (`func`, `din`), +138.2 ps (`shift`); release 1.5 at 800 ps: +12.6 | 033, 3238f01 |
-| Hold at SS and FF | met | +13.5 ps (FF), +40.6 ps (SS) | 033, 3238f01 |
-| Clock in the row | port registers within 10 ps of 1.5's 337.1 / 192.0 ps; spread at most 16.7 ps; row slacks positive | 333.4 / 188.8 ps at SS / FF; spread 7.9 / 7.2 ps; worst row slack +4.8 ps (`din` setup) | 033, 3238f01 |
-| Throughput | at most 605 cycles per compression on four lanes | 605, 2.204 M compressions/s per instance (1.5: 2.066 M) | 033, 3238f01 |
-| Function | release 1.4's RTL; bench, coverage, mutants, gate level, equivalence | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20 | 033, 3238f01 |
-| Logic power, workload | at most 28.3 mW | 26.84 mW (1.5: 25.27) | 033, 3238f01 |
-| Idle power | at most 4.12 / 3.92 mW (RUN at 1 / 0) | 1.923 / 1.437 mW four-state (1.5: 1.881 / 1.483) | 033, 3238f01 |
-| Static IR drop | at most 1.4374% VDD, 1.3719% VSS (release 1.5's) | VDD 1.03%, VSS 0.98% | 033, 3238f01 |
-| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 1.6%, LVT 4.9%, RVT 93.4%; 17.3 µW (29.3 µW closed; 1.5: 15.5 / 31.7) | 033, 3238f01 |
-| Routing | no edge over real capacity, tightest area at most 100%, detailed route clean | met; tightest 95%; 3,301 edges over the adjusted capacity (aim of none not met; 1.5: 3,151) | 033, 3238f01 |
-| Area | outline held, utilization reported | 183.392 x 114.480 µm; starting utilization 72.72%; cell area 9,649 µm² (1.5: 9,573) | 033, 3238f01 |
-| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.69%, farthest cell 17.26 µm | 033, 3238f01 |
-| Slot | ports, pins, pin order, outline frozen against 1.5's DEF; LEF as 1.5's | frozen check passes (0 changes); reserved-track and supply-point checks pass; LEF identical (run 034) | 033, 3238f01 |
-| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 033, 3238f01 |
-| Hand-off views | LEF, SS and FF Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.6` passes; LEF identical to 1.5's; worst slacks within 1.3 ps of the sign-off's | 034, 25fc82f |
+| Setup at SS, 750 ps, 5% OCV | met in `func` and `shift` | +9.6 ps (`func`, `din_valid` to `din_ready`), +67.8 ps (`shift`) | 036, b3839b8 |
+| Hold at SS and FF | met | +13.3 ps (FF), +43.7 ps (SS) | 036, b3839b8 |
+| Clock in the row | port registers within 10 ps of 1.5's 337.1 / 192.0 ps; spread at most 16.7 ps; row slacks positive | 338.7 / 194.2 ps at SS / FF; spread 10.1 / 8.4 ps; worst row slack +8.0 ps (`din` setup) | 036, b3839b8 |
+| Throughput | at most 605 cycles per compression on four lanes | 605, 2.204 M compressions/s per instance | 036, b3839b8 |
+| Function | release 1.4's RTL with the mended port; bench, coverage, mutants, gate level, equivalence; closing leaf taken at its first offer | pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20; `ready-units`, `ready-closing`, `ready-closing-test` pass | 036, b3839b8 |
+| Logic power, workload | at most 28.3 mW | 27.26 mW (first 1.6 layout: 26.84) | 036, b3839b8 |
+| Idle power | at most 4.12 / 3.92 mW (RUN at 1 / 0) | 1.985 / 1.527 mW four-state | 036, b3839b8 |
+| Static IR drop | at most 1.4374% VDD, 1.3719% VSS (release 1.5's) | VDD 1.03%, VSS 0.98% | 036, b3839b8 |
+| Vt mix, leakage at TT | SLVT at most 35%, RVT at least 30% | SLVT 2.2%, LVT 6.3%, RVT 91.5%; 21.0 µW (39.3 µW closed) | 036, b3839b8 |
+| Routing | no edge over real capacity, tightest area at most 100%, detailed route clean | met; tightest 97% (99% in `make congestion-regions`); 5,186 edges over the adjusted capacity (aim of none not met; first 1.6 layout: 3,301) | 036, b3839b8 |
+| Area | outline held, utilization reported | 183.392 x 114.480 µm; cell area 9,704 µm² | 036, b3839b8 |
+| Spares | release 1.3's mix, 1 to 2%, within 25 µm of an island | 1,036 in 37 islands, 1.67%, farthest cell 17.09 µm | 036, b3839b8 |
+| Slot | ports, pins, pin order, outline frozen against 1.5's DEF; LEF as 1.5's | frozen check passes (0 changes); reserved-track and supply-point checks pass; LEF identical | 036, b3839b8 |
+| Hand-off views | LEF, SS and FF Liberty, netlist, SPEF, SDC, Vt report | `make handoff RELEASE=1.6` passes; LEF identical to 1.5's; worst slacks within 3.7 ps of the sign-off's | 037, b3839b8 |
+| DRC, LVS | clean | 0 markers beyond the stock classes; LVS pass | 036, b3839b8 |
 
 ## 2 Releases
 
@@ -68,23 +79,17 @@ pictures and sign-off configuration.
 | 1.3 | 1.25 GHz | a base with 1,036 spare cells (0x0101) and the job start made in metal on it (0x0102) | 41356cc |
 | 1.4 | 1.25 GHz | release 1.3's function (0x0102) with clock gates for power, a new base with the same spare plan | b4663a3 |
 | 1.5 | 1.25 GHz | release 1.4's netlist in the compact slot of 20,995 µm² | 16bee17 |
-| 1.6 | 1.333 GHz | release 1.4's function at 750 ps in the compact slot | 25fc82f |
+| 1.6 | 1.333 GHz | release 1.4's function with the mended input port at 750 ps in the compact slot | 35c56e7 |
 
-Release 1.5 moved the supply points of the sign-off configurations into a
-file per slot, so every released configuration was signed off again with
-`--release` from a clean clone of commit 2096661, after every DEF was
-rebuilt byte-identical to its release's (run 032). Each gave SIGNOFF PASS
-except release 1.1, whose one pending row (47 nets rerouted against 45)
-counts as a failure under `--release`. A clean clone of commit 3238f01,
-whose layout inputs give release 1.6's DEF, rebuilt the seven DEFs of
-releases 1.0 to 1.5 and release 1.6's byte-identical again. CI passed
-from a clean clone of commit f685775 with an empty HOME in 7 minutes 45
-seconds (run 034). After the release, commits 568db97 and cedce67 merge
-repeated code in the port-leaf ECO and the scan stitch, and the DEFs of
-releases 1.0, 1.5 and 1.6 rebuilt from them byte-identical (releases 1.2
-to 1.4 take neither changed branch and were not rebuilt again). Other
-later commits change documents and the Makefile's variables, not their
-values.
+Release 1.6 as first delivered (commit 25fc82f, run 034) has the input
+port's fault and is replaced by the release above. The DEFs of releases
+1.0, 1.4 and 1.5 rebuilt byte-identical on this machine after the ECO and
+recovery changes (8acd3d03, 4ba63003, 902c1d7d), and every released
+configuration before 1.6 was last signed off with `--release` in run 032
+(release 1.1 on its one pending row). CI passed from a clean clone of
+commit b3839b8 with an empty HOME in 17 minutes 44 seconds, with a record
+sign-off running beside it. It places, early-checks and proves release
+1.6 and runs its bench and closing-leaf tests.
 
 ## 3 Open items
 
@@ -93,11 +98,13 @@ document gives each of them in full, and the misses of checks stand in
 `signoff/pending` with their figures and causes (release 1.1's rerouted
 nets and the global-route overflow).
 
-- Global routing ends with gcell edges one track over the adjusted capacity (3,301 in release 1.6, 3,151 in release 1.5), each with free tracks.
-- With the layout tool's delay for inputs that switch together, `func` setup at SS reads -59.9 ps on release 1.6 and -36.9 ps on release 1.5; the sign-off's timer counts no such delay.
+- Global routing ends with gcell edges one track over the adjusted capacity (5,186 in release 1.6, 3,151 in release 1.5), each with free tracks.
+- Release 1.6's two equivalent forms of the mend were judged on one layout each. The first came out with a global placement 10% longer and its port registers 11.7 ps late at SS (run 035), so the next change of the grade's netlist can miss the row's clock rules again.
+- The `din_valid` to `din_ready` path that the mend adds is release 1.6's worst setup path (+9.6 ps).
+- `closing_leaf` is not among the sign-off bench's twelve runs, so the sign-off's mutant check does not run it, while `make ready-closing` does. It judges the phase of the offers by absolute clock parity, and no top-level case puts the closing leaf's write beside a hash read of its bank (the unit test holds words in the skid entries).
+- The bounds added to the Interface Specification (root wait, `din_ready` bubbles, crossing margins) were derived from the RTL and checked in zero-delay simulations only, and the root bound was not driven to its limit.
+- With the layout tool's delay for inputs that switch together, `func` setup at SS reads negative on releases 1.5 and 1.6 (-46.7 ps on 1.6, -36.9 ps on 1.5), which the sign-off's timer does not count.
 - The whole `make signoff` was not run in one call; run 032 signed off releases 1.0 to 1.5 by their configurations and did not run their own checks again.
-- Release 1.6's budget by path group (specification section 14.2) was written beside its first layout, which already met 750 ps, and not ahead of it.
-- Release 1.6's trials were judged one layout at a time, and its port-register spread and tightest global-route area moved by up to 21 ps and 18 points between trials from small changes.
 - Six mutants survive the bench of releases 1.4 to 1.6 in the sign-off's check, of which the project's own tests catch five and a proof covers the sixth.
 - Idle power counts the bench's random `din_data` as activity, and scan shift power is a vectorless estimate.
 - The macros have typical-only views, so figures through them are estimates.
