@@ -43,9 +43,10 @@ sign-off:
 3 CI
 ====
 
-``.ci/run`` from a clean clone of commit b3839b8, with an empty HOME,
-printed "ci: every check passed" in 17 minutes 44 seconds, with run 036's
-sign-off at 12 threads beside it. CI now places release 1.6 through global
+``.ci/run`` from a clean clone of commit 36674d5, with an empty HOME, on
+an otherwise idle machine, printed "ci: every check passed" in 16 minutes
+51 seconds. From commit b3839b8 it took 17 minutes 44 seconds with run
+036's sign-off at 12 threads beside it. CI now places release 1.6 through global
 placement with its own settings (``ci-delivered``), runs its early check
 with ``signoff/corregidor_mhe_compact_1333.toml``, proves its placed
 netlist equal to its RTL, runs its bench, its unit tests and the
@@ -57,6 +58,6 @@ tools' READMEs and the text of the global-route row of ``signoff/pending``.
 4 Not Run
 =========
 
-CI was not timed on an idle machine, so the 20-minute aim was met only
-under load. The hand-off views were written in run 036's clone, not in
+CI meets the 20-minute aim with about 3 minutes to spare, since release
+1.6's placement waits for release 1.0's checks and layout. The hand-off views were written in run 036's clone, not in
 this one, from the same DEF.

@@ -87,8 +87,8 @@ port's fault and is replaced by the release above. The DEFs of releases
 recovery changes (8acd3d03, 4ba63003, 902c1d7d), and every released
 configuration before 1.6 was last signed off with `--release` in run 032
 (release 1.1 on its one pending row). CI passed from a clean clone of
-commit b3839b8 with an empty HOME in 17 minutes 44 seconds, with a record
-sign-off running beside it. It places, early-checks and proves release
+commit 36674d5 with an empty HOME in 16 minutes 51 seconds on an otherwise
+idle machine (run 037). It places, early-checks and proves release
 1.6 and runs its bench and closing-leaf tests.
 
 ## 3 Open items
