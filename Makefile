@@ -243,7 +243,7 @@ ORFS_RUN     = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$< RUN_LOG_NAME_STEM=$(basename 
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
 
 $(RESULTS)/7_eco.odb: flow/eco.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
-                      $(if $(filter 1.5 1.6,$(RELEASE)),flow/eco_port_leaves.tcl)
+                      $(if $(filter 1.5 1.6,$(RELEASE)),flow/eco_port_leaves.tcl flow/port_registers.tcl)
 	$(ORFS_RUN)
 	grep "^ECO" $(LOGS)/7_eco.log
 
@@ -256,7 +256,7 @@ $(RESULTS)/8_recover.odb: flow/vt_recover.tcl $(RESULTS)/7_eco.odb
 # figures of one corner a session
 .PHONY: port-leaf-target
 
-port-leaf-target: scripts/port_leaf_measure.tcl $(RESULTS)/8_recover.odb
+port-leaf-target: scripts/port_leaf_measure.tcl flow/port_registers.tcl $(RESULTS)/8_recover.odb
 	$(ORFS_RUN)
 	grep "^Port leaves" $(LOGS)/port-leaf-target.log
 

@@ -16,28 +16,9 @@ proc clock_arrival {pin} {
   expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
 }
 
-# Port registers of clk, as the clock report finds them
-set port_flops {}
-foreach data_port [get_ports -quiet *] {
-  if {[get_property $data_port clocks] ne "" ||
-      "clk" ni [lmap item [get_property $data_port clock_domains] {get_name $item}]} {
-    continue
-  }
-  if {[get_property $data_port direction] eq "input"} {
-    set cells [get_fanout -from $data_port -endpoints_only -only_cells -trace_arcs enabled]
-  } else {
-    set cells [get_fanin -to $data_port -startpoints_only -only_cells -trace_arcs enabled]
-  }
-  foreach cell $cells {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
-    if {[llength $clock_pin] == 1} {
-      dict set port_flops [get_full_name $cell] $clock_pin
-    }
-  }
-}
-if {[dict size $port_flops] == 0} {
-  utl::error FLW 940 "no clk port registers found"
-}
+# Port registers of clk
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_flops [port_registers]
 
 proc leaf_of {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]

@@ -21,27 +21,8 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # Port registers of clk, found as the ECO finds them
-set port_flops {}
-foreach data_port [get_ports -quiet *] {
-  if {[get_property $data_port clocks] ne "" ||
-      "clk" ni [lmap item [get_property $data_port clock_domains] {get_name $item}]} {
-    continue
-  }
-  if {[get_property $data_port direction] eq "input"} {
-    set cells [get_fanout -from $data_port -endpoints_only -only_cells -trace_arcs enabled]
-  } else {
-    set cells [get_fanin -to $data_port -startpoints_only -only_cells -trace_arcs enabled]
-  }
-  foreach cell $cells {
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
-    if {[llength $clock_pin] == 1} {
-      dict set port_flops [get_full_name $cell] $clock_pin
-    }
-  }
-}
-if {[dict size $port_flops] == 0} {
-  utl::error FLW 941 "no clk port registers found"
-}
+source [file join [file dirname [info script]] .. flow port_registers.tcl]
+set port_flops [port_registers]
 
 set slow {}
 set fast {}
