@@ -923,7 +923,6 @@ include tests/tests.mk
 include tests/idle/idle.mk
 include tests/lockstep/lockstep.mk
 include tests/survivors/survivors.mk
-include tests/ready/ready.mk
 
 # ======================================================================
 # Sign-off
@@ -1604,13 +1603,20 @@ POWER_UNITS := io sequencer linear lane ring
 
 .PHONY: power-units
 
+# The unit tests of copy $(1), each unit built in build/infra/$(2)_UNIT.
+# The sequencer's Makefile takes its folder as BUILD_DIR, the others as
+# BUILD.
+define copy_units
+ln -sfn $(CURDIR)/model $(1)/model
+ln -sfn $(CURDIR)/tests/cases $(1)/tests/cases
+for unit in $(POWER_UNITS); do \
+  $(MAKE) --no-print-directory -C $(1)/tests/unit/$$unit test BUILD=$(CURDIR)/build/infra/$(2)_$$unit \
+    BUILD_DIR=$(CURDIR)/build/infra/$(2)_$$unit || exit 1; \
+done
+endef
+
 power-units: $(POWER_SRC)/applied
-	ln -sfn $(CURDIR)/model $(POWER_SRC)/model
-	ln -sfn $(CURDIR)/tests/cases $(POWER_SRC)/tests/cases
-	for unit in $(POWER_UNITS); do \
-	  $(MAKE) --no-print-directory -C $(POWER_SRC)/tests/unit/$$unit test BUILD=$(CURDIR)/build/infra/power_$$unit \
-	    || exit 1; \
-	done
+	$(call copy_units,$(POWER_SRC),power)
 
 # Power of the sign-off's workload by unit, clock tree, gate and flop,
 # from a sign-off's instance table and activity and the final netlist
@@ -1668,6 +1674,9 @@ $(READY_RTL): $(READY_SRC)/applied ;
 # The bench of release 1.4, with the same twelve runs
 $(READY)/design.json: design.json $(READY_SRC)/applied
 	$(call patched_design,$(READY_SRC),$(JOB_START_RUN))
+
+# Its unit tests and closing-leaf runs, which take release 1.4's patches
+include tests/ready/ready.mk
 
 # ======================================================================
 # Checkout

@@ -7,15 +7,9 @@ READY_BENCHES  := $(READY)/verilator
 
 .PHONY: ready-units ready-closing ready-closing-test
 
-# Every unit test of the release 1.6 copy. The sequencer's Makefile
-# takes its folder as BUILD_DIR, the others as BUILD.
+# Every unit test of the release 1.6 copy
 ready-units: $(READY_SRC)/applied
-	ln -sfn $(CURDIR)/model $(READY_SRC)/model
-	ln -sfn $(CURDIR)/tests/cases $(READY_SRC)/tests/cases
-	for unit in $(POWER_UNITS); do \
-	  $(MAKE) --no-print-directory -C $(READY_SRC)/tests/unit/$$unit test BUILD=$(CURDIR)/build/infra/ready_$$unit \
-	    BUILD_DIR=$(CURDIR)/build/infra/ready_$$unit || exit 1; \
-	done
+	$(call copy_units,$(READY_SRC),ready)
 
 # ======================================================================
 # Closing leaf
@@ -49,13 +43,13 @@ ready-closing: $(READY_SRC)/applied
 # Release 1.4's port with the tests of release 1.6 and without its mend.
 # Both the unit test and the closing-leaf run must fail there on the
 # closing leaf.
-ready-closing-test: $(POWER_SRC)/applied eco/din_ready/tb.patch eco/din_ready/unit.patch
-	rm -rf $(READY_UNMENDED) build/infra/ready_unmended_io
-	mkdir -p $(READY_UNMENDED)
-	cd $(POWER_SRC) && cp -r --parents rtl tb sim tests/unit $(CURDIR)/$(READY_UNMENDED)
-	for patch in eco/din_ready/tb.patch eco/din_ready/unit.patch; do \
-	  patch -p1 -s -d $(READY_UNMENDED) < $$patch || exit 1; \
-	done
+UNMENDED_PATCHES := $(POWER_PATCHES) eco/din_ready/tb.patch eco/din_ready/unit.patch
+
+$(READY_UNMENDED)/applied: $(UNMENDED_PATCHES) $(BROADCAST_SOURCES)
+	$(call patched_copy,$(UNMENDED_PATCHES))
+
+ready-closing-test: $(READY_UNMENDED)/applied
+	rm -rf build/infra/ready_unmended_io
 
 	! $(MAKE) --no-print-directory -C $(READY_UNMENDED)/tests/unit/io test BENCHES=tb_din SEEDS=1 \
 	  BUILD=$(CURDIR)/build/infra/ready_unmended_io > $(READY_UNMENDED)/unit.txt 2>&1
