@@ -54,10 +54,19 @@ closing-leaf test with its self-test. A run from commit 68716c4, with the
 first form of the mend, took 16 minutes 43 seconds beside another
 sign-off. Later commits change documents, the Commands and
 tools' READMEs and the text of the global-route row of ``signoff/pending``.
+Commit f5b2512 moves the ECO's port-register search into
+``flow/port_registers.tcl``, shared with ``port-leaf-target``, and the
+ECO and recovery of releases 1.5 and 1.6 rebuilt from it byte-identical
+(902c1d7d, 570ad116). Commit 331f6d3 runs the copies' unit tests by one
+step and builds the unmended copy with ``patched_copy``; ``ready-units``,
+``ready-closing``, ``ready-closing-test`` and ``power-units`` pass on it.
+``.ci/run`` from a clean clone of commit 331f6d3, with an empty HOME, on an
+otherwise idle machine, then printed "ci: every check passed" in 13
+minutes 34 seconds.
 
 4 Not Run
 =========
 
-CI meets the 20-minute aim with about 3 minutes to spare, since release
-1.6's placement waits for release 1.0's checks and layout. The hand-off views were written in run 036's clone, not in
+CI meets the 20-minute aim with 3 to 6 minutes to spare between runs,
+since release 1.6's placement waits for release 1.0's checks and layout. The hand-off views were written in run 036's clone, not in
 this one, from the same DEF.

@@ -39,7 +39,11 @@ clone of commit b3839b8 (run 036, DEF 570ad116), with every own check
 passing. A clean clone of commit 35c56e7, the release, which records that
 run's figures, rebuilt the same DEF and gave SIGNOFF PASS with 30 checks
 and `--release`, its record matched (run 037). Later commits change
-documents and the text of a pending row, no layout input or check.
+documents and the text of a pending row, and two move repeated code into
+shared pieces: commit f5b2512 the port-register search of the ECO, after
+which the DEFs of releases 1.5 and 1.6 rebuilt byte-identical, and commit
+331f6d3 the unit-test loop and the unmended copy of the closing-leaf
+test, whose checks pass as before.
 Figures through the macros' typical-only models are estimates.
 
 The targets of release 1.6 and their results are given in the following
@@ -86,9 +90,9 @@ port's fault and is replaced by the release above. The DEFs of releases
 1.0, 1.4 and 1.5 rebuilt byte-identical on this machine after the ECO and
 recovery changes (8acd3d03, 4ba63003, 902c1d7d), and every released
 configuration before 1.6 was last signed off with `--release` in run 032
-(release 1.1 on its one pending row). CI passed from a clean clone of
-commit 36674d5 with an empty HOME in 16 minutes 51 seconds on an otherwise
-idle machine (run 037). It places, early-checks and proves release
+(release 1.1 on its one pending row). CI passed from clean clones with an
+empty HOME on an otherwise idle machine in 16 minutes 51 seconds at commit
+36674d5 and 13 minutes 34 seconds at commit 331f6d3 (run 037). It places, early-checks and proves release
 1.6 and runs its bench and closing-leaf tests.
 
 ## 3 Open items
