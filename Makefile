@@ -22,7 +22,10 @@ FLOW_SDC  := constraints/$(DESIGN)_flow.sdc
 # that base. 1.4 is a new base of the grade with 1.3's function and
 # clock gates added for power, laid out with 1.3's spare plan. 1.5 is
 # 1.4's netlist laid out afresh in the compact slot. 1.6 is 1.4's function
-# synthesized again at 750 ps (the 1.333 GHz grade) in 1.5's slot.
+# with the input port's ready mended, synthesized at 750 ps (the 1.333 GHz
+# grade) in 1.5's slot. 1.7 is the same RTL laid out as 1.4 in 1.0's slot.
+# Releases 1.0 to 1.5 are withdrawn and still build, since later releases
+# take their pins, outline and ports from them.
 RELEASE ?= 1.1
 
 BROADCAST     := build/broadcast
@@ -73,6 +76,13 @@ else ifeq ($(RELEASE),1.4)
   RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
                     power-mutants power-mutants-test power-lockstep power-lockstep-test power-lockstep-linear \
                     power-units power-survivors power-survivors-test
+else ifeq ($(RELEASE),1.7)
+  LAYOUT         := 8_recover
+  SIGNOFF_NAME   := $(DESIGN)_1250-ready
+  SOURCES        := $(READY_SRC)
+  VT_REPORTS     := vt_closed vt_recovered
+  RELEASE_CHECKS := clock-arrival clock-arrival-test spare-check spare-check-test idle-power idle-power-test \
+                    power-mutants power-mutants-test ready-units ready-closing ready-closing-test
 else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
   LAYOUT         := 8_recover
   SIGNOFF_NAME   := $(DESIGN)_compact$(if $(filter 1.6,$(RELEASE)),_1333)
@@ -84,24 +94,42 @@ else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
                     group-worst-test unit-areas unit-areas-test $(if $(filter 1.6,$(RELEASE)),ir-rails ir-rails-test \
                     ready-units ready-closing ready-closing-test)
 else
-  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6, not $(RELEASE))
+  $(error RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7, not $(RELEASE))
 endif
+
+# The sign-off configurations of each release, with the layout where
+# a release has two databases: the 1.125 GHz grade's recovered layout
+# (1.0), the ECO on it (1.1), the 1.25 GHz grade's recovered layout
+# (1.2), its spare-cell base with the metal-only ECO on it (1.3), its
+# power base (1.4), that base in the compact slot (1.5), the 1.333 GHz
+# grade (1.6) and the mended power base (1.7). The delivered releases
+# are those that make signoff and CI take whole.
+SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
+                    1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart \
+                    1.4::$(DESIGN)_1250_power 1.5::$(DESIGN)_compact 1.6::$(DESIGN)_compact_1333 \
+                    1.7::$(DESIGN)_1250_ready
+DELIVERED        := 1.6 1.7
 
 # The 1.125 GHz grade's layout (releases 1.0 and 1.1), the 1.25 GHz
 # grade's (1.2) and its spare-cell base (1.3) are built apart, the last
-# two from one synthesis. The constraints take the grade's period. The
-# 1.333 GHz grade (1.6) has a synthesis and a build of its own.
-ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
+# two from one synthesis. The power base (1.4) and the compact slot (1.5)
+# share a synthesis, and the 1.333 GHz grade (1.6) and the mended base
+# (1.7) have one each. The constraints take the grade's period.
+release_value = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(1)))
+
+GRADE_BUILDS   := 1.2=grade1250 1.3=spares1250 1.4=power1250 1.5=compact 1.6=compact1333 1.7=ready1250
+GRADE_CONFIGS  := 1.2=config_1250 1.3=config_1250_spares 1.4=config_1250_power 1.5=config_compact \
+                  1.6=config_compact_1333 1.7=config_1250_power
+GRADE_SYNTHS   := 1.2=grade1250 1.3=grade1250 1.4=power1250 1.5=power1250 1.6=compact1333 1.7=ready1250
+GRADE_SOURCES  := 1.2=$(BROADCAST_SRC) 1.3=$(BROADCAST_SRC) 1.4=$(POWER_SRC) 1.5=$(POWER_SRC) 1.6=$(READY_SRC) \
+                  1.7=$(READY_SRC)
+
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),)
   CLK_PERIOD  := $(if $(filter 1.6,$(RELEASE)),750,800)
-  BUILD       := build/$(if $(filter 1.3,$(RELEASE)),spares1250,$(if $(filter 1.4,$(RELEASE)),power1250,$(if \
-                   $(filter 1.5,$(RELEASE)),compact,$(if $(filter 1.6,$(RELEASE)),compact1333,grade1250))))
-  FLOW_CONFIG := $(if $(filter 1.5,$(RELEASE)),flow/config_compact.mk,$(if $(filter 1.6,$(RELEASE)),$(strip \
-                   flow/config_compact_1333.mk),flow/config_1250$(if \
-                   $(filter 1.3,$(RELEASE)),_spares)$(if $(filter 1.4,$(RELEASE)),_power).mk))
-  SYNTH_DIR   := $(if $(filter 1.4 1.5,$(RELEASE)),build/power1250/synth,$(if $(filter 1.6,$(RELEASE)),$(strip \
-                   build/compact1333/synth),build/grade1250/synth))
-  SYNTH_RTL   := $(addprefix $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER_SRC),$(if $(filter 1.6,$(RELEASE)),$(strip \
-                   $(READY_SRC)),$(BROADCAST_SRC)))/,$(RTL))
+  BUILD       := build/$(call release_value,$(GRADE_BUILDS))
+  FLOW_CONFIG := flow/$(call release_value,$(GRADE_CONFIGS)).mk
+  SYNTH_DIR   := build/$(call release_value,$(GRADE_SYNTHS))/synth
+  SYNTH_RTL   := $(addprefix $(call release_value,$(GRADE_SOURCES))/,$(RTL))
   export CLK_PERIOD_PS := $(CLK_PERIOD)
   export TIMER_TCL     := $(FLOW_TIMER_TCL)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
@@ -109,7 +137,7 @@ ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
                  $(if $(filter 1.5 1.6,$(RELEASE)),flow/floorplan_compact.tcl flow/config_1250_power.mk \
                    flow/config_1250.mk) $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk)
   CTS_INPUTS  := flow/cts_1250.tcl
-  PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5 1.6,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
+  PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
   CLK_PERIOD  := 889
   BUILD       := build/flow
@@ -140,7 +168,7 @@ endif
 # The grade's floorplan takes its pins from 1.0's recovered layout. The
 # 1.125 GHz grade's make passes none of the grade's settings on, or a
 # 1.0 build called from here would be made at the grade's period.
-ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),)
 build/flow/results/asap7/$(DESIGN)/base/8_recover.def:
 	$(MAKE) --no-print-directory RELEASE=1.0 $@
 endif
@@ -295,8 +323,7 @@ image: $(BUILD)/3_3_place_gp.png
 
 # The pictures of the README, from each grade's signed-off layout, in 64
 # colours to stay under 300 kB
-LAYOUT_PICTURE := doc/layout$(if $(filter 1.2,$(RELEASE)),_1250)$(if $(filter 1.4,$(RELEASE)),_power)$(if \
-                    $(filter 1.5,$(RELEASE)),_compact)$(if $(filter 1.6,$(RELEASE)),_compact_1333).png
+LAYOUT_PICTURE := doc/layout$(call release_value,1.2=_1250 1.4=_power 1.5=_compact 1.6=_compact_1333 1.7=_1250_ready).png
 
 layout-image: $(BUILD)/$(LAYOUT).png
 	convert $< -resize 900x -colors 64 png8:$(LAYOUT_PICTURE)
@@ -906,8 +933,12 @@ endif
 EARLY_CONFIG = $(if $(filter 1.1,$(RELEASE)),$(DESIGN),$(lastword $(subst :, ,$(filter $(strip \
                  $(RELEASE)):$(if $(filter 1.3,$(RELEASE)),8_recover):%,$(SIGNOFF_RELEASES)))))
 
-early: $(RESULTS)/3_3_place_gp.def
-	test -n "$(EARLY_CONFIG)"
+# The configuration's design description is built first, since the
+# patched releases' descriptions are written with their copies
+EARLY_DESIGN := $(shell sed -n 's/^design *= *"\(.*\)"$$/\1/p' signoff/$(EARLY_CONFIG).toml 2> /dev/null)
+
+early: $(RESULTS)/3_3_place_gp.def $(EARLY_DESIGN)
+	test -n "$(EARLY_CONFIG)" -a -n "$(EARLY_DESIGN)"
 	signoff run signoff/$(EARLY_CONFIG).toml --early $<
 
 # Idle power of the release's final netlist in both idle states. Release
@@ -916,7 +947,7 @@ IDLE_NAME      := $(RELEASE)
 IDLE_NETLIST   := $(RESULTS)/$(LAYOUT).v
 IDLE_SPEF      := $(RELEASE_OUT)/parasitics/TT.spef
 IDLE_BENCH_SRC := $(SOURCES)
-IDLE_LIMITS    := $(if $(filter 1.4 1.5 1.6,$(RELEASE)),run1=4.1224 run0=3.9224)
+IDLE_LIMITS    := $(if $(filter 1.4 1.5 1.6 1.7,$(RELEASE)),run1=4.1224 run0=3.9224)
 
 include tools/equivalence.mk
 include tests/tests.mk
@@ -928,27 +959,20 @@ include tests/survivors/survivors.mk
 # Sign-off
 # ======================================================================
 
-# Each release's layout, its sign-off and the project's own checks: the
-# 1.125 GHz grade's recovered layout (1.0), the ECO on it (1.1), the
-# 1.25 GHz grade's recovered layout (1.2), its spare-cell base with the
-# metal-only ECO on it (1.3), its power base (1.4) and that base in the
-# compact slot (1.5). Each entry gives the release, the
-# layout where it is not the release's own, and the configuration. Each
-# part runs even where an earlier one fails, and the target fails if any
-# did. RELEASE on the command line takes that release's parts alone, and
-# SIGNOFF_FLAGS (--release) goes to every sign-off run.
-SIGNOFF_RELEASES := 1.0::$(DESIGN) 1.1::$(DESIGN)_broadcast 1.2::$(DESIGN)_1250 \
-                    1.3:8_recover:$(DESIGN)_1250_spares 1.3:9_jobstart:$(DESIGN)_1250_jobstart \
-                    1.4::$(DESIGN)_1250_power 1.5::$(DESIGN)_compact 1.6::$(DESIGN)_compact_1333
-SIGNOFF_PARTS    := $(if $(filter command line,$(origin RELEASE)),$(filter $(RELEASE):%,$(SIGNOFF_RELEASES)),\
-                      $(SIGNOFF_RELEASES))
+# Each delivered release's layout, its sign-off and the project's own
+# checks. Each part runs even where an earlier one fails, and the target
+# fails if any did. RELEASE on the command line takes that release's
+# parts alone, withdrawn ones too, and SIGNOFF_FLAGS (--release) goes to
+# every sign-off run.
+SIGNOFF_PARTS    := $(filter $(addsuffix :%,$(if $(filter command line,$(origin RELEASE)),$(RELEASE),$(strip \
+                      $(DELIVERED)))),$(SIGNOFF_RELEASES))
 SIGNOFF_FAILED   := build/signoff.failed
 
 .PHONY: release-layout
 
 release-layout: $(RESULTS)/$(LAYOUT).gds $(RESULTS)/$(LAYOUT).def $(BROADCAST)/design.json \
                 $(if $(filter 1.3,$(RELEASE)),$(JOBSTART)/design.json) \
-                $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json) $(if $(filter 1.6,$(RELEASE)),$(READY)/design.json) \
+                $(if $(filter 1.4 1.5,$(RELEASE)),$(POWER)/design.json) $(if $(filter 1.6 1.7,$(RELEASE)),$(READY)/design.json) \
                 $(if $(filter 1.5,$(RELEASE)),$(POWER_DEF)) $(if $(filter 1.6,$(RELEASE)),$(COMPACT_DEF))
 
 signoff:
@@ -980,25 +1004,33 @@ HANDOFF_CONFIGS := flow/config.mk $(if $(filter 1.6,$(RELEASE)),flow/config_comp
 CHECK_HANDOFF    = $(PYTHON_EXE) scripts/check_handoff.py $(addprefix --config ,$(HANDOFF_CONFIGS)) \
                      --interface doc/interface.rst --clk-period $(CLK_PERIOD) --placed $(RESULTS)/$(LAYOUT).def
 
-# The 1.333 GHz grade drops into release 1.5's row, so its abstract must
-# equal release 1.5's byte for byte
+# The 1.333 GHz grade drops into release 1.5's row and the mended base
+# into 1.0's slot, so each abstract must equal that release's byte for
+# byte
 COMPACT_LEF := build/handoff/1.5/$(DESIGN).lef
+SLOT_LEF    := build/handoff/1.0/$(DESIGN).lef
+SAME_LEF    := $(call release_value,1.6=$(COMPACT_LEF) 1.7=$(SLOT_LEF))
 
 ifeq ($(RELEASE),1.6)
 $(COMPACT_LEF):
 	$(MAKE) --no-print-directory RELEASE=1.5 $@
 endif
 
+ifeq ($(RELEASE),1.7)
+$(SLOT_LEF):
+	$(MAKE) --no-print-directory RELEASE=1.0 $@
+endif
+
 handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
          $(HANDOFF)/$(DESIGN)_SS.lib $(HANDOFF)/$(DESIGN)_FF.lib $(HANDOFF)/$(DESIGN)_vt.txt \
          $(HANDOFF)/$(DESIGN)_SS.spef $(HANDOFF)/$(DESIGN)_FF.spef \
          $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc handoff-timing \
-         $(if $(filter 1.6,$(RELEASE)),$(COMPACT_LEF))
+         $(SAME_LEF)
 	ls -l $(HANDOFF)
 	$(CHECK_HANDOFF) --views $(HANDOFF)
-ifeq ($(RELEASE),1.6)
-	cmp $(HANDOFF)/$(DESIGN).lef $(COMPACT_LEF)
-	@echo "handoff: the LEF equals release 1.5's"
+ifneq ($(SAME_LEF),)
+	cmp $(HANDOFF)/$(DESIGN).lef $(SAME_LEF)
+	@echo "handoff: the LEF equals release $(word 3,$(subst /, ,$(SAME_LEF)))'s"
 endif
 
 $(HANDOFF)/$(DESIGN).gds: $(RESULTS)/$(LAYOUT).gds
@@ -1440,7 +1472,7 @@ jobstart-route-test: $(RESULTS)/9_jobstart.def $(RESULTS)/9_2_jobstart_routed.de
 
 endif
 
-ifneq ($(filter 1.3 1.4 1.5 1.6,$(RELEASE)),)
+ifneq ($(filter 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),)
 
 # The spare islands: mix, share, spread, ties, dont_touch, clocks and
 # scan. On the ECO's database the spares that it uses are listed.
@@ -1573,10 +1605,10 @@ $(RELEASE_REPORTS)/shift_power.txt: $(RESULTS)/$(LAYOUT).v $(RELEASE_OUT)/parasi
 
 # Every clock gate's enable held open, each a mutant that the idle-gate
 # check must catch in the runs' idle states. The patches are written
-# from the release's patched copy (1.6 has one of its own), one for each
+# from the release's patched copy (1.6 and 1.7 share one), one for each
 # gate's enable line.
 POWER_RUNS       := backpressure status_poll
-MUTANT_SOURCES   := $(if $(filter 1.6,$(RELEASE)),$(READY_SRC),$(POWER_SRC))
+MUTANT_SOURCES   := $(if $(filter 1.6 1.7,$(RELEASE)),$(READY_SRC),$(POWER_SRC))
 MUTANT_PATCHES   := $(dir $(MUTANT_SOURCES))mutants/patches
 
 .PHONY: power-mutants power-mutants-test

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# ready.mk    Release 1.6 unit tests and closing-leaf run
+# ready.mk    Unit tests and closing-leaf runs of the mended port
 # ----------------------------------------------------------------------
 
 READY_UNMENDED := $(READY)/unmended
@@ -7,7 +7,7 @@ READY_BENCHES  := $(READY)/verilator
 
 .PHONY: ready-units ready-closing ready-closing-test
 
-# Every unit test of the release 1.6 copy
+# Every unit test of the mended copy
 ready-units: $(READY_SRC)/applied
 	$(call copy_units,$(READY_SRC),ready)
 
@@ -15,9 +15,11 @@ ready-units: $(READY_SRC)/applied
 # Closing leaf
 # ======================================================================
 
-# The bench of copy $(1) built by Verilator in $(2) and run at release
-# 1.6's clock from a random start. It runs from the checkout, which holds
-# the known-answer files.
+# The bench of copy $(1) built by Verilator in $(2) and run from a
+# random start at release 1.7's clock with RELEASE=1.7, else at release
+# 1.6's. It runs from the checkout, which holds the known-answer files.
+READY_PERIOD_NS := $(if $(filter 1.7,$(RELEASE)),0.8,0.75)
+
 define closing_verilator
 rm -rf $(2)
 mkdir -p $(2)
@@ -27,7 +29,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   $$(ls $(1)/rtl/*.sv | grep -v -e '/mhe_pkg\.sv$$' -e '/mhe_round_constants\.sv$$') $$(ls $(1)/sim/*.sv) \
   $(1)/tb/mhe_ref_pkg.sv $(1)/tb/corregidor_mhe_tb.sv > $(2)/build.log 2>&1 \
   || { tail -n 20 $(2)/build.log; echo "FAIL closing_leaf: the bench of $(1) did not build"; exit 1; }
-timeout 600 $(2)/obj/bench +test=closing_leaf +period_ns=0.75 +verilator+seed+1 +verilator+rand+reset+2 \
+timeout 600 $(2)/obj/bench +test=closing_leaf +period_ns=$(READY_PERIOD_NS) +verilator+seed+1 +verilator+rand+reset+2 \
   > $(2)/closing_leaf.log 2>&1; echo $$? > $(2)/status
 endef
 
@@ -40,7 +42,7 @@ ready-closing: $(READY_SRC)/applied
 	  || { tail -n 20 $(READY_BENCHES)/ready/closing_leaf.log; echo "FAIL closing_leaf in Verilator"; exit 1; }
 	@echo "ready-closing: closing_leaf passed in the simulator and in Verilator"
 
-# Release 1.4's port with the tests of release 1.6 and without its mend.
+# Release 1.4's port with the tests of the mended copy and without its mend.
 # Both the unit test and the closing-leaf run must fail there on the
 # closing leaf.
 UNMENDED_PATCHES := $(POWER_PATCHES) eco/din_ready/tb.patch eco/din_ready/unit.patch
