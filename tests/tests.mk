@@ -6,25 +6,34 @@ SIGNOFF_CONFIG := signoff/corregidor_mhe.toml
 UNITS          := lane linear sequencer ring io
 
 .PHONY: ci test-model test-units $(addprefix test-unit-,$(UNITS)) test-unit-ring-broadcast test-unit-ring-jobstart \
-        function ci-delivered
+        function ci-base ci-slot ci-delivered $(addprefix ci-delivered-,$(DELIVERED))
 
 # ======================================================================
 # All checks of CI
 # ======================================================================
 
-ci: test-model test-units function xcheck ci-place equivalence ci-delivered ready-units ready-closing \
-    ready-closing-test
+ci: test-model test-units function xcheck ci-base ci-delivered ready-units ready-closing ready-closing-test
 	@echo "ci: every check passed"
 
-# The delivered release through global placement with its own RTL,
-# period, floorplan and sign-off configuration, its netlist proven
-# against that RTL. Its floorplan takes its pins from 1.0's recovered
-# layout, which is built in the same folders as 1.0's placement, so it
-# starts after the checks of that placement.
-DELIVERED := 1.6
+# Release 1.0's RTL and flow, which the later releases patch and take
+# their slot from, through global placement, its netlist proven against
+# the RTL
+ci-base:
+	$(MAKE) --no-print-directory RELEASE=1.0 ci-place equivalence
 
-ci-delivered: ci-place equivalence
-	$(MAKE) --no-print-directory RELEASE=$(DELIVERED) CI_STAGE=place ci-place equivalence
+# Each delivered release through global placement with its own RTL,
+# period, floorplan and sign-off configuration, its netlist proven
+# against that RTL. Their floorplans take the pins from 1.0's recovered
+# layout, which is built in the same folders as 1.0's placement, so it
+# is built once, after the checks of that placement. The patched copy
+# that both releases read is written before either starts.
+ci-slot: ci-base
+	$(MAKE) --no-print-directory RELEASE=1.0 build/flow/results/asap7/$(DESIGN)/base/8_recover.def
+
+ci-delivered: $(addprefix ci-delivered-,$(DELIVERED))
+
+$(addprefix ci-delivered-,$(DELIVERED)): ci-delivered-%: ci-slot ready-sources
+	$(MAKE) --no-print-directory RELEASE=$* CI_STAGE=place ci-place equivalence
 
 # ======================================================================
 # Model, constants and vectors
@@ -55,25 +64,20 @@ test-unit-ring-jobstart: jobstart-sources
 # Testbench, design rules and mutants at RTL
 # ======================================================================
 
-# The 1.25 GHz grade and its spare-cell base have release 1.1's design
-# description, RTL and bench, so their bench would repeat the run of the
-# broadcast configuration. The job-start change, the power base and the
-# 1.333 GHz grade have benches of their own, and the compact slot takes
-# the power base's.
+# The bench runs on release 1.0's RTL, with the mutants, and on the
+# delivered releases' RTL, which releases 1.6 and 1.7 share. The
+# withdrawn releases' configurations are held to the lock and their
+# design descriptions.
+WITHDRAWN_CONFIGS := broadcast 1250 1250_spares 1250_jobstart 1250_power compact
+
 function: broadcast-sources jobstart-sources power-sources ready-sources
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench,mutants --out build/signoff/function
-	signoff run signoff/corregidor_mhe_broadcast.toml -j 4 --only lock,design,bench \
-	  --out build/signoff/function_broadcast
-	grep -q '^design *= *"build/broadcast/design.json"' signoff/corregidor_mhe_1250.toml
-	signoff run signoff/corregidor_mhe_1250.toml -j 4 --only lock,design --out build/signoff/function_1250
-	grep -q '^design *= *"build/broadcast/design.json"' signoff/corregidor_mhe_1250_spares.toml
-	signoff run signoff/corregidor_mhe_1250_spares.toml -j 4 --only lock,design --out build/signoff/function_spares
-	signoff run signoff/corregidor_mhe_1250_jobstart.toml -j 4 --only lock,design,bench \
-	  --out build/signoff/function_jobstart
-	signoff run signoff/corregidor_mhe_1250_power.toml -j 4 --only lock,design,bench \
-	  --out build/signoff/function_power
-	grep -q '^design *= *"build/power/design.json"' signoff/corregidor_mhe_compact.toml
-	signoff run signoff/corregidor_mhe_compact.toml -j 4 --only lock,design --out build/signoff/function_compact
 	grep -q '^design *= *"build/din_ready/design.json"' signoff/corregidor_mhe_compact_1333.toml
 	signoff run signoff/corregidor_mhe_compact_1333.toml -j 4 --only lock,design,bench \
 	  --out build/signoff/function_compact_1333
+	grep -q '^design *= *"build/din_ready/design.json"' signoff/corregidor_mhe_1250_ready.toml
+	signoff run signoff/corregidor_mhe_1250_ready.toml -j 4 --only lock,design --out build/signoff/function_1250_ready
+	for config in $(WITHDRAWN_CONFIGS); do \
+	  signoff run signoff/corregidor_mhe_$$config.toml -j 4 --only lock,design --out build/signoff/function_$$config \
+	    || exit 1; \
+	done
