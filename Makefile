@@ -119,7 +119,7 @@ release_value = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(1)))
 
 GRADE_BUILDS   := 1.2=grade1250 1.3=spares1250 1.4=power1250 1.5=compact 1.6=compact1333 1.7=ready1250
 GRADE_CONFIGS  := 1.2=config_1250 1.3=config_1250_spares 1.4=config_1250_power 1.5=config_compact \
-                  1.6=config_compact_1333 1.7=config_1250_power
+                  1.6=config_compact_1333 1.7=config_1250_ready
 GRADE_SYNTHS   := 1.2=grade1250 1.3=grade1250 1.4=power1250 1.5=power1250 1.6=compact1333 1.7=ready1250
 GRADE_SOURCES  := 1.2=$(BROADCAST_SRC) 1.3=$(BROADCAST_SRC) 1.4=$(POWER_SRC) 1.5=$(POWER_SRC) 1.6=$(READY_SRC) \
                   1.7=$(READY_SRC)
@@ -135,7 +135,8 @@ ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),)
   GRADE_ARGS  := PLATFORM_TCL=$(FLOW_TIMER_TCL)
   SLOT_INPUTS := flow/floorplan_1250.tcl build/flow/results/asap7/$(DESIGN)/base/8_recover.def \
                  $(if $(filter 1.5 1.6,$(RELEASE)),flow/floorplan_compact.tcl flow/config_1250_power.mk \
-                   flow/config_1250.mk) $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk)
+                   flow/config_1250.mk) $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk) \
+                 $(if $(filter 1.7,$(RELEASE)),flow/config_1250_power.mk flow/config_1250.mk)
   CTS_INPUTS  := flow/cts_1250.tcl
   PLACE_INPUTS := $(if $(filter 1.3 1.4 1.5 1.6 1.7,$(RELEASE)),flow/spares.tcl flow/config_1250_spares.mk)
 else
@@ -857,7 +858,8 @@ CHECKED_DEF := $(if $(filter 1.0,$(RELEASE))$(filter place,$(CI_STAGE)),$(RESULT
 # locked limits file. The 1.333 GHz grade (1.6) keeps the compact slot,
 # so its limits pin the die's width and height, and its starting
 # utilization is only reported. The check reads no include line, so the
-# compact slot's settings are named before the grade's own.
+# compact slot's settings are named before the grade's own, and release
+# 1.4's before those of the mended base (1.7).
 SLOT_DEF := $(filter %.def,$(SLOT_INPUTS))
 ifeq ($(SLOT_DEF),)
   FLOORPLAN_SETTINGS := --config flow/config.mk
@@ -868,7 +870,8 @@ else ifneq ($(filter 1.5 1.6,$(RELEASE)),)
                         --pins-as $(SLOT_DEF) --netlist $(RESULTS)/1_2_yosys.v
   FLOORPLAN_SETTINGS := $(COMPACT_SETTINGS) --limits $(FLOORPLAN_LIMITS)
 else
-  FLOORPLAN_SETTINGS := --config flow/config.mk --config $(FLOW_CONFIG) --slot $(SLOT_DEF)
+  FLOORPLAN_SETTINGS := --config flow/config.mk $(if $(filter 1.7,$(RELEASE)),--config flow/config_1250_power.mk) \
+                        --config $(FLOW_CONFIG) --slot $(SLOT_DEF)
 endif
 
 check-floorplan: $(RESULTS)/2_floorplan.def $(CHECKED_DEF) $(SLOT_DEF) $(FLOORPLAN_LIMITS)
@@ -997,9 +1000,11 @@ VIEWS_SDC := $(VIEWS)/$(DESIGN)_views.sdc
 
 # The GDS is read through the klayout module. The release's settings
 # override 1.0's, and 1.5 takes its outline from them. The check reads
-# no include line, so 1.6 names the compact slot's settings too.
+# no include line, so 1.6 names the compact slot's settings too, and 1.7
+# release 1.4's.
 PYTHON_EXE      ?= python3
 HANDOFF_CONFIGS := flow/config.mk $(if $(filter 1.6,$(RELEASE)),flow/config_compact.mk) \
+                   $(if $(filter 1.7,$(RELEASE)),flow/config_1250_power.mk) \
                    $(filter-out flow/config.mk,$(FLOW_CONFIG))
 CHECK_HANDOFF    = $(PYTHON_EXE) scripts/check_handoff.py $(addprefix --config ,$(HANDOFF_CONFIGS)) \
                      --interface doc/interface.rst --clk-period $(CLK_PERIOD) --placed $(RESULTS)/$(LAYOUT).def
