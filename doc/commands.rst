@@ -25,7 +25,12 @@ Release   Database         Build folder          Sources                  Sign-o
 1.4       ``8_recover``    ``build/power1250``   ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
 1.5       ``8_recover``    ``build/compact``     ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
 1.6       ``8_recover``    ``build/compact1333`` ``build/din_ready/src``  ``signoff/corregidor_mhe_compact_1333.toml``
+1.7       ``8_recover``    ``build/ready1250``   ``build/din_ready/src``  ``signoff/corregidor_mhe_1250_ready.toml``
 ========  ===============  ====================  =======================  ==============================================
+
+Releases 1.6 and 1.7 are delivered (``DELIVERED`` in the Makefile), and
+releases 1.0 to 1.5 are withdrawn but still build, because later releases
+take their pins, outline and ports from them.
 
 A release after 1.0 takes its sources from a copy of the checkout with the
 patches of ``eco/`` applied, which make builds and keeps in step by
@@ -34,7 +39,9 @@ and macros from release 1.0's recovered layout, which make builds first.
 Release 1.5 lays release 1.4's netlist out in the compact slot and moves
 release 1.0's pins into it as one group an edge. Release 1.6
 synthesizes release 1.4's function again at 750 ps and lays it out in
-release 1.5's slot, whose DEF make builds first. ``make RELEASE=R`` with
+release 1.5's slot, whose DEF make builds first. Release 1.7
+synthesizes release 1.6's RTL at 800 ps and lays it out as release 1.4,
+with the clock tree's sink clusters held to 24 registers. ``make RELEASE=R`` with
 no target builds the release's layout (``release-layout``).
 The constraints take the period of ``clk`` from ``CLK_PERIOD_PS``, which
 the flow and sign-off of the 1.25 GHz grade set to 800 ps and those of
@@ -46,7 +53,7 @@ table.
 =================  =====================================================
 Variable           Effect
 =================  =====================================================
-``RELEASE``        release 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6 (default 1.1)
+``RELEASE``        release 1.0 to 1.7 (default 1.1)
 ``LAYOUT``         ``8_recover`` with ``RELEASE=1.3`` takes the
                    spare-cell base instead of the job-start ECO
 ``THREADS``        threads of each tool session (default 8)
@@ -87,12 +94,13 @@ Target                              What it does
                                     ``test-unit-ring-jobstart``)
 ``function``                        the sign-off's lock, design, bench and mutant
                                     checks of release 1.0 at RTL, its lock, design and
-                                    bench checks of the 1.1 and 1.3 ECOs, of the 1.4
-                                    base and of release 1.6, and its lock and design
-                                    checks of the 1.25 GHz grade, its spare-cell base
-                                    and the compact slot
+                                    bench checks of release 1.6, and its lock and
+                                    design checks of release 1.7, which has release
+                                    1.6's design description, and of the withdrawn
+                                    releases' configurations
 ``xcheck``                          the four-state simulation, in which no control
                                     output may be unknown after reset
+``ci-base``                         ``ci-place`` and ``equivalence`` of release 1.0
 ``ci-place``                        synthesis to global placement, with
                                     ``place-checks``, ``check-floorplan``,
                                     ``test-check-floorplan`` and ``early``
@@ -110,11 +118,14 @@ Target                              What it does
 ``early``                           ``signoff run --early`` on the placed DEF
 ``equivalence``                     the placed netlist proved equal to the RTL, with
                                     ``scan_en`` held at 0
-``ci-delivered``                    ``ci-place`` and ``equivalence`` of the delivered
-                                    release, 1.6, with ``CI_STAGE=place``
-``ready-units``                     the unit tests of release 1.6's copy
-``ready-closing``                   the bench's ``closing_leaf`` test on release 1.6,
-                                    in the simulator and in Verilator at 750 ps
+``ci-delivered``                    ``ci-place`` and ``equivalence`` of each delivered
+                                    release, 1.6 and 1.7, side by side with
+                                    ``CI_STAGE=place``
+``ready-units``                     the unit tests of the mended copy of releases 1.6
+                                    and 1.7
+``ready-closing``                   the bench's ``closing_leaf`` test on that copy, in
+                                    the simulator and in Verilator at 750 ps (800 ps
+                                    with ``RELEASE=1.7``)
 ``ready-closing-test``              the closing-leaf unit rounds and ``closing_leaf``
                                     failing on release 1.4's port without the mend
 ==================================  ====================================================
@@ -122,18 +133,15 @@ Target                              What it does
 The floorplan check reads the placed database of global placement for
 release 1.0 and the release's whole final database for the others, since
 those are the layouts that the top level takes, and the placed database
-for any release with ``CI_STAGE=place``. At the default release, 1.1,
-``make ci`` therefore builds the layout of release 1.1 as well, and for
-release 1.6 the layout of release 1.0, whose pins its floorplan takes.
-``early`` takes each release's own sign-off configuration, and the base's
-for the ECOs of releases 1.1 and 1.3.
+for any release with ``CI_STAGE=place``. ``make ci`` builds release 1.0's
+recovered layout once, after its placement checks, because the floorplans
+of releases 1.6 and 1.7 take its pins. ``early`` takes each release's own
+sign-off configuration, and the base's for the ECOs of releases 1.1 and
+1.3, and builds the design description that the configuration names.
 
-CI runs the lock and design checks of the grade and of its base but not
-their bench, because they have release 1.1's design description, RTL and
-testbench, whose bench CI already runs. It runs the bench of the
-job-start ECO, of the 1.4 base and of release 1.6, whose function is new,
-and the lock and design checks of the compact slot, which takes the 1.4
-base's bench.
+CI runs the bench on release 1.0's RTL and on the mended RTL of releases
+1.6 and 1.7. The withdrawn releases' configurations get the lock and
+design checks only.
 The flow's own
 Makefile runs one job at a time even under ``make -j``, since CI's ``make
 -j 4 ci`` had let it copy a placement database before it was written
@@ -186,25 +194,25 @@ Target                              What it does
 recover RELEASE=1.2`` builds the grade, ``make recover RELEASE=1.3`` the
 spare-cell base alone, ``make jobstart RELEASE=1.3`` the base and the ECO
 on it, ``make recover RELEASE=1.4`` the power base and ``make recover
-RELEASE=1.5`` the compact slot's layout, and ``make recover RELEASE=1.6``
-the 1.333 GHz grade's. Each is signed off by the
+RELEASE=1.5`` the compact slot's layout, ``make recover RELEASE=1.6``
+the 1.333 GHz grade's and ``make recover RELEASE=1.7`` the mended power
+base. Each is signed off by the
 configuration of section 1.
 
 4 Sign-off
 ==========
 
-``make signoff`` builds every release from a clean checkout to its eight
-databases (1.0, the 1.1 ECO, the 1.25 GHz grade, its spare-cell base, the
-job-start ECO, the 1.4 base, the 1.5 layout and the 1.6 layout), and then
-runs on each the whole sign-off
-and the project's own checks. It takes some hours. Each part runs even
-where an earlier one fails, and the target fails if any did. The ways to
+``make signoff`` builds the delivered releases, 1.6 and 1.7, from a clean
+checkout to their databases, with the withdrawn releases' databases that
+they take their slot from, and then runs on each the whole sign-off and
+the project's own checks. It takes some hours. Each part runs even where
+an earlier one fails, and the target fails if any did. The ways to
 call it are listed in the following table.
 
 ==========================================  ============================================
 Command                                     What it does
 ==========================================  ============================================
-``make signoff``                            every release, as above
+``make signoff``                            releases 1.6 and 1.7, as above
 ``make signoff RELEASE=1.3``                release 1.3 alone: the slot DEF of 1.0, the
                                             base and the ECO, both configurations and
                                             their own checks
@@ -214,6 +222,8 @@ Command                                     What it does
                                             compact layout, its sign-off and own checks
 ``make signoff RELEASE=1.6``                release 1.6 alone: the DEFs of 1.0 and 1.5,
                                             the grade's layout, its sign-off and own checks
+``make signoff RELEASE=1.7``                release 1.7 alone: the slot DEF of 1.0, the
+                                            mended base, its sign-off and own checks
 ``make signoff SIGNOFF_FLAGS=--release``    a release run, in which an open item of
                                             ``signoff/pending`` counts as a failure
 ``signoff run signoff/NAME.toml``           the sign-off of one configuration on a
@@ -272,6 +282,9 @@ Release    Further checks
            ``unit-areas-test``
 1.6        those of 1.5, and ``ir-rails``, ``ir-rails-test``, ``ready-units``,
            ``ready-closing``, ``ready-closing-test``
+1.7        ``clock-arrival``, ``clock-arrival-test``, ``spare-check``, ``spare-check-test``,
+           ``idle-power``, ``idle-power-test``, ``power-mutants``, ``power-mutants-test``,
+           ``ready-units``, ``ready-closing``, ``ready-closing-test``
 =========  =================================================================================
 
 ``make own-checks RELEASE=1.3 LAYOUT=8_recover`` checks the spare-cell
@@ -363,11 +376,12 @@ Target                              What it does
 ================
 
 ``make handoff`` writes the views of release 1.1 into
-``build/handoff/1.1/``, and ``RELEASE=1.0``, ``1.2``, ``1.3``, ``1.4``, ``1.5`` or
-``1.6`` those of the other releases into ``build/handoff/R/``. With
+``build/handoff/1.1/``, and ``RELEASE=R`` those of the other releases into
+``build/handoff/R/``. With
 ``RELEASE=1.3 LAYOUT=8_recover`` it writes the base's into
 ``build/handoff/1.3-base/``. With ``RELEASE=1.6`` it also builds release
-1.5's LEF and holds the grade's LEF equal to it byte for byte. The targets are listed in the following
+1.5's LEF and holds the grade's LEF equal to it byte for byte, and with
+``RELEASE=1.7`` release 1.0's. The targets are listed in the following
 table.
 
 ==================================  ====================================================

@@ -465,37 +465,41 @@ the function of 1.1 at a faster core clock and keeps its VERSION. Release 1.3
 was made as a metal-only ECO on spare cells of the 1.25 GHz grade, laid out
 again with them. Release 1.4 has the function of 1.3 with clock gates added
 for power, and keeps its VERSION. Release 1.5 is release 1.4 laid out in a
-smaller slot, and release 1.6 runs at a faster core clock with a change of
-the input port. Both keep VERSION 0x0102.
+smaller slot. Release 1.6 runs at a faster core clock with a change of the
+input port, and release 1.7 has the RTL of 1.6 in the slot and grade of 1.4.
+All four keep VERSION 0x0102.
 
-=======  =======  ========  ==================================================
-Release  VERSION  ``clk``   Change
-=======  =======  ========  ==================================================
-1.0      0x0100   0.889 ns  First release.
-1.1      0x0101   0.889 ns  A CONFIG write while RUN is 1 whose bits [3:0]
-                            equal LOG2_LEAVES is accepted and no longer sets
-                            CONFIG_ERROR.
-1.2      0x0101   0.800 ns  1.25 GHz grade. No change at the ports or
-                            registers.
-1.3      0x0102   0.800 ns  A CONTROL write that raises RUN clears
-                            RANGE_ERROR and PAD_ERROR (section 3.6).
-1.4      0x0102   0.800 ns  Clock gates for power. No change at the ports or
-                            registers.
-1.5      0x0102   0.800 ns  Compact slot. No change at the ports or
-                            registers.
-1.6      0x0102   0.750 ns  1.333 GHz grade. ``din_ready`` counts only a
-                            transferred word against the input buffer and the
-                            leaves that the loading fill can take (section
-                            2.4).
-=======  =======  ========  ==================================================
+=======  =======  ========  =========  ==========================================
+Release  VERSION  ``clk``   Status     Change
+=======  =======  ========  =========  ==========================================
+1.0      0x0100   0.889 ns  withdrawn  First release.
+1.1      0x0101   0.889 ns  withdrawn  A CONFIG write while RUN is 1 whose bits
+                                       [3:0] equal LOG2_LEAVES is accepted and no
+                                       longer sets CONFIG_ERROR.
+1.2      0x0101   0.800 ns  withdrawn  1.25 GHz grade. No change at the ports or
+                                       registers.
+1.3      0x0102   0.800 ns  withdrawn  A CONTROL write that raises RUN clears
+                                       RANGE_ERROR and PAD_ERROR (section 3.6).
+1.4      0x0102   0.800 ns  withdrawn  Clock gates for power. No change at the
+                                       ports or registers.
+1.5      0x0102   0.800 ns  withdrawn  Compact slot. No change at the ports or
+                                       registers.
+1.6      0x0102   0.750 ns  delivered  1.333 GHz grade in the compact slot.
+                                       ``din_ready`` counts only a transferred
+                                       word against the input buffer and the
+                                       leaves that the loading fill can take
+                                       (section 2.4).
+1.7      0x0102   0.800 ns  delivered  The slot of 1.0 to 1.4 with the input
+                                       port of 1.6. No other change.
+=======  =======  ========  =========  ==========================================
 
-Releases 1.0 to 1.5, and release 1.6 as delivered before the change
-(commit 25fc82f), have a known fault at the input port. While exactly one
+Releases 1.0 to 1.5 are withdrawn because of a fault at the input port, and
+so is release 1.6 as first delivered at commit 25fc82f. Release 1.7 replaces
+releases 1.0 to 1.4, and release 1.6 replaces release 1.5. While exactly one
 leaf is left before the loading fill closes (after RUN falls within a
 subtree, after a ring reset, or at the 256th leaf while the other fill slot
-is in flight), their ``din_ready`` toggles every cycle, because a high
-``din_ready`` is counted as a transfer. A sender that offers a word only in
-cycles where ``din_ready`` is low is then not served. After a fall of RUN or
-a ring reset the fill stays open, and at the 256th leaf the word waits until
-the other fill slot frees. A sender that holds ``din_valid`` until the word
-is taken is served.
+is in flight), the withdrawn releases' ``din_ready`` toggles every cycle,
+because a high ``din_ready`` is counted as a transfer. A sender that offers a
+word only in cycles where ``din_ready`` is low is then not served. After a
+fall of RUN or a ring reset the fill stays open, and at the 256th leaf the
+word waits until the other fill slot frees.
