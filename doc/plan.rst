@@ -1779,3 +1779,43 @@ and the count over the adjusted capacity recorded by layer and region
 against release 1.5's 3,151. The die keeps release 1.5's width and height
 exactly, and the sign-off holds the ports, pins, pin order and outline to
 release 1.5's DEF.
+
+15 Mended Power Base (Release 1.7)
+==================================
+
+15.1 Release
+------------
+
+Release 1.7 takes the accelerator's slot of releases 1.0 to 1.4 with the
+input port of release 1.6 (Interface Specification, sections 2.4 and 8).
+Its RTL is release 1.6's, synthesized again at 800 ps, and it is laid out
+with release 1.4's settings, floorplan, tree plan and spare plan. ``make
+RELEASE=1.7`` builds it in ``build/ready1250`` with
+``flow/config_1250_ready.mk``, and the configuration
+``signoff/corregidor_mhe_1250_ready.toml`` (``corregidor_mhe_1250-ready``)
+includes the 1.25 GHz grade's locked limits, release 1.4's goals on
+logic power and throughput, and a frozen slot against release 1.0's DEF.
+The 1.25 GHz grade's port delays are absolute, so the release also serves
+a row at 889 ps.
+
+15.2 Clock tree
+---------------
+
+The top level balances its fabric to the slot's mean ``clk`` arrival, so
+the mean over the flip-flops and over the port registers must stay within
+10 ps of release 1.0's at SS and FF (section 10.5). With release 1.4's
+settings the tree builder filled the sink clusters of this netlist up to
+its own limit: 120 leaves of 31 registers and some of up to 52, against
+leaves of mostly 14 to 25 registers in release 1.4. The register clock
+slew rose from 37.9 to 49.5 ps, and the means came out 10.0 ps (SS) and
+15.7 ps (FF) later than 1.0's. The sink clusters are therefore held to 24
+registers (``-sink_clustering_size``), the load of release 1.4's fuller
+leaves, which gives 747 leaves and 38.1 ps. The trees compare as the
+following table gives, in ps (project's clock report, flow extraction).
+
+============================  ========  ========  ========  ========  ========  ========
+Mean ``clk`` arrival          1.0 SS    1.4 SS    1.7 SS    1.0 FF    1.4 FF    1.7 FF
+============================  ========  ========  ========  ========  ========  ========
+Flip-flops                    339.3     342.3     338.7     184.1     192.8     190.5
+Port registers                341.9     339.1     336.8     186.9     194.0     192.0
+============================  ========  ========  ========  ========  ========  ========
