@@ -96,6 +96,27 @@ corregidor_mhe_1250-power,setup_slack_ns,0.010989
 corregidor_mhe_1250-power,synth_cells,50486
 corregidor_mhe_1250-power,timed_endpoints,48907
 corregidor_mhe_1250-power,wire_length_um,404125
+corregidor_mhe_1250-ready,bench_cycles_per_compression,605
+corregidor_mhe_1250-ready,bench_cycles_per_compression_2,537
+corregidor_mhe_1250-ready,bench_cycles_per_compression_32,620
+corregidor_mhe_1250-ready,bench_lanes,4
+corregidor_mhe_1250-ready,cell_area_um2,9691.69
+corregidor_mhe_1250-ready,core_area_um2,30389.9
+corregidor_mhe_1250-ready,die_area_um2,31174.4
+corregidor_mhe_1250-ready,die_aspect,1.59989
+corregidor_mhe_1250-ready,excepted_endpoints,1026
+corregidor_mhe_1250-ready,exceptions,32
+corregidor_mhe_1250-ready,hold_slack_ns,0.013537
+corregidor_mhe_1250-ready,lane_cycles_per_compression,2420
+corregidor_mhe_1250-ready,logic_power_mw,25.1891
+corregidor_mhe_1250-ready,max_delays_ns,0.8
+corregidor_mhe_1250-ready,period_ns,0.8
+corregidor_mhe_1250-ready,power_mw,63.9975
+corregidor_mhe_1250-ready,release_lane_cycles_per_compression,2420
+corregidor_mhe_1250-ready,setup_slack_ns,0.011735
+corregidor_mhe_1250-ready,synth_cells,50711
+corregidor_mhe_1250-ready,timed_endpoints,48907
+corregidor_mhe_1250-ready,wire_length_um,402546
 corregidor_mhe_1250-spares,bench_cycles_per_compression,605
 corregidor_mhe_1250-spares,bench_cycles_per_compression_2,537
 corregidor_mhe_1250-spares,bench_cycles_per_compression_32,620
