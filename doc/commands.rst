@@ -14,19 +14,19 @@ hooks, one stage at a time, and writes every generated file under
 checks and views take, and is 1.1 when it is not given. Each release is
 built as given in the following table.
 
-========  ===============  ====================  =======================  ==============================================
-Release   Database         Build folder          Sources                  Sign-off configuration
-========  ===============  ====================  =======================  ==============================================
-1.0       ``8_recover``    ``build/flow``        the checkout             ``signoff/corregidor_mhe.toml``
-1.1       ``9_broadcast``  ``build/flow``        ``build/broadcast/src``  ``signoff/corregidor_mhe_broadcast.toml``
-1.2       ``8_recover``    ``build/grade1250``   ``build/broadcast/src``  ``signoff/corregidor_mhe_1250.toml``
-1.3       ``9_jobstart``   ``build/spares1250``  ``build/jobstart/src``   ``signoff/corregidor_mhe_1250_jobstart.toml``
-1.3 base  ``8_recover``    ``build/spares1250``  ``build/broadcast/src``  ``signoff/corregidor_mhe_1250_spares.toml``
-1.4       ``8_recover``    ``build/power1250``   ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
-1.5       ``8_recover``    ``build/compact``     ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
-1.6       ``8_recover``    ``build/compact1333`` ``build/din_ready/src``  ``signoff/corregidor_mhe_compact_1333.toml``
-1.7       ``8_recover``    ``build/ready1250``   ``build/din_ready/src``  ``signoff/corregidor_mhe_1250_ready.toml``
-========  ===============  ====================  =======================  ==============================================
+========  ===============  =====================  =======================  ==============================================
+Release   Database         Build folder           Sources                  Sign-off configuration
+========  ===============  =====================  =======================  ==============================================
+1.0       ``8_recover``    ``build/flow``         the checkout             ``signoff/corregidor_mhe.toml``
+1.1       ``9_broadcast``  ``build/flow``         ``build/broadcast/src``  ``signoff/corregidor_mhe_broadcast.toml``
+1.2       ``8_recover``    ``build/grade1250``    ``build/broadcast/src``  ``signoff/corregidor_mhe_1250.toml``
+1.3       ``9_jobstart``   ``build/spares1250``   ``build/jobstart/src``   ``signoff/corregidor_mhe_1250_jobstart.toml``
+1.3 base  ``8_recover``    ``build/spares1250``   ``build/broadcast/src``  ``signoff/corregidor_mhe_1250_spares.toml``
+1.4       ``8_recover``    ``build/power1250``    ``build/power/src``      ``signoff/corregidor_mhe_1250_power.toml``
+1.5       ``8_recover``    ``build/compact``      ``build/power/src``      ``signoff/corregidor_mhe_compact.toml``
+1.6       ``8_recover``    ``build/compact1333``  ``build/din_ready/src``  ``signoff/corregidor_mhe_compact_1333.toml``
+1.7       ``8_recover``    ``build/ready1250``    ``build/din_ready/src``  ``signoff/corregidor_mhe_1250_ready.toml``
+========  ===============  =====================  =======================  ==============================================
 
 Releases 1.6 and 1.7 are delivered (``DELIVERED`` in the Makefile), and
 releases 1.0 to 1.5 are withdrawn but still build, because later releases

@@ -14,6 +14,16 @@ watches the block. The accelerator carries 24 instances on one ring. The
 function is specified in the Corregidor-MHE Hash Engine Specification, and
 the ports and registers in the Corregidor-MHE Interface Specification.
 
+Two releases are delivered. Release 1.7 (section 16) takes the slot of
+223.328 x 139.590 µm described in sections 2 to 10, at 1.25 GHz and in
+the rows of 1.125 GHz, and release 1.6 (section 15) the compact slot of
+the hash row laid out for release 1.5. Releases 1.0 to 1.5 are withdrawn
+because their ``din_ready`` can stall a sender that the Interface
+Specification allows (its section 8). Release 1.7 replaces releases 1.0 to
+1.4 with the same pins, outline and LEF abstract, and release 1.6
+replaces release 1.5. The sections on the withdrawn releases give the
+slot, clocks and figures that the delivered releases keep.
+
 The block is a fixed rectangle of 223.328 x 139.590 µm. It routes signals on
 M1 to M7, has its supply pins on M8 and M9, and leaves one M7 track in three
 free for the accelerator's buses. Unless a figure names another run, it
@@ -532,8 +542,8 @@ The following was not run or rests on models:
   sign-off's mutant check. Runs 020 and 021 list them and give the reasoning
   that no port sequence shows them, which was not proved.
 
-11 Speed Grade at 1.25 GHz
-==========================
+11 Release 1.2: Speed Grade at 1.25 GHz (Withdrawn)
+===================================================
 
 11.1 Slot
 ---------
@@ -628,8 +638,8 @@ the hand-off views came out the same but for the order of two arcs of
 ``ring_rst_n`` in the FF view. What section 10 lists as not run or
 resting on models holds for the grade too.
 
-12 Release 1.3: Spare Cells and Job Start
-=========================================
+12 Release 1.3: Spare Cells and Job Start (Withdrawn)
+=====================================================
 
 12.1 Slot and views
 -------------------
@@ -709,11 +719,11 @@ VERSION  Parts                             Before each job
 =======  ================================  ======================================
 0x0100   release 1.0                       write 1 to STATUS bits [18:17]
 0x0101   releases 1.1 and 1.2, 1.3 base    write 1 to STATUS bits [18:17]
-0x0102   releases 1.3 to 1.6               none where the job starts with a raise
+0x0102   releases 1.3 to 1.7               none where the job starts with a raise
 =======  ================================  ======================================
 
-13 Release 1.4: Power Recovery
-==============================
+13 Release 1.4: Power Recovery (Withdrawn)
+==========================================
 
 13.1 Slot and views
 -------------------
@@ -820,8 +830,8 @@ reads -39.1 ps on release 1.4 against +10.8 ps without it (release 1.3:
 level that times the block with such a delay must allow for this margin.
 
 
-14 Release 1.5: Compact Slot
-============================
+14 Release 1.5: Compact Slot (Withdrawn)
+========================================
 
 14.1 Slot
 ---------
@@ -1023,3 +1033,54 @@ slack at SS to -46.7 ps, against +9.6 ps without it (``make
 joint-inputs-paths RELEASE=1.6``, run 036). The sign-off's timer counts
 no such delay, and a top level that times the block with it must allow
 for this margin.
+
+16 Release 1.7: Mended Power Base in the 1.0 Slot
+=================================================
+
+16.1 Slot and views
+-------------------
+
+Release 1.7 has release 1.6's RTL (INFO.VERSION 0x0102, clock gates,
+spare plan and the input port change of the Interface Specification,
+section 8) laid out with release 1.4's settings at 800 ps in the slot of
+sections 2 to 10. The slot, the LEF abstract, the port budgets, the
+clocks and the set of views are those of release 1.4, and the controller
+treats it as release 1.4. ``make handoff RELEASE=1.7`` writes its views
+into ``build/handoff/1.7/`` and compares its LEF with release 1.0's. The
+port delays are absolute, so a row of the 1.125 GHz grade takes release
+1.7 with its own clock at 889 ps, where every path has 89 ps more than in
+the views.
+
+16.2 Clock arrival
+------------------
+
+The mean ``clk`` arrival is held within 10 ps of 1.0's, as the following
+table gives in ps (project's clock report, flow extraction, run 039). The
+hand-off constraints carry the layout's own arrival at each corner.
+
+==============================  ======  ======  ======  ======  ======  ======
+Mean ``clk`` arrival            1.0 SS  1.4 SS  1.7 SS  1.0 FF  1.4 FF  1.7 FF
+==============================  ======  ======  ======  ======  ======  ======
+Flip-flops                      339.3   342.3   338.7   184.1   192.8   190.5
+Port registers                  341.9   339.1   336.8   186.9   194.0   192.0
+==============================  ======  ======  ======  ======  ======  ======
+
+16.3 Power and IR drop
+----------------------
+
+The sign-off's figures at TT at the workload (run 039) are 64.0 mW for
+one instance, of which 25.2 mW is logic and 38.8 mW the macros'
+estimate, and 1.536 W for 24 instances. The idle logic power is 1.89 mW
+with RUN at 1 and 1.47 mW with RUN at 0, four-state. The static drop is
+1.28% on VDD and 1.41% on VSS, which leaves the top level 1.72% and 1.59%
+of the 3%, less than the 1.85% and 1.72% that section 4.3 gives for
+release 1.0. A top level that holds its own drop to release 1.0's share
+must be checked again for release 1.7.
+
+16.4 Timing margin
+------------------
+
+The worst ``func`` setup slack at SS is +11.7 ps (lane 3 product), and the
+``din`` group, which holds the path from ``din_valid`` to the ``din_ready``
+register, has +13.7 ps. Hold is +13.5 ps at FF. The layout tool's delay
+for inputs that switch together was not measured on this release.

@@ -6,33 +6,90 @@ Corregidor-MHE Releases
 ========
 
 Corregidor-MHE (``corregidor_mhe``) is one flat ASAP7 block with six SRAM
-macros that builds Merkle subtrees with an Anemoi-style compression. It is
-released in two speed grades that take the same slot in the accelerator:
-1.125 GHz (releases 1.0 and 1.1) and 1.25 GHz (releases 1.2 to 1.4).
-Release 1.5 lays the 1.25 GHz grade's power base out in a compact slot for
-a hash row drawn anew, and release 1.6 is the 1.333 GHz grade in that
-slot. Each release below is rebuilt byte for byte by ``make`` from its
-commit, and ``make signoff`` signs every one of them off again. The README
-gives the figures of release 1.6, the newest. Later releases leave the earlier ones
-as they were released. Figures that rest on the macros' typical-only
-timing and power models are estimates, and throughput comes from the
-testbench's workload run in the same sign-off.
+macros that builds Merkle subtrees with an Anemoi-style compression. Two
+releases are delivered. Release 1.7 takes the accelerator's slot of
+223.328 x 139.590 µm, which releases 1.0 to 1.4 took, and release 1.6 the
+compact slot of 183.392 x 114.480 µm in the hash row laid out for release
+1.5. Release 1.7 is the 1.25 GHz grade and also serves the rows of the
+1.125 GHz grade, since it keeps that slot's pins, outline, absolute port
+delays and mean clock arrival. Release 1.6 is the 1.333 GHz grade and
+also serves the compact row at 1.25 GHz.
 
-The releases are listed in the following table.
+Releases 1.0 to 1.5 are withdrawn because of a fault at the input port.
+They count a high ``din_ready`` as a transfer, so while exactly one leaf
+is left before the loading fill closes, ``din_ready`` toggles every
+cycle, and a sender that offers a word only in the cycles where it is low
+is not served (Interface Specification, sections 2.4 and 8). Release 1.7
+replaces releases 1.0 to 1.4, and release 1.6 replaces release 1.5.
+Release 1.6 as first delivered at commit 25fc82f has the same fault and
+is withdrawn too. The database of every withdrawn release still rebuilds
+byte for byte with ``make release-layout RELEASE=R``, because later
+releases take their pins, outline and ports from them, and the sections
+below keep their figures.
 
-=======  =========  ===========  ===================================================================  ==========================================================================================
-Release  Grade      Commit       Function and database                                                Sign-off configuration
-=======  =========  ===========  ===================================================================  ==========================================================================================
-1.0      1.125 GHz  377cb1c      the block as first signed off (run 010), VERSION 0x0100              ``signoff/corregidor_mhe.toml``
-1.1      1.125 GHz  5186f40      CONFIG broadcast, an ECO on 1.0's database (runs 011, 012), 0x0101   ``signoff/corregidor_mhe_broadcast.toml``
-1.2      1.25 GHz   00a663b      release 1.1's function laid out at 800 ps (runs 013 to 015)          ``signoff/corregidor_mhe_1250.toml``
-1.3      1.25 GHz   41356cc      spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``, ``signoff/corregidor_mhe_1250_jobstart.toml``
-1.4      1.25 GHz   b4663a3      release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
-1.5      1.25 GHz   16bee17      release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
-1.6      1.333 GHz  35c56e7      release 1.4's function, input port mended, at 750 ps (0x0102)        ``signoff/corregidor_mhe_compact_1333.toml``
-=======  =========  ===========  ===================================================================  ==========================================================================================
+Figures that rest on the macros' typical-only timing and power models
+are estimates, and throughput comes from the testbench's workload run in
+the same sign-off. The releases are listed in the following table.
 
-2 Release 1.6
+=======  =========  =======  ===========  =========  ===================================================================  ==============================================
+Release  Grade      Slot     Commit       Status     Function and database                                                Sign-off configuration
+=======  =========  =======  ===========  =========  ===================================================================  ==============================================
+1.0      1.125 GHz  1.0      377cb1c      withdrawn  the block as first signed off (run 010), VERSION 0x0100              ``signoff/corregidor_mhe.toml``
+1.1      1.125 GHz  1.0      5186f40      withdrawn  CONFIG broadcast, an ECO on 1.0's database (runs 011, 012), 0x0101   ``signoff/corregidor_mhe_broadcast.toml``
+1.2      1.25 GHz   1.0      00a663b      withdrawn  release 1.1's function laid out at 800 ps (runs 013 to 015)          ``signoff/corregidor_mhe_1250.toml``
+1.3      1.25 GHz   1.0      41356cc      withdrawn  spare-cell base (0x0101) and the job start in metal on it (0x0102)   ``signoff/corregidor_mhe_1250_spares.toml``,
+                                                                                                                                     ``signoff/corregidor_mhe_1250_jobstart.toml``
+1.4      1.25 GHz   1.0      b4663a3      withdrawn  release 1.3's function with clock gates for power (0x0102)           ``signoff/corregidor_mhe_1250_power.toml``
+1.5      1.25 GHz   compact  16bee17      withdrawn  release 1.4's netlist in the compact slot of 20,995 µm² (0x0102)     ``signoff/corregidor_mhe_compact.toml``
+1.6      1.333 GHz  compact  35c56e7      delivered  release 1.4's function, input port mended, at 750 ps (0x0102)        ``signoff/corregidor_mhe_compact_1333.toml``
+1.7      1.25 GHz   1.0      d89aead      delivered  release 1.6's RTL laid out as release 1.4 at 800 ps (0x0102)         ``signoff/corregidor_mhe_1250_ready.toml``
+=======  =========  =======  ===========  =========  ===================================================================  ==============================================
+
+2 Release 1.7
+=============
+
+Release 1.7 is the mended power base: release 1.6's RTL, which is release
+1.4's function with the mended input port (``eco/din_ready/``),
+synthesized at 800 ps (``build/ready1250/synth``) and laid out with
+release 1.4's settings and spare plan in release 1.0's slot
+(``flow/config_1250_ready.mk``, ``build/ready1250``). It replaces
+releases 1.0 to 1.4 in the accelerator's 24 slots of that outline. Its one
+setting of its own holds the clock tree's sink clusters to 24 registers,
+the load of release 1.4's fuller leaves, so that the mean ``clk`` arrival
+stays within 10 ps of release 1.0's (Hash Engine Specification, section
+15). The configuration ``corregidor_mhe_1250-ready`` has release 1.4's
+locked limits, goals and frozen slot. The unit test of the input port and
+the bench's ``closing_leaf`` test, run at 800 ps, pass on it and fail on
+release 1.4's port (``make ready-closing-test``).
+
+The targets of release 1.7 and their results are given in the following
+table, with the run and commit of each figure.
+
+=============================  ===================================================================  ============================================================================================  ============
+Target                         Specification                                                        Result                                                                                        Run, commit
+=============================  ===================================================================  ============================================================================================  ============
+Setup at SS, 800 ps, 5% OCV    met in ``func`` and ``shift``                                        +11.7 ps (``func``, lane 3 product), +177.1 ps (``shift``); ``din`` +13.7 ps                  039, 745fe2c
+Hold at SS and FF              met                                                                  +13.5 ps (FF), +41.4 ps (SS)                                                                  039, 745fe2c
+Clock arrival                  mean ``clk`` at the flip-flops and port registers within 10 ps of    338.7 / 190.5 ps and 336.8 / 192.0 ps at SS / FF, against 339.3 / 184.1 and 341.9 / 186.9     039, 745fe2c
+                               release 1.0's at SS and FF                                           (distances -0.6 / +6.4 and -5.1 / +5.1); port registers spread 23.1 / 14.6 ps
+Throughput                     at most 2,420 lane cycles per compression (release 1.4's)            2,420 (605 cycles on four lanes)                                                              039, 745fe2c
+Function                       release 1.6's RTL; bench, coverage, mutants, gate level,             pass; lines 99.8%, branches 99.5%, mutants 27 of 30 and 17 of 20; ``ready-units``,            039, 745fe2c
+                               equivalence; closing leaf taken at its first offer                   ``ready-closing`` (800 ps) and ``ready-closing-test`` pass
+Logic power, workload          at most 27.36 mW (release 1.4's goal)                                25.19 mW; 64.0 mW with the macros' 38.81 mW (estimate)                                        039, 745fe2c
+Idle power                     at most 4.12 / 3.92 mW (RUN at 1 / 0), four-state                    1.890 / 1.470 mW; each of 32 enable lines held open is caught                                 039, 745fe2c
+Static IR drop                 at most 3% per rail                                                  VDD 1.28%, VSS 1.41%                                                                          039, 745fe2c
+Vt mix, leakage at TT          SLVT at most 35%, RVT at least 30%                                   SLVT 1.3%, LVT 3.4%, RVT 95.3%; 14.97 µW (26.47 µW closed)                                    039, 745fe2c
+Routing                        no gcell edge over its real capacity; detailed route clean           met; tightest area 84%; 230 edges over the adjusted capacity (aim of none not met)            039, 745fe2c
+Area                           release 1.0's outline, utilization reported                          223.328 x 139.590 µm; cell area 9,692 µm², 52.3%; 61,824 placed cells                         039, 745fe2c
+Spares                         release 1.3's mix, 1 to 2%, within 25 µm of an island                1,036 in 37 islands, 1.68%, farthest cell 22.51 µm                                            039, 745fe2c
+Slot                           ports, pins, pin order and outline frozen against 1.0's DEF          frozen check passes; floorplan check passes against 1.0's slot                                039, 745fe2c
+Hand-off views                 LEF identical to 1.0's, SS and FF Liberty, netlist, SPEF, SDC, Vt    ``make handoff RELEASE=1.7`` passes; LEF identical to 1.0's; slacks within 0.7 ps             039, 745fe2c
+DRC, LVS                       clean                                                                0 markers beyond the stock classes; LVS pass                                                  039, 745fe2c
+=============================  ===================================================================  ============================================================================================  ============
+
+.. image:: layout_1250_ready.png
+
+3 Release 1.6
 =============
 
 Release 1.6 is the 1.333 GHz grade: release 1.4's function with the
@@ -43,57 +100,119 @@ row with an identical LEF. ``din_ready`` counts only a transferred word
 against the input buffer and the fill's leaf limit (Interface
 Specification, sections 2.4 and 8). The grade's limits are
 locked as ``corregidor_mhe_compact_1333`` (Hash Engine Specification,
-section 14). The first layout met setup and hold at 750 ps without an RTL
-change, so the ``dout_ready`` late select of section 10.3 was not needed.
-It missed the port-register spread (25.7 ps at SS) and release 1.5's IR
-drop (1.53% on VDD), and nine trials (run 031) added four steps of the
-grade's own: scan chains that start and end beside their scan pins, a
-port-leaf ECO that judges each corner apart and sizes leaves both ways,
-an M7 pair every three reserved-track periods over the register files,
-and a half-density strip beside ``u_level0``'s pin edge in global
-placement. The README gives the release's targets and results.
+section 14). Beyond release 1.5's flow, the grade has four steps of its
+own: scan chains that start and end beside their scan pins, a port-leaf
+ECO that judges each corner apart and sizes leaves both ways, an M7 pair
+every three reserved-track periods over the register files, and a
+half-density strip beside ``u_level0``'s pin edge in global placement.
+The README gives the release's targets and results.
 
-Release 1.6 was first delivered at commit 25fc82f without the mend
-(runs 033 and 034, DEF ef32c6f2). Laid out again from the mended RTL
-(run 035), the first form of the mend missed the row's clock rules, and
-the two-term form met them. ``corregidor_mhe_compact_1333`` gave SIGNOFF
-PASS with 29 checks and ``--record`` from a clean clone of commit b3839b8
-(run 036, DEF 570ad116), with every own check passing. A clean clone of
-commit 35c56e7, the release, which records that run's figures, rebuilt the
-same DEF and gave SIGNOFF PASS with 30 checks and ``--release``, its
-record matched (run 037).
+``corregidor_mhe_compact_1333`` gave SIGNOFF PASS with 29 checks and
+``--record`` from a clean clone of commit b3839b8 (run 036, DEF
+570ad116), with every own check passing. A clean clone of commit 35c56e7,
+the release, rebuilt the same DEF and gave SIGNOFF PASS with 30 checks
+and ``--release``, its record matched (run 037).
 
 The path groups with the least setup slack at SS are compared with
-release 1.6's first layout and release 1.5's at 800 ps in the following
-table, in ps, from the sign-off's parasitics in the sign-off's timer
-(``make path-groups``, runs 033, 029 and 036).
+release 1.5's at 800 ps in the following table, in ps, from the
+sign-off's parasitics in the sign-off's timer (``make path-groups``, runs
+029 and 036).
 
-========================  ========  ==========  ==========
-Group, setup at SS        1.5       1.6 first   1.6
-========================  ========  ==========  ==========
-``din``                   15.1      8.5         9.6
-``dout_ready`` load, pop  12.6      11.7        10.4
-``scan_in``               30.4      15.5        11.2
-lane 6 step sum           13.9      12.8        12.3
-lane 5 reduced u, base    15.4      13.8        12.6
-linear layer              14.6      14.4        13.0
-lane 7 fold sum           15.3      15.2        13.7
-lane 3 product            12.6      13.7        14.2
-lane 2 partial products   15.2      14.2        14.4
-clock gate enables        18.3      15.6        15.0
-lane 4 reduction factor   18.4      14.1        15.4
-input unit                20.7      14.9        17.2
-sequencer, tree walk      19.6      14.8        18.2
-ring node                 49.2      15.3        30.1
-========================  ========  ==========  ==========
+========================  ========  ==========
+Group, setup at SS        1.5       1.6
+========================  ========  ==========
+``din``                   15.1      9.6
+``dout_ready`` load, pop  12.6      10.4
+``scan_in``               30.4      11.2
+lane 6 step sum           13.9      12.3
+lane 5 reduced u, base    15.4      12.6
+linear layer              14.6      13.0
+lane 7 fold sum           15.3      13.7
+lane 3 product            12.6      14.2
+lane 2 partial products   15.2      14.4
+clock gate enables        18.3      15.0
+lane 4 reduction factor   18.4      15.4
+input unit                20.7      17.2
+sequencer, tree walk      19.6      18.2
+ring node                 49.2      30.1
+========================  ========  ==========
 
 Release 1.5's column is timed at 800 ps and release 1.6's at 750 ps. The
 worst group is ``din`` at +9.6 ps, on the path from ``din_valid`` to the
 ``din_ready`` register that the mend adds, through five cells. No group
 below 25 ps of hold at FF fell under 13.3 ps.
 
-3 Release 1.5
-=============
+4 Status and Open Items
+=======================
+
+Release 1.7 gave SIGNOFF PASS with 29 checks and ``--record`` from a
+clean clone of commit 745fe2c (run 039, DEF 2861ca2b), with every own
+check passing. A clean clone of commit d89aead, the release, which records that run's figures, rebuilt the same DEF and gave SIGNOFF PASS with 30 checks and ``--release``, its record matched and every own check passing (run 040). Release 1.6 was signed off with ``--release`` at
+commit 35c56e7 (run 037). A clean clone of commit 5406fa1 rebuilt the
+DEFs of releases 1.0 to 1.6 byte-identical to their releases' (run 038).
+
+The withdrawn releases are not signed off again, since ``make signoff``
+takes the delivered releases. They were last signed off with
+``--release`` in run 032, where release 1.1 failed on its one pending row
+(``signoff/pending``). The ECOs of releases 1.1 and 1.3
+(``flow/broadcast.tcl``, ``flow/jobstart.tcl`` and the scripts that they
+call) serve no delivered release. They run in ``make release-layout
+RELEASE=1.1`` and ``RELEASE=1.3``, which rebuilt their DEFs at commit
+5406fa1 (run 038), and neither CI nor ``make signoff`` runs them. The
+whole ``make signoff`` of both delivered releases was not run in one
+call. Each was signed off by ``make signoff RELEASE=R``.
+
+The following items are still open or not covered.
+
+- Global routing ends with gcell edges one track over the capacity that
+  the platform's layer adjustment leaves, against an aim of none: 5,186
+  in release 1.6 and 230 in release 1.7 (row
+  ``global-route-overflow`` of ``signoff/pending``). Every such edge has
+  free tracks, and detailed routing is clean. The compact slot leaves
+  fewer tracks for the same wires.
+- The clock rules of each slot were met on one layout of each release.
+  A small change of the netlist or the settings moves the leaves of the
+  clock tree, and with them the mean arrival and the port-register spread
+  by more than 10 ps, so a later netlist can miss the rules again.
+- The ``din_valid`` to ``din_ready`` path that the mend adds is release
+  1.6's worst setup path (+9.6 ps) and +13.7 ps, behind four lane and linear-layer groups, in release 1.7.
+- ``closing_leaf`` is not among the twelve runs of the sign-off's bench,
+  so the sign-off's mutant check does not run it (``make ready-closing``
+  does). It takes the phase of the offers from the clock's parity, and no
+  top-level case puts the closing leaf's write beside a hash read of its
+  bank. The unit test covers words held in the skid entries.
+- The bounds that the Interface Specification gives for the root wait,
+  the ``din_ready`` bubbles and the crossing margins were derived from the
+  RTL and checked in zero-delay simulations at 750 ps. The root bound was
+  not driven to its limit.
+- With the layout tool's delay for inputs that switch together, which the
+  sign-off's timer does not count, ``func`` setup at SS reads -46.7 ps on
+  release 1.6 (``make joint-inputs``, run 036). It was not measured on
+  release 1.7.
+- The sign-off's mutant check reads the RTL without its assertions, so the
+  idle-gate check is seen only by the project's own mutants. Six mutants
+  of the sign-off's draw survive the bench of the clock-gated RTL, so its
+  count stays at 27 of 30 and 17 of 20. ``make power-survivors
+  RELEASE=1.4`` shows five of them failing a unit test or the linear
+  layer's lockstep comparison with release 1.3, and proves that the sixth
+  (the settle window cut to one cycle) changes no port or register of the
+  linear layer (run 025).
+- Idle power counts the bench's random ``din_data`` with ``din_valid`` low
+  as idle activity, and scan shift power is a vectorless estimate.
+- The macros have typical-only views, so their timing carries a 10%
+  derate, and their power is the models' clock-pin power plus the
+  specification's assumption at every edge whatever the chip enable.
+  Figures through them are estimates.
+- The equivalence of the clock-gated RTL with release 1.3's is shown by
+  lockstep simulation over the bench's runs, not proved.
+- The scan shift simulation runs without delays, and no top-level timing
+  of several instances was run.
+
+5 Release 1.5 (Withdrawn)
+=========================
+
+Release 1.5 is withdrawn because of the input port's fault (section 1).
+Release 1.6 replaces it in the same hash row.
 
 Release 1.5 lays release 1.4's netlist out afresh in a compact slot of
 183.392 x 114.480 µm (20,995 µm², 1.602:1) for a hash row drawn for it, in
@@ -104,7 +223,6 @@ whose global route stayed within the real track capacity and whose
 detailed route ended clean was taken (run 028, Hash Engine Specification,
 section 13). The ECO delays the clock leaves of the digest input
 registers nearest the clock port, so the port registers spread 9.7 ps.
-The README gives the release's targets and results.
 
 The configuration ``corregidor_mhe_compact`` gave SIGNOFF PASS with 29
 checks and ``--record`` on the release's first layout (run 029, commit
@@ -138,8 +256,11 @@ DRC, LVS                     clean                                              
 Hand-off views               LEF, Liberty, netlist, SPEF, SDC, Vt report                                                          ``make handoff RELEASE=1.5`` passes; worst slacks within 2.6 ps of the sign-off's               030, 16bee17
 ===========================  ===================================================================================================  ==============================================================================================  ============
 
-4 Release 1.4
-=============
+6 Release 1.4 (Withdrawn)
+=========================
+
+Release 1.4 is withdrawn because of the input port's fault (section 1).
+Release 1.7 replaces it in the same slot, with the same settings.
 
 Release 1.4 lays the 1.25 GHz grade out again from release 1.3's RTL with
 the patches of ``eco/power/``, in ``build/power1250``. The sequencer, the
@@ -182,101 +303,11 @@ rebuilt the same DEF and gave SIGNOFF PASS again with ``--release`` (run
 023). The release is commit b4663a3, whose layout inputs are those of
 09071f9.
 
-5 Status and Open Items
-=======================
+7 Release 1.3 (Withdrawn)
+=========================
 
-Release 1.5 moved the sign-off supply points into a file per slot, so
-the configurations of releases 1.0 to 1.4 changed. A clean clone of
-commit 2096661 rebuilt every released DEF byte-identical (8acd3d03,
-bff94338, 46c37afd, 4f6df8f4, 6a375f39, 4ba63003, 902c1d7d) and signed
-each configuration off again with ``--release`` (run 032). Releases 1.0,
-1.2, 1.3 (both configurations), 1.4 and 1.5 gave SIGNOFF PASS with their
-records matched. Release 1.1's configuration fails on its one pending row
-(47 nets rerouted against 45), which ``--release`` counts as a failure and
-a plain run as open. A clean clone of commit 3238f01 rebuilt the same
-seven DEFs and release 1.6's (ef32c6f2). After the release, commits
-568db97 and cedce67 merge repeated code of the port-leaf ECO and the scan
-stitch, and the DEFs of releases 1.0, 1.5 and 1.6 rebuilt from them
-byte-identical in the working tree. Earlier, at commit 3ac1a96, every release had been signed
-off with ``--release`` and its own checks (run 026). After the ECO's change
-to read only its own database's extraction and the recovery's limits at
-every swap, the DEFs of releases 1.0, 1.4 and 1.5 rebuilt byte-identical
-again (run 035); releases 1.1 to 1.3 were not rebuilt.
-
-The following items are still open or not covered.
-
-- The whole ``make signoff`` was not run in one call. Run 032 signed off
-  the configurations of releases 1.0 to 1.5 with ``signoff run`` after
-  ``make release-layout``, and did not run their own checks or write
-  their hand-off views again.
-- Global routing ends with gcell edges one track over the capacity that
-  the platform's layer adjustment leaves, against a target of none. There
-  are 257 such edges in the 1.125 GHz grade, 207 in release 1.2, 200 in
-  release 1.3, 327 in release 1.4, 3,151 in release 1.5 and 5,186 in
-  release 1.6 (3,301 in its first layout), whose smaller outline leaves
-  fewer tracks. Every such edge
-  has free tracks, and detailed routing is clean (row
-  ``global-route-overflow`` of ``signoff/pending``).
-- With the layout tool's delay for inputs that switch together, which the
-  sign-off's timer does not count, ``func`` setup at SS reads -46.7 ps on
-  release 1.6 (-59.9 ps on its first layout), -36.9 ps on release 1.5,
-  -39.1 ps on release 1.4 and -6.5 ps on release 1.3 (``make
-  joint-inputs``, runs 027, 033 and 036). Its
-  breakdown by path group (``make joint-inputs-paths``) passes its
-  consistency check on releases 1.5 and 1.6 since both of its sessions
-  read the parasitics before the port budgets.
-- Release 1.6's trials (run 031) showed that a small change of the
-  floorplan, grid or ECO moves the port-register spread by up to 21 ps and
-  the tightest global-route area by up to 18 points, so the settings were
-  judged on one layout each and not over several placements.
-- Release 1.6's two forms of the input port's mend are the same function
-  and were judged on one layout each (run 035). The first gave a global
-  placement 10% longer and port registers 11.7 ps late at SS, outside the
-  row's rule, so the next change of the grade's netlist can miss the
-  row's clock rules again. The ``din_valid`` to ``din_ready`` path that
-  the mend adds is the grade's worst setup path (+9.6 ps).
-- ``closing_leaf`` is not among the twelve runs of the sign-off's bench,
-  so the sign-off's mutant check does not run it (``make ready-closing``
-  does). It takes the phase of the offers from the clock's parity, and no
-  top-level case puts the closing leaf's write beside a hash read of its
-  bank; the unit test covers words held in the skid entries.
-- The bounds that the Interface Specification gives for the root wait,
-  the ``din_ready`` bubbles and the crossing margins were derived from the
-  RTL and checked in zero-delay simulations at 750 ps. The root bound was
-  not driven to its limit.
-- Release 1.5's outline trials ran at 4 or 8 threads, and one of them
-  (T24) crowded the band under the SRAM row and read 113% in its tightest
-  area where smaller outlines read 93 to 95%, so the global route's count
-  ranks the outlines poorly. Outlines between 19,985 and 20,995 µm² were
-  not tried.
-- The sign-off's mutant check reads the RTL without its assertions, so the
-  idle-gate check is seen only by the project's own mutants. Six mutants
-  of the sign-off's draw survive the block's bench, so its count stays at
-  27 of 30 and 17 of 20. ``make power-survivors RELEASE=1.4`` shows five
-  of them failing a unit test or the linear layer's lockstep comparison
-  with release 1.3, and proves that the sixth (the settle window cut to
-  one cycle) changes no port or register of the linear layer (run 025).
-  Mutant 100 (the reset tail cut from 9 to 5 cycles) shows only in that
-  comparison, after resets shorter than the specification's 16 cycles.
-- Idle power counts the bench's random ``din_data`` with ``din_valid`` low
-  as idle activity. From a random start instead of X, release 1.4 reads
-  the same figures and release 1.3 0.16 mW more in each state (run 024).
-  Scan shift power is a vectorless estimate.
-- The macros have typical-only views, so their timing carries a 10%
-  derate, and their power is the models' clock-pin power plus the
-  specification's assumption at every edge whatever the chip enable.
-  Figures through them are estimates.
-- The equivalence of release 1.4's RTL with release 1.3's is shown by
-  lockstep simulation over the bench's runs, not proved. The team's
-  equivalence tool ended undecided with the new registers unpaired.
-- Three mutants survive the testbench in every release before 1.4, and a
-  CONFIG that never changes while RUN is 1 is checked, not proved (run
-  021).
-- The scan shift simulation runs without delays, and no top-level timing
-  of several instances was run.
-
-6 Release 1.3
-=============
+Release 1.3 is withdrawn because of the input port's fault (section 1).
+Release 1.7 replaces it in the same slot.
 
 Release 1.3 lays the 1.25 GHz grade out again with 37 spare islands of 28
 RVT cells (inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21,
@@ -328,8 +359,11 @@ Hand-off views                           stand alone; LEF identical to 1.0's    
 
 .. image:: ../runs/016_spare_islands.png
 
-7 Release 1.2
-=============
+8 Release 1.2 (Withdrawn)
+=========================
+
+Release 1.2 is withdrawn because of the input port's fault (section 1).
+Release 1.7 replaces it in the same slot.
 
 The 1.25 GHz grade is release 1.1's RTL and testbench, synthesized with
 ``clk`` at 800 ps and laid out in a build of its own (``make
@@ -366,8 +400,12 @@ Hand-off views                           stand alone                            
 
 .. image:: layout_1250.png
 
-8 Releases 1.0 and 1.1
-======================
+9 Releases 1.0 and 1.1 (Withdrawn)
+==================================
+
+Releases 1.0 and 1.1 are withdrawn because of the input port's fault
+(section 1). Release 1.7 replaces them in the same slot and serves
+their 1.125 GHz rows.
 
 Release 1.1 accepts a CONFIG write while RUN is 1 when its bits [3:0]
 equal the size that CONFIG holds, so the ring controller can broadcast a

@@ -51,6 +51,12 @@ Run    Database     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overfl
 032    8_recover    sign-off, PASS      +0.0126     0         +0.0131     3,151     0 / 0         9,573 / 20,995
 033    8_recover    sign-off, PASS      +0.0085     0         +0.0135     3,301     0 / 0         9,649 / 20,995
 034    8_recover    sign-off, PASS      +0.0085     0         +0.0135     3,301     0 / 0         9,649 / 20,995
+036    8_recover    sign-off, PASS      +0.0096     0         +0.0133     5,186     0 / 0         9,704 / 20,995
+037    8_recover    sign-off, PASS      +0.0096     0         +0.0133     5,186     0 / 0         9,704 / 20,995
+038    8_recover    flow (1.7 first)    +0.0097     0         +0.0136     --        --            --
+038    8_recover    flow (1.7)          +0.0095     0         +0.0137     230       0 / --        --
+039    8_recover    sign-off, PASS      +0.0117     0         +0.0135     230       0 / 0         9,692 / 31,174
+040    8_recover    sign-off, PASS      +0.0117     0         +0.0135     230       0 / 0         9,692 / 31,174
 =====  ===========  ==================  ==========  ========  ==========  ========  ============  ===============
 
 Run 003 gives the figures after the clock tree of the grid that was taken,
@@ -187,6 +193,12 @@ The records are these:
   and own checks against its first layout.
 - ``037_release.rst``: the mended release 1.6's release run, hand-off
   views and the CI time.
+- ``038_release_1_7_layout.rst``: release 1.7's first layout, which
+  missed the slot's clock rule, the tree setting that met it, and the
+  withdrawn releases rebuilt.
+- ``039_release_1_7_record.rst``: release 1.7's record sign-off, own
+  checks and hand-off views.
+- ``040_release.rst``: release 1.7's release run and the CI time.
 - ``020_mutants.rst`` and ``021_mutant_survivors.rst``: the first mutant run
   and the three survivors.
 - ``signoff_excerpt.txt``: the report lines of the mended release 1.6's
@@ -199,5 +211,6 @@ The records are these:
 ``signoff.csv`` holds the figures that run 009b recorded for the 1.0
 configuration, run 011b for the ECO's, run 014 for the grade's and runs
 016 and 017 for release 1.3's two, run 022 for release 1.4's, run 029
-for release 1.5's and run 036 for release 1.6's (run 033's before the
+for release 1.5's, run 036 for release 1.6's and run 039 for release
+1.7's (run 033's before the
 input port's mend), against which each later run is compared.
