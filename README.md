@@ -38,11 +38,15 @@ no delivered release needs, run only in their own `make release-layout`,
 last at commit 5406fa1 (run 038).
 
 Release 1.7 gave SIGNOFF PASS with `--record` from a clean clone of commit
-745fe2c (run 039) with every own check passing, and a clean clone of commit d89aead, the release, gave SIGNOFF PASS with `--release`, its record matched (run 040). Release 1.6
-gave SIGNOFF PASS with `--release` at commit 35c56e7 (run 037). The
-targets and results are given in the following table, with the run and
-commit of the figures in the heading. Figures through the macros'
-typical-only models are estimates.
+745fe2c (run 039) with every own check passing, and a clean clone of
+commit d89aead, the release, gave SIGNOFF PASS with `--release`, its
+record matched (run 040). Release 1.6 gave SIGNOFF PASS with `--release`
+at commit 35c56e7 (run 037). The targets and results are given in the
+following table, with the run and commit of the figures in the heading.
+Every target is met in both releases except the aim of no global-route
+edge over the adjusted capacity, which stays open with the items of
+section 3. Figures through the macros' typical-only models are
+estimates.
 
 | Target | Specification | 1.6: run 036, b3839b8 | 1.7: run 039, 745fe2c |
 |---|---|---|---|
