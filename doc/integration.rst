@@ -1054,16 +1054,11 @@ the views.
 16.2 Clock arrival
 ------------------
 
-The mean ``clk`` arrival is held within 10 ps of 1.0's, as the following
-table gives in ps (project's clock report, flow extraction, run 039). The
-hand-off constraints carry the layout's own arrival at each corner.
-
-==============================  ======  ======  ======  ======  ======  ======
-Mean ``clk`` arrival            1.0 SS  1.4 SS  1.7 SS  1.0 FF  1.4 FF  1.7 FF
-==============================  ======  ======  ======  ======  ======  ======
-Flip-flops                      339.3   342.3   338.7   184.1   192.8   190.5
-Port registers                  341.9   339.1   336.8   186.9   194.0   192.0
-==============================  ======  ======  ======  ======  ======  ======
+The mean ``clk`` arrival at the flip-flops and at the port registers is
+held within 10 ps of 1.0's at SS and FF. The Hash Engine Specification,
+section 15.2, gives the figures of run 039 beside those of releases 1.0
+and 1.4. The hand-off constraints carry the layout's own arrival at each
+corner.
 
 16.3 Power and IR drop
 ----------------------
